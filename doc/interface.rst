@@ -1,0 +1,523 @@
+Interface
+=========
+
+The block is the datapath of a two-link DisplayPort 2.1 UHBR20 retimer. Each of the eight lanes receives a 20-bit word per
+cycle, finds block and frame lock, is deskewed against the other three lanes of its link, has up to two symbol errors per
+Reed-Solomon codeword corrected, and is sent out again at one word per cycle. Lanes 0 to 3 form link A and lanes 4 to 7
+link B. An APB4 slave gives access to configuration, status, interrupts and counters.
+
+This document gives what can be seen at the ports of the top level (``lttpr``) and of the lane partition
+(``lttpr_lane``): the line format, the ports, the registers, the reset behaviour, and the outcome wherever two requests
+meet on one address or resource.
+
+Line format
+-----------
+
+Bit order
+~~~~~~~~~
+
+Bit 0 of ``rx_data_N`` and ``tx_data_N`` is the first bit in time. A lane carries a continuous stream of 132-bit blocks.
+Block bit 0 is the first bit in time. Bits 0 to 3 are the sync header and bits 4 to 131 the payload, so payload bit k is
+block bit 4 + k. Blocks have no fixed relation to word boundaries.
+
+Sync headers
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header
+     - Block bits 0, 1, 2, 3
+     - As a value h[3:0] with h[i] = block bit i
+   * - data
+     - 0, 0, 1, 1
+     - 4'b1100
+   * - control
+     - 1, 1, 0, 0
+     - 4'b0011
+
+Any other header is invalid.
+
+Frames
+~~~~~~
+
+Twenty-four consecutive blocks form a frame of 3,168 bits. Frame bit 132k + b is bit b of block k. Frame byte n (0 to
+395) is frame bits 8n to 8n + 7, with bit 8n as the least significant bit of the byte.
+
+Block 0 of a frame is the frame-start block: a control header followed by the frame-start payload. Blocks 1 to 23 have
+data headers. Bytes 388 to 395 (payload bits 64 to 127 of block 23) are parity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Payload, as a 128-bit value whose bit k is payload bit k
+   * - frame start (FS)
+     - 128'h0F1E2D3C4B5A69788796A5B4C3D2E1F0
+   * - compensation block (CB)
+     - the bitwise complement of FS
+
+A compensation block (CB) is a control header followed by the CB payload. CBs stand between frames and belong to no
+frame or codeword. The transmitter sends one CB after every 16th frame. A receiver accepts any number of CBs at any frame
+boundary, because a retimer upstream may have added or dropped some.
+
+Reed-Solomon code
+~~~~~~~~~~~~~~~~~
+
+Each frame holds two interleaved RS(198,194) codewords over GF(256). Codeword 0 is the even bytes (0, 2, ..., 394) and
+codeword 1 the odd bytes (1, 3, ..., 395). Within a codeword, its j-th byte (j = 0 to 197, in frame order) is the
+coefficient of x^(197 - j), so the first byte is the highest-degree coefficient and the last four bytes are the parity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - field polynomial
+     - x^8 + x^4 + x^3 + x^2 + 1 (0x11D)
+   * - primitive element
+     - alpha = 0x02
+   * - generator
+     - g(x) = (x + alpha^0)(x + alpha^1)(x + alpha^2)(x + alpha^3)
+   * - encoding
+     - systematic: the parity is the remainder of m(x) x^4 divided by g(x)
+   * - syndromes
+     - S_j = r(alpha^j), j = 0 to 3
+   * - error position
+     - an error in the coefficient of x^i has locator X = alpha^i
+
+The decoder is a bounded-distance decoder for two errors, and its outcome is fixed exactly, since the testbench and the
+reference model compare every byte:
+
+1. With D = S1 S1 + S0 S2: if D is not 0, then L1 = (S0 S3 + S1 S2) / D and L2 = (S1 S3 + S2 S2) / D, and the locator
+   degree v is 2 (1 when L2 is 0).
+2. Else if S0 is not 0: L1 = S1 / S0, L2 = 0, v = 1.
+3. Else if S1, S2 and S3 are all 0: no error, v = 0.
+4. Else the codeword fails and no byte of it is changed.
+
+For v of 1 or 2 the locator is L(x) = 1 + L1 x + L2 x^2. Position i (0 to 197) is a root when L(alpha^-i) = 0. Every
+root found changes its byte by the Forney value e = X (S0 + (S1 + S0 L1) X^-1) / L1 with X = alpha^i. Data bytes are
+changed at every root found, even in a codeword that later fails. The codeword fails when the number of roots among
+the 198 positions differs from v, or when the parity regenerated from the corrected data bytes differs from the
+corrected received parity. A codeword that fails is sent with its parity bytes as received. A codeword that does not
+fail is sent with the corrected parity, which equals the regenerated parity.
+
+With FEC disabled (``LINK_CONTROL.FEC_ENABLE_x`` = 0) frames are forwarded unchanged at the same latency, and no decoder
+event is counted.
+
+Block lock
+~~~~~~~~~~
+
+A lane hunts by testing one bit position at a time. A candidate position with an invalid header is abandoned at once for
+the next bit position. Block lock is declared after 16 consecutive valid headers at one position, and lost after 8
+consecutive invalid headers. Received words are written to the skew buffer only under block lock.
+
+Frame lock
+~~~~~~~~~~
+
+Under block lock, the distance d of a block is the number of payload bits in which it differs from the FS code. A lane
+without frame lock takes the first control block with d of 8 or less as a frame start, and has frame lock from there.
+With frame lock, block 24 after a frame start is a boundary slot. A boundary block is a frame start if d is below 64 and
+a CB otherwise (the nearer code, with a tie to FS). A CB is followed by another boundary slot. A boundary block with d
+from 33 to 95 is a miss, but is still classified by the nearer code. Four misses in a row, or loss of block lock, end
+frame lock. No block outside a boundary slot is classified.
+
+Training pattern
+~~~~~~~~~~~~~~~~
+
+A training stream is framed like data (an FS block, 23 data blocks, and a CB after every 16th frame) with no parity.
+The payload bits of all data blocks, taken in order, are the PRBS-31 sequence b[n] = b[n-28] XOR b[n-31], which runs on
+across blocks and frames and is skipped over FS blocks and CBs. The generator starts from 31 ones. The checker is
+self-synchronizing. It predicts each data block's 128 payload bits from the last 31 payload bits of the data block
+before it and counts one pattern error for each data block that differs from the prediction. The first data block after
+lock or after an FS, CB or idle block that followed a disable is not checked.
+
+Retimed stream
+~~~~~~~~~~~~~~
+
+Once a link is deskewed, each of its lanes sends one block every 6.6 cycles (five blocks in 33 cycles), all four lanes
+together, at a fixed delay from reception. CBs are sent with the clean CB code. A block time in which no block is
+available is sent as 132 zero bits. A lane that is not deskewed sends zeros.
+
+Ports of the top level ``lttpr``
+---------------------------------
+
+``N`` is the lane, 0 to 7, with lane 0 at the north end of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rx_clk_N``
+     - in
+     - 1
+     -
+     - recovered receive clock of lane N, 1.0 GHz +/- 300 ppm; the four lanes of a link share one frequency
+   * - ``rx_data_N``
+     - in
+     - 20
+     - ``rx_clk_N``
+     - received word
+   * - ``tx_data_N``
+     - out
+     - 20
+     - ``core_clk``
+     - transmitted word
+   * - ``status_link_up``
+     - out
+     - 2
+     - ``core_clk``
+     - bit 0 link A, bit 1 link B: the link is deskewed and sending
+   * - ``status_lane_lock``
+     - out
+     - 8
+     - ``core_clk``
+     - frame lock of each lane
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz, asynchronous to the core
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - APB4 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - ``pclk``
+     - byte strobes
+   * - ``apb_pprot``
+     - in
+     - 3
+     - ``pclk``
+     - ignored
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data, 0 on writes and errors
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     - transfer complete
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - transfer error, valid with ``apb_pready``
+   * - ``irq``
+     - out
+     - 1
+     - ``pclk``
+     - interrupt, active high, level
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     -
+     - scan shift enable and scan mode; 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 35
+     - each chain's clock
+     - chains 0 to 31 are the partitions' (4k + c for chain c of lane k), 32 and 33 the top's core chains, 34 the
+       top's ``pclk`` chain. ``scan_out`` is 0 in the RTL.
+
+Ports of the lane partition ``lttpr_lane``
+-------------------------------------------
+
+Every port other than ``rx_clk``, ``rx_data`` and the scan ports is on ``core_clk``, registered at the partition edge,
+and is driven to or from the link control in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``rx_clk``, ``rx_data``
+     - in
+     - 1, 20
+     - receive clock and word
+   * - ``core_clk``
+     - in
+     - 1
+     - the partition's gated core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - the lane's reset, active low, asserted asynchronously; synchronized inside into core and rx
+   * - ``config_fec_enable``
+     - in
+     - 1
+     - 1 corrects, 0 forwards frames unchanged; static while the lane is out of reset
+   * - ``config_rx_clock_enable``
+     - in
+     - 1
+     - opens the lane's ``rx_clk`` gate (synchronized inside)
+   * - ``deskew_release``
+     - in
+     - 1
+     - one-cycle pulse: a lane that asserts ``deskew_held`` starts sending from its held frame start
+   * - ``deskew_skip``
+     - in
+     - 1
+     - one-cycle pulse: the lane moves to its next frame start and holds there. A held lane discards its held frame and
+       every block up to the next frame start. A sending lane sends on up to the end of the current frame (and any CBs)
+       and holds at the next frame start.
+   * - ``comp_command``
+     - in
+     - 2
+     - 0 pass, 1 drop, 2 add; sampled in the cycle of the boundary slot's block time
+   * - ``tx_data``
+     - out
+     - 20
+     - transmitted word, registered
+   * - ``event_block_start``, ``event_block_offset``
+     - out
+     - 1, 3
+     - with ``tx_data``: a block starts in this word at bit 4 x ``event_block_offset``
+   * - ``deskew_held``
+     - out
+     - 1
+     - the lane has a frame start at its read head, enough fill to send, and is waiting for release
+   * - ``comp_slot``, ``comp_slot_cb``
+     - out
+     - 1, 1
+     - the next block time is a boundary slot; whether this lane's slot block is a CB
+   * - ``fill_level``
+     - out
+     - 6
+     - blocks in the skew buffer, as seen by the core side
+   * - ``status_block_lock``, ``status_frame_lock``
+     - out
+     - 1, 1
+     - lock state, synchronized into core
+   * - ``event_corrected``
+     - out
+     - 3
+     - nonzero for one cycle per frame: symbols corrected in that frame (0 to 4)
+   * - ``event_failed``
+     - out
+     - 2
+     - nonzero for one cycle per frame: codewords that failed in that frame (0 to 2)
+   * - ``event_lock_loss``
+     - out
+     - 1
+     - one-cycle pulse when block or frame lock is lost
+   * - ``event_fill_alarm``
+     - out
+     - 1
+     - one-cycle pulse when the skew buffer overflows or a frame runs short of blocks
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - chains 0 to 2 on ``core_clk``, chain 3 on ``rx_clk``; ``scan_out`` is 0 in the RTL
+
+Deskew and compensation protocol
+--------------------------------
+
+A lane with frame lock writes every block into its skew buffer. Its read side discards blocks up to a frame start and
+holds there. It asserts ``deskew_held`` once the frame start and at least the minimum fill are in the buffer.
+
+The link control releases the link in the cycle after all four lanes assert ``deskew_held``, with one pulse of
+``deskew_release`` to all four. If a lane has asserted ``deskew_held`` for more than 73 cycles (11 block times) and
+the link is not released, the link control pulses ``deskew_skip`` to that lane alone and counts one deskew time-out.
+
+After release, the four lanes read in the same cycles. A lane raises ``comp_slot`` in the cycle after the block time
+that precedes a boundary slot and lowers it after the slot's block time. The link control takes the slot's content as
+the majority of the four ``comp_slot_cb`` bits (two of four is a CB), and the lowest ``fill_level``. It drives
+``comp_command`` within 4 cycles of ``comp_slot`` rising and holds it until ``comp_slot`` falls:
+
+* drop, when the slot holds a CB and the lowest fill is above the band (minimum fill + 1);
+* add, when the lowest fill is below the minimum fill;
+* pass otherwise.
+
+A lane given drop skips the slot's block, whatever its own copy is, and sends the next block in that block time. A lane
+given add sends a clean CB in that block time and leaves the slot's block in the buffer, so that the next block time
+is again a boundary slot. A lane given pass sends the slot's block. A slot whose majority is a CB is sent as a clean CB
+by every lane. The minimum fill is fixed by the skew buffer's design and given in the plan.
+
+When a lane of a sending link loses frame lock, the link control pulses ``deskew_skip`` to all four lanes, lowers
+``status_link_up`` and deskews again. A frame that a lane cannot complete because its buffer runs empty is completed
+with zero blocks, and ``event_fill_alarm`` pulses.
+
+Registers
+---------
+
+All registers are 32 bits wide. Unlisted bits read 0 and ignore writes. ``apb_pstrb`` selects the bytes written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4C54_5052
+     - identification
+   * - 0x004
+     - ``LINK_CONTROL``
+     - RW
+     - 0x0000_0030
+     - [0] ``ENABLE_A``, [1] ``ENABLE_B``, [4] ``FEC_ENABLE_A``, [5] ``FEC_ENABLE_B``, [8] ``TRAIN_GEN_A``,
+       [9] ``TRAIN_GEN_B``, [12] ``TRAIN_CHECK_A``, [13] ``TRAIN_CHECK_B``
+   * - 0x008
+     - ``REMAP``
+     - RW
+     - 0x0000_E4E4
+     - [7:0] link A, [15:8] link B: output lane i of a link sends the partition output of input lane ``REMAP[2i+1:2i]``
+       of that link
+   * - 0x00C
+     - ``LINK_STATUS``
+     - RO
+     - 0
+     - [7:0] block lock per lane, [15:8] frame lock per lane, [16] link A up, [17] link B up, [24] core in reset
+   * - 0x010
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - [0] link A up, [1] link B up, [2] link A down, [3] link B down, [4] failed codeword, [5] fill alarm,
+       [6] deskew time-out
+   * - 0x014
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - same bits as ``IRQ_STATUS``
+   * - 0x018
+     - ``COUNTER_CLEAR``
+     - WO
+     -
+     - [0] writing 1 clears every counter
+   * - 0x100 + 0x20 N + 4 k
+     - ``COUNT_N_k``
+     - RO
+     - 0
+     - [15:0] counter k of lane N, saturating at 0xFFFF: k = 0 corrected symbols, 1 failed codewords, 2 lock losses,
+       3 fill alarms, 4 pattern errors
+   * - 0x200, 0x204
+     - ``DESKEW_TIMEOUT_A``, ``_B``
+     - RO
+     - 0
+     - [15:0] deskew time-outs of the link, saturating
+
+The fields of ``LINK_CONTROL`` other than the enables and all of ``REMAP`` are configuration of a link. ``TRAIN_GEN_x``
+replaces the link's four transmitted streams with the training pattern (one generator per link, the same stream on all
+four lanes). ``TRAIN_CHECK_x`` counts pattern errors on each lane's partition output, ahead of the remap.
+
+Access timing
+~~~~~~~~~~~~~
+
+Reads of ``ID``, ``LINK_CONTROL``, ``REMAP``, ``LINK_STATUS``, ``IRQ_STATUS`` and ``IRQ_ENABLE`` and writes of
+``IRQ_STATUS`` and ``IRQ_ENABLE`` complete without wait states. A write of ``LINK_CONTROL``, ``REMAP`` or
+``COUNTER_CLEAR`` and a read of a counter cross to the core through a handshake, and ``apb_pready`` stays low until it
+completes (at most 8 ``pclk`` cycles while the core runs).
+
+``apb_pslverr`` is asserted, with ``apb_prdata`` 0 and no register changed, for an access to an unlisted address, a
+write to a read-only register, a read of ``COUNTER_CLEAR``, and an access that crosses to the core while the core is in
+reset or whose handshake is pending when either reset asserts.
+
+Outcomes of requests that meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - counter read and an increment of that counter
+     - The core takes the snapshot from the counter register in the cycle that the request arrives. An increment in
+       that cycle is counted and shows in the next read.
+   * - ``COUNTER_CLEAR`` and an increment in the same cycle
+     - The clear wins and the increment is lost.
+   * - configuration write while the link is enabled
+     - The write completes and reads back at once. The link keeps its running configuration, and the new one takes
+       effect at the next enable.
+   * - configuration write that also enables the link
+     - The new configuration takes effect, then the link is enabled.
+   * - write that disables a link
+     - The link enters its disable sequence. Its configuration is taken from the register at the next enable.
+   * - enable while the disable sequence runs
+     - The sequence completes, then the enable sequence starts.
+   * - ``IRQ_STATUS`` write-1-to-clear and a new event on that bit in the same cycle
+     - The bit stays set.
+   * - CB command and deskew release in one cycle
+     - Cannot occur: a held lane raises no ``comp_slot``. A ``deskew_skip`` while ``comp_slot`` is high takes effect
+       after the slot.
+   * - handshake pending when ``core_rst_n`` or ``presetn`` asserts
+     - Both ends of every handshake return to idle. The pending access completes with ``apb_pslverr`` once ``pclk``
+       runs out of reset; a write has no effect.
+
+Interrupts
+~~~~~~~~~~
+
+Each ``IRQ_STATUS`` bit is set by its event and cleared by writing 1. ``irq`` is the OR over the bits of ``IRQ_STATUS``
+AND ``IRQ_ENABLE``, registered on ``pclk``. Failed codeword, fill alarm and deskew time-out are the OR over the lanes of a
+nonzero ``event_failed``, ``event_fill_alarm`` and a time-out of either link.
+
+Resets and link enable
+----------------------
+
+``core_rst_n`` and ``presetn`` are asserted asynchronously and released through two-stage synchronizers in each domain
+that they reset. Each is also synchronized into the other main domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - Every lane returns to hunting, the counters clear, link control returns to idle, ``tx_data_N`` is 0 from the
+       cycle after the reset asserts until frames are sent again, and received words are discarded. Registers in the
+       ``pclk`` domain keep their values. Once the core is out of reset, the links are enabled again from
+       ``LINK_CONTROL``. Accesses that cross to the core complete with ``apb_pslverr`` while it is in reset.
+   * - ``presetn`` alone
+     - Every register returns to its default, which disables both links through their disable sequence. Counters keep
+       their values. ``apb_pready`` is low while the ``pclk`` domain is in reset, so that an access in the first cycle
+       after ``presetn`` rises waits until the synchronizer has released the domain.
+
+A link is enabled by setting its ``ENABLE`` bit. Its partition and top clock gates open, the lanes are held in reset for
+16 core cycles with ``rx_clk`` running, the reset is released through the lanes' synchronizers, and the lanes hunt,
+lock and deskew. A link is disabled by clearing the bit. Its lanes are put in reset with the gates open, held so for 16
+core cycles, and then the gates close. A disabled link sends zeros. ``status_link_up`` and the lane lock bits of a
+disabled link are 0.

@@ -1,0 +1,23 @@
+module cdc_sync #(
+  parameter WIDTH = 1
+) (
+  input wire clk,
+  input wire reset,
+  input wire [WIDTH-1:0] data_in,
+  output wire [WIDTH-1:0] data_out
+);
+  reg [WIDTH-1:0] stage1;
+  reg [WIDTH-1:0] stage2;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      stage1 <= {WIDTH{1'b0}};
+      stage2 <= {WIDTH{1'b0}};
+    end else begin
+      stage1 <= data_in;
+      stage2 <= stage1;
+    end
+  end
+
+  assign data_out = stage2;
+endmodule

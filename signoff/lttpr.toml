@@ -1,0 +1,36 @@
+include = "signoff/lttpr.limits.toml"
+design = "designs/lttpr.json"
+patience = 8
+
+[files]
+synth = "build/lttpr/synth/lttpr.v"
+odb = "build/lttpr/final/lttpr.odb"
+gds = "build/lttpr/final/lttpr.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lttpr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lttpr_shift.sdc"]
+
+[[macro]]
+name = "lttpr_lane"
+lef = "build/lttpr_lane/views/lttpr_lane.lef"
+gds = "build/lttpr_lane/final/lttpr_lane.gds"
+lib = { slow = "build/lttpr_lane/views/lttpr_lane_ss.lib", fast = "build/lttpr_lane/views/lttpr_lane_ff.lib", typical = "build/lttpr_lane/views/lttpr_lane_tt.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macro/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macro/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by location after synthesis"
