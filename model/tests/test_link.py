@@ -1,0 +1,133 @@
+import random
+import sys
+import unittest
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+
+from lttpr_model import framing, lane, link
+
+
+def classified_stream(generator, frame_count, cb_after=()):
+    blocks = []
+    for number in range(frame_count):
+        blocks.append(lane.Classified(framing.FS_BLOCK, "fs"))
+        for _ in range(framing.BLOCKS_PER_FRAME - 1):
+            blocks.append(lane.Classified(generator.getrandbits(132), "data"))
+        if number in cb_after:
+            blocks.append(lane.Classified(framing.CB_BLOCK, "cb"))
+    return blocks
+
+
+class CommandTest(unittest.TestCase):
+    def test_majority(self):
+        self.assertTrue(link.slot_is_cb([1, 1, 0, 0]))
+        self.assertTrue(link.slot_is_cb([0, 1, 0, 1]))
+        self.assertFalse(link.slot_is_cb([0, 0, 1, 0]))
+
+    def test_commands(self):
+        minimum = 6
+        cases = [
+            ([1, 1, 1, 1], [8, 9, 9, 10], link.DROP),
+            ([1, 1, 1, 1], [7, 9, 9, 10], link.PASS_CB),
+            ([1, 1, 0, 0], [8, 8, 8, 8], link.DROP),
+            ([1, 0, 0, 0], [8, 8, 8, 8], link.PASS),
+            ([0, 0, 0, 0], [5, 9, 9, 9], link.ADD),
+            ([1, 1, 1, 1], [5, 9, 9, 9], link.ADD),
+            ([0, 0, 0, 0], [6, 6, 6, 6], link.PASS),
+            ([0, 0, 0, 0], [12, 12, 12, 12], link.PASS),
+        ]
+        for bits, fills, command in cases:
+            self.assertEqual(link.compensation_command(bits, fills, minimum), command, (bits, fills))
+
+
+class CompensateTest(unittest.TestCase):
+    def setUp(self):
+        generator = random.Random(1)
+        self.lanes = [classified_stream(generator, 3, cb_after=(0,)) for _ in range(4)]
+
+    def data_of(self, number, frame):
+        start = 0 if frame == 0 else 24 * frame + 1
+        return [item.value for item in self.lanes[number][start:start + 24]]
+
+    def test_pass(self):
+        sent = link.compensate(self.lanes, [])
+        for number in range(4):
+            self.assertEqual(sent[number], [item.value for item in self.lanes[number]])
+
+    def test_drop(self):
+        sent = link.compensate(self.lanes, [link.PASS, link.DROP])
+        for number in range(4):
+            self.assertEqual(sent[number][:24], self.data_of(number, 0))
+            self.assertEqual(sent[number][24:48], self.data_of(number, 1))
+            self.assertEqual(len(sent[number]), 72)
+
+    def test_add(self):
+        sent = link.compensate(self.lanes, [link.PASS, link.ADD, link.ADD, link.PASS_CB])
+        for number in range(4):
+            self.assertEqual(sent[number][24:27], [framing.CB_BLOCK] * 3)
+            self.assertEqual(sent[number][27:51], self.data_of(number, 1))
+
+    def test_majority_cb_sent_clean_by_every_lane(self):
+        lanes = [list(blocks) for blocks in self.lanes]
+        lanes[1][24] = lane.Classified(framing.FS_BLOCK, "fs")
+        lanes[2][24] = lane.Classified(framing.CB_BLOCK ^ (1 << 40), "cb")
+        sent = link.compensate(lanes, [])
+        self.assertEqual([blocks[24] for blocks in sent], [framing.CB_BLOCK] * 4)
+
+    def test_drop_skips_own_frame_start(self):
+        lanes = [list(blocks) for blocks in self.lanes]
+        lanes[3][24] = lane.Classified(framing.FS_BLOCK, "fs")
+        sent = link.compensate(lanes, [link.PASS, link.DROP])
+        self.assertEqual(sent[3][24], lanes[3][25].value)
+
+
+class DeskewTest(unittest.TestCase):
+    def frame_starts(self, first, count=4):
+        return [first + round(framing.BLOCKS_PER_FRAME * 6.6 * number) for number in range(count)]
+
+    def test_release_within_window(self):
+        result = link.deskew([self.frame_starts(100), self.frame_starts(120),
+                              self.frame_starts(173), self.frame_starts(150)])
+        self.assertEqual((result.release_cycle, result.frame_index, result.timeouts), (174, [0, 0, 0, 0], []))
+
+    def test_late_lane_makes_the_others_skip(self):
+        # lane 1 locked too late for the frame start that the others hold
+        result = link.deskew([self.frame_starts(100), self.frame_starts(308),
+                              self.frame_starts(130), self.frame_starts(110)])
+        self.assertEqual(result.timeouts, [0, 3, 2])
+        self.assertEqual(result.frame_index, [1, 0, 1, 1])
+        self.assertEqual(result.release_cycle, 309)
+
+    def test_fixed_skew_beyond_the_window_never_releases(self):
+        self.assertIsNone(link.deskew([self.frame_starts(100), self.frame_starts(174),
+                                       self.frame_starts(120), self.frame_starts(100)]))
+
+    def test_same_frame_at_the_skew_limit(self):
+        # every lock phase over a whole frame, lane 3 up to 11 blocks behind lane 0
+        period = framing.BLOCKS_PER_FRAME * 6.6
+        for skew in (0, 20, 50, 72):
+            offsets = [0, skew // 3, skew // 2, skew]
+            for first in range(16):
+                first_frame = [(first >> lane_number) & 1 for lane_number in range(4)]
+                starts = [[round(offset + period * (frame + start)) for frame in range(4)]
+                          for offset, start in zip(offsets, first_frame)]
+                result = link.deskew(starts)
+                frames = {start + index for start, index in zip(first_frame, result.frame_index)}
+                self.assertEqual(len(frames), 1, (skew, first_frame))
+
+
+class CrossbarTest(unittest.TestCase):
+    def test_reset_value_is_identity(self):
+        self.assertEqual(link.remap_select(link.REMAP_RESET, 0), [0, 1, 2, 3])
+        self.assertEqual(link.remap_select(link.REMAP_RESET, 1), [0, 1, 2, 3])
+
+    def test_maps(self):
+        outputs = ["a", "b", "c", "d"]
+        self.assertEqual(link.crossbar(0x1B00, 1, outputs), ["d", "c", "b", "a"])
+        self.assertEqual(link.crossbar(0x1B00, 0, outputs), ["a", "a", "a", "a"])
+        self.assertEqual(link.crossbar(0x0093, 0, outputs), ["d", "a", "b", "c"])
+
+
+if __name__ == "__main__":
+    unittest.main()
