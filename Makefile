@@ -1,0 +1,99 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+export PLATFORM_DIR THREADS
+
+TECH := build/tech
+LANE := build/lttpr_lane
+LANE_RTL := rtl/lttpr_lane.v $(wildcard rtl/lane_*.v rtl/gf256_*.v) rtl/clock_gate.v rtl/cdc_sync.v rtl/reset_sync.v
+LANE_MACROS := fakeregfile_64x64 fakeregfile_128x64
+OPENROAD := openroad -no_init -no_splash -exit
+
+# A stage reruns when the content of its inputs changes. Each stage's inputs.md5 is rewritten only then, and the
+# stage depends on it rather than on the files' times.
+define inputs
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: tech lane lane-synth lane-floorplan lane-pdn lane-place lane-timing lane-check clean-lane FORCE
+
+lane: lane-place lane-timing lane-check
+tech: $(TECH)/longlife.sdc
+lane-synth: $(LANE)/synth/lttpr_lane.v
+lane-floorplan: $(LANE)/floorplan/lttpr_lane.odb
+lane-pdn: $(LANE)/pdn/lttpr_lane.odb
+lane-place: $(LANE)/place/lttpr_lane.odb
+lane-timing: $(LANE)/place/timing.rpt
+
+# long-life technology set
+$(TECH)/inputs.md5: scripts/longlife.tcl FORCE
+	$(inputs)
+
+$(TECH)/longlife.sdc $(TECH)/layers.tcl: $(TECH)/inputs.md5
+	TECH_DIR=$(TECH) MACROS="$(LANE_MACROS)" $(OPENROAD) scripts/longlife.tcl > $(TECH)/log 2>&1 || (tail -20 $(TECH)/log; exit 1)
+
+# lane partition
+$(LANE)/synth/inputs.md5: $(LANE_RTL) flow/synth.tcl flow/lttpr_lane.tcl FORCE
+	$(inputs)
+
+$(LANE)/synth/lttpr_lane.v: $(LANE)/synth/inputs.md5
+	LEVEL=lttpr_lane OUT_DIR=$(@D) yosys -c flow/synth.tcl > $(@D)/log 2>&1 || (tail -20 $(@D)/log; exit 1)
+
+$(LANE)/floorplan/inputs.md5: $(LANE)/synth/lttpr_lane.v flow/floorplan.tcl flow/kit.tcl flow/lttpr_lane.tcl \
+    constraints/lttpr_lane_flow.sdc $(TECH)/longlife.sdc $(TECH)/layers.tcl FORCE
+	$(inputs)
+
+$(LANE)/floorplan/lttpr_lane.odb: $(LANE)/floorplan/inputs.md5
+	LEVEL=lttpr_lane OUT_DIR=$(@D) TECH_DIR=$(TECH) NETLIST=$(LANE)/synth/lttpr_lane.v \
+	  $(OPENROAD) flow/floorplan.tcl > $(@D)/log 2>&1 || (tail -20 $(@D)/log; exit 1)
+
+$(LANE)/pdn/inputs.md5: $(LANE)/floorplan/lttpr_lane.odb flow/pdn.tcl flow/kit.tcl flow/lttpr_lane.tcl FORCE
+	$(inputs)
+
+$(LANE)/pdn/lttpr_lane.odb: $(LANE)/pdn/inputs.md5
+	LEVEL=lttpr_lane OUT_DIR=$(@D) TECH_DIR=$(TECH) IN_DB=$(LANE)/floorplan/lttpr_lane.odb \
+	  $(OPENROAD) flow/pdn.tcl > $(@D)/log 2>&1 || (tail -20 $(@D)/log; exit 1)
+
+$(LANE)/place/inputs.md5: $(LANE)/pdn/lttpr_lane.odb flow/place.tcl flow/kit.tcl flow/lttpr_lane.tcl \
+    constraints/lttpr_lane_flow.sdc $(TECH)/longlife.sdc $(TECH)/layers.tcl FORCE
+	$(inputs)
+
+$(LANE)/place/lttpr_lane.odb: $(LANE)/place/inputs.md5
+	LEVEL=lttpr_lane OUT_DIR=$(@D) TECH_DIR=$(TECH) IN_DB=$(LANE)/pdn/lttpr_lane.odb \
+	  $(OPENROAD) flow/place.tcl > $(@D)/log 2>&1 || (tail -20 $(@D)/log; exit 1)
+
+$(LANE)/place/timing.rpt: $(LANE)/place/lttpr_lane.odb flow/timing.tcl constraints/lttpr_lane_func.sdc
+	LEVEL=lttpr_lane OUT_DIR=$(@D) TECH_DIR=$(TECH) IN_DB=$(LANE)/place/lttpr_lane.odb \
+	  $(OPENROAD) flow/timing.tcl > $(@D)/timing.log 2>&1 || (tail -20 $(@D)/timing.log; exit 1)
+
+lane-check: $(LANE)/place/lttpr_lane.odb
+	LEVEL=lttpr_lane TECH_DIR=$(TECH) IN_DB=$(LANE)/place/lttpr_lane.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+clean-lane:
+	rm -rf $(LANE)/synth $(LANE)/floorplan $(LANE)/pdn $(LANE)/place
+
+include flow/lttpr.mk
+
+# continuous integration: the functional sign-off checks, the model's tests, the partition placed, and the early
+# constraint checks of both levels
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci model-test bench-lane bench-top early-lane early-top
+
+ci: model-test bench-lane bench-top lane-place lane-check early-lane early-top
+
+model-test:
+	python3 -m unittest discover -s model/tests
+
+bench-lane:
+	signoff run signoff/lttpr_lane.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/lttpr_lane.ci
+
+bench-top:
+	signoff run signoff/lttpr.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/lttpr.ci
+
+early-lane: $(LANE)/place/lttpr_lane.odb
+	signoff run signoff/lttpr_lane.toml --early $(LANE)/place/lttpr_lane.odb
+
+early-top: $(TOP)/synth/lttpr.v
+	signoff run signoff/lttpr.toml --early $(TOP)/synth/lttpr.v

@@ -1,0 +1,54 @@
+set top lttpr
+set partition lttpr_lane
+set top_files [lsearch -all -inline -not [lsort [glob rtl/lttpr_*.v]] rtl/$partition.v]
+set rtl_files [concat rtl/lttpr.v [lsearch -all -inline -not $top_files rtl/lttpr.v] [lsort [glob rtl/cdc_*.v]] rtl/clock_gate.v rtl/reset_sync.v]
+set macros {}
+set flow_sdc constraints/lttpr_flow.sdc
+set func_sdc constraints/lttpr_func.sdc
+
+# synthesis
+# The partition is read as a port-only stub written from its RTL, so that the top netlist holds it as a black box.
+lappend rtl_files build/lttpr/synth/${partition}_blackbox.v
+set kept_modules {lttpr_* *cdc_* reset_sync clock_gate}
+set clock_period 1000
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load 3.9
+
+# floorplan
+set aspect 2.4
+set core_margin 2.16
+set grid_rows 8
+set channel_target 6.0
+set channel_limit 12.0
+set rx_column 3.024
+set lane_halo_x 1.08
+set lane_halo_y 0.54
+set strip_target 30.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set pin_layer_east M4
+set pin_layer_north M5
+set link_units {u_link_control u_remap u_train_gen u_train_check}
+set apb_units {u_apb_regs/* u_apb_reset_sync/*}
+set gate_units {u_clock_control/*}
+set region_density 0.45
+set region_minimum 8.0
+
+# power grid
+set m7_width 0.544
+set m7_spacing 0.5
+set m7_pitch 10.8
+set m7_offset 2.0
+set mesh_width 1.6
+set mesh_spacing 3.8
+set mesh_pitch 10.8
+set mesh_offset 2.0
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# placement
+set place_density 0.6
+set place_overflow 0.2
+set scan_chains {core_clk 2 pclk 1}

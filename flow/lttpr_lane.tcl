@@ -1,0 +1,44 @@
+set top lttpr_lane
+set rtl_files [concat rtl/lttpr_lane.v [lsort [glob -nocomplain rtl/lane_*.v rtl/gf256_*.v]] rtl/clock_gate.v rtl/cdc_sync.v rtl/reset_sync.v]
+set macros {fakeregfile_64x64 fakeregfile_128x64}
+set flow_sdc constraints/lttpr_lane_flow.sdc
+set func_sdc constraints/lttpr_lane_func.sdc
+
+# synthesis
+# Units and wrappers stay whole for placement and reports, and the small helpers inside them are flattened so
+# that constants reach them.
+set kept_modules {*lane_* reset_sync *cdc_sync* clock_gate}
+set clock_period 1000
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load 3.9
+
+# floorplan
+# 167 rows give the 45.09 um height that stacks eight partitions and their channels in the die. The core
+# stops one row short of the top and bottom edges, so that the edge rails keep their vias. The width follows
+# from the area in steps of 0.432 um, a whole number of sites and of M5 tracks.
+set site_name asap7sc7p5t
+set outline_rows 167
+set core_inset_rows 1
+set utilization 0.53
+set utilization_tolerance 0.03
+set outline_step 0.432
+
+# Macros by master: left edge as a fraction of the width, and orientation. The pins are on the west side in
+# R0. The skew RAM faces west toward the rx writer at the west end, and the frame RAM faces east toward the
+# decoder that reads it. The syndrome unit's registered write port reaches the frame RAM round its far side.
+set macro_places {
+  fakeregfile_64x64 0.12 R0
+  fakeregfile_128x64 0.50 MY
+}
+set macro_halo 2.0
+set macro_edge_gap 14.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set pin_layer M4
+
+# power grid
+set strap_pitch 5.4
+
+# placement
+set place_density 0.62
+set scan_chains {core_clk 3 rx_clk 1}
