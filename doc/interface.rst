@@ -96,7 +96,8 @@ reference model compare every byte:
 4. Else the codeword fails and no byte of it is changed.
 
 For v of 1 or 2 the locator is L(x) = 1 + L1 x + L2 x^2. Position i (0 to 197) is a root when L(alpha^-i) = 0. Every
-root found changes its byte by the Forney value e = X (S0 + (S1 + S0 L1) X^-1) / L1 with X = alpha^i. Data bytes are
+root found changes its byte by the Forney value e = X (S0 + (S1 + S0 L1) X^-1) / L1 with X = alpha^i, where the
+inverse of 0 is taken as 0. Data bytes are
 changed at every root found, even in a codeword that later fails. The codeword fails when the number of roots among
 the 198 positions differs from v, or when the parity regenerated from the corrected data bytes differs from the
 corrected received parity. A codeword that fails is sent with its parity bytes as received. A codeword that does not
@@ -118,7 +119,7 @@ Frame lock
 Under block lock, the distance d of a block is the number of payload bits in which it differs from the FS code. A lane
 without frame lock takes the first control block with d of 8 or less as a frame start, and has frame lock from there.
 With frame lock, block 24 after a frame start is a boundary slot. A boundary block is a frame start if d is below 64 and
-a CB otherwise (the nearer code, with a tie to FS). A CB is followed by another boundary slot. A boundary block with d
+a CB otherwise, so a tie at 64 counts as a CB. A CB is followed by another boundary slot. A boundary block with d
 from 33 to 95 is a miss, but is still classified by the nearer code. Four misses in a row, or loss of block lock, end
 frame lock. No block outside a boundary slot is classified.
 
@@ -127,7 +128,8 @@ Training pattern
 
 A training stream is framed like data (an FS block, 23 data blocks, and a CB after every 16th frame) with no parity.
 The payload bits of all data blocks, taken in order, are the PRBS-31 sequence b[n] = b[n-28] XOR b[n-31], which runs on
-across blocks and frames and is skipped over FS blocks and CBs. The generator starts from 31 ones. The checker is
+across blocks and frames and is skipped over FS blocks and CBs. The generator's state before the first payload bit is 31 ones, so the first 28
+payload bits are 0. The checker is
 self-synchronizing. It predicts each data block's 128 payload bits from the last 31 payload bits of the data block
 before it and counts one pattern error for each data block that differs from the prediction. The first data block after
 lock or after an FS, CB or idle block that followed a disable is not checked.
@@ -300,7 +302,7 @@ and is driven to or from the link control in the top.
    * - ``comp_command``
      - in
      - 2
-     - 0 pass, 1 drop, 2 add; sampled in the cycle of the boundary slot's block time
+     - 0 pass as a frame start, 1 drop, 2 add, 3 pass as a CB; sampled in the cycle of the boundary slot's block time
    * - ``tx_data``
      - out
      - 20
@@ -328,7 +330,7 @@ and is driven to or from the link control in the top.
    * - ``event_corrected``
      - out
      - 3
-     - nonzero for one cycle per frame: symbols corrected in that frame (0 to 4)
+     - nonzero for one cycle per frame: roots found in the codewords of that frame that did not fail (0 to 4)
    * - ``event_failed``
      - out
      - 2
@@ -367,12 +369,14 @@ the majority of the four ``comp_slot_cb`` bits (two of four is a CB), and the lo
 
 * drop, when the slot holds a CB and the lowest fill is above the band (minimum fill + 1);
 * add, when the lowest fill is below the minimum fill;
-* pass otherwise.
+* pass as a CB, when the slot holds a CB otherwise;
+* pass as a frame start otherwise.
 
 A lane given drop skips the slot's block, whatever its own copy is, and sends the next block in that block time. A lane
 given add sends a clean CB in that block time and leaves the slot's block in the buffer, so that the next block time
-is again a boundary slot. A lane given pass sends the slot's block. A slot whose majority is a CB is sent as a clean CB
-by every lane. The minimum fill is fixed by the skew buffer's design and given in the plan.
+is again a boundary slot. A lane given a pass sends the slot's block as the command says, a CB
+(clean) or a frame start, whatever its own copy. After a drop, the block that takes the slot's block time is
+classified by the lane's own copy. The minimum fill is fixed by the skew buffer's design and given in the plan.
 
 When a lane of a sending link loses frame lock, the link control pulses ``deskew_skip`` to all four lanes, lowers
 ``status_link_up`` and deskews again. A frame that a lane cannot complete because its buffer runs empty is completed

@@ -1,0 +1,749 @@
+Plan
+====
+
+Design
+------
+
+The block is the datapath of a standalone DisplayPort 2.1 UHBR20 retimer (LTTPR) for two four-lane links with
+128b/132b coding and RS FEC. It is built on ASAP7 at 1.0 GHz in two levels. Eight identical lane partitions
+(``lttpr_lane``, instances ``u_lane_0`` to ``u_lane_7``) each receive, deskew, correct and retransmit one lane. The top
+(``lttpr``) holds the link control, the lane-remap crossbars, training pattern generation and checking, the error
+counters and the APB4 register file that the chip's AUX controller programs. Lanes 0 to 3 form link A and lanes 4 to 7
+link B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Copies
+     - Standard cells (estimate)
+     - SRAM macros
+   * - ``lttpr_lane``
+     - 8
+     - 22,000
+     - ``fakeregfile_64x64``, ``fakeregfile_128x64``
+   * - ``lttpr``
+     - 1
+     - 12,000
+     - none outside the partitions
+   * - Total
+     -
+     - 188,000
+     - 16
+
+Data flow
+~~~~~~~~~
+
+A receive word (``rx_data_N``, 20 bits) arrives on the lane's recovered clock ``rx_clk_N`` at the west edge and goes
+straight into partition N. There the lane finds block lock on the sync headers, assembles 132-bit blocks, follows frame
+boundaries by position, and tags each boundary block as a frame start or a compensation block (CB). The blocks are
+written into the skew buffer, which carries them into ``core_clk``, absorbs the skew between lanes and lets the link add
+or drop CBs. When all four lanes of a link hold a frame start at their read heads, the link control releases them
+together, and from then on each lane reads one block every 6.6 cycles.
+
+Behind the skew buffer the decoder turns blocks into bytes and forms the syndromes while the frame is written into the
+frame buffer. The locator is solved as soon as the frame is complete, and the bytes are corrected as they are read back
+in output order. Parity is regenerated, the bytes are packed back into 20-bit words, and the word leaves the partition
+on ``tx_data``. In the top, each link's four words pass the remap crossbar and the training mux into the TX output
+register and leave the east edge as ``tx_data_N``. Nothing in the path applies back-pressure, and each lane sends one
+word per cycle.
+
+Line format
+-----------
+
+A lane carries a continuous stream of 132-bit blocks, each a 4-bit sync header and 128 payload bits. Twenty-four blocks
+form one FEC frame of 3,168 bits, which holds two interleaved RS(198,194) codewords over GF(256). The frame is 396
+bytes, the even bytes in codeword 0 and the odd bytes in codeword 1, and its last 8 bytes are parity. A block takes 6.6
+receive words and a frame 158.4, so a frame spans 159 cycles. The first block of each frame is a control block with the
+frame-start (FS) code.
+
+The far-end transmitter sends one CB after every 16th frame. A CB belongs to no codeword. It is 16.5 bytes long, so the
+frame after it sits 4 bits off the byte grid. The retimer may drop or add a CB only at a frame boundary, and always in
+all four lanes of a link together.
+
+After frame lock, boundaries are found by position, and each boundary block is classified by the nearer of the FS and CB
+codes, which are complements of each other. A bit error in either block therefore neither loses the frame nor turns a CB
+into a frame start. CBs are retransmitted with the clean code. Training patterns are framed the same way, with a PRBS-31
+payload and no parity. The header values, codes, field polynomial, bit and byte order, lock rules and the pattern are
+defined in Interface, Line format.
+
+Lane partition
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``lane_rx_align``
+     - rx
+     - Input register, sync-header hunt, block lock and loss of lock, barrel alignment of 20-bit words into 132-bit
+       blocks, frame lock by position and boundary classification.
+   * - ``lane_skew_buffer``
+     - rx, core
+     - Asynchronous FIFO around ``u_skew_ram`` with Gray-coded pointers. The payload is stored as two 64-bit entries per
+       block, and the header and tags in a 32-entry flop sideband.
+   * - ``lane_skew_read``
+     - core
+     - Holds at a frame start until ``deskew_release``, drops, passes or adds a CB at each boundary slot on the link's
+       command, paces one block every 6.6 cycles and reports its fill.
+   * - ``lane_fec_syndrome``
+     - core
+     - Block-to-byte gearbox at P bytes per cycle, the eight syndromes (four per codeword), and the frame write into
+       ``u_frame_ram``.
+   * - ``lane_fec_solve``
+     - core
+     - Error locator and evaluator for t = 2 in closed form, pipelined, with parallel inverters for the determinant,
+       the Forney denominator and the single-error case.
+   * - ``lane_fec_correct``
+     - core
+     - Chien search and Forney values at P positions per cycle in output order, and correction of the bytes read back
+       from ``u_frame_ram``.
+   * - ``lane_fec_parity``
+     - core
+     - Regenerates the 8 parity bytes over the corrected data and compares them with the corrected received parity.
+   * - ``lane_tx_pack``
+     - core
+     - Packs bytes back into 20-bit words on 4-bit boundaries, inserts CBs from their tag, and holds the output
+       register ``tx_data``.
+   * - ``lane_control``
+     - core
+     - Configuration, the ``rx_clk`` gate, status and event outputs.
+
+Each unit's latency budget is given in the Latency table below.
+
+Decoder
+~~~~~~~
+
+The decoder's width is set by the parameter ``FEC_BYTES`` (P), the number of bytes handled per cycle. It is planned at
+4, and 3 to 6 are accepted. P sets the syndrome update width, the Chien and Forney positions per cycle and the parity
+regeneration width. With even P each codeword gets P/2 bytes in each cycle, and each loop multiplies by one constant.
+With odd P a codeword gets alternately more and fewer bytes, so each loop selects between two constants. The syndrome
+update and the Chien register update each close in one cycle. The evaluation sums and zero tests are pipelined outside
+the loops.
+
+The rates are set by the line. A lane brings 20 bits, or 2.5 bytes, per cycle, so P = 3 is the least that keeps up.
+At P = 4 the Chien search covers the 396 positions of a frame in 396 / 4 = 99 cycles. The 388 data bytes leave at 2.5
+bytes per cycle over 388 / 2.5 = 155 cycles, so the search ends, and each codeword's outcome is known, well before the
+parity bytes leave. P = 4 is the smallest even value that keeps up. P = 5 does not divide 396 and would leave a
+partial last cycle.
+
+Correction streams behind the Chien search. A codeword that does not fail is sent with its regenerated parity. A
+codeword that fails keeps its received parity, so the sink's decoder sees it as uncorrectable, as it would without the
+retimer. Note that a byte changed at a root found before the failure was known stays changed. This is accepted because
+such a codeword already held three or more errors. The exact decoding rule is in Interface, Reed-Solomon code. With FEC
+off (training) the same path forwards frames unchanged at the same latency.
+
+Frame N+1's first Chien results appear about 6 cycles before frame N's parity leaves. The results are held in two sets,
+one per frame slot, to avoid applying them to frame N's parity decision.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Clock
+     - Function
+   * - ``lttpr_link_control``
+     - ``u_link_control_a``, ``u_link_control_b``
+     - core, root
+     - Deskew release and time-out, compensation commands, re-deskew after a lane's lock loss or missed frame start.
+   * - ``lttpr_remap``
+     - ``u_remap_a``, ``u_remap_b``
+     - core, link gate
+     - 4x4 crossbar of 20-bit lanes, registered in and out, with the training mux ahead of the TX output register.
+   * - ``lttpr_train_gen``
+     - ``u_train_gen_a``, ``u_train_gen_b``
+     - core, link gate
+     - Framed PRBS-31 pattern, one stream per link sent on all four lanes.
+   * - ``lttpr_train_check``
+     - ``u_train_check_a``, ``u_train_check_b``
+     - core, link gate
+     - PRBS-31 checker per lane on the partition output, used with FEC off.
+   * - ``lttpr_counters``
+     - ``u_counters``
+     - core, root
+     - Saturating counters per lane (corrected symbols, failed codewords, lock losses, fill alarms, pattern errors) and
+       per link (deskew time-outs), and the interrupt events.
+   * - ``lttpr_clock_control``
+     - ``u_clock_control``
+     - core, root
+     - Root clock gates for the eight partitions and the two links' top logic, lane resets, the link enable and
+       disable sequences and the running configuration.
+   * - ``lttpr_apb_regs``
+     - ``u_apb_regs``
+     - pclk
+     - APB4 register file, interrupt status and enable, ``irq``.
+
+Link control, the counters and the core end of each handshake run on the ungated root clock, with fine-grained enable
+gating. Counter reads and configuration writes therefore complete while both links are idle. Configuration takes effect
+only when its link is enabled. The registers are listed in Interface, Registers.
+
+Latency
+-------
+
+The latency from a receive word to its transmit word, excluding the deskew wait, must be at most 220 cycles without
+contention. The figures below are the planned budget per stage. They have not yet been checked against the
+pipelines of the lane units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Units
+     - Cycles
+   * - RX register, alignment, boundary tag
+     - ``lane_rx_align``
+     - 4
+   * - Skew buffer write, pointer synchronization, read at minimum fill
+     - ``lane_skew_buffer``, ``lane_skew_read``
+     - 12
+   * - Compensation band (fill up to one block above minimum)
+     - ``lane_skew_read``
+     - 7
+   * - Block-to-byte gearbox and drain of the last block, syndrome, frame buffer write
+     - ``lane_fec_syndrome``
+     - 6
+   * - Frame arrival
+     - ``lane_fec_syndrome``
+     - 159
+   * - Final syndromes, locator, first Chien results
+     - ``lane_fec_solve``, ``lane_fec_correct``
+     - 10
+   * - Frame buffer read, correction, parity
+     - ``lane_fec_correct``, ``lane_fec_parity``
+     - 6
+   * - Byte-to-word gearbox, partition output register
+     - ``lane_tx_pack``
+     - 4
+   * - Crossbar in, crossbar out, training mux, TX output register
+     - ``lttpr_remap``
+     - 3
+   * - Total
+     -
+     - 211
+
+The margin is 9 cycles, so a stage that grows must be paid for in another. Frame arrival is fixed by the line, since the
+last byte of a codeword pair is received 159 cycles after its first. The sustained workload of the testbench reports the
+measured figure as ``latency_cycles``, and also ``tx_words_per_kcycle``, which must be at least 1,000.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Domain
+   * - ``core_clk``
+     - top, east edge, mid-height
+     - 1.000 ns
+     - Transmit side and all core logic, gated per partition and per link at the root.
+   * - ``rx_clk_0`` to ``rx_clk_7``
+     - top, west edge, at partition N (partition pin ``rx_clk``)
+     - 1.000 ns
+     - Recovered receive clock of lane N, asynchronous to ``core_clk``, up to 300 ppm from nominal. The four lanes of
+       a link share one frequency.
+   * - ``pclk``
+     - top, north edge
+     - 10.0 ns
+     - APB, asynchronous to the core.
+
+Every clock is defined on its port under these names. Mode ``func`` times the clocks at the periods above. Mode
+``shift`` times each clock at 10 ns with ``scan_en`` and ``scan_mode`` held at 1 by case analysis. The flow's own repair
+uses one SDC in which ``scan_en`` and ``scan_mode`` are left free, to avoid hiding the shift hold paths through clock
+gates from repair. The clock uncertainty is 30 ps for setup and 8 ps for hold.
+
+Crossings
+~~~~~~~~~
+
+Every crossing goes through a wrapper: ``cdc_sync`` (two flops per bit, for levels and Gray codes), ``cdc_handshake``
+(multi-bit transfer with request and acknowledge toggles), ``cdc_pulse`` (events merged into a handshake) and
+``reset_sync``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - Lane blocks
+     - rx
+     - core
+     - ``lane_skew_buffer``. Payload in ``u_skew_ram`` and header and tags in the flop sideband, written on ``rx_clk``
+       and read on ``core_clk`` only after the synchronized write pointer covers the entry.
+   * - Write pointer, read pointer
+     - rx, core
+     - core, rx
+     - Gray-coded block pointers through ``cdc_sync``.
+   * - Block and frame lock
+     - rx
+     - core
+     - ``cdc_sync`` (levels).
+   * - Lock loss and overflow events
+     - rx
+     - core
+     - One toggle per event through ``cdc_sync``. The core forms a one-cycle pulse from each change.
+   * - ``config_rx_clock_enable``
+     - core
+     - rx
+     - ``cdc_sync`` on the ungated ``rx_clk``, ahead of the lane's ``rx_clk`` gate.
+   * - Lane reset
+     - core
+     - core, rx
+     - ``reset_sync`` in each domain of the partition.
+   * - ``core_rst_n``, ``presetn``
+     - pin
+     - core, pclk
+     - ``reset_sync`` in both domains for each reset.
+   * - Configuration writes, counter clear, counter reads
+     - pclk
+     - core
+     - ``cdc_handshake`` (``u_command_handshake``), 26-bit command and 16-bit response.
+   * - Interrupt events
+     - core
+     - pclk
+     - ``cdc_pulse`` (``u_irq_event_pulse``). Events that arrive during a transfer are merged into the next one, which
+       is harmless because the status bits are sticky.
+   * - Link status (link up, block and frame lock)
+     - core
+     - pclk
+     - ``cdc_sync`` (``u_link_status_sync``, levels).
+
+Resets
+------
+
+``core_rst_n`` resets the datapath and ``presetn`` the APB domain. Each is asserted asynchronously and released through
+a two-stage synchronizer in each domain that it resets (core and pclk at the top, core and rx in each partition).
+``core_rst_n`` is also synchronized into pclk and ``presetn`` into core, and either one resets both ends of each
+handshake, so that no handshake is left half done. All other flops use a synchronous reset, because the ASAP7 scan flop
+(``SDFH``) has no reset pin. Each root gate and rx gate is held open while its domain's reset is asserted, so that the
+synchronous resets behind it take effect. While a domain is in reset its ports accept nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - core (``core_rst_n``)
+     - Every lane returns to hunting, link control returns to idle, the counters clear and ``tx_data_N`` is 0. Received
+       words are discarded. An APB access that crosses to the core completes with ``apb_pslverr``. The registers keep
+       their values, and the links are enabled again from ``LINK_CONTROL`` once the core is out of reset.
+   * - APB (``presetn``)
+     - The registers return to their defaults, which disables both links through their disable sequence. The counters
+       keep their values. ``apb_pready`` stays low until the pclk domain is released.
+   * - A lane's rx domain
+     - The rx domain has no reset pin. It is reset with its lane, by ``core_rst_n`` or by the link's sequence, and
+       writes nothing into the skew buffer while in reset.
+   * - A link (``ENABLE_x`` cleared)
+     - The link's lanes and its top datapath logic are reset as described below. Counters and configuration are not
+       part of a link's reset.
+
+The SRAMs are not reset. Their pointers are, so that no entry is read before it has been written after a reset. The
+exact outcomes at the ports, including accesses in the first cycle after a reset, are given in Interface, Resets and
+link enable.
+
+Link disable and enable
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A disabled link is held in reset. On disable, the link's partition gates, rx gates and top gate stay open while its four
+lanes and its top datapath logic are held in reset for 16 core cycles, which is more than three cycles of each clock.
+The gates then close. On enable, the gates open, the lanes are held in reset for 16 core cycles with ``rx_clk``
+running, and the reset is then released through the lanes' synchronizers. The running configuration (FEC enable,
+training, remap) is taken from the registers at the start of the enable. The lanes then hunt, lock and deskew again. An
+enable that arrives during the disable sequence waits until the sequence completes.
+
+The lane reset pin is the AND of ``core_rst_n`` and the link's release flop, so that a core reset reaches the lanes at
+once and its release is timed by the sequence.
+
+Deskew and compensation
+-----------------------
+
+A lane with frame lock writes each block into its skew buffer. The read side discards blocks up to a frame start and
+holds there. Once the frame start and at least the minimum fill are in the buffer, the lane asserts ``deskew_held``.
+The link control releases the link in the cycle after all four lanes hold. After release the four lanes read in the
+same cycles. The signal protocol is given in Interface, Deskew and compensation protocol.
+
+Fill is counted as the lane reports it on ``fill_level``, in blocks left in the buffer after the block time's read. The
+minimum fill is 1 block, so at each read the block being read and one block behind it are visible to the core side.
+The second block covers the phase between the rx and core block times and the pointer synchronization.
+
+The accepted skew is 11 blocks (73 cycles). A lane that has held for more than 73 cycles without a release is told to
+skip to its next frame start, and a deskew time-out is counted. The window follows from the frame length. Frame k
+reaches the last lane at most 11 blocks after the first, and a lane that holds frame k times out at most 11 blocks after
+it began to hold. No lane can still hold frame k after 22 blocks, while frame k + 1 reaches the first lane 24 blocks
+after frame k did. The link therefore cannot be released with its lanes a frame apart.
+
+Compensation
+~~~~~~~~~~~~
+
+At each boundary slot the link control issues one command to all four lanes. It takes the slot's content as the
+majority of the four lanes (two of four count as a CB) and compares the lowest lane fill with the band:
+
+* Drop, when the slot holds a CB and the lowest fill is above 2 blocks (minimum fill + 1).
+* Add, when the lowest fill is below 1 block.
+* Pass otherwise.
+
+The lowest fill is steered into the band of 1 to 2 blocks. The earlier lanes carry their skew as extra fill, which is
+the deskew wait and is not part of the latency. The highest fill serves only as an overflow alarm. Steering by the
+highest fill instead would let every lane's fill climb toward the drop threshold at +300 ppm and add about 112 cycles
+of latency.
+
+The drop rate is checked against the drift. The receive and core clocks are each within 300 ppm of nominal, so the worst
+offset between them is 600 ppm. Over a frame of 158.4 cycles that is 158.4 x 600e-6 = 0.095 cycles of drift, and one
+block (6.6 cycles) accumulates in 6.6 / 0.095 = 69 frames. The far end offers a CB to drop every 16 frames, which is
+more than four times the rate needed. An add can be made at any boundary slot, so the slow case has still more room.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Write clock
+     - Read clock
+     - Use
+   * - ``u_skew_ram``
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - ``rx_clk``
+     - ``core_clk``
+     - 32 blocks of payload
+   * - ``u_frame_ram``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - ``core_clk``
+     - ``core_clk``
+     - two frames of 50 entries, one arriving and one being corrected
+
+Each macro sits behind a wrapper (``lane_ram_64x64``, ``lane_ram_128x64``) with the project's behavioural model, because
+the kit's model has other ports. Each wrapper gates the macro's write and read clocks per access. The Liberty charges
+1.345 pJ per clock edge, which would come to 5.4 mW a macro if both clocks ran every cycle. Read data (218 ps clock to
+output) is registered before any logic. The macros' Liberty is typical only, so every figure that rests on them is an
+estimate.
+
+Skew buffer capacity
+~~~~~~~~~~~~~~~~~~~~
+
+A block's 128 payload bits take two 64-bit entries, so the 64 entries hold 32 blocks. The highest occupancy in normal
+operation is built up as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Blocks
+   * - Block being read
+     - 1
+   * - Minimum fill
+     - 1
+   * - Compensation band
+     - 1
+   * - Growth while a drop waits for a CB (16 frames x 0.095 cycles = 1.5 cycles, within one block)
+     - 1
+   * - Lane skew
+     - 11
+   * - Block in write and pointer synchronization
+     - 1
+   * - Highest occupancy in normal operation
+     - 16
+   * - Margin
+     - 16
+   * - Capacity
+     - 32
+
+The overflow alarm is raised at the capacity. A block that arrives while the write side sees 32 blocks is discarded and
+``event_fill_alarm`` pulses. The write side sees the read pointer late, so its fill is never lower than the true one and
+no overflow is missed. The margin is large because ``fakeregfile_64x64`` is the smallest register file in the kit that
+holds 16 blocks (the 32x46 macro would hold 10).
+
+Frame buffer capacity
+~~~~~~~~~~~~~~~~~~~~~
+
+A frame of 3,168 bits takes 3,168 / 64 = 49.5 entries, rounded to 50. Two frame slots (100 of the 128 entries) are
+enough. Frame N is read for correction while frame N+1 is written into the other slot. Frame N+2 then reuses frame N's
+slot and writes entry k about 317 + 3.2k cycles after frame N began, while frame N's entry k was read at about 169 +
+3.2k. Each entry is therefore read about 148 cycles before it is overwritten, even with frames back to back (estimate,
+from the latency budget).
+
+Floorplan
+---------
+
+The die is a rectangle of about 1:2.4 (width to height). The eight partitions are stacked north to south in one column
+along the west edge, lane 0 at the north, with plain channels of 6 um between them (at most 12 um is allowed). A column
+of rows 3 um wide between the west edge and the partitions holds the RX port buffers. The top logic is placed in a strip
+along the partitions' east side, the full height of the die.
+
+Data flows west to east. The RX pins enter each partition on its west edge, and the TX pins leave the strip's east edge
+at the height of their lane. Each link's crossbar, link control and training units are placed in the strip at the middle
+of its four partitions, so that no lane bus crosses more than two partitions' height. The APB register file is placed at
+the north end of the strip, under the APB pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Level
+     - Edge
+   * - ``rx_clk_N``, ``rx_data_N``
+     - top
+     - west, at partition N
+   * - ``tx_data_N``
+     - top
+     - east, at partition N
+   * - ``core_clk``, ``core_rst_n``
+     - top
+     - east, mid-height
+   * - ``pclk``, ``presetn``, ``apb_*``, ``irq``, ``status_*``, scan
+     - top
+     - north
+   * - ``rx_clk``, ``rx_data``
+     - partition
+     - west
+   * - all other signal pins, scan included (60 pins)
+     - partition
+     - east, ``core_clk`` at the middle
+
+Partition outline and die
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition is wide and short, so that its pipeline runs west to east and the strip stays narrow. Its outline is fixed
+at RTL freeze from the planned size at 53% utilization. The height must be a whole number of 0.27 um rows, and it is
+chosen so that the strip comes out near 30 um wide. All figures below are estimates until synthesis and floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Standard cells
+     - 22,000 x 0.12 um²
+     - 2,640 um²
+   * - SRAMs
+     - 8.36 x 28.0 + 8.36 x 33.6 um
+     - 515 um²
+   * - Partition area
+     - (2,640 + 515) / 0.53
+     - about 6,000 um²
+   * - Partition outline
+     - 167 rows of 0.27 um, 133 um wide
+     - 133 x 45.09 um
+   * - Die height
+     - 8 x 45.09 + 7 channels x 6 um = 403 um, with core margins
+     - about 420 um
+   * - Die width
+     - 420 / 2.4
+     - about 175 um
+   * - Strip width
+     - 175 - 3 (RX column) - 133 (partition) - margins
+     - about 30 um
+
+The strip holds about 1,440 um² of cells (12,000 x 0.12 um²) in about 12,600 um², so it is mostly wiring for the lane
+buses and the clock trunks.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Inside a partition, the rx logic and ``u_skew_ram`` are placed at the west end, ``u_frame_ram`` in the middle, and the
+decoder, parity and output register at the east end. A macro's pins are all on one long edge (M4). Each macro stands
+upright (28.0 and 33.6 um of the 45.09 um height) and is turned with its pins toward the logic that uses it most. A path
+to the far side gets a register stage, counted in the latency table. Along the rows, a macro is placed flush with the
+core edge or at least 14 um from it, because shorter row segments get no tap cells. The rule does not apply north to
+south, where the frame RAM leaves only 11.5 um.
+
+Clock plan
+----------
+
+``core_clk`` enters at mid-height on the east edge. The root buffer and the clock-gate bank are placed beside the pin.
+The bank holds ten gates, one per partition and one per link's top logic, and their enable flops are on the ungated
+root. Each gate drives its own trunk, on M7 north and south along the strip and on M6 west into the partition's
+``core_clk`` pin. Gating whole partitions this close to the root is what the idle limit needs, and keeping the enable
+flops beside the gates keeps the enable paths short.
+
+The eight partition trunks are balanced to the longest, because one timing model serves all eight copies. The longest
+goes to partition 0 or 7, about 180 um north or south and 35 um west, or 215 um in all. Unbalanced, the trunks would
+differ by about 150 um, which is 40 to 60 ps at SS. Inside a partition the trunk runs on M6 west across it, with
+branches on M5, and the leaves use M2 to M4.
+
+Each ``rx_clk_N`` runs from its west-edge pin, through its port buffer in the RX column, straight into partition N. A
+gate beside the partition pin stops it while the lane is disabled.
+
+The top's flops that capture partition outputs are balanced to the partitions' insertion delay. That delay is taken from
+the partition timing models, which are written one corner per session from an SDC without ``set_driving_cell``.
+``write_timing_model`` otherwise counts the clock port's driving cell into every arc (25 ps on ASAP7), and with several
+corners loaded every model gets the slow clock-to-output.
+
+At least 90% of trunk length must be on the trunk layers, and clock slew must be at most 60 ps at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Trunk layers
+     - Signal layers
+     - Supply layers
+   * - ``lttpr_lane``
+     - M5, M6
+     - M2 to M6
+     - M5, M6
+   * - ``lttpr``
+     - M6, M7
+     - M2 to M7
+     - M8, M9
+
+M1 carries only cell pins and rails, so signal routing starts on M2.
+
+Scan
+----
+
+Every flop is a scan flop except the reset synchronizers. The flops are swapped to scan flops after synthesis and
+stitched by location, so the RTL ties ``scan_out`` to 0. Chains stay within one clock domain, hold at most about 1,500
+flops, and never end on a synchronizer's first stage. Every clock gate takes ``scan_en`` on its test enable, and in mode
+``shift`` the reset synchronizers are bypassed by ``scan_mode``, which holds the synchronous resets inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top chain
+     - Source
+     - Clock
+   * - 4k + c, c = 0 to 2
+     - chain c of partition k
+     - ``core_clk`` (partition k's gate)
+   * - 4k + 3
+     - chain 3 of partition k
+     - ``rx_clk_k``
+   * - 32, 33
+     - top
+     - ``core_clk``
+   * - 34
+     - top
+     - ``pclk``
+
+Each partition's chains come out on its own scan ports on the east edge and from there to the top's ports on the north
+edge.
+
+Power
+-----
+
+Partitions have M1 and M2 rails, M5 and M6 straps, and supply pins on M6. The top adds M7 straps and an M8 and M9 mesh.
+It is fed from points on M9 that model the chip's bump array, one bump per rail every 50 um, each taken as the strap
+points under a 16 um pad.
+
+IR drop
+~~~~~~~
+
+The static drop limit of 2.5% per rail is shared between the levels, because a partition's drop adds to the drop at
+its supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Static drop limit
+   * - ``lttpr_lane``, from its M6 pins
+     - 0.8%
+   * - ``lttpr``, from the bumps to the partition pins and its own cells
+     - 1.7%
+   * - Total
+     - 2.5%
+
+Each SRAM is taken at 1.5 mW. With per-access clock gating each macro's clocks run about 30% of the cycles (two entries
+per 6.6-cycle block in the skew buffer, 50 entries per 158.4 cycles in the frame buffer), which gives about 0.3 x 5.4 =
+1.6 mW from the Liberty (estimate). Where the workload gives less than 1.5 mW, the sign-off configuration adds the
+difference. The SRAM power is not added twice. Two macros at 1.5 mW put 0.5 W/mm² into a 6,000 um² partition, against
+1.8 W/mm² had the clocks run freely.
+
+Idle power
+~~~~~~~~~~
+
+The standard-cell power with both links idle must stay within 15% of the power in the sustained workload. Every
+partition and both links' top datapath logic are gated at the root, and the rx clocks at their partition pins. With both
+links idle the following still switch:
+
+* the root buffer and the ten gates of the bank
+* link control, clock control and the core ends of the handshakes
+* the counters, behind their enables
+* the APB domain on ``pclk`` at 100 MHz
+* the RX port buffers and the nets up to the rx gates, if the SerDes keeps its recovered clocks running
+
+The logic left on the clock is about 4,000 of the 188,000 cells (estimate). Leakage of the whole block counts in the
+idle figure as well, and it grows with the SLVT share. The ratio is measured from the idle and workload runs of the
+testbench.
+
+Long-life technology set
+------------------------
+
+A script derives the set from the installed kit at build time. It writes the constraint fragment that every mode reads
+and the flow's layer settings, which are listed under Clock plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - Cell delay derate, late
+     - 1.1025 (5% OCV and 5% aging)
+   * - Cell delay derate, early
+     - 0.95
+   * - Net delay derate
+     - 1.05 late, 0.95 early
+   * - Derate on typical-only SRAMs
+     - 1.155 late (10% OCV and 5% aging), 0.90 early
+   * - Maximum transition
+     - 120 ps on data, 60 ps on clock paths
+   * - Timing corners
+     - SS (0.63 V, 100 C) for setup and hold, FF (0.77 V) for hold
+
+The base library is LVT, with flops and clock buffers in LVT. SLVT is allowed on critical paths up to 28% of the cells,
+and RVT on hold buffers.
+
+Figures from runs
+-----------------
+
+The figures marked as estimates above are replaced from runs. The following are measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured by
+   * - Latency (``latency_cycles``)
+     - at most 220 cycles
+     - testbench workload
+   * - Throughput (``tx_words_per_kcycle``)
+     - at least 1,000
+     - testbench workload
+   * - Partition cells and outline
+     - 22,000 cells at 53%
+     - synthesis and floorplan
+   * - Partition insertion delay and trunk balance
+     -
+     - clock tree of both levels
+   * - Trunk-layer share
+     - at least 90%
+     - routed database of both levels
+   * - SLVT share
+     - at most 28% of cells
+     - final netlist of both levels
+   * - Idle-power ratio
+     - at most 15%
+     - idle and workload activity
+   * - SRAM power (``macro_power_mw``)
+     - 1.5 mW each
+     - sign-off power run of the partition
+   * - Static IR drop
+     - 0.8% partition, 1.7% top
+     - sign-off at each level
