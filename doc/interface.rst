@@ -120,7 +120,9 @@ Under block lock, the distance d of a block is the number of payload bits in whi
 without frame lock takes the first control block with d of 8 or less as a frame start, and has frame lock from there.
 With frame lock, block 24 after a frame start is a boundary slot. A boundary block is a frame start if d is below 64 and
 a CB otherwise, so a tie at 64 counts as a CB. A CB is followed by another boundary slot. A boundary block with d
-from 33 to 95 is a miss, but is still classified by the nearer code. Four misses in a row, or loss of block lock, end
+from 33 to 95 is a miss, but is still classified by the nearer code. When a boundary block taken as a frame start was a
+miss, a block with d of 32 or less right after it is taken as the frame start instead, so that a CB
+corrupted past the nearer-code rule does not shift the lane's frame by one block. The link's majority then sends the first of the two as a CB. Four misses in a row, or loss of block lock, end
 frame lock. No block outside a boundary slot is classified.
 
 Training pattern

@@ -180,11 +180,16 @@ module lane_rx_align (
   wire nearer_fs = (distance < 8'd64);
   wire miss = (distance >= 8'd33) && (distance <= 8'd95);
   wire acquire = !frame_lock && distance_control && (distance <= 8'd8);
+
+  // a CB corrupted past the nearer-code rule is taken for a weak frame start, so a recognized frame start
+  // right behind it takes over and the link's majority sends the first one as a CB
+  reg weak_start;
+  wire restart = frame_lock && (position == 5'd1) && weak_start && (distance <= 8'd32);
   wire miss_limit = frame_lock && boundary && miss && (miss_count == 3'd3);
   wire keep_frame = distance_valid && distance_locked && (acquire || (frame_lock && !miss_limit));
 
   assign commit = keep_frame;
-  assign commit_frame_start = acquire || (boundary && nearer_fs);
+  assign commit_frame_start = acquire || restart || (boundary && nearer_fs);
   assign commit_comp = !acquire && boundary && !nearer_fs;
 
   always @(posedge clk) begin
@@ -192,14 +197,16 @@ module lane_rx_align (
       frame_lock <= 1'b0;
       position <= 5'd0;
       miss_count <= 3'd0;
+      weak_start <= 1'b0;
     end else if (distance_valid) begin
+      weak_start <= keep_frame && boundary && nearer_fs && miss && !acquire;
       if (!keep_frame) begin
         frame_lock <= 1'b0;
         position <= 5'd0;
         miss_count <= 3'd0;
       end else begin
         frame_lock <= 1'b1;
-        if (acquire)
+        if (acquire || restart)
           position <= 5'd1;
         else if (boundary) begin
           position <= nearer_fs ? 5'd1 : 5'd0;

@@ -7,6 +7,7 @@ from . import framing, rs
 LOCK_COUNT = 16
 LOSS_COUNT = 8
 ACQUIRE_DISTANCE = 8
+RECOGNIZED_DISTANCE = 32
 FS_DISTANCE_LIMIT = 64
 MISS_LOW = 33
 MISS_HIGH = 95
@@ -97,6 +98,7 @@ def frame_lock(blocks):
     slot = False
     position = 0
     misses = 0
+    weak_start = False
     for block in blocks:
         distance = framing.fs_distance(block)
 
@@ -105,12 +107,20 @@ def frame_lock(blocks):
             header = framing.block_header(block)
             if header == framing.CONTROL_HEADER and distance <= ACQUIRE_DISTANCE:
                 locked = True
+                weak_start = False
                 misses = 0
                 position = 1
                 slot = False
                 result.append(Classified(block, "fs", distance))
             else:
                 result.append(Classified(block, "hunt", distance))
+            continue
+
+        # a recognized frame start right after a frame start that was a miss takes over from it
+        takes_over = weak_start and distance <= RECOGNIZED_DISTANCE
+        weak_start = False
+        if not slot and position == 1 and takes_over:
+            result.append(Classified(block, "fs", distance))
             continue
 
         # data blocks
@@ -130,6 +140,7 @@ def frame_lock(blocks):
         elif kind == "fs":
             slot = False
             position = 1
+            weak_start = miss
     return result
 
 

@@ -115,6 +115,20 @@ class FrameLockTest(unittest.TestCase):
         kinds = self.kinds(blocks)
         self.assertEqual(kinds[47:52], ["data", "cb", "cb", "fs", "data"])
 
+    def test_frame_start_takes_over_from_a_corrupted_cb(self):
+        corrupted_fs = control_block(32, self.generator)
+        blocks = self.blocks[:48] + [control_block(56, self.generator), corrupted_fs] + self.blocks[49:]
+        kinds = self.kinds(blocks)
+        self.assertEqual(kinds[47:51], ["data", "fs", "fs", "data"])
+        self.assertEqual(kinds[73], "fs")
+
+    def test_only_a_missed_frame_start_is_taken_over(self):
+        blocks = list(self.blocks)
+        blocks[49] = control_block(32, self.generator)
+        kinds = self.kinds(blocks)
+        self.assertEqual(kinds[48:50], ["fs", "data"])
+        self.assertEqual(kinds[72], "fs")
+
     def test_blocks_outside_slots_not_classified(self):
         blocks = list(self.blocks)
         blocks[30] = framing.CB_BLOCK

@@ -1,0 +1,147 @@
+`default_nettype none
+
+module lttpr_link_control #(
+  parameter MIN_FILL = 1,
+  parameter HOLD_LIMIT = 73,
+  parameter SETTLE_CYCLES = 8
+) (
+  input wire clk,
+  input wire reset,
+  input wire [3:0] lane_deskew_held,
+  input wire [3:0] lane_comp_slot,
+  input wire [3:0] lane_comp_slot_cb,
+  input wire [23:0] lane_fill_level,
+  input wire [3:0] lane_block_lock,
+  input wire [3:0] lane_frame_lock,
+  input wire [3:0] lane_lock_loss,
+  output reg [3:0] deskew_release,
+  output reg [3:0] deskew_skip,
+  output reg [7:0] comp_command,
+  output reg [3:0] deskew_timeout,
+  output reg [3:0] status_block_lock,
+  output reg [3:0] status_frame_lock,
+  output reg status_link_up
+);
+
+  localparam [1:0] PASS = 2'd0;
+  localparam [1:0] DROP = 2'd1;
+  localparam [1:0] ADD = 2'd2;
+  localparam [1:0] PASS_CB = 2'd3;
+
+  // partition outputs, registered on arrival
+  reg [3:0] held;
+  reg [3:0] slot;
+  reg [3:0] slot_cb;
+  reg [23:0] fill;
+  reg [3:0] lock_loss;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      held <= 4'b0000;
+      slot <= 4'b0000;
+      slot_cb <= 4'b0000;
+      fill <= 24'd0;
+      lock_loss <= 4'b0000;
+      status_block_lock <= 4'b0000;
+      status_frame_lock <= 4'b0000;
+    end else begin
+      held <= lane_deskew_held;
+      slot <= lane_comp_slot;
+      slot_cb <= lane_comp_slot_cb;
+      fill <= lane_fill_level;
+      lock_loss <= lane_lock_loss;
+      status_block_lock <= lane_block_lock;
+      status_frame_lock <= lane_frame_lock;
+    end
+  end
+
+  // a lane just pulsed counts as not held until its answer has come back
+  wire [3:0] settled;
+  wire [3:0] held_settled = held & settled;
+  wire release_link = ~status_link_up & (&held_settled) & ~(|lock_loss);
+  wire relock = status_link_up & (|lock_loss);
+  wire [3:0] timed_out;
+
+  genvar lane;
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
+      reg [3:0] settle;
+      reg [6:0] hold_time;
+
+      assign settled[lane] = (settle == 4'd0);
+      assign timed_out[lane] = ~status_link_up & ~release_link & held_settled[lane] & (hold_time == HOLD_LIMIT);
+
+      always @(posedge clk) begin
+        if (reset) begin
+          settle <= 4'd0;
+          hold_time <= 7'd0;
+        end else begin
+          if (release_link | relock | timed_out[lane])
+            settle <= SETTLE_CYCLES;
+          else if (!settled[lane])
+            settle <= settle - 4'd1;
+
+          if (status_link_up | release_link | timed_out[lane] | ~held_settled[lane])
+            hold_time <= 7'd0;
+          else
+            hold_time <= hold_time + 7'd1;
+        end
+      end
+    end
+  endgenerate
+
+  // deskew
+  always @(posedge clk) begin
+    if (reset) begin
+      status_link_up <= 1'b0;
+      deskew_release <= 4'b0000;
+      deskew_skip <= 4'b0000;
+      deskew_timeout <= 4'b0000;
+    end else begin
+      if (release_link)
+        status_link_up <= 1'b1;
+      else if (relock)
+        status_link_up <= 1'b0;
+      deskew_release <= {4{release_link}};
+      deskew_skip <= timed_out | {4{relock}};
+      deskew_timeout <= timed_out;
+    end
+  end
+
+  // compensation
+  reg slot_seen;
+  wire slot_active = |slot;
+  wire slot_start = slot_active & ~slot_seen & status_link_up;
+  wire slot_is_cb = (slot_cb[0] & slot_cb[1]) | (slot_cb[0] & slot_cb[2]) | (slot_cb[0] & slot_cb[3])
+                  | (slot_cb[1] & slot_cb[2]) | (slot_cb[1] & slot_cb[3]) | (slot_cb[2] & slot_cb[3]);
+  wire [5:0] fill_low_01 = (fill[11:6] < fill[5:0]) ? fill[11:6] : fill[5:0];
+  wire [5:0] fill_low_23 = (fill[23:18] < fill[17:12]) ? fill[23:18] : fill[17:12];
+  wire [5:0] fill_lowest = (fill_low_23 < fill_low_01) ? fill_low_23 : fill_low_01;
+  reg [1:0] decision;
+
+  always @(*) begin
+    if (slot_is_cb && fill_lowest > MIN_FILL + 1)
+      decision = DROP;
+    else if (fill_lowest < MIN_FILL)
+      decision = ADD;
+    else if (slot_is_cb)
+      decision = PASS_CB;
+    else
+      decision = PASS;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      slot_seen <= 1'b0;
+      comp_command <= 8'd0;
+    end else begin
+      slot_seen <= slot_active;
+      if (slot_start)
+        comp_command <= {4{decision}};
+      else if (!slot_active)
+        comp_command <= 8'd0;
+    end
+  end
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,645 @@
+// link plan, shared by the four lanes of a link
+int cb_override [longint];
+int train_first [0:1];
+int train_last [0:1];
+int case_frame [0:7];
+int case_line [0:7];
+int case_count [0:7];
+
+// injected errors, keyed by lane and frame index
+logic [3167:0] frame_error [longint];
+logic [131:0] cb_error [longint];
+
+function automatic longint frame_key(input int lane, input int index);
+  return (longint'(lane) << 32) | longint'(index);
+endfunction
+
+function automatic longint cb_key(input int lane, input int index, input int number);
+  return (longint'(lane) << 40) | (longint'(index) << 8) | longint'(number);
+endfunction
+
+function automatic int cb_count(input int link, input int index);
+  if (cb_override.exists(frame_key(link, index)))
+    return cb_override[frame_key(link, index)];
+  return (index % 16 == 15) ? 1 : 0;
+endfunction
+
+// transmitter model
+logic [263:0] tx_reservoir [0:7];
+int tx_reservoir_bits [0:7];
+int tx_lead_words [0:7];
+int tx_frame [0:7];
+int tx_block [0:7];
+int tx_cb_left [0:7];
+int tx_cb_number [0:7];
+logic [3167:0] tx_frame_bits [0:7];
+logic [30:0] tx_prbs [0:7];
+logic [19:0] rx_word [0:7];
+
+logic [3167:0] sent_frame [0:7][0:RING-1];
+int sent_index [0:7][0:RING-1];
+int sent_case [0:7][0:RING-1];
+real arrival_time [0:7][0:RING-1];
+int arrival_index [0:7][0:RING-1];
+
+function automatic void tx_reset_lane(input int lane, input int delay_bits);
+  tx_reservoir[lane] = '0;
+  tx_reservoir_bits[lane] = delay_bits % 20;
+  tx_lead_words[lane] = delay_bits / 20;
+  tx_frame[lane] = 0;
+  tx_block[lane] = 0;
+  tx_cb_left[lane] = 0;
+  tx_cb_number[lane] = 0;
+  tx_frame_bits[lane] = '0;
+  rx_word[lane] = '0;
+  tx_prbs[lane] = '1;
+  // each lane's pattern starts at its own place so that a frame names its lane
+  for (int i = 0; i < lane + 1; i++)
+    void'(line_code::prbs_payload(tx_prbs[lane]));
+  for (int slot = 0; slot < RING; slot++) begin
+    sent_index[lane][slot] = -1;
+    sent_case[lane][slot] = -1;
+    arrival_index[lane][slot] = -1;
+    arrival_time[lane][slot] = 0.0;
+  end
+endfunction
+
+function automatic void tx_start_frame(input int lane);
+  int link;
+  int index;
+  int slot;
+  int line;
+  logic [3167:0] frame;
+  link = lane / 4;
+  index = tx_frame[lane];
+  slot = index % RING;
+  line = -1;
+  if (index >= case_frame[lane] && index < case_frame[lane] + case_count[lane]) begin
+    line = case_line[lane] + index - case_frame[lane];
+    frame = line_code::case_received[line];
+  end else if (index >= train_first[link] && index < train_last[link]) begin
+    frame = line_code::training_frame(tx_prbs[lane]);
+  end else begin
+    frame = line_code::data_frame(content_seed, lane, index);
+  end
+  if (frame_error.exists(frame_key(lane, index)))
+    frame = frame ^ frame_error[frame_key(lane, index)];
+  tx_frame_bits[lane] = frame;
+  sent_frame[lane][slot] = frame;
+  sent_index[lane][slot] = index;
+  sent_case[lane][slot] = line;
+endfunction
+
+function automatic logic [131:0] tx_next_block(input int lane, output bit frame_start);
+  logic [131:0] block;
+  int link;
+  link = lane / 4;
+  frame_start = 1'b0;
+  if (tx_block[lane] < 24) begin
+    if (tx_block[lane] == 0) begin
+      tx_start_frame(lane);
+      frame_start = 1'b1;
+    end
+    block = tx_frame_bits[lane][132 * tx_block[lane] +: 132];
+    tx_block[lane]++;
+    if (tx_block[lane] == 24) begin
+      tx_cb_left[lane] = cb_count(link, tx_frame[lane]);
+      tx_cb_number[lane] = 0;
+      if (tx_cb_left[lane] == 0) begin
+        tx_frame[lane]++;
+        tx_block[lane] = 0;
+      end
+    end
+  end else begin
+    block = CB_BLOCK;
+    if (cb_error.exists(cb_key(lane, tx_frame[lane], tx_cb_number[lane])))
+      block = block ^ cb_error[cb_key(lane, tx_frame[lane], tx_cb_number[lane])];
+    tx_cb_number[lane]++;
+    tx_cb_left[lane]--;
+    if (tx_cb_left[lane] == 0) begin
+      tx_frame[lane]++;
+      tx_block[lane] = 0;
+    end
+  end
+  return block;
+endfunction
+
+for (genvar lane = 0; lane < 8; lane++) begin : g_transmitter
+  always @(posedge rx_clk[lane]) begin
+    logic [131:0] block;
+    bit frame_start;
+    int slot;
+    if (tx_lead_words[lane] > 0) begin
+      tx_lead_words[lane]--;
+      rx_word[lane] <= 20'd0;
+    end else begin
+      while (tx_reservoir_bits[lane] < 20) begin
+        block = tx_next_block(lane, frame_start);
+        // the block's first bit is in this word, which the receiver captures at the next edge
+        if (frame_start) begin
+          slot = tx_frame[lane] % RING;
+          arrival_time[lane][slot] = $realtime + rx_period[lane / 4];
+          arrival_index[lane][slot] = tx_frame[lane];
+        end
+        tx_reservoir[lane] = tx_reservoir[lane] | (264'(block) << tx_reservoir_bits[lane]);
+        tx_reservoir_bits[lane] += 132;
+      end
+      rx_word[lane] <= tx_reservoir[lane][19:0];
+      tx_reservoir[lane] = tx_reservoir[lane] >> 20;
+      tx_reservoir_bits[lane] -= 20;
+    end
+  end
+end
+
+// receiver and checker of each transmit lane
+logic [19:0] tx_word [0:7];
+longint core_cycle;
+real launch_time [0:1023];
+
+logic [2559:0] ck_buffer [0:7];
+int ck_buffer_bits [0:7];
+longint ck_buffer_start [0:7];
+int ck_valid_count [0:7];
+logic [131:0] ck_candidate [0:7][0:15];
+longint ck_candidate_bit [0:7][0:15];
+bit ck_block_lock [0:7];
+int ck_invalid_count [0:7];
+bit ck_frame_lock [0:7];
+int ck_position [0:7];
+int ck_misses [0:7];
+logic [3167:0] ck_frame [0:7];
+longint ck_frame_bit [0:7];
+bit ck_frame_clean [0:7];
+int ck_cbs [0:7];
+int ck_cbs_before [0:7];
+bit ck_tracking [0:7];
+int ck_next [0:7];
+int ck_source [0:7];
+longint ck_frames [0:7];
+bit ck_prbs_valid [0:7];
+logic [127:0] ck_prbs_last [0:7];
+int ck_frames_since_cb [0:7];
+bit ck_seen_cb [0:7];
+bit ck_reference_armed [0:7];
+int ck_reference_block [0:7];
+bit ck_measure_started [0:7];
+longint ck_first_fs_bit [0:7];
+longint ck_last_fs_bit [0:7];
+longint ck_data_bits [0:7];
+longint ck_data_bits_at_last [0:7];
+
+function automatic void ck_reset_lane(input int lane);
+  ck_buffer[lane] = '0;
+  ck_buffer_bits[lane] = 0;
+  ck_buffer_start[lane] = 0;
+  ck_valid_count[lane] = 0;
+  ck_block_lock[lane] = 1'b0;
+  ck_invalid_count[lane] = 0;
+  ck_frame_lock[lane] = 1'b0;
+  ck_position[lane] = 0;
+  ck_misses[lane] = 0;
+  ck_frame[lane] = '0;
+  ck_frame_bit[lane] = 0;
+  ck_frame_clean[lane] = 1'b0;
+  ck_cbs[lane] = 0;
+  ck_cbs_before[lane] = 0;
+  ck_tracking[lane] = 1'b0;
+  ck_next[lane] = 0;
+  ck_source[lane] = 0;
+  ck_frames[lane] = 0;
+  ck_prbs_valid[lane] = 1'b0;
+  ck_prbs_last[lane] = '0;
+  ck_frames_since_cb[lane] = 0;
+  ck_seen_cb[lane] = 1'b0;
+  ck_reference_armed[lane] = 1'b0;
+  ck_reference_block[lane] = 0;
+  ck_measure_started[lane] = 1'b0;
+  ck_first_fs_bit[lane] = 0;
+  ck_last_fs_bit[lane] = 0;
+  ck_data_bits[lane] = 0;
+  ck_data_bits_at_last[lane] = 0;
+  for (int i = 0; i < 16; i++) begin
+    ck_candidate[lane][i] = '0;
+    ck_candidate_bit[lane][i] = 0;
+  end
+endfunction
+
+function automatic int expected_source(input int lane);
+  int link;
+  int output_lane;
+  link = lane / 4;
+  output_lane = lane % 4;
+  return 4 * link + int'(run_remap[link][2 * output_lane +: 2]);
+endfunction
+
+function automatic void ck_error(input int lane, input string message);
+  report_error($sformatf("tx lane %0d: %s", lane, message));
+endfunction
+
+function automatic void ck_lose_tracking(input int lane, input string why);
+  if (ck_tracking[lane] && check_level[lane / 4] >= 2)
+    ck_error(lane, why);
+  ck_tracking[lane] = 1'b0;
+  ck_prbs_valid[lane] = 1'b0;
+endfunction
+
+// training stream checks: framing, cb spacing, pattern, and the reference stream from the generator's start
+function automatic void ck_training_block(input int lane, input logic [131:0] block, input int kind);
+  int link;
+  int found;
+  logic [127:0] predicted;
+  link = lane / 4;
+  if (ck_reference_armed[lane]) begin
+    if (block != line_code::train_reference[ck_reference_block[lane]]) begin
+      found = -1;
+      for (int line = 0; line < reference_count && found < 0; line++)
+        if (block == line_code::train_reference[line] && block[3:0] == DATA_HEADER)
+          found = line;
+      ck_error(lane, $sformatf("training stream differs from the generator's reference stream at block %0d%s",
+                               ck_reference_block[lane],
+                               (found >= 0) ? $sformatf(", where it sends reference block %0d", found) : ""));
+      ck_reference_armed[lane] = 1'b0;
+    end else begin
+      ck_reference_block[lane]++;
+      if (ck_reference_block[lane] == 409)
+        ck_reference_armed[lane] = 1'b0;
+    end
+  end
+  if (kind == 0) begin
+    if (block != FS_BLOCK && check_level[link] >= 2)
+      ck_error(lane, "training frame start not clean");
+  end else if (kind == 1) begin
+    if (block != CB_BLOCK && check_level[link] >= 2)
+      ck_error(lane, "training CB not clean");
+  end else begin
+    if (block[3:0] != DATA_HEADER && check_level[link] >= 2)
+      ck_error(lane, "training data block header");
+    if (ck_prbs_valid[lane]) begin
+      predicted = line_code::prbs_predict(ck_prbs_last[lane]);
+      if (block[131:4] != predicted && check_level[link] >= 2)
+        ck_error(lane, "training payload differs from the PRBS-31 prediction");
+    end
+    ck_prbs_last[lane] = block[131:4];
+    ck_prbs_valid[lane] = 1'b1;
+  end
+endfunction
+
+function automatic void ck_training_frame_start(input int lane);
+  int link;
+  link = lane / 4;
+  if (ck_cbs_before[lane] > 1 && check_level[link] >= 2)
+    ck_error(lane, "training stream has CBs in a row");
+  if (ck_cbs_before[lane] == 1) begin
+    if (ck_seen_cb[lane] && ck_frames_since_cb[lane] != 16 && check_level[link] >= 2)
+      ck_error(lane, $sformatf("training CB after %0d frames", ck_frames_since_cb[lane]));
+    ck_seen_cb[lane] = 1'b1;
+    ck_frames_since_cb[lane] = 0;
+  end else if (ck_seen_cb[lane] && ck_frames_since_cb[lane] >= 16 && check_level[link] >= 2) begin
+    ck_error(lane, "training CB missing after the 16th frame");
+  end
+  ck_frames_since_cb[lane]++;
+endfunction
+
+function automatic bit expected_frame(input int source, input int index, input bit fec, output logic [3167:0] expected);
+  int slot;
+  int corrected;
+  int failed;
+  slot = index % RING;
+  expected = '0;
+  if (index < 0 || sent_index[source][slot] != index)
+    return 1'b0;
+  if (!fec)
+    expected = sent_frame[source][slot];
+  else if (sent_case[source][slot] >= 0)
+    expected = line_code::case_expected[sent_case[source][slot]];
+  else
+    line_code::fec_decode(sent_frame[source][slot], expected, corrected, failed);
+  return 1'b1;
+endfunction
+
+// names a frame by its marker, or, for frames forwarded without correction, by search among those sent
+function automatic bit identify_frame(input int lane, output int index, output int source);
+  int link;
+  logic [3167:0] expected;
+  link = lane / 4;
+  index = -1;
+  source = -1;
+  if (ck_frame[lane][8 * 23 +: 8] == FRAME_MARKER && int'(ck_frame[lane][8 * 22 +: 8]) / 4 == link) begin
+    index = int'(ck_frame[lane][8 * 18 +: 32]);
+    source = int'(ck_frame[lane][8 * 22 +: 8]);
+    if (expected_frame(source, index, run_fec[link], expected) && expected == ck_frame[lane])
+      return 1'b1;
+  end
+  if (!run_fec[link])
+    for (int s = 4 * link; s < 4 * link + 4; s++)
+      for (int slot = 0; slot < slot_count; slot++)
+        if (sent_index[s][slot] >= 0 && sent_case[s][slot] < 0 && sent_frame[s][slot] == ck_frame[lane]) begin
+          index = sent_index[s][slot];
+          source = s;
+          return 1'b1;
+        end
+  return 1'b0;
+endfunction
+
+function automatic void ck_frame_done(input int lane);
+  int link;
+  int level;
+  int index;
+  int source;
+  int found_index;
+  int found_source;
+  int slot;
+  int difference;
+  int sent;
+  int latency;
+  bit known;
+  bit matched;
+  bit complete;
+  real latest;
+  logic [3167:0] expected;
+  link = lane / 4;
+  level = check_level[link];
+
+  if (run_train_gen[link]) begin
+    ck_tracking[lane] = 1'b1;
+    ck_frames[lane]++;
+    return;
+  end
+
+  if (!ck_frame_clean[lane]) begin
+    ck_lose_tracking(lane, $sformatf("frame after %0d holds empty block times", ck_next[lane] - 1));
+    return;
+  end
+
+  // the next frame in sequence, else a frame named by its content
+  matched = 1'b0;
+  known = 1'b0;
+  if (ck_tracking[lane]) begin
+    index = ck_next[lane];
+    source = ck_source[lane];
+    known = expected_frame(source, index, run_fec[link], expected);
+    matched = known && expected == ck_frame[lane];
+  end
+  if (!matched && identify_frame(lane, found_index, found_source)) begin
+    if (ck_tracking[lane] && level >= 2)
+      ck_error(lane, $sformatf("frame sequence jumps from %0d to %0d", ck_next[lane] - 1, found_index));
+    index = found_index;
+    source = found_source;
+    matched = 1'b1;
+  end
+  if (!matched) begin
+    if (ck_tracking[lane] && known) begin
+      difference = line_code::first_difference(ck_frame[lane], expected);
+      if (level >= 1)
+        ck_error(lane, $sformatf("frame %0d of rx lane %0d differs first at byte %0d: %02h, expected %02h", index,
+                                 source, difference, ck_frame[lane][8 * difference +: 8],
+                                 expected[8 * difference +: 8]));
+    end else if (level >= 1) begin
+      ck_error(lane, "frame not recognised as one that was sent");
+    end
+    if (level < 1 || !known) begin
+      ck_tracking[lane] = 1'b0;
+      return;
+    end
+  end
+  slot = index % RING;
+  if (source != expected_source(lane) && level >= 1)
+    ck_error(lane, $sformatf("frame %0d comes from rx lane %0d, the remap selects rx lane %0d", index, source,
+                             expected_source(lane)));
+
+  // cbs between this frame and the one before, counted once per link
+  if (ck_tracking[lane] && lane % 4 == 0 && level >= 2) begin
+    sent = cb_count(link, index - 1);
+    if (ck_cbs_before[lane] < sent)
+      cb_drops[link] += sent - ck_cbs_before[lane];
+    if (ck_cbs_before[lane] > sent)
+      cb_adds[link] += ck_cbs_before[lane] - sent;
+  end
+
+  // the four lanes of a link send each frame in the same bit time
+  if (level >= 1) begin
+    if (align_index[link][slot] == index) begin
+      if (align_bit[link][slot] != ck_frame_bit[lane])
+        ck_error(lane, $sformatf("frame %0d starts %0d bits away from the other lanes of its link", index,
+                                 ck_frame_bit[lane] - align_bit[link][slot]));
+    end else begin
+      align_index[link][slot] = index;
+      align_bit[link][slot] = ck_frame_bit[lane];
+    end
+  end
+
+  // latency from the last lane's receive word to the transmit word
+  if (level >= 2) begin
+    latest = 0.0;
+    complete = 1'b1;
+    for (int s = 4 * link; s < 4 * link + 4; s++) begin
+      if (arrival_index[s][slot] != index)
+        complete = 1'b0;
+      else if (arrival_time[s][slot] > latest)
+        latest = arrival_time[s][slot];
+    end
+    if (complete) begin
+      latency = int'($ceil((launch_time[(ck_frame_bit[lane] / 20) % 1024] - latest) / core_period));
+      if (latency > worst_latency[link])
+        worst_latency[link] = latency;
+    end
+  end
+
+  ck_tracking[lane] = 1'b1;
+  ck_next[lane] = index + 1;
+  ck_source[lane] = source;
+  ck_frames[lane]++;
+endfunction
+
+function automatic void ck_start_frame(input int lane, input logic [131:0] block, input longint bit_number);
+  int link;
+  link = lane / 4;
+  ck_cbs_before[lane] = ck_cbs[lane];
+  ck_cbs[lane] = 0;
+  ck_frame[lane] = '0;
+  ck_frame[lane][131:0] = block;
+  ck_frame_bit[lane] = bit_number;
+  ck_frame_clean[lane] = block != '0;
+  ck_position[lane] = 1;
+  if (measure[link]) begin
+    if (!ck_measure_started[lane]) begin
+      ck_measure_started[lane] = 1'b1;
+      ck_first_fs_bit[lane] = bit_number;
+      ck_data_bits[lane] = 132;
+    end else begin
+      ck_last_fs_bit[lane] = bit_number;
+      ck_data_bits_at_last[lane] = ck_data_bits[lane] - 132;
+    end
+  end
+  if (run_train_gen[link]) begin
+    ck_training_frame_start(lane);
+    ck_training_block(lane, block, 0);
+  end
+endfunction
+
+function automatic void ck_locked_block(input int lane, input logic [131:0] block, input longint bit_number);
+  int link;
+  int distance;
+  bit valid;
+  bit miss;
+  link = lane / 4;
+  valid = line_code::header_valid(block[3:0]);
+  if (measure[link] && ck_measure_started[lane] && valid)
+    ck_data_bits[lane] += 132;
+
+  // an invalid header inside a frame is judged by the frame comparison, since a failed codeword keeps it
+  if (!valid) begin
+    ck_invalid_count[lane]++;
+    if (block == '0 && ck_frame_lock[lane] && check_level[link] >= 2 && ck_tracking[lane])
+      ck_error(lane, "empty block time");
+    if (ck_invalid_count[lane] >= 8) begin
+      ck_lose_tracking(lane, "block lock lost");
+      ck_block_lock[lane] = 1'b0;
+      ck_frame_lock[lane] = 1'b0;
+      ck_valid_count[lane] = 0;
+      return;
+    end
+  end else begin
+    ck_invalid_count[lane] = 0;
+  end
+
+  distance = line_code::fs_distance(block);
+  if (!ck_frame_lock[lane]) begin
+    if (block[3:0] == CONTROL_HEADER && distance <= 8) begin
+      ck_frame_lock[lane] = 1'b1;
+      ck_misses[lane] = 0;
+      ck_cbs[lane] = 0;
+      ck_start_frame(lane, block, bit_number);
+    end
+    return;
+  end
+
+  if (ck_position[lane] == 24) begin
+    miss = distance >= 33 && distance <= 95;
+    if (miss) begin
+      ck_misses[lane]++;
+      if (check_level[link] >= 2 && ck_tracking[lane])
+        ck_error(lane, $sformatf("boundary miss, distance %0d", distance));
+    end else begin
+      ck_misses[lane] = 0;
+    end
+    if (ck_misses[lane] >= 4) begin
+      ck_lose_tracking(lane, "frame lock lost");
+      ck_frame_lock[lane] = 1'b0;
+      return;
+    end
+    if (distance < 64) begin
+      ck_start_frame(lane, block, bit_number);
+    end else begin
+      if (block != CB_BLOCK && check_level[link] >= 2 && ck_tracking[lane])
+        ck_error(lane, "CB not sent with the clean code");
+      ck_cbs[lane]++;
+      if (run_train_gen[link])
+        ck_training_block(lane, block, 1);
+    end
+  end else begin
+    ck_frame[lane][132 * ck_position[lane] +: 132] = block;
+    if (block == '0)
+      ck_frame_clean[lane] = 1'b0;
+    if (run_train_gen[link])
+      ck_training_block(lane, block, 2);
+    ck_position[lane]++;
+    if (ck_position[lane] == 24)
+      ck_frame_done(lane);
+  end
+endfunction
+
+function automatic void ck_consume(input int lane, input int bits);
+  ck_buffer[lane] = ck_buffer[lane] >> bits;
+  ck_buffer_bits[lane] -= bits;
+  ck_buffer_start[lane] += bits;
+endfunction
+
+// hunt one bit position at a time as the specification says, then replay the sixteen blocks that gave lock
+function automatic void ck_word(input int lane, input logic [19:0] word);
+  logic [131:0] block;
+  ck_buffer[lane] = ck_buffer[lane] | (2560'(word) << ck_buffer_bits[lane]);
+  ck_buffer_bits[lane] += 20;
+  while (ck_buffer_bits[lane] >= 132) begin
+    block = ck_buffer[lane][131:0];
+    if (ck_block_lock[lane]) begin
+      ck_locked_block(lane, block, ck_buffer_start[lane]);
+      ck_consume(lane, 132);
+    end else if (block == '0) begin
+      // no header can start in the first 129 bits of a zero block
+      ck_valid_count[lane] = 0;
+      ck_consume(lane, 129);
+    end else if (line_code::header_valid(block[3:0])) begin
+      ck_candidate[lane][ck_valid_count[lane]] = block;
+      ck_candidate_bit[lane][ck_valid_count[lane]] = ck_buffer_start[lane];
+      ck_valid_count[lane]++;
+      ck_consume(lane, 132);
+      if (ck_valid_count[lane] == 16) begin
+        ck_block_lock[lane] = 1'b1;
+        ck_invalid_count[lane] = 0;
+        ck_valid_count[lane] = 0;
+        for (int i = 0; i < candidate_count; i++)
+          if (ck_block_lock[lane])
+            ck_locked_block(lane, ck_candidate[lane][i], ck_candidate_bit[lane][i]);
+      end
+    end else begin
+      // an abandoned candidate is retried one bit after its first block, so that no frame start is skipped
+      for (int i = ck_valid_count[lane] - 1; i >= 0; i--) begin
+        ck_buffer[lane] = (ck_buffer[lane] << 132) | 2560'(ck_candidate[lane][i]);
+        ck_buffer_bits[lane] += 132;
+        ck_buffer_start[lane] -= 132;
+      end
+      ck_valid_count[lane] = 0;
+      ck_consume(lane, 1);
+    end
+  end
+endfunction
+
+// per-cycle sampling of the transmit lanes and the status outputs
+always @(posedge core_clk) begin
+  bit zero_needed;
+  bit same_needed;
+  launch_time[core_cycle % 1024] = $realtime - core_period;
+  core_cycle++;
+  if (!core_rst_n && core_started)
+    core_reset_edges++;
+  else
+    core_reset_edges = 0;
+
+  for (int lane = 0; lane < lane_count; lane++)
+    ck_word(lane, tx_word[lane]);
+
+  for (int link = 0; link < 2; link++) begin
+    if (status_link_up[link] || !core_rst_n)
+      down_cycles[link] = 0;
+    else
+      down_cycles[link]++;
+
+    zero_needed = (quiet[link] && core_cycle >= quiet_from[link]) || core_reset_edges >= 2 ||
+                  (link_enabled[link] && !run_train_gen[link] && down_cycles[link] >= 400);
+    if (zero_needed)
+      for (int lane = 4 * link; lane < 4 * link + 4; lane++)
+        if (tx_word[lane] != 20'd0)
+          report_error($sformatf("tx lane %0d sends %05h where zeros are due", lane, tx_word[lane]));
+
+    if ((quiet[link] && core_cycle >= quiet_from[link]) || core_reset_edges >= 4)
+      if (status_link_up[link] || status_lane_lock[4 * link +: 4] != 4'd0)
+        report_error($sformatf("link %s shows lock or link up while disabled or in reset", link_name(link)));
+
+    same_needed = run_train_gen[link] && link_enabled[link] && check_level[link] >= 2;
+    if (same_needed)
+      for (int lane = 4 * link + 1; lane < 4 * link + 4; lane++)
+        if (tx_word[lane] != tx_word[4 * link])
+          report_error($sformatf("training streams of tx lanes %0d and %0d differ", 4 * link, lane));
+
+    if (check_level[link] >= 2 && !status_link_up[link])
+      report_error($sformatf("link %s goes down unexpectedly", link_name(link)));
+
+    if (status_link_up[link] && status_lane_lock[4 * link +: 4] != 4'hF)
+      lock_gap_cycles[link]++;
+    else
+      lock_gap_cycles[link] = 0;
+    if (lock_gap_cycles[link] == 16)
+      report_error($sformatf("link %s stays up with a lane out of frame lock", link_name(link)));
+  end
+end

@@ -1,0 +1,994 @@
+// common steps
+function automatic void note(input string message);
+  $display("[%0d ns] %s", int'($realtime), message);
+endfunction
+
+function automatic void forget_link(input int link);
+  for (int lane = 4 * link; lane < 4 * link + 4; lane++) begin
+    ck_tracking[lane] = 1'b0;
+    ck_prbs_valid[lane] = 1'b0;
+  end
+endfunction
+
+task automatic start_run();
+  repeat (2) @(posedge pclk);
+  #(1.0);
+  presetn = 1'b1;
+  #(12.0);
+  core_rst_n = 1'b1;
+  core_started = 1'b1;
+  repeat (4) @(posedge pclk);
+  expect_read(12'h000, ID_VALUE);
+endtask
+
+// Frames already in the pipeline when a link goes down can still leave after it is up again, so tracking starts
+// afresh once a latency has passed after link up.
+task automatic bring_up(input logic [1:0] links, input int limit = 12000);
+  int waited;
+  bit ready;
+  waited = 0;
+  while ((links & ~status_link_up) != 2'b00 && waited <= limit) begin
+    @(posedge core_clk);
+    waited++;
+  end
+  wait_cycles(250);
+  for (int link = 0; link < 2; link++)
+    if (links[link])
+      forget_link(link);
+  forever begin
+    ready = 1'b1;
+    for (int link = 0; link < 2; link++)
+      if (links[link]) begin
+        if (!status_link_up[link])
+          ready = 1'b0;
+        for (int lane = 4 * link; lane < 4 * link + 4; lane++)
+          if (!ck_tracking[lane])
+            ready = 1'b0;
+      end
+    if (ready)
+      break;
+    @(posedge core_clk);
+    waited++;
+    if (waited > limit) begin
+      for (int link = 0; link < 2; link++)
+        if (links[link])
+          report_error($sformatf("link %s not sending after %0d cycles: link up %0b, lane lock %04b",
+                                 link_name(link), limit, status_link_up[link], status_lane_lock[4 * link +: 4]));
+      return;
+    end
+  end
+  for (int link = 0; link < 2; link++)
+    if (links[link]) begin
+      check_level[link] = 2;
+      if (!run_train_gen[link])
+        for (int lane = 4 * link; lane < 4 * link + 4; lane++)
+          if (ck_source[lane] != expected_source(lane))
+            report_error($sformatf("tx lane %0d sends rx lane %0d, the remap selects rx lane %0d", lane,
+                                   ck_source[lane], expected_source(lane)));
+      note($sformatf("link %s up and checked from frame %0d after %0d cycles", link_name(link), ck_next[4 * link],
+                     waited));
+    end
+endtask
+
+function automatic int next_free_frame(input int link);
+  int index;
+  index = 0;
+  for (int lane = 4 * link; lane < 4 * link + 4; lane++)
+    if (tx_frame[lane] > index)
+      index = tx_frame[lane];
+  return index + 2;
+endfunction
+
+task automatic wait_sent(input int link, input int index);
+  bit done;
+  forever begin
+    done = 1'b1;
+    for (int lane = 4 * link; lane < 4 * link + 4; lane++)
+      if (tx_frame[lane] <= index)
+        done = 1'b0;
+    if (done)
+      break;
+    @(posedge core_clk);
+  end
+endtask
+
+task automatic wait_checked(input int link, input int index);
+  int waited;
+  bit done;
+  waited = 0;
+  forever begin
+    done = 1'b1;
+    for (int lane = 4 * link; lane < 4 * link + 4; lane++)
+      if (!ck_tracking[lane] || ck_next[lane] <= index)
+        done = 1'b0;
+    if (done)
+      break;
+    @(posedge core_clk);
+    waited++;
+    if (waited > 4000 + 200 * (index - ck_next[4 * link])) begin
+      report_error($sformatf("link %s never sends frame %0d", link_name(link), index));
+      break;
+    end
+  end
+endtask
+
+task automatic wait_cycles(input int cycles);
+  repeat (cycles) @(posedge core_clk);
+endtask
+
+task automatic wait_pclk(input int cycles);
+  repeat (cycles) @(posedge pclk);
+endtask
+
+// records an error pattern and what the lane's counters must show for it
+function automatic void inject_frame(input int lane, input int index, input logic [3167:0] pattern);
+  logic [3167:0] decoded;
+  int corrected;
+  int failed;
+  int link;
+  link = lane / 4;
+  frame_error[frame_key(lane, index)] = pattern;
+  if (run_fec[link]) begin
+    line_code::fec_decode(line_code::data_frame(content_seed, lane, index) ^ pattern, decoded, corrected, failed);
+    expect_count[lane][0] += corrected;
+    expect_count[lane][1] += failed;
+  end
+endfunction
+
+task automatic inject_correctable(input int link, input int frames, input int cb_flips, output int last);
+  int first;
+  first = next_free_frame(link);
+  for (int index = first; index < first + frames; index++)
+    for (int lane = 4 * link; lane < 4 * link + 4; lane++) begin
+      inject_frame(lane, index, line_code::correctable_pattern(index % 16 == 0, index % 16 == 15));
+      for (int number = 0; number < cb_count(link, index); number++)
+        if (cb_flips > 0 && line_code::random_below(2) == 0)
+          cb_error[cb_key(lane, index, number)] = line_code::cb_pattern(1 + line_code::random_below(cb_flips));
+    end
+  last = first + frames - 1;
+endtask
+
+// lowest transmit rate over the measured window
+function automatic int throughput();
+  int lowest;
+  int value;
+  lowest = -1;
+  for (int lane = 0; lane < 8; lane++)
+    if (ck_measure_started[lane] && ck_last_fs_bit[lane] > ck_first_fs_bit[lane]) begin
+      value = int'((1000 * ck_data_bits_at_last[lane]) / (ck_last_fs_bit[lane] - ck_first_fs_bit[lane]));
+      if (lowest < 0 || value < lowest)
+        lowest = value;
+    end
+  return lowest;
+endfunction
+
+task automatic finish_run();
+  longint frames;
+  frames = 0;
+  for (int lane = 0; lane < 8; lane++)
+    frames += ck_frames[lane];
+  note($sformatf("%0d frames checked, CBs dropped %0d/%0d and added %0d/%0d (link A/B)", frames, cb_drops[0], cb_drops[1],
+                 cb_adds[0], cb_adds[1]));
+  if (errors == 0)
+    $display("BENCH PASS");
+  else
+    $display("BENCH FAIL: %0d errors", errors);
+  $finish;
+endtask
+
+// per-run clocks, skew and plan, set before the clocks start
+function automatic void set_skew(input int lane, input int bits);
+  tx_reset_lane(lane, bits);
+endfunction
+
+function automatic void random_skew(input int link, input int blocks);
+  for (int lane = 4 * link; lane < 4 * link + 4; lane++)
+    set_skew(lane, line_code::random_below(blocks * 132 + 1));
+endfunction
+
+function automatic void configure_run();
+  int base;
+  case (test_name)
+    "workload": begin
+      random_skew(0, 6);
+      random_skew(1, 6);
+      watchdog_ns = 30000.0;
+    end
+    "idle": begin
+      random_skew(0, 4);
+      random_skew(1, 4);
+      watchdog_ns = 20000.0;
+    end
+    "ppm": begin
+      rx_period[0] = core_period * 0.9997;
+      rx_period[1] = core_period * 1.0003;
+      for (int lane = 0; lane < 4; lane++)
+        set_skew(lane, 57);
+      set_skew(4, 1452 + 11);
+      set_skew(5, 11);
+      set_skew(6, 700);
+      set_skew(7, 1000);
+      watchdog_ns = 120000.0;
+    end
+    "cbcorrupt": begin
+      rx_period[0] = core_period * 1.0003;
+      rx_period[1] = core_period * 0.9997;
+      for (int lane = 0; lane < 4; lane++)
+        set_skew(lane, 90);
+      set_skew(4, 300);
+      set_skew(5, 33);
+      set_skew(6, 33 + 1452);
+      set_skew(7, 900);
+      watchdog_ns = 120000.0;
+    end
+    "errors": begin
+      random_skew(0, 8);
+      random_skew(1, 8);
+      watchdog_ns = 40000.0;
+    end
+    "skew": begin
+      // link A from lane 0, link B a little over half a frame later and with the order reversed
+      base = line_code::random_below(132);
+      set_skew(0, base);
+      set_skew(1, base + 1452);
+      set_skew(2, base + 697);
+      set_skew(3, base + 1146);
+      base = 13 * 132 + line_code::random_below(132);
+      set_skew(7, base);
+      set_skew(4, base + 1452);
+      set_skew(5, base + 301);
+      set_skew(6, base + 1222);
+      watchdog_ns = 60000.0;
+    end
+    "train": begin
+      random_skew(0, 6);
+      random_skew(1, 6);
+      train_first[1] = 0;
+      watchdog_ns = 40000.0;
+    end
+    "enable": begin
+      random_skew(0, 6);
+      random_skew(1, 6);
+      watchdog_ns = 40000.0;
+    end
+    "resets": begin
+      random_skew(0, 5);
+      random_skew(1, 5);
+      watchdog_ns = 60000.0;
+    end
+    "apb": begin
+      random_skew(0, 4);
+      random_skew(1, 4);
+      watchdog_ns = 30000.0;
+    end
+    default: begin
+      report_error($sformatf("no run named %s", test_name));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endcase
+endfunction
+
+task automatic perform_run();
+  note($sformatf("run %s, core clock %0.4f ns, rx clocks %0.5f and %0.5f ns", test_name, core_period, rx_period[0],
+                 rx_period[1]));
+  case (test_name)
+    "workload": run_workload();
+    "idle": run_idle();
+    "ppm": run_ppm(1'b0);
+    "cbcorrupt": run_ppm(1'b1);
+    "errors": run_errors();
+    "skew": run_skew();
+    "train": run_train();
+    "enable": run_enable();
+    "resets": run_resets();
+    "apb": run_apb();
+    default: ;
+  endcase
+endtask
+
+// sustained traffic on both links, the activity for power
+task automatic run_workload();
+  int first;
+  int last [0:1];
+  logic [31:0] status;
+  real traffic_from;
+
+  start_run();
+  write_remap(32'h0000_4EE4);
+  write_link_control(32'h0000_0033);
+  bring_up(2'b11);
+  clear_counters();
+  traffic_from = $realtime;
+  measure[0] = 1'b1;
+  measure[1] = 1'b1;
+
+  // an upstream retimer may have added or dropped CBs, so some boundaries carry none, two or three
+  first = (next_free_frame(0) > next_free_frame(1)) ? next_free_frame(0) : next_free_frame(1);
+  cb_override[frame_key(0, first + 2)] = 3;
+  cb_override[frame_key(1, first + 3)] = 2;
+  cb_override[frame_key(1, first + 6)] = 1;
+  cb_override[frame_key(0, first + 15 - first % 16)] = 0;
+
+  for (int round = 0; round < 4; round++) begin
+    for (int link = 0; link < 2; link++)
+      inject_correctable(link, 6, 12, last[link]);
+    wait_sent(0, last[0]);
+  end
+  wait_checked(0, last[0]);
+  wait_checked(1, last[1]);
+
+  check_counters(0, 7, 5'b01111);
+  read_irq_status(status);
+  if (status[5:0] != 6'b000011)
+    report_error($sformatf("IRQ_STATUS is %08h after clean traffic, expected link up events only", status));
+
+  wait_cycles(200);
+  for (int link = 0; link < 2; link++)
+    measure[link] = 1'b0;
+  $display("FIGURE latency_cycles %0d", (worst_latency[0] > worst_latency[1]) ? worst_latency[0] : worst_latency[1]);
+  $display("FIGURE tx_words_per_kcycle %0d", throughput());
+  $display("FIGURE traffic_from_ns %0d", int'(traffic_from));
+  $display("FIGURE traffic_to_ns %0d", int'($realtime));
+endtask
+
+// both links disabled, with counter reads and configuration writes
+task automatic run_idle();
+  logic [31:0] data;
+  int value;
+  real idle_from;
+
+  start_run();
+  idle_from = $realtime;
+  expect_read(12'h004, LINK_CONTROL_RESET);
+  expect_read(12'h008, REMAP_RESET);
+  expect_read(12'h00C, 32'd0);
+  for (int round = 0; round < 8; round++) begin
+    wait_cycles(400);
+    for (int lane = round % 2; lane < 8; lane += 3) begin
+      read_counter(lane, round % 5, value);
+      if (value != 0)
+        report_error($sformatf("COUNT_%0d_%0d is %0d with both links idle", lane, round % 5, value));
+    end
+    data = $urandom & 32'h0000_FFFF;
+    write_remap(data);
+    expect_read(12'h008, model_remap);
+    data = ($urandom & 32'h0000_3330);
+    write_link_control(data);
+    expect_read(12'h004, model_link_control);
+  end
+  expect_read(12'h00C, 32'd0);
+  $display("FIGURE idle_from_ns %0d", int'(idle_from));
+  $display("FIGURE idle_to_ns %0d", int'($realtime));
+endtask
+
+// rx clocks 300 ppm fast on one link and slow on the other. The cbcorrupt run also corrupts the CBs of one lane in
+// each link and puts errors at both ends of the frames around every CB.
+task automatic run_ppm(input bit corrupt);
+  int last [0:1];
+  int first;
+  int fast;
+  int slow;
+  int waited;
+  int targeted [0:1];
+
+  fast = corrupt ? 1 : 0;
+  slow = 1 - fast;
+  start_run();
+  write_link_control(32'h0000_0033);
+  bring_up(2'b11);
+  clear_counters();
+  for (int link = 0; link < 2; link++)
+    measure[link] = 1'b1;
+  // Every third corrupted CB of lane 2 is nearer to the FS code than to its own, so that lane alone sees a frame
+  // start where the other three see a CB.
+  if (corrupt)
+    for (int index = 0; index < 1000; index++)
+      if (cb_count(0, index) > 0) begin
+        cb_error[cb_key(2, index, 0)] = line_code::cb_pattern((index % 48 == 47) ? 72 : 10 + line_code::random_below(31));
+        cb_error[cb_key(5, index, 0)] = line_code::cb_pattern(10 + line_code::random_below(31));
+      end
+
+  waited = 0;
+  for (int link = 0; link < 2; link++) begin
+    targeted[link] = -1;
+    last[link] = 0;
+  end
+  while ((cb_drops[fast] == 0 || cb_adds[slow] == 0) && waited < 90) begin
+    for (int link = 0; link < 2; link++) begin
+      if (corrupt) begin
+        // the two frames on either side of the next CB, which a drop makes back to back
+        first = next_free_frame(link);
+        first = first + (15 - first % 16);
+        if (first == targeted[link])
+          continue;
+        targeted[link] = first;
+        for (int lane = 4 * link; lane < 4 * link + 4; lane++) begin
+          inject_frame(lane, first, line_code::correctable_pattern(0, 1));
+          inject_frame(lane, first + 1, line_code::correctable_pattern(1, 0));
+        end
+        last[link] = first + 1;
+      end else begin
+        inject_correctable(link, 2, 0, last[link]);
+      end
+    end
+    wait_cycles(1000);
+    waited++;
+  end
+  if (cb_drops[fast] == 0)
+    report_error($sformatf("link %s at +300 ppm dropped no CB", link_name(fast)));
+  if (cb_adds[slow] == 0)
+    report_error($sformatf("link %s at -300 ppm added no CB", link_name(slow)));
+  wait_checked(0, last[0]);
+  wait_checked(1, last[1]);
+  check_counters(0, 7, 5'b01111);
+  $display("FIGURE latency_cycles %0d", (worst_latency[0] > worst_latency[1]) ? worst_latency[0] : worst_latency[1]);
+endtask
+
+// uncorrectable codewords, counters, and lock loss and relock in one lane of each link
+task automatic run_errors();
+  int first [0:1];
+  int last [0:1];
+  logic [31:0] status;
+  logic [3167:0] pattern;
+  int position;
+  int value;
+
+  start_run();
+  write_link_control(32'h0000_0033);
+  write_irq_enable(32'h0000_0010);
+  bring_up(2'b11);
+  clear_counters();
+  clear_irq(32'h0000_007F);
+
+  // link A sends the reference cases, link B frames with three or more errors per codeword
+  first[0] = next_free_frame(0);
+  for (int lane = 0; lane < 4; lane++) begin
+    case_frame[lane] = first[0];
+    case_line[lane] = 16 * lane;
+    case_count[lane] = 16;
+    for (int line = 16 * lane; line < 16 * lane + 16; line++) begin
+      expect_count[lane][0] += int'(line_code::case_events[line][2:0]);
+      expect_count[lane][1] += int'(line_code::case_events[line][5:4]);
+    end
+  end
+  last[0] = first[0] + 15;
+  first[1] = next_free_frame(1);
+  for (int index = first[1]; index < first[1] + 12; index++)
+    for (int lane = 4; lane < 8; lane++)
+      inject_frame(lane, index, line_code::uncorrectable_pattern(index + lane));
+  last[1] = first[1] + 11;
+  wait_checked(0, last[0]);
+  wait_checked(1, last[1]);
+  check_counters(0, 7, 5'b01111);
+  note("reference cases and uncorrectable frames passed");
+
+  read_irq_status(status);
+  if (!status[4])
+    report_error("IRQ_STATUS shows no failed codeword");
+  clear_irq(32'h0000_0010);
+  read_irq_status(status);
+  write_irq_enable(32'h0000_000F);
+  clear_irq(32'h0000_007F);
+
+  // lane 1 misses four frame starts in a row, lane 6 sees ten invalid headers
+  first[0] = next_free_frame(0);
+  for (int index = first[0]; index < first[0] + 4; index++) begin
+    pattern = '0;
+    for (int t = 0; t < 40; t++) begin
+      do
+        position = 4 + line_code::random_below(128);
+      while (pattern[position]);
+      pattern[position] = 1'b1;
+    end
+    frame_error[frame_key(1, index)] = pattern;
+  end
+  first[1] = next_free_frame(1);
+  pattern = '0;
+  for (int block = 3; block < 13; block++)
+    pattern[132 * block] = 1'b1;
+  frame_error[frame_key(6, first[1])] = pattern;
+  check_level[0] = 1;
+  check_level[1] = 1;
+  for (int lane = 0; lane < 8; lane++)
+    expect_count[lane][2] = 0;
+  expect_count[1][2] = 1;
+  expect_count[6][2] = 1;
+
+  fork
+    begin
+      wait (status_lane_lock[1] == 1'b0);
+      note("lane 1 lost frame lock");
+      wait (status_link_up[0] == 1'b0);
+      forget_link(0);
+    end
+    begin
+      wait (status_lane_lock[6] == 1'b0);
+      note("lane 6 lost lock");
+      wait (status_link_up[1] == 1'b0);
+      forget_link(1);
+    end
+  join
+  bring_up(2'b11);
+  inject_correctable(0, 3, 8, last[0]);
+  inject_correctable(1, 3, 8, last[1]);
+  wait_checked(0, last[0]);
+  wait_checked(1, last[1]);
+  check_counters(0, 7, 5'b00100);
+  read_irq_status(status);
+  if (status[3:0] != 4'b1111)
+    report_error($sformatf("IRQ_STATUS is %08h after both links went down and up again", status));
+
+  // Link B loses its recovered clock for 150 ns, longer than any lane's fill, so its frames run short and end in
+  // zero blocks. The stream resumes where it stopped, so the skew between its lanes stays as it was.
+  write_irq_enable(32'h0000_0020);
+  clear_irq(32'h0000_007F);
+  check_level[1] = 1;
+  rx_hold[1] = 1'b1;
+  #(150.0);
+  rx_hold[1] = 1'b0;
+  wait_cycles(400);
+  bring_up(2'b10);
+  inject_correctable(1, 3, 8, last[1]);
+  wait_checked(1, last[1]);
+  for (int lane = 4; lane < 8; lane++) begin
+    read_counter(lane, 3, value);
+    if (value == 0)
+      report_error($sformatf("COUNT_%0d_3 shows no fill alarm after the buffer ran empty", lane));
+  end
+  read_irq_status(status);
+  if (!status[5])
+    report_error("IRQ_STATUS shows no fill alarm after the buffer ran empty");
+  note("link B recovered after its buffers ran empty");
+endtask
+
+// skew at the limit, with the enable swept over a whole frame
+task automatic run_skew();
+  int target;
+  int waited;
+  int value [0:1];
+  logic [31:0] status;
+
+  start_run();
+  for (int iteration = 0; iteration < 8; iteration++) begin
+    target = (3 * iteration) % 24;
+    waited = 0;
+    while (tx_block[0] != target && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    write_link_control(32'h0000_0033);
+    bring_up(2'b11);
+    wait_checked(0, ck_next[0] + 1);
+    wait_checked(1, ck_next[4] + 1);
+    write_link_control(32'h0000_0030);
+    wait_cycles(60);
+  end
+  note($sformatf("link A enabled at frame blocks 0 to 21 in steps of 3, link B half a frame later"));
+  reg_read(12'h200, status);
+  value[0] = int'(status[15:0]);
+  reg_read(12'h204, status);
+  value[1] = int'(status[15:0]);
+  note($sformatf("deskew time-outs: link A %0d, link B %0d", value[0], value[1]));
+  read_irq_status(status);
+  if (status[6] != (value[0] + value[1] > 0))
+    report_error($sformatf("IRQ_STATUS deskew time-out bit %0b with %0d time-outs", status[6], value[0] + value[1]));
+endtask
+
+// training patterns, pattern errors, and crossbar maps
+function automatic void inject_pattern_errors(input int link, input int first, input int frames);
+  logic [3167:0] pattern;
+  int block;
+  int count;
+  for (int index = first; index < first + frames; index++)
+    for (int lane = 4 * link; lane < 4 * link + 4; lane++) begin
+      pattern = '0;
+      count = line_code::random_below(3);
+      for (int t = 0; t < count; t++) begin
+        block = 2 + line_code::random_below(21);
+        if (pattern[132 * block +: 132] == '0) begin
+          pattern[132 * block + 4 + line_code::random_below(97)] = 1'b1;
+          if (run_train_check[link])
+            expect_count[lane][4]++;
+        end
+      end
+      frame_error[frame_key(lane, index)] = pattern;
+    end
+endfunction
+
+task automatic run_train();
+  int first;
+  int last [0:1];
+
+  start_run();
+
+  // link A idle while link B trains
+  write_link_control(32'h0000_2212);
+  bring_up(2'b10);
+  clear_counters();
+  first = next_free_frame(1);
+  inject_pattern_errors(1, first, 4);
+  wait_sent(1, first + 5);
+  wait_cycles(400);
+  check_counters(0, 7, 5'b10000);
+  note("link B training, pattern errors counted");
+
+  // link A receives training as well and forwards it, checked without correction
+  first = next_free_frame(0);
+  train_first[0] = first;
+  wait_sent(0, first);
+  write_link_control(32'h0000_3203);
+  bring_up(2'b01);
+  for (int link = 0; link < 2; link++) begin
+    first = next_free_frame(link);
+    inject_pattern_errors(link, first, 4);
+    last[link] = first + 3;
+  end
+  wait_checked(0, last[0]);
+  wait_sent(1, last[1] + 1);
+  wait_cycles(400);
+  check_counters(0, 7, 5'b10000);
+  note("both links training");
+
+  // back to data, two crossbar maps on each link
+  write_link_control(32'h0000_0030);
+  for (int link = 0; link < 2; link++) begin
+    train_last[link] = next_free_frame(link);
+    if (train_first[link] > train_last[link])
+      train_first[link] = train_last[link];
+  end
+  wait_sent(0, train_last[0]);
+  wait_sent(1, train_last[1]);
+  for (int map = 0; map < 2; map++) begin
+    write_remap((map == 0) ? 32'h0000_391B : 32'h0000_00A5);
+    write_link_control(32'h0000_0033);
+    bring_up(2'b11);
+    for (int link = 0; link < 2; link++)
+      inject_correctable(link, 3, 8, last[link]);
+    wait_checked(0, last[0]);
+    wait_checked(1, last[1]);
+    note($sformatf("remap %04h checked", model_remap[15:0]));
+    write_link_control(32'h0000_0030);
+    wait_cycles(60);
+  end
+  check_counters(0, 7, 5'b00011);
+endtask
+
+// disable and enable in mid-traffic, and configuration writes while enabled
+task automatic run_enable();
+  int last [0:1];
+
+  start_run();
+  write_remap(32'h0000_1BE4);
+  write_link_control(32'h0000_0033);
+  bring_up(2'b11);
+  clear_counters();
+  for (int link = 0; link < 2; link++)
+    inject_correctable(link, 4, 8, last[link]);
+  wait_checked(0, last[0]);
+  wait_checked(1, last[1]);
+
+  // a configuration written while both links run reads back at once and waits for the next enable
+  write_remap(32'h0000_00C6);
+  write_link_control(32'h0000_0013);
+  expect_read(12'h008, 32'h0000_00C6);
+  expect_read(12'h004, 32'h0000_0013);
+  for (int link = 0; link < 2; link++)
+    inject_correctable(link, 3, 8, last[link]);
+  wait_checked(0, last[0]);
+  wait_checked(1, last[1]);
+  note("configuration written while enabled, running configuration kept");
+
+  // link A off and on again in one write that also changes its configuration
+  write_link_control(32'h0000_0012);
+  wait_cycles(300);
+  write_link_control(32'h0000_0003);
+  bring_up(2'b01);
+  inject_correctable(0, 3, 8, last[0]);
+  wait_checked(0, last[0]);
+  note("link A back with FEC off and the new map");
+
+  // link B off and straight on again, while its disable sequence may still run
+  write_link_control(32'h0000_0001);
+  write_link_control(32'h0000_0003);
+  bring_up(2'b10);
+  inject_correctable(1, 3, 8, last[1]);
+  wait_checked(1, last[1]);
+  inject_correctable(0, 2, 8, last[0]);
+  wait_checked(0, last[0]);
+  note("link B back with FEC off and lane 4 on every output");
+  check_counters(0, 7, 5'b00011);
+endtask
+
+// each reset alone in mid-traffic, and in every cycle of a pending handshake
+function automatic void core_reset_effects();
+  for (int lane = 0; lane < 8; lane++)
+    for (int k = 0; k < 5; k++)
+      expect_count[lane][k] = 0;
+  for (int link = 0; link < 2; link++) begin
+    forget_link(link);
+    check_level[link] = (check_level[link] > 1) ? 1 : check_level[link];
+    measure[link] = 1'b0;
+    if (link_enabled[link])
+      take_configuration(link);
+  end
+endfunction
+
+function automatic void apb_reset_effects();
+  logic [31:0] old;
+  old = model_link_control;
+  model_link_control = LINK_CONTROL_RESET;
+  model_remap = REMAP_RESET;
+  model_irq_enable = 32'd0;
+  link_enable_changed(old, 100);
+endfunction
+
+task automatic handshake_trial(input bit apb_reset, input int cycle, input bit write, output bit was_pending);
+  logic [31:0] value;
+  real reset_at;
+  real done_at;
+  real released_at;
+  bit pending;
+  bit error;
+
+  value = {16'd0, 16'($urandom)};
+  reset_at = 0.0;
+  done_at = 0.0;
+  @(posedge pclk);
+  fork
+    begin
+      if (write)
+        apb_transfer(1'b1, 12'h008, value, 4'hF, 400);
+      else
+        apb_transfer(1'b0, counter_address(cycle % 8, cycle % 5), 32'd0, 4'd0, 400);
+      done_at = $realtime;
+      error = apb_error;
+    end
+    begin
+      repeat (cycle) @(posedge pclk);
+      #(2.0);
+      reset_at = $realtime;
+      apb_ready_before_reset = apb_pready;
+      if (apb_reset) begin
+        presetn = 1'b0;
+        apb_reset_effects();
+        #(25.0);
+        presetn = 1'b1;
+      end else begin
+        core_rst_n = 1'b0;
+        core_reset_effects();
+        #(40.0);
+        core_rst_n = 1'b1;
+      end
+      released_at = $realtime;
+    end
+  join
+
+  // A transfer whose pready is already high when the reset asserts has finished its handshake and completes at
+  // the next edge, whatever the reset does.
+  pending = done_at > reset_at && !apb_ready_before_reset;
+  apb_ready_before_reset = 1'b0;
+  was_pending = pending;
+  if (pending) begin
+    if (apb_reset && !error)
+      report_error($sformatf("access pending at presetn (cycle %0d) completes without pslverr", cycle));
+    if (!apb_reset && !error && done_at > reset_at + 2.5 * pclk_period)
+      report_error($sformatf("access pending at core reset (cycle %0d) completes without pslverr", cycle));
+  end
+  if (write && !error && !apb_reset)
+    model_remap = value;
+
+  // an access in the first cycle after the reset or the pending access ends
+  if (done_at < released_at)
+    @(posedge pclk);
+  if (apb_reset) begin
+    apb_transfer(1'b0, 12'h008, 32'd0, 4'd0, 400);
+    if (apb_error || apb_data != model_remap)
+      report_error($sformatf("first read after presetn (cycle %0d) gives %08h, error %0b, expected %08h", cycle,
+                             apb_data, apb_error, model_remap));
+  end else begin
+    apb_transfer(1'b0, counter_address(3, 0), 32'd0, 4'd0, 400);
+    if (!apb_error && apb_data != 32'd0)
+      report_error($sformatf("first counter read after core reset gives %08h", apb_data));
+    wait_pclk(8);
+    expect_read(12'h008, model_remap);
+    expect_read(counter_address(3, 0), 32'd0);
+  end
+endtask
+
+task automatic run_resets();
+  int last [0:1];
+  int pending_trials;
+  bit pending;
+  int value;
+  int kept;
+
+  start_run();
+  write_link_control(32'h0000_0033);
+  bring_up(2'b11);
+  clear_counters();
+  for (int link = 0; link < 2; link++)
+    inject_correctable(link, 3, 8, last[link]);
+  wait_checked(0, last[0]);
+  wait_checked(1, last[1]);
+  check_counters(0, 0, 5'b00001);
+
+  // core reset alone in mid-traffic
+  wait_cycles(37);
+  #(0.3);
+  core_rst_n = 1'b0;
+  core_reset_effects();
+  wait_pclk(4);
+  expect_read(12'h00C, 32'h0100_0000);
+  expect_read(12'h004, 32'h0000_0033);
+  expect_slverr(1'b0, counter_address(2, 0));
+  expect_slverr(1'b1, 12'h008, 32'h0000_1234);
+  expect_slverr(1'b1, 12'h018, 32'h0000_0001);
+  expect_read(12'h008, model_remap);
+  #(3.0);
+  core_rst_n = 1'b1;
+  @(posedge pclk);
+  apb_transfer(1'b0, counter_address(0, 0), 32'd0, 4'd0);
+  if (!apb_error && apb_data != 32'd0)
+    report_error($sformatf("counter read in the first cycle after core reset gives %08h", apb_data));
+  bring_up(2'b11);
+  check_counters(0, 7, 5'b01111);
+  for (int link = 0; link < 2; link++)
+    inject_correctable(link, 3, 8, last[link]);
+  wait_checked(0, last[0]);
+  wait_checked(1, last[1]);
+  check_counters(0, 7, 5'b00011);
+  note("core reset alone in mid-traffic");
+
+  // apb reset alone in mid-traffic, which disables both links and leaves the counters as they were
+  read_counter(0, 0, kept);
+  wait_cycles(53);
+  #(0.7);
+  presetn = 1'b0;
+  apb_reset_effects();
+  wait_cycles(300);
+  #(1.1);
+  presetn = 1'b1;
+  @(posedge pclk);
+  apb_transfer(1'b0, 12'h000, 32'd0, 4'd0);
+  if (apb_error || apb_data != ID_VALUE)
+    report_error($sformatf("ID read in the first cycle after presetn gives %08h, error %0b", apb_data, apb_error));
+  expect_read(12'h004, LINK_CONTROL_RESET);
+  expect_read(12'h008, REMAP_RESET);
+  read_counter(0, 0, value);
+  if (value != kept)
+    report_error($sformatf("COUNT_0_0 is %0d after presetn, %0d before", value, kept));
+  write_link_control(32'h0000_0033);
+  bring_up(2'b11);
+  note("apb reset alone in mid-traffic");
+
+  // resets in each cycle of a pending handshake, with both links idle
+  write_link_control(32'h0000_0030);
+  wait_cycles(60);
+  pending_trials = 0;
+  for (int apb_reset = 0; apb_reset < 2; apb_reset++)
+    for (int cycle = 1; cycle <= 10; cycle++)
+      for (int write = 0; write < 2; write++) begin
+        handshake_trial(apb_reset != 0, cycle, write != 0, pending);
+        pending_trials += pending;
+      end
+  note($sformatf("resets in every cycle of a handshake, %0d of 40 with the access pending", pending_trials));
+endtask
+
+// error responses, idle counter reads and configuration writes, and interrupts
+task automatic run_apb();
+  logic [31:0] status;
+  logic [11:0] unlisted [0:10];
+  logic [11:0] read_only [0:5];
+  int value;
+
+  start_run();
+
+  // defaults and accesses without wait states
+  expect_read(12'h004, LINK_CONTROL_RESET);
+  expect_read(12'h008, REMAP_RESET);
+  expect_read(12'h00C, 32'd0);
+  expect_read(12'h010, 32'd0);
+  expect_read(12'h014, 32'd0);
+  for (int address = 0; address < 6; address++) begin
+    apb_read(12'(4 * address));
+    if (apb_waits != 0)
+      report_error($sformatf("read of %03h has %0d wait states", 4 * address, apb_waits));
+  end
+  write_irq_enable(32'hFFFF_FFFF);
+  expect_read(12'h014, IRQ_MASK);
+  write_irq_enable(32'd0);
+
+  // counters with both links idle
+  for (int lane = 0; lane < 8; lane++)
+    for (int k = 0; k < 5; k++) begin
+      read_counter(lane, k, value);
+      if (value != 0)
+        report_error($sformatf("COUNT_%0d_%0d is %0d after reset", lane, k, value));
+    end
+  expect_read(12'h200, 32'd0);
+  expect_read(12'h204, 32'd0);
+  clear_counters();
+
+  // configuration writes with both links idle: field masks, strobes, ignored address bits
+  write_link_control(32'hFFFF_FFFC);
+  expect_read(12'h004, 32'h0000_3330);
+  write_link_control(32'h0000_0000);
+  write_link_control(32'h0000_1234, 4'b0010);
+  expect_read(12'h004, 32'h0000_1200);
+  write_remap(32'hFFFF_FFFF);
+  expect_read(12'h008, 32'h0000_FFFF);
+  write_remap(32'h0000_5A00, 4'b0010);
+  expect_read(12'h008, 32'h0000_5AFF);
+  apb_write(12'h00B, 32'h0000_E4E4);
+  if (apb_error)
+    report_error("write to REMAP with paddr[1:0] set gets pslverr");
+  model_remap = 32'h0000_E4E4;
+  expect_read(12'h00A, 32'h0000_E4E4);
+  write_link_control(32'h0000_0030);
+  expect_read(12'h006, 32'h0000_0030);
+
+  // error responses
+  unlisted = '{12'h01C, 12'h020, 12'h0FC, 12'h114, 12'h118, 12'h11C, 12'h1F8, 12'h1FC, 12'h208, 12'h400, 12'hFFC};
+  for (int i = 0; i < 11; i++) begin
+    expect_slverr(1'b0, unlisted[i]);
+    expect_slverr(1'b1, unlisted[i]);
+  end
+  read_only = '{12'h000, 12'h00C, 12'h100, 12'h1F0, 12'h200, 12'h204};
+  for (int i = 0; i < 6; i++)
+    expect_slverr(1'b1, read_only[i], 32'h0000_FFFF);
+  expect_slverr(1'b0, 12'h018);
+  expect_read(12'h000, ID_VALUE);
+  expect_read(12'h00C, 32'd0);
+  expect_read(12'h004, 32'h0000_0030);
+  expect_read(12'h008, 32'h0000_E4E4);
+  note("error responses");
+
+  // with the core in reset, accesses that cross to the core fail and change nothing
+  core_rst_n = 1'b0;
+  core_reset_effects();
+  wait_pclk(4);
+  expect_read(12'h00C, 32'h0100_0000);
+  expect_slverr(1'b0, counter_address(5, 1));
+  expect_slverr(1'b0, 12'h200);
+  expect_slverr(1'b1, 12'h004, 32'h0000_0033);
+  expect_slverr(1'b1, 12'h008, 32'h0000_0000);
+  expect_slverr(1'b1, 12'h018, 32'h0000_0001);
+  write_irq_enable(32'h0000_0003);
+  expect_read(12'h004, 32'h0000_0030);
+  expect_read(12'h008, 32'h0000_E4E4);
+  expect_read(12'h014, 32'h0000_0003);
+  core_rst_n = 1'b1;
+  wait_pclk(6);
+  expect_read(12'h00C, 32'd0);
+  note("accesses with the core in reset");
+
+  // interrupts from link A coming up
+  write_link_control(32'h0000_0031);
+  bring_up(2'b01);
+  wait_pclk(4);
+  expect_read(12'h00C, 32'h0001_0F0F, 32'h0103_FFFF);
+  read_irq_status(status);
+  if (status[5:0] != 6'b000001)
+    report_error($sformatf("IRQ_STATUS is %08h after link A came up", status));
+  if (!irq)
+    report_error("irq low with link A up enabled and set");
+  apb_write(12'h010, 32'h0000_0001, 4'b0000);
+  expect_read(12'h010, 32'h0000_0001, 32'h0000_0001);
+  clear_irq(32'h0000_0001);
+  expect_read(12'h010, 32'h0000_0000, 32'h0000_003F);
+  wait_pclk(2);
+  if (irq)
+    report_error("irq high after the link up bit was cleared");
+  write_irq_enable(32'h0000_0000);
+  wait_pclk(2);
+  if (irq)
+    report_error("irq high with every interrupt disabled");
+  write_link_control(32'h0000_0030);
+  wait_cycles(100);
+  clear_irq(32'h0000_007F);
+  read_irq_status(status);
+  if (status[5:0] != 6'd0)
+    report_error($sformatf("IRQ_STATUS is %08h after clearing every bit", status));
+  note("interrupts");
+endtask
