@@ -1,7 +1,8 @@
 set top lttpr
 set partition lttpr_lane
 set top_files [lsearch -all -inline -not [lsort [glob rtl/lttpr_*.v]] rtl/$partition.v]
-set rtl_files [concat rtl/lttpr.v [lsearch -all -inline -not $top_files rtl/lttpr.v] [lsort [glob rtl/cdc_*.v]] rtl/clock_gate.v rtl/reset_sync.v]
+set rtl_files [concat rtl/lttpr.v [lsearch -all -inline -not $top_files rtl/lttpr.v]]
+lappend rtl_files {*}[lsort [glob rtl/cdc_*.v]] rtl/clock_gate.v rtl/reset_sync.v
 set macros {}
 set flow_sdc constraints/lttpr_flow.sdc
 set func_sdc constraints/lttpr_func.sdc
@@ -15,6 +16,8 @@ set abc_driver BUFx2_ASAP7_75t_L
 set abc_load 3.9
 
 # floorplan
+# The core margin and the partition grid are 2.16 um, eight rows and a whole number of M4 and M5 tracks. The RX
+# column is 3.024 um from the core edge to the partitions, of which the halo takes 1.08 um.
 set aspect 2.4
 set core_margin 2.16
 set grid_rows 8
@@ -35,6 +38,7 @@ set region_density 0.45
 set region_minimum 8.0
 
 # power grid
+# Straps come in VDD and VSS pairs at each pitch. 0.544 um is the widest M7 in the kit's width table.
 set m7_width 0.544
 set m7_spacing 0.5
 set m7_pitch 10.8
@@ -49,6 +53,7 @@ set bump_pitch 50.0
 set bump_pad 16.0
 
 # placement
+# The top's free scan ports (32 to 34) give two core_clk chains and one pclk chain.
 set place_density 0.6
 set place_overflow 0.2
 set scan_chains {core_clk 2 pclk 1}

@@ -13,11 +13,12 @@ set abc_driver BUFx2_ASAP7_75t_L
 set abc_load 3.9
 
 # floorplan
-# 167 rows give the 45.09 um height that stacks eight partitions and their channels in the die. The core
-# stops one row short of the top and bottom edges, so that the edge rails keep their vias. The width follows
-# from the area in steps of 0.432 um, a whole number of sites and of M5 tracks.
+# 174 rows (46.98 um) stack eight partitions, seven 6.75 um channels and the core margins into a die of about
+# 1:2.4 with a 30 um strip, at the partition area that 53% gives. The core stops one row short of the top and
+# bottom edges, so that the edge rails keep their vias. The width follows from the area in steps of 0.432 um,
+# a whole number of sites and of M5 tracks.
 set site_name asap7sc7p5t
-set outline_rows 167
+set outline_rows 174
 set core_inset_rows 1
 set utilization 0.53
 set utilization_tolerance 0.03

@@ -22,7 +22,7 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -p
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
-# pdngen's own cut pitches break the V6 and V8 spacing rules, so both are given.
+# pdngen's own V8 arrays (and V6 arrays below) break the deck's cut spacing, so the cut pitch is given.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # partitions

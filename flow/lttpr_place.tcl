@@ -97,37 +97,20 @@ foreach {clock chains} $scan_chains {
 }
 
 # port buffers and electrical repair
+# Repair keeps 10% of the slew limit in hand, because legalization still moves cells by a few microns.
 buffer_ports
-repair_design
+estimate_parasitics -placement
+repair_design -slew_margin 10
 
 # legal placement
-# Buffers added by repair and at the ports join no group, so each one that lies in a region, or between a region and
-# the die edge, joins that region's group. The legalizer would otherwise have to move it out of the fence.
-proc region_group {block x y reach} {
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      set inside_x [expr {$x >= [$box xMin] - $reach && $x < [$box xMax] + $reach}]
-      set inside_y [expr {$y >= [$box yMin] - $reach && $y < [$box yMax] + $reach}]
-      if {$inside_x && $inside_y} {
-        return [lindex [$region getGroups] 0]
-      }
-    }
+# The regions only guide global placement. They are removed before legalization, so that port and repair buffers,
+# which join no group, settle beside them, while the units stay where global placement put them.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
   }
-  return ""
+  odb::dbRegion_destroy $region
 }
-set reach [expr {round(2 * $core_margin * [$block getDbUnitsPerMicron])}]
-set joined 0
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-    continue
-  }
-  set group [region_group $block {*}[$inst getLocation] $reach]
-  if {$group ne ""} {
-    $group addInst $inst
-    incr joined
-  }
-}
-puts "place: $joined buffers joined their region's group"
 detailed_placement
 check_placement -verbose
 

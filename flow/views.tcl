@@ -10,7 +10,8 @@ source $platform/liberty_suppressions.tcl
 # kit holds two releases of a library, the older one is read, as in the platform's own corner lists.
 foreach family {AO INVBUF OA SIMPLE SEQ} {
   foreach vt {LVT SLVT RVT} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_[string toupper $corner]_nldm_*.lib*]] 0]
+    set releases [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_[string toupper $corner]_nldm_*.lib*]]
+    read_liberty [lindex $releases 0]
   }
 }
 foreach macro $macros {

@@ -186,6 +186,8 @@ module lane_fec_correct #(
   integer word_index;
   integer tap_index;
   integer root_index;
+  integer evaluate_index;
+  integer correction_index;
   reg [1:0] found;
   reg [2:0] target;
   reg tap_root;
@@ -233,10 +235,10 @@ module lane_fec_correct #(
       chien_done <= report_pending;
       if (report_pending) begin
         chien_slot <= evaluate_slot;
-        for (root_index = 0; root_index < 4; root_index = root_index + 1) begin
-          root_valid[root_index] <= store_valid[4*evaluate_slot+root_index];
-          root_locator[8*root_index +: 8] <= store_locator[4*evaluate_slot+root_index];
-          root_value[8*root_index +: 8] <= store_value[4*evaluate_slot+root_index];
+        for (evaluate_index = 0; evaluate_index < 4; evaluate_index = evaluate_index + 1) begin
+          root_valid[evaluate_index] <= store_valid[4*evaluate_slot+evaluate_index];
+          root_locator[8*evaluate_index +: 8] <= store_locator[4*evaluate_slot+evaluate_index];
+          root_value[8*evaluate_index +: 8] <= store_value[4*evaluate_slot+evaluate_index];
         end
       end
     end
@@ -281,10 +283,10 @@ module lane_fec_correct #(
   // entry e holds positions 4e to 4e+3 of both codewords
   always @(*) begin
     correction = 64'd0;
-    for (root_index = 0; root_index < 4; root_index = root_index + 1) begin
-      if (store_valid[4*pending_slot+root_index] && store_position[4*pending_slot+root_index][7:2] == pending_entry)
-        correction[8*(2*store_position[4*pending_slot+root_index][1:0]+root_index/2) +: 8] =
-          store_value[4*pending_slot+root_index];
+    for (correction_index = 0; correction_index < 4; correction_index = correction_index + 1) begin
+      if (store_valid[4*pending_slot+correction_index] && store_position[4*pending_slot+correction_index][7:2] == pending_entry)
+        correction[8*(2*store_position[4*pending_slot+correction_index][1:0]+correction_index/2) +: 8] =
+          store_value[4*pending_slot+correction_index];
     end
   end
 

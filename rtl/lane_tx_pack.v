@@ -64,18 +64,19 @@ module lane_tx_pack #(
   reg [5:0] stepped_index [0:1];
   reg [5:0] remaining;
   integer sequencer;
+  integer lookahead;
 
   always @(*) begin
-    for (sequencer = 0; sequencer < 2; sequencer = sequencer + 1) begin
-      tag_following[sequencer] = tag_read[sequencer] + 5'd1;
-      remaining = 6'd33 - current_index[sequencer];
-      current_count[sequencer] = current_index[sequencer] >= 6'd28 ? remaining[2:0] : 3'd5;
-      frame_count[sequencer] = 3'd0;
-      if (current_kind[sequencer] == KIND_FRAME)
-        frame_count[sequencer] = current_count[sequencer];
-      if (next_kind[sequencer] == KIND_FRAME)
-        frame_count[sequencer] = frame_count[sequencer] + 3'd5 - current_count[sequencer];
-      stepped_index[sequencer] = current_index[sequencer] + 6'd5;
+    for (lookahead = 0; lookahead < 2; lookahead = lookahead + 1) begin
+      tag_following[lookahead] = tag_read[lookahead] + 5'd1;
+      remaining = 6'd33 - current_index[lookahead];
+      current_count[lookahead] = current_index[lookahead] >= 6'd28 ? remaining[2:0] : 3'd5;
+      frame_count[lookahead] = 3'd0;
+      if (current_kind[lookahead] == KIND_FRAME)
+        frame_count[lookahead] = current_count[lookahead];
+      if (next_kind[lookahead] == KIND_FRAME)
+        frame_count[lookahead] = frame_count[lookahead] + 3'd5 - current_count[lookahead];
+      stepped_index[lookahead] = current_index[lookahead] + 6'd5;
     end
   end
 
