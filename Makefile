@@ -77,7 +77,7 @@ include flow/lttpr.mk
 
 # continuous integration: the functional sign-off checks, the model's tests, the partition placed, and the early
 # constraint checks of both levels
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci model-test bench-lane bench-top early-lane early-top
 

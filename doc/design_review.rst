@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through it. Each
 row gives the failing case that was shown, its severity, the fix now in the plan, and the testbench run (``+test=NAME``
-of ``tb/lttpr_tb.sv``) or flow run that covers it. The state column says whether that run has been seen to pass.
+of ``tb/lttpr_tb.sv``) or flow run that covers it. The state column says whether that run has been seen to pass, and on which commit or run of ``runs/runs.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ of ``tb/lttpr_tb.sv``) or flow run that covers it. The state column says whether
      - Skew capped at 11 blocks (73 cycles). A lane held longer without release is told to skip to its next frame
        start.
      - ``skew``: skew at the limit with the lock phase swept over a whole frame
-     - open
+     - passes (a6e6598)
    * - 2
      - Frame starts and CBs recognized on uncorrected data: an error in a frame-start block or a CB loses the frame
        or leaves one lane a block behind for good.
@@ -30,7 +30,7 @@ of ``tb/lttpr_tb.sv``) or flow run that covers it. The state column says whether
      - Frame lock by position. Boundary blocks classified by the nearer of two complementary 128-bit codes, a miss
        counted only beyond distance 32, four misses to lose lock. The CB slot decided by the majority of the link.
      - ``workload`` (errors in frame-start blocks and CBs), ``cbcorrupt``
-     - open
+     - passes (a6e6598)
    * - 3
      - Compensation from the highest fill lets every fill climb to the drop threshold at +300 ppm, about 314 cycles of
        latency against 220.
@@ -38,21 +38,21 @@ of ``tb/lttpr_tb.sv``) or flow run that covers it. The state column says whether
      - Add and drop steer the lowest fill into a band one block above the minimum. The highest fill only raises an
        alarm.
      - ``ppm`` (latency at +300 and -300 ppm, with and without skew), ``workload``
-     - open
+     - passes, 199 cycles in workload (a6e6598)
    * - 4
      - The core end of the counter handshake sat behind a link gate, so with both links idle a counter read never
        completes and the bus hangs.
      - serious
      - Link control, counters and the core end of every handshake run on the ungated root clock.
      - ``idle``, ``apb`` (counter reads and configuration writes with both links disabled)
-     - open
+     - passes (a6e6598)
    * - 5
      - A disabled link kept stale state behind closed gates, and synchronous resets could not reach it.
      - serious
      - A disabled link is held in reset. Gates stay open for the 16-cycle reset, then close. Every gate is open while
        its domain's reset is asserted.
      - ``enable`` (disable and enable in mid-traffic), ``resets``, the four-state simulation after reset
-     - open
+     - bench runs pass (a6e6598); four-state simulation not written
    * - 6
      - A counter read in flight when ``core_rst_n`` asserts hangs for the reset and then returns the previous
        snapshot for every later read.
@@ -60,63 +60,63 @@ of ``tb/lttpr_tb.sv``) or flow run that covers it. The state column says whether
      - Each main reset is synchronized into the other domain and returns both ends of every handshake to idle. A
        pending access ends with ``apb_pslverr``.
      - ``resets`` (each reset in every cycle of a pending handshake, access in the first cycle after it)
-     - open
+     - passes (a6e6598)
    * - 7
      - With both clocks running every cycle, each SRAM draws about 5.4 mW, far above the 1.5 mW of the IR budget.
      - serious
      - Each SRAM wrapper gates its macro's clocks per access.
      - sign-off power run of the partition (``macro_power_mw``) and the IR runs of both levels
-     - open
+     - open: no power run yet
    * - 8
      - An unframed training pattern is never released by deskew and overflows the skew buffer.
      - serious
      - Training patterns are framed like data, with a PRBS-31 payload and no parity, and pass with FEC off.
      - ``train`` (both links, pattern errors injected and counted)
-     - open
+     - passes (a6e6598)
    * - 9
      - Frame N+1's first Chien results arrive before frame N's parity leaves, so one result set corrupts the parity
        decision.
      - minor
      - Two result sets, one per frame slot.
      - ``cbcorrupt`` (back-to-back frames with errors near both ends), ``workload``
-     - open
+     - passes (a6e6598)
    * - 10
      - A CB is 16.5 bytes, so the next frame is 4 bits off the byte grid.
      - minor
      - CBs travel as a tag and are inserted by the output packer on 4-bit boundaries.
      - every run that passes or adds a CB (``workload``, ``ppm``)
-     - open
+     - passes (a6e6598)
    * - 11
      - One training unit shared by both links cannot sit behind per-link gates.
      - minor
      - Training generator and checker per link, counters on the root.
      - ``train`` (link A idle while link B trains)
-     - open
+     - passes (a6e6598)
    * - 12
      - The SRAMs had no aging derate in the SDC fragment.
      - minor
      - Late 1.155 and early 0.90 on the SRAMs, written by the long-life script.
      - ``signoff`` timing (``sdc``) and the floorplan and settings check
-     - open
+     - early sdc check passes on both levels (a6e6598); whole run not done
    * - 13
      - With odd P a loop needs one of two constants, and P = 5 does not divide 396.
      - minor
      - P = 4 planned. Odd P needs a two-constant select in each loop.
      - synthesis at the chosen P and the single-cycle loop paths in placed timing
-     - open
+     - partition placed with +29.1 ps at SS (run 7)
    * - 14
      - "Flush or 14 um" cannot hold north to south for the frame RAM in a 45 um partition, and 45 um is not a whole
        number of rows.
      - minor
      - The rule applies along the rows, and the partition height is a whole number of 0.27 um rows.
      - the floorplan and settings check
-     - open
+     - partition check passes (run 7)
    * - 15
      - An SRAM's pins are all on one edge, away from either its writer or its reader.
      - minor
      - Each SRAM faces the logic that uses it most, and the far-side path gets a register stage.
      - placed timing of the SRAM paths
-     - open
+     - met in placed timing of the partition (run 7)
    * - 16
      - One timing model serves eight partitions whose trunks differ by 40 to 60 ps, and the model adds the port's
        driving cell.
@@ -124,22 +124,22 @@ of ``tb/lttpr_tb.sv``) or flow run that covers it. The state column says whether
      - Trunks balanced to the longest. Timing models written one corner per session from an SDC without
        ``set_driving_cell``.
      - flat timing of the hierarchy at SS and FF
-     - open
+     - open: no views from a routed partition
    * - 17
      - Case analysis on ``scan_en`` in the flow hides shift hold paths through clock gates from repair.
      - minor
      - The flow repairs with one SDC that leaves ``scan_en`` and ``scan_mode`` free.
      - ``signoff`` timing in mode ``shift`` and the scan shift simulation
-     - open
+     - open: no shift-mode timing or shift simulation yet
    * - 18
      - The top's RX ports connect straight to partition pins with no room for a port buffer.
      - minor
      - A column of rows about 3 um wide along the west edge holds the RX port buffers.
      - ``signoff`` electrical check at the top
-     - open
+     - open: no electrical check yet
    * - 19
      - Forney for t = 2 needs the inverse of L1, and the single-error case another inverse.
      - minor
      - Parallel inverters in ``lane_fec_solve``.
      - ``errors`` and ``workload`` (0 to 3 errors per codeword), the reference model's tests, the latency figure
-     - open
+     - passes (a6e6598)

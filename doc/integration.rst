@@ -2,15 +2,16 @@ Integration
 ===========
 
 The block ``lttpr`` is the complete logical datapath of a two-link DisplayPort 2.1 UHBR20 retimer, delivered as one hard
-macro of about 175 x 420 um (estimate) on ASAP7. It sits between the eight receive SerDes lanes on its west edge and the
-eight transmit SerDes lanes on its east edge, and the chip's AUX controller programs it over APB4 from the north edge.
-Inside are eight hardened lane partitions (``lttpr_lane``) and the top logic. Lanes 0 to 3 form link A and lanes 4 to 7
-link B, with lane 0 at the north end.
+macro of 179.28 x 429.30 um on ASAP7 (run 6, commit 6e15daf tree). It sits between the eight receive SerDes lanes on its
+west edge and the eight transmit SerDes lanes on its east edge, and the chip's AUX controller programs it over APB4 from
+the north edge. Inside are eight hardened lane partitions (``lttpr_lane``, 139.968 x 46.980 um each) and the top logic.
+Lanes 0 to 3 form link A and lanes 4 to 7 link B, with lane 0 at the north end.
 
 Hand-off views
 --------------
 
-``make`` builds every view from a clean checkout with the installed tools. The GDS of each level is written to
+``make`` builds every view from a clean checkout with the installed tools. So far the flow has reached placement at
+both levels, and the views below have not been built. The GDS of each level is written to
 ``build/LEVEL/final/``, and the partition's abstract and timing models to ``build/lttpr_lane/views/``.
 
 .. list-table::
@@ -124,7 +125,8 @@ Pins
      - mode ``shift``
 
 The budgets are the external share of each cycle that the block assumes, and the chip must stay within them. Each pin is
-placed at the height of its lane, so the SerDes lanes should be placed in the same north-to-south order. The functions
+placed at the height of its lane, so the SerDes lanes should be placed in the same north-to-south order. The north
+pins are placed over the top strip, at the east end of the north edge. The functions
 of the ports are defined in Interface, Ports of the top level.
 
 ``status_link_up`` and ``status_lane_lock`` are registered on ``core_clk``. A consumer in another clock domain must
@@ -172,7 +174,9 @@ path is bounded by ``set_max_delay`` and the chip's reset net must be timed to i
 Scan
 ----
 
-The block has full scan with 35 chains, each within one clock domain and at most about 1,500 flops long.
+The block has full scan with 35 chains, each within one clock domain and at most about 1,500 flops long. In each
+partition the three ``core_clk`` chains hold about 300, 850 and 850 flops and the ``rx_clk`` chain 568 (run 5, commit
+6e15daf tree).
 
 .. list-table::
    :header-rows: 1
@@ -197,8 +201,9 @@ with 0.
 Power
 -----
 
-The block has one supply, VDD and VSS, with no power domains. Its supply pins are on M9, on the top's M8 and M9 mesh.
-The partitions' M6 pins are connected inside the GDS.
+The block has one supply, VDD and VSS, with no power domains. Its supply pins are the M9 straps of the top's mesh
+(1.6 um straps on M8 and M9 at a 10.8 um pitch). The partitions' M6 pins are picked up by the top's M7 straps inside the
+GDS.
 
 The static IR-drop limit of 2.5% per rail is shared as 0.8% inside a partition and 1.7% at the top. The top's share is
 analyzed with supply points on M9 that model a bump array of one bump per rail every 50 um, each bump taken as the strap
@@ -242,11 +247,13 @@ Known limits
 * The compensation can drop only CBs that the far end sends. At the worst offset of 600 ppm one drop is needed about
   every 69 frames, so an upstream that sends CBs less often than that cannot be followed. The far-end transmitter
   sends one after every 16th frame.
-* The latency from receive word to transmit word is planned at 211 cycles, within a limit of 220, excluding the deskew
-  wait. The measured figure comes from the testbench.
+* The latency from receive word to transmit word, excluding the deskew wait, is 199 cycles in the testbench's
+  workload run (commit 6e15daf), within a limit of 220. It varies with the fill of the skew buffer, and the worst
+  case at +/-300 ppm is 203 cycles (Plan, Latency).
 * The block applies no back-pressure and sends zeros on a lane that is not deskewed or whose link is disabled.
 * A core reset clears the counters. An APB reset does not.
 * Only the ``func`` and ``shift`` modes are timed. A capture cycle with ``scan_mode`` at 1 and ``scan_en`` at 0 has no
   mode of its own.
-* The views have not yet been built or signed off. The die size, latency, power and IR figures in this document are
-  planned values and estimates until the sign-off runs replace them.
+* The clock trees, routing, GDS and the sign-off runs have not been run, nor have the IR-drop analysis, the idle-power
+  ratio, the trunk-layer share and the SLVT share. The power and IR figures in this document are planned values until
+  those runs replace them.

@@ -16,20 +16,28 @@ link B.
 
    * - Level
      - Copies
-     - Standard cells (estimate)
+     - Standard cells, planned
+     - Standard cells at synthesis
      - SRAM macros
    * - ``lttpr_lane``
      - 8
      - 22,000
+     - 22,216 (run 3, commit 3c3d409)
      - ``fakeregfile_64x64``, ``fakeregfile_128x64``
    * - ``lttpr``
      - 1
      - 12,000
+     - 16,534 (run 7, commit a6e6598)
      - none outside the partitions
    * - Total
      -
      - 188,000
+     - 193,886
      - 16
+
+The top count is taken with the partitions as black boxes (Yosys, ASAP7 LVT at SS). It is about 38% above the
+estimate, mostly in the boundary registers to and from the partitions and in the 42 saturating counters. The
+partition's count in run 7 is 22,169.
 
 Data flow
 ~~~~~~~~~
@@ -39,14 +47,15 @@ straight into partition N. There the lane finds block lock on the sync headers, 
 boundaries by position, and tags each boundary block as a frame start or a compensation block (CB). The blocks are
 written into the skew buffer, which carries them into ``core_clk``, absorbs the skew between lanes and lets the link add
 or drop CBs. When all four lanes of a link hold a frame start at their read heads, the link control releases them
-together, and from then on each lane reads one block every 6.6 cycles.
+together, and from then on each lane reads one block every 6.6 cycles. Each read is marked by ``block_tick`` inside the
+partition.
 
 Behind the skew buffer the decoder turns blocks into bytes and forms the syndromes while the frame is written into the
 frame buffer. The locator is solved as soon as the frame is complete, and the bytes are corrected as they are read back
-in output order. Parity is regenerated, the bytes are packed back into 20-bit words, and the word leaves the partition
-on ``tx_data``. In the top, each link's four words pass the remap crossbar and the training mux into the TX output
-register and leave the east edge as ``tx_data_N``. Nothing in the path applies back-pressure, and each lane sends one
-word per cycle.
+in output order. Each corrected codeword's parity is checked, the bytes are packed back into 20-bit words, and the
+word leaves the partition on ``tx_data``. In the top, each link's four words pass the remap crossbar and the training
+mux into the TX output register and leave the east edge as ``tx_data_N``. Nothing in the path applies back-pressure,
+and each lane sends one word per cycle.
 
 Line format
 -----------
@@ -62,8 +71,11 @@ frame after it sits 4 bits off the byte grid. The retimer may drop or add a CB o
 all four lanes of a link together.
 
 After frame lock, boundaries are found by position, and each boundary block is classified by the nearer of the FS and CB
-codes, which are complements of each other. A bit error in either block therefore neither loses the frame nor turns a CB
-into a frame start. CBs are retransmitted with the clean code. Training patterns are framed the same way, with a PRBS-31
+codes, which are complements of each other. A block exactly halfway between them (distance 64) is taken as a CB. A bit
+error in either block therefore neither loses the frame nor turns a CB into a frame start. A CB corrupted past this rule
+is taken for a weak frame start. When a clean frame start follows it directly, the lane takes the second block as its
+frame start, so its frame does not shift by one block, and the link's majority sends the first block as a CB. CBs are
+retransmitted with the clean code. Training patterns are framed the same way, with a PRBS-31
 payload and no parity. The header values, codes, field polynomial, bit and byte order, lock rules and the pattern are
 defined in Interface, Line format.
 
@@ -94,15 +106,15 @@ Lane partition
        ``u_frame_ram``.
    * - ``lane_fec_solve``
      - core
-     - Error locator and evaluator for t = 2 in closed form, pipelined, with parallel inverters for the determinant,
-       the Forney denominator and the single-error case.
+     - Error locator and evaluator for t = 2 in closed form, in 5 cycles, with two inverters (locator scale and Forney
+       scale). Each inverter forms 1/x as x^16 / x^17, because x^17 lies in the 16-element subfield.
    * - ``lane_fec_correct``
      - core
      - Chien search and Forney values at P positions per cycle in output order, and correction of the bytes read back
        from ``u_frame_ram``.
    * - ``lane_fec_parity``
      - core
-     - Regenerates the 8 parity bytes over the corrected data and compares them with the corrected received parity.
+     - Parity check of each corrected codeword, by its four syndromes, with one multiplier shared over 12 cycles.
    * - ``lane_tx_pack``
      - core
      - Packs bytes back into 20-bit words on 4-bit boundaries, inserts CBs from their tag, and holds the output
@@ -116,26 +128,32 @@ Each unit's latency budget is given in the Latency table below.
 Decoder
 ~~~~~~~
 
-The decoder's width is set by the parameter ``FEC_BYTES`` (P), the number of bytes handled per cycle. It is planned at
-4, and 3 to 6 are accepted. P sets the syndrome update width, the Chien and Forney positions per cycle and the parity
-regeneration width. With even P each codeword gets P/2 bytes in each cycle, and each loop multiplies by one constant.
-With odd P a codeword gets alternately more and fewer bytes, so each loop selects between two constants. The syndrome
-update and the Chien register update each close in one cycle. The evaluation sums and zero tests are pipelined outside
-the loops.
+The decoder's width is set by the parameter ``FEC_BYTES`` (P), the number of bytes handled per cycle. P sets the
+syndrome update width and the Chien and Forney positions per cycle. P = 3, 4 and 6 are supported. With even P each
+codeword gets P/2 bytes in each cycle, and each loop multiplies by one constant. With odd P a codeword gets alternately
+more and fewer bytes, so each loop selects between two constants. P = 5 is not supported because 5 does not divide
+396. The syndrome update and the Chien register update each close in one cycle. The evaluation sums and zero tests are
+pipelined outside the loops.
 
-The rates are set by the line. A lane brings 20 bits, or 2.5 bytes, per cycle, so P = 3 is the least that keeps up.
-At P = 4 the Chien search covers the 396 positions of a frame in 396 / 4 = 99 cycles. The 388 data bytes leave at 2.5
-bytes per cycle over 388 / 2.5 = 155 cycles, so the search ends, and each codeword's outcome is known, well before the
-parity bytes leave. P = 4 is the smallest even value that keeps up. P = 5 does not divide 396 and would leave a
-partial last cycle.
+``FEC_BYTES`` is 6, set as the default of ``lttpr_lane``, because it comes nearest the planned 22,000 cells. The
+partition has 22,216 cells at first synthesis at P = 6 (run 3, commit 3c3d409) against 20,702 at P = 4 (run 1, commit
+842f295 tree).
 
-Correction streams behind the Chien search. A codeword that does not fail is sent with its regenerated parity. A
-codeword that fails keeps its received parity, so the sink's decoder sees it as uncorrectable, as it would without the
-retimer. Note that a byte changed at a root found before the failure was known stays changed. This is accepted because
-such a codeword already held three or more errors. The exact decoding rule is in Interface, Reed-Solomon code. With FEC
-off (training) the same path forwards frames unchanged at the same latency.
+The rates are set by the line. A lane brings 20 bits, or 2.5 bytes, per cycle, so P = 3 is the least that keeps up. At
+P = 6 each codeword gets 3 bytes a cycle, and the Chien search covers the 396 positions of a frame in 396 / 6 = 66
+cycles. The parity check then takes 12 cycles. The 388 data bytes leave at 2.5 bytes per cycle over 388 / 2.5 = 155
+cycles, so each codeword's outcome is known about 78 cycles after its first results, well before its parity leaves.
 
-Frame N+1's first Chien results appear about 6 cycles before frame N's parity leaves. The results are held in two sets,
+Correction streams behind the Chien search. The parity is not regenerated with a shift register. Instead the four
+syndromes of the corrected codeword are checked for zero, which is the same test as comparing the regenerated parity
+with the corrected received parity, because g(x) has the roots alpha^0 to alpha^3 and n = 198 is below 255. A
+codeword that does not fail is sent with its corrected parity, which equals the regenerated parity. A codeword that
+fails keeps its received parity, so the sink's decoder sees it as uncorrectable, as it would without the retimer. Note
+that a byte changed at a root found before the failure was known stays changed. This is accepted because such a
+codeword already held three or more errors. The exact decoding rule is in Interface, Reed-Solomon code. With FEC off
+(training) the same path forwards frames unchanged at the same latency.
+
+Frame N+1's first Chien results appear before frame N's parity has left. The results are therefore held in two sets,
 one per frame slot, to avoid applying them to frame N's parity decision.
 
 Top
@@ -187,8 +205,8 @@ Latency
 -------
 
 The latency from a receive word to its transmit word, excluding the deskew wait, must be at most 220 cycles without
-contention. The figures below are the planned budget per stage. They have not yet been checked against the
-pipelines of the lane units.
+contention. It is made up of the receive side, up to the read of a block from the skew buffer (``block_tick``), the
+decoder chain from that read to the partition output ``tx_data``, and the top's output path.
 
 .. list-table::
    :header-rows: 1
@@ -196,40 +214,30 @@ pipelines of the lane units.
    * - Stage
      - Units
      - Cycles
-   * - RX register, alignment, boundary tag
-     - ``lane_rx_align``
+   * - RX register, alignment and boundary tag, up to the skew buffer write
+     - ``lane_rx_align``, ``lane_skew_buffer``
      - 4
-   * - Skew buffer write, pointer synchronization, read at minimum fill
+   * - Pointer synchronization and decode, read at minimum fill, compensation band
      - ``lane_skew_buffer``, ``lane_skew_read``
-     - 12
-   * - Compensation band (fill up to one block above minimum)
-     - ``lane_skew_read``
-     - 7
-   * - Block-to-byte gearbox and drain of the last block, syndrome, frame buffer write
-     - ``lane_fec_syndrome``
-     - 6
-   * - Frame arrival
-     - ``lane_fec_syndrome``
-     - 159
-   * - Final syndromes, locator, first Chien results
-     - ``lane_fec_solve``, ``lane_fec_correct``
-     - 10
-   * - Frame buffer read, correction, parity
-     - ``lane_fec_correct``, ``lane_fec_parity``
-     - 6
-   * - Byte-to-word gearbox, partition output register
-     - ``lane_tx_pack``
-     - 4
+     - 10 to 26
+   * - Decoder chain at P = 6, from ``block_tick`` to ``tx_data``
+     - ``lane_fec_syndrome``, ``lane_fec_solve``, ``lane_fec_correct``, ``lane_fec_parity``, ``lane_tx_pack``
+     - 170
    * - Crossbar in, crossbar out, training mux, TX output register
      - ``lttpr_remap``
      - 3
    * - Total
      -
-     - 211
+     - 187 to 203
 
-The margin is 9 cycles, so a stage that grows must be paid for in another. Frame arrival is fixed by the line, since the
-last byte of a codeword pair is received 159 cycles after its first. The sustained workload of the testbench reports the
-measured figure as ``latency_cycles``, and also ``tx_words_per_kcycle``, which must be at least 1,000.
+The receive side was measured at 14 to 30 cycles from the rx word to ``block_tick`` at 0 and +/-300 ppm, in a
+receive-side unit bench on commit 3c3d409 that is not kept in the repository. The compensation band accounts for about 14 cycles of the spread, twice the 7 cycles first estimated. The
+decoder chain is fixed by the RTL. A frame's first block is held until the frame has arrived and its locator is solved,
+because correction needs it, and frame arrival alone is 159 cycles. At P = 4 the chain is 171 or 172 cycles.
+
+The testbench's workload run measured 199 cycles end to end (``bench_latency_cycles``, commit 6e15daf), with 1,000
+transmitted words per 1,000 cycles (``bench_tx_words_per_kcycle``, at least 1,000 required). The worst case of the
+table leaves 17 cycles of margin.
 
 Clocks and modes
 ----------------
@@ -373,7 +381,10 @@ same cycles. The signal protocol is given in Interface, Deskew and compensation 
 
 Fill is counted as the lane reports it on ``fill_level``, in blocks left in the buffer after the block time's read. The
 minimum fill is 1 block, so at each read the block being read and one block behind it are visible to the core side.
-The second block covers the phase between the rx and core block times and the pointer synchronization.
+The second block covers the phase between the rx and core block times and the pointer synchronization. The decoded
+write pointer is registered on the read side to keep the Gray decode out of the read decision (run record Skew buffer
+pointer path). A block then becomes visible one cycle later, but still at least two cycles before it is read, so the
+minimum fill is unchanged.
 
 The accepted skew is 11 blocks (73 cycles). A lane that has held for more than 73 cycles without a release is told to
 skip to its next frame start, and a deskew time-out is counted. The window follows from the frame length. Frame k
@@ -389,7 +400,11 @@ majority of the four lanes (two of four count as a CB) and compares the lowest l
 
 * Drop, when the slot holds a CB and the lowest fill is above 2 blocks (minimum fill + 1).
 * Add, when the lowest fill is below 1 block.
-* Pass otherwise.
+* Pass as a CB, when the slot holds a CB otherwise.
+* Pass as a frame start otherwise.
+
+Every lane sends the slot's block as the command says, whatever its own copy holds, so one corrupted copy cannot put
+the four lanes out of step. The encoding of ``comp_command`` is given in Interface, Ports of the lane partition.
 
 The lowest fill is steered into the band of 1 to 2 blocks. The earlier lanes carry their skew as extra fill, which is
 the deskew wait and is not part of the latency. The highest fill serves only as an overflow alarm. Steering by the
@@ -424,7 +439,7 @@ Memories
      - 8.36 x 33.6
      - ``core_clk``
      - ``core_clk``
-     - two frames of 50 entries, one arriving and one being corrected
+     - two frame slots of 50 entries, one arriving and one being corrected, with address bit 6 selecting the slot
 
 Each macro sits behind a wrapper (``lane_ram_64x64``, ``lane_ram_128x64``) with the project's behavioural model, because
 the kit's model has other ports. Each wrapper gates the macro's write and read clocks per access. The Liberty charges
@@ -470,24 +485,29 @@ holds 16 blocks (the 32x46 macro would hold 10).
 Frame buffer capacity
 ~~~~~~~~~~~~~~~~~~~~~
 
-A frame of 3,168 bits takes 3,168 / 64 = 49.5 entries, rounded to 50. Two frame slots (100 of the 128 entries) are
-enough. Frame N is read for correction while frame N+1 is written into the other slot. Frame N+2 then reuses frame N's
-slot and writes entry k about 317 + 3.2k cycles after frame N began, while frame N's entry k was read at about 169 +
-3.2k. Each entry is therefore read about 148 cycles before it is overwritten, even with frames back to back (estimate,
-from the latency budget).
+A frame of 3,168 bits takes 3,168 / 64 = 49.5 entries, rounded to 50. Entry e holds positions 4e to 4e + 3 of both
+codewords. Two frame slots (100 of the 128 entries) are enough. Frame N is read for correction while frame N+1 is
+written into the other slot. Frame N+2 then reuses frame N's slot and writes entry k no earlier than about 317 + 3.2k
+cycles after frame N's first ``block_tick``. Frame N's entry k is fetched 6 cycles ahead of its output, at about 164 +
+3.2k cycles, from the 170-cycle decoder chain. Each entry is therefore read about 150 cycles before it is overwritten,
+even with frames back to back.
 
 Floorplan
 ---------
 
-The die is a rectangle of about 1:2.4 (width to height). The eight partitions are stacked north to south in one column
-along the west edge, lane 0 at the north, with plain channels of 6 um between them (at most 12 um is allowed). A column
-of rows 3 um wide between the west edge and the partitions holds the RX port buffers. The top logic is placed in a strip
-along the partitions' east side, the full height of the die.
+The die is 179.28 x 429.30 um, an aspect of 1:2.39 (run 6, commit 6e15daf tree). The eight partitions are stacked
+north to south in one column along the west edge, lane 0 at the north, with plain channels of 7.02 um between them (at
+most 12 um is allowed). A column of rows 3.024 um wide between the core edge and the partitions holds the RX port
+buffers. The top logic is placed in a strip 30.89 um wide along the partitions' east side, the full height of the die.
+The core margin is 2.16 um on every side.
 
 Data flows west to east. The RX pins enter each partition on its west edge, and the TX pins leave the strip's east edge
-at the height of their lane. Each link's crossbar, link control and training units are placed in the strip at the middle
-of its four partitions, so that no lane bus crosses more than two partitions' height. The APB register file is placed at
-the north end of the strip, under the APB pins.
+at the height of their lane. Each link's crossbar, link control and training units are placed in a region centred on
+the channel in the middle of its four partitions, so that no lane bus crosses more than two partitions' height. The
+APB register file is placed in a region at the north end of the strip, under the APB pins, and the clock-gate bank in
+one beside ``core_clk`` at mid-height on the east edge. The regions guide global placement only and are removed before
+legalization, so that port and repair buffers can be placed freely. The north pins are kept over the strip, because
+no rows lie along the north edge of partition 0 for their buffers.
 
 .. list-table::
    :header-rows: 1
@@ -518,8 +538,14 @@ Partition outline and die
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A partition is wide and short, so that its pipeline runs west to east and the strip stays narrow. Its outline is fixed
-at RTL freeze from the planned size at 53% utilization. The height must be a whole number of 0.27 um rows, and it is
-chosen so that the strip comes out near 30 um wide. All figures below are estimates until synthesis and floorplan.
+at RTL freeze at 53% utilization. The height must be a whole number of 0.27 um rows, and it is chosen so that the die
+comes out near 1:2.4 with a strip of about 30 um.
+
+At 53% the partition of run 3 needs about 6,580 um² (146.02 x 45.09 um at 167 rows, as placed in run 4). With h the
+partition height, the die height is 8h plus seven 6.75 um channels and two 2.16 um margins, or 8h + 51.6 um. The die
+width is the partition width plus the RX column, a 30 um strip and the margins, or 6,580 / h + 37.4 um. Setting the
+height to 2.4 times the width gives h = 46.9 um, or 174 rows. The width then follows from the synthesized area in steps
+of 0.432 um, a whole number of sites and of M5 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -527,40 +553,35 @@ chosen so that the strip comes out near 30 um wide. All figures below are estima
    * - Quantity
      - Derivation
      - Value
-   * - Standard cells
-     - 22,000 x 0.12 um²
-     - 2,640 um²
-   * - SRAMs
-     - 8.36 x 28.0 + 8.36 x 33.6 um
-     - 515 um²
-   * - Partition area
-     - (2,640 + 515) / 0.53
-     - about 6,000 um²
    * - Partition outline
-     - 167 rows of 0.27 um, 133 um wide
-     - 133 x 45.09 um
+     - 174 rows of 0.27 um, width from the area at 53%
+     - 139.968 x 46.980 um
+   * - Partition utilization
+     - at the floorplan (run 5, commit 6e15daf tree)
+     - 52.9%
+   * - Channel
+     - partition pitch of 54.0 um (25 steps of the 2.16 um grid) less 46.98 um
+     - 7.02 um
    * - Die height
-     - 8 x 45.09 + 7 channels x 6 um = 403 um, with core margins
-     - about 420 um
+     - 2 x 2.16 + 8 x 46.98 + 7 x 7.02
+     - 429.30 um
    * - Die width
-     - 420 / 2.4
-     - about 175 um
-   * - Strip width
-     - 175 - 3 (RX column) - 133 (partition) - margins
-     - about 30 um
+     - 2.16 + 3.024 (RX column) + 139.968 + 1.08 (partition halo) + 30.89 (strip) + 2.16
+     - 179.28 um
 
-The strip holds about 1,440 um² of cells (12,000 x 0.12 um²) in about 12,600 um², so it is mostly wiring for the lane
-buses and the clock trunks.
+The strip holds the top's 16,534 cells in about 13,100 um², so it is mostly wiring for the lane buses and the clock
+trunks.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 Inside a partition, the rx logic and ``u_skew_ram`` are placed at the west end, ``u_frame_ram`` in the middle, and the
-decoder, parity and output register at the east end. A macro's pins are all on one long edge (M4). Each macro stands
-upright (28.0 and 33.6 um of the 45.09 um height) and is turned with its pins toward the logic that uses it most. A path
-to the far side gets a register stage, counted in the latency table. Along the rows, a macro is placed flush with the
-core edge or at least 14 um from it, because shorter row segments get no tap cells. The rule does not apply north to
-south, where the frame RAM leaves only 11.5 um.
+decoder, parity check and output register at the east end. A macro's pins are all on one long edge (M4). Each macro
+stands upright (28.0 and 33.6 um of the 46.98 um height) with a 2 um halo. ``u_skew_ram`` is placed unrotated with its
+pins facing west toward the rx writer. ``u_frame_ram`` is mirrored (``MY``) so that its pins face east toward the
+decoder that reads it, and the syndrome unit's write port is registered and reaches it round its far side. Along the
+rows, a macro is placed flush with the core edge or at least 14 um from it, because shorter row segments get no tap
+cells. The rule does not apply north to south, where the frame RAM leaves only 13.4 um.
 
 Clock plan
 ----------
@@ -572,9 +593,9 @@ root. Each gate drives its own trunk, on M7 north and south along the strip and 
 flops beside the gates keeps the enable paths short.
 
 The eight partition trunks are balanced to the longest, because one timing model serves all eight copies. The longest
-goes to partition 0 or 7, about 180 um north or south and 35 um west, or 215 um in all. Unbalanced, the trunks would
-differ by about 150 um, which is 40 to 60 ps at SS. Inside a partition the trunk runs on M6 west across it, with
-branches on M5, and the leaves use M2 to M4.
+goes to partition 0 or 7, about 189 um north or south and 34 um west, or about 223 um in all. Unbalanced, the trunks
+would differ by about 160 um, which is roughly 45 to 65 ps at SS (estimate). Inside a partition the trunk runs on M6
+west across it, with branches on M5, and the leaves use M2 to M4.
 
 Each ``rx_clk_N`` runs from its west-edge pin, through its port buffer in the RX column, straight into partition N. A
 gate beside the partition pin stops it while the lane is disabled.
@@ -632,14 +653,16 @@ flops, and never end on a synchronizer's first stage. Every clock gate takes ``s
      - ``pclk``
 
 Each partition's chains come out on its own scan ports on the east edge and from there to the top's ports on the north
-edge.
+edge. A partition holds 2,589 flops. Its three ``core_clk`` chains hold about 300, 850 and 850 flops and its ``rx_clk``
+chain 568 (run 5, commit 6e15daf tree).
 
 Power
 -----
 
-Partitions have M1 and M2 rails, M5 and M6 straps, and supply pins on M6. The top adds M7 straps and an M8 and M9 mesh.
-It is fed from points on M9 that model the chip's bump array, one bump per rail every 50 um, each taken as the strap
-points under a 16 um pad.
+Partitions have M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and supply pins on M6. The top has its own M1 and
+M2 rails, M7 straps 0.544 um wide that pick up the partitions' M6 pins, and a mesh of 1.6 um straps on M8 and M9 at a
+10.8 um pitch. M9 carries the block's supply pins. The grid is fed from points on M9 that model the chip's bump array,
+one bump per rail every 50 um, each taken as the strap points under a 16 um pad.
 
 IR drop
 ~~~~~~~
@@ -662,8 +685,8 @@ its supply pins.
 Each SRAM is taken at 1.5 mW. With per-access clock gating each macro's clocks run about 30% of the cycles (two entries
 per 6.6-cycle block in the skew buffer, 50 entries per 158.4 cycles in the frame buffer), which gives about 0.3 x 5.4 =
 1.6 mW from the Liberty (estimate). Where the workload gives less than 1.5 mW, the sign-off configuration adds the
-difference. The SRAM power is not added twice. Two macros at 1.5 mW put 0.5 W/mm² into a 6,000 um² partition, against
-1.8 W/mm² had the clocks run freely.
+difference. The SRAM power is not added twice. Two macros at 1.5 mW put 0.46 W/mm² into a 6,576 um² partition, against
+1.6 W/mm² had the clocks run freely.
 
 Idle power
 ~~~~~~~~~~
@@ -678,7 +701,7 @@ links idle the following still switch:
 * the APB domain on ``pclk`` at 100 MHz
 * the RX port buffers and the nets up to the rx gates, if the SerDes keeps its recovered clocks running
 
-The logic left on the clock is about 4,000 of the 188,000 cells (estimate). Leakage of the whole block counts in the
+The logic left on the clock is about 4,000 of the 192,000 cells (estimate). Leakage of the whole block counts in the
 idle figure as well, and it grows with the SLVT share. The ratio is measured from the idle and workload runs of the
 testbench.
 
@@ -712,38 +735,46 @@ and RVT on hold buffers.
 Figures from runs
 -----------------
 
-The figures marked as estimates above are replaced from runs. The following are measured:
+Both levels have been carried through placement. The figures below are measured. Those that rest on the SRAM models
+are estimates, because the macros' Liberty is typical only.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
-     - Measured by
-   * - Latency (``latency_cycles``)
+     - Measured
+     - Source
+   * - Latency
      - at most 220 cycles
-     - testbench workload
-   * - Throughput (``tx_words_per_kcycle``)
-     - at least 1,000
-     - testbench workload
-   * - Partition cells and outline
-     - 22,000 cells at 53%
-     - synthesis and floorplan
-   * - Partition insertion delay and trunk balance
+     - 199 cycles
+     - testbench workload run, ``bench_latency_cycles``, commit 6e15daf
+   * - Throughput
+     - at least 1,000 words per 1,000 cycles
+     - 1,000
+     - testbench workload run, ``bench_tx_words_per_kcycle``, commit 6e15daf
+   * - Receive side, rx word to ``block_tick``
      -
-     - clock tree of both levels
-   * - Trunk-layer share
-     - at least 90%
-     - routed database of both levels
-   * - SLVT share
-     - at most 28% of cells
-     - final netlist of both levels
-   * - Idle-power ratio
-     - at most 15%
-     - idle and workload activity
-   * - SRAM power (``macro_power_mw``)
-     - 1.5 mW each
-     - sign-off power run of the partition
-   * - Static IR drop
-     - 0.8% partition, 1.7% top
-     - sign-off at each level
+     - 14 to 30 cycles at 0 and +/-300 ppm
+     - receive-side unit bench on commit 3c3d409 (the bench is not kept in the repository)
+   * - Partition cells at synthesis
+     - about 22,000
+     - 22,216 (P = 6)
+     - run 3, commit 3c3d409
+   * - Top cells at synthesis, partitions as black boxes
+     - about 12,000
+     - 16,534
+     - run 7, commit a6e6598
+   * - Partition outline and utilization
+     - 53%
+     - 139.968 x 46.980 um, 52.9%
+     - run 5, commit 6e15daf tree
+   * - Die
+     - about 1:2.4, channels at most 12 um
+     - 179.28 x 429.30 um (1:2.39), channels 7.02 um
+     - run 6, commit 6e15daf tree
+
+The clock trees, routing, GDS and the sign-off runs of both levels have not been run yet. The partition insertion delay
+and trunk balance, the trunk-layer share (at least 90%), the SLVT share (at most 28% of cells), the idle-power ratio
+(at most 15%), the SRAM power (``macro_power_mw``, 1.5 mW each) and the static IR drop (0.8% in the partition, 1.7% at
+the top) are therefore still open.

@@ -31,64 +31,66 @@ reason = "scan flops are swapped in and chains stitched by location after synthe
 
 # partition port budgets, from the top's floorplan (derived in constraints/lttpr_lane_func.sdc)
 [[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+[[timing.port]]
 name = "rx_data*"
 modes = ["func"]
 input_ns = [0.0, 0.43]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 3
 
 [[timing.port]]
 name = "config_*"
 modes = ["func"]
 input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.70]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 3
 
 [[timing.port]]
 name = "deskew_*"
 modes = ["func"]
 input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.70]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 3
 
 [[timing.port]]
 name = "comp_*"
 modes = ["func"]
 input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.70]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 3
 
 [[timing.port]]
 name = "tx_data*"
 modes = ["func"]
 output_ns = [0.0, 0.70]
-load_ff = 3
 
 [[timing.port]]
 name = "event_*"
 modes = ["func"]
 output_ns = [0.0, 0.70]
-load_ff = 3
 
 [[timing.port]]
 name = "fill_level*"
 modes = ["func"]
 output_ns = [0.0, 0.70]
-load_ff = 3
 
 [[timing.port]]
 name = "status_*"
 modes = ["func"]
 output_ns = [0.0, 0.70]
-load_ff = 3
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.43]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 3

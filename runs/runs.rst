@@ -1,0 +1,111 @@
+Runs
+====
+
+Every run of the flow that decided something, in order. Stage is the last stage reached. Timing is at SS (0.63 V,
+100 C) in mode ``func`` with ideal clocks, the long-life derates and 30 ps of setup uncertainty, from the stage's own
+report (``build/LEVEL/place/timing.rpt``). Hold is the worst hold slack at the same corner. Overflow and DRC are not
+reported before global routing. Area is the standard-cell area after placement with the macros, from the flow log.
+The commit is the one whose files made the run; "tree" marks a run on uncommitted changes made on top of that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells, area
+     - Record
+   * - 1
+     - 842f295 tree
+     - ``lttpr_lane``
+     - placement
+     - +11.2
+     - 0
+     - +19.3
+     - not run
+     - not run
+     - 20,702 cells (P = 4), outline 137.8 x 45.09 um, 53.1%
+     - first placement of the partition
+   * - 2
+     - 3c3d409 tree
+     - ``lttpr_lane``
+     - placement
+     - -52.7
+     - -475.5
+     - +21.8
+     - not run
+     - not run
+     - 22,044 cells (P = 6)
+     - ``skew-pointer-path.rst``
+   * - 3
+     - 3c3d409
+     - ``lttpr_lane``
+     - placement
+     - +30.9
+     - 0
+     - not read
+     - not run
+     - not run
+     - 22,216 cells (P = 6), 167 rows
+     - ``skew-pointer-path.rst``
+   * - 4
+     - 9c46723 tree
+     - ``lttpr``
+     - placement
+     - -5.2
+     - -5.2
+     - +19.9
+     - not run
+     - not run
+     - 17,658 cells and 6,800 taps, die 184.5 x 412.3 um (1:2.24)
+     - ``die-aspect.rst``
+   * - 5
+     - 6e15daf tree
+     - ``lttpr_lane``
+     - placement
+     - +40.3
+     - 0
+     - +19.5
+     - not run
+     - not run
+     - outline 139.97 x 46.98 um (174 rows), 52.9%
+     - ``die-aspect.rst``
+   * - 6
+     - 6e15daf tree
+     - ``lttpr``
+     - placement
+     - -16.3
+     - -32.4
+     - +20.0
+     - not run
+     - not run
+     - die 179.3 x 429.3 um (1:2.39)
+     - ``die-aspect.rst``, ``scan-port-budget.rst``
+   * - 7
+     - a6e6598
+     - ``lttpr_lane``
+     - placement
+     - +29.1
+     - 0
+     - +15.5
+     - not run
+     - not run
+     - 22,169 cells at synthesis, 2,696 scan flops, 52.9% at the floorplan
+     - the figures of the README
+   * - 7
+     - a6e6598
+     - ``lttpr``
+     - placement
+     - +11.0
+     - 0
+     - +20.0
+     - not run
+     - not run
+     - 16,534 cells at synthesis, 2,409 scan flops, strip 19.6% full
+     - ``scan-port-budget.rst``
