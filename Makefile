@@ -1,6 +1,7 @@
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
-export PLATFORM_DIR THREADS
+export FLOW_HOME PLATFORM_DIR THREADS
 
 TECH := build/tech
 LANE := build/lttpr_lane
@@ -97,3 +98,12 @@ early-lane: $(LANE)/place/lttpr_lane.odb
 
 early-top: $(TOP)/synth/lttpr.v
 	signoff run signoff/lttpr.toml --early $(TOP)/synth/lttpr.v
+
+# partition picture
+.PHONY: lane-image
+lane-image: $(LANE)/place/lttpr_lane.png
+
+$(LANE)/place/lttpr_lane.png: $(LANE)/place/lttpr_lane.odb flow/lttpr_lane_image.py
+	echo "read_db $(LANE)/place/lttpr_lane.odb; write_def $(LANE)/place/lttpr_lane.def" | openroad -no_init -no_splash > $(@D)/def.log 2>&1
+	DEF=$(LANE)/place/lttpr_lane.def PNG=$@ klayout -zz -r flow/lttpr_lane_image.py > $(@D)/image.log 2>&1 \
+	  || (tail -20 $(@D)/image.log; exit 1)

@@ -9,6 +9,11 @@ long-life technology set (5% aging derate on top of OCV, 120 ps data and 60 ps c
 
 ![placed top level](doc/images/lttpr_placed.png)
 
+The placed top (run 7): eight partitions in grey, link A's units in red and link B's in blue at the middle of their
+partitions, the counters in violet, the registers at the north end and the clock-gate bank in yellow. The partition
+(run 7) is in `doc/images/lttpr_lane_placed.png`: receive logic and skew RAM at the west end, frame RAM in the middle,
+syndrome, solver, correction, parity and output packer eastward.
+
 ## Targets and results
 
 Figures are from commit a6e6598: the testbench through `signoff run --only bench` and the flow's run 7 (see
