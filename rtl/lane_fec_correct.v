@@ -177,9 +177,9 @@ module lane_fec_correct #(
 
   // root lists per frame slot, indexed by 4 slot + 2 codeword + root
   reg [7:0] store_valid;
-  reg [63:0] store_position;
-  reg [63:0] store_locator;
-  reg [63:0] store_value;
+  reg [7:0] store_position [0:7];
+  reg [7:0] store_locator [0:7];
+  reg [7:0] store_value [0:7];
   reg report_pending;
 
   integer slot_index;
@@ -196,9 +196,9 @@ module lane_fec_correct #(
     if (reset) begin
       store_valid <= 8'd0;
       for (root_index = 0; root_index < 8; root_index = root_index + 1) begin
-        store_position[8*(root_index) +: 8] <= 8'd0;
-        store_locator[8*(root_index) +: 8] <= 8'h00;
-        store_value[8*(root_index) +: 8] <= 8'h00;
+        store_position[root_index] <= 8'd0;
+        store_locator[root_index] <= 8'h00;
+        store_value[root_index] <= 8'h00;
       end
     end else if (locator_done) begin
       for (root_index = 0; root_index < 4; root_index = root_index + 1)
@@ -212,9 +212,9 @@ module lane_fec_correct #(
           if (tap_root && found < 2'd2) begin
             target = 4 * slot_index + 2 * word_index + found;
             store_valid[target] <= 1'b1;
-            store_position[8*(target) +: 8] <= evaluate_position[8*word_index +: 8] + tap_index[7:0];
-            store_locator[8*(target) +: 8] <= evaluate_locator[8*(MORE*word_index+tap_index) +: 8];
-            store_value[8*(target) +: 8] <= evaluate_value[8*(MORE*word_index+tap_index) +: 8];
+            store_position[target] <= evaluate_position[8*word_index +: 8] + tap_index[7:0];
+            store_locator[target] <= evaluate_locator[8*(MORE*word_index+tap_index) +: 8];
+            store_value[target] <= evaluate_value[8*(MORE*word_index+tap_index) +: 8];
             found = found + 2'd1;
           end
         end
@@ -237,8 +237,8 @@ module lane_fec_correct #(
         chien_slot <= evaluate_slot;
         for (evaluate_index = 0; evaluate_index < 4; evaluate_index = evaluate_index + 1) begin
           root_valid[evaluate_index] <= store_valid[4*evaluate_slot+evaluate_index];
-          root_locator[8*evaluate_index +: 8] <= store_locator[8*(4*evaluate_slot+evaluate_index) +: 8];
-          root_value[8*evaluate_index +: 8] <= store_value[8*(4*evaluate_slot+evaluate_index) +: 8];
+          root_locator[8*evaluate_index +: 8] <= store_locator[4*evaluate_slot+evaluate_index];
+          root_value[8*evaluate_index +: 8] <= store_value[4*evaluate_slot+evaluate_index];
         end
       end
     end
@@ -284,9 +284,9 @@ module lane_fec_correct #(
   always @(*) begin
     correction = 64'd0;
     for (correction_index = 0; correction_index < 4; correction_index = correction_index + 1) begin
-      if (store_valid[4*pending_slot+correction_index] && store_position[8*(4*pending_slot+correction_index)+2 +: 6] == pending_entry)
-        correction[8*(2*store_position[8*(4*pending_slot+correction_index)+0 +: 2]+correction_index/2) +: 8] =
-          store_value[8*(4*pending_slot+correction_index) +: 8];
+      if (store_valid[4*pending_slot+correction_index] && store_position[4*pending_slot+correction_index][7:2] == pending_entry)
+        correction[8*(2*store_position[4*pending_slot+correction_index][1:0]+correction_index/2) +: 8] =
+          store_value[4*pending_slot+correction_index];
     end
   end
 

@@ -60,7 +60,7 @@ module lane_fec_parity (
   reg [1:0] failed;
   reg [2:0] corrected;
   reg [1:0] root_count;
-  reg [31:0] error_sum;
+  reg [7:0] error_sum [0:3];
   reg [7:0] residue;
   integer word;
   integer power;
@@ -72,16 +72,16 @@ module lane_fec_parity (
     for (word = 0; word < 2; word = word + 1) begin
       root_count = {1'b0, root_valid[2*word]} + {1'b0, root_valid[2*word+1]};
       for (power = 0; power < 4; power = power + 1)
-        error_sum[8*power +: 8] = frame_syndromes[8*(4*word+power) +: 8];
+        error_sum[power] = frame_syndromes[8*(4*word+power) +: 8];
       for (index = 2 * word; index < 2 * word + 2; index = index + 1) begin
         if (root_valid[index]) begin
-          error_sum[7:0] = error_sum[7:0] ^ root_value[8*index +: 8];
-          error_sum[15:8] = error_sum[15:8] ^ power1[8*index +: 8];
-          error_sum[23:16] = error_sum[23:16] ^ power2[8*index +: 8];
-          error_sum[31:24] = error_sum[31:24] ^ power3[8*index +: 8];
+          error_sum[0] = error_sum[0] ^ root_value[8*index +: 8];
+          error_sum[1] = error_sum[1] ^ power1[8*index +: 8];
+          error_sum[2] = error_sum[2] ^ power2[8*index +: 8];
+          error_sum[3] = error_sum[3] ^ power3[8*index +: 8];
         end
       end
-      residue = error_sum[7:0] | error_sum[15:8] | error_sum[23:16] | error_sum[31:24];
+      residue = error_sum[0] | error_sum[1] | error_sum[2] | error_sum[3];
       if (decode_failed[word] || root_count != locator_degree[2*word +: 2] || residue != 8'h00)
         failed[word] = fec_enable;
       else

@@ -101,31 +101,31 @@ module lane_fec_solve (
   gf256_multiply u_product0n (.a(stage_syndrome0), .b(numerator1), .product(product0n));
 
   // held per codeword while the inverses are formed
-  reg [15:0] first_numerator;
-  reg [15:0] second_numerator;
-  reg [15:0] slope_numerator;
-  reg [15:0] offset_numerator;
-  reg [3:0] degree;
-  reg [1:0] failed;
+  reg [7:0] first_numerator [0:1];
+  reg [7:0] second_numerator [0:1];
+  reg [7:0] slope_numerator [0:1];
+  reg [7:0] offset_numerator [0:1];
+  reg [1:0] degree [0:1];
+  reg failed [0:1];
   integer word;
 
   always @(posedge clk) begin
     if (reset) begin
       for (word = 0; word < 2; word = word + 1) begin
-        first_numerator[8*(word) +: 8] <= 8'h00;
-        second_numerator[8*(word) +: 8] <= 8'h00;
-        slope_numerator[8*(word) +: 8] <= 8'h00;
-        offset_numerator[8*(word) +: 8] <= 8'h00;
-        degree[2*(word) +: 2] <= 2'd0;
+        first_numerator[word] <= 8'h00;
+        second_numerator[word] <= 8'h00;
+        slope_numerator[word] <= 8'h00;
+        offset_numerator[word] <= 8'h00;
+        degree[word] <= 2'd0;
         failed[word] <= 1'b0;
       end
     end else if (stage_valid[0] | stage_valid[1]) begin
       word = stage_valid[1];
-      first_numerator[8*(word) +: 8] <= forney_scale;
-      second_numerator[8*(word) +: 8] <= two_errors ? numerator2 : 8'h00;
-      slope_numerator[8*(word) +: 8] <= two_errors ? product0d : square0;
-      offset_numerator[8*(word) +: 8] <= two_errors ? product1d ^ product0n : 8'h00;
-      degree[2*(word) +: 2] <= two_errors ? (numerator2 != 8'h00 ? 2'd2 : 2'd1) : (stage_syndrome0 != 8'h00 ? 2'd1 : 2'd0);
+      first_numerator[word] <= forney_scale;
+      second_numerator[word] <= two_errors ? numerator2 : 8'h00;
+      slope_numerator[word] <= two_errors ? product0d : square0;
+      offset_numerator[word] <= two_errors ? product1d ^ product0n : 8'h00;
+      degree[word] <= two_errors ? (numerator2 != 8'h00 ? 2'd2 : 2'd1) : (stage_syndrome0 != 8'h00 ? 2'd1 : 2'd0);
       failed[word] <= ~two_errors & (stage_syndrome0 == 8'h00) & ~no_error;
     end
   end
@@ -158,10 +158,10 @@ module lane_fec_solve (
   wire [7:0] second_start;
   wire [7:0] slope_start;
 
-  gf256_multiply u_locator1 (.a(first_numerator[8*(output_word) +: 8]), .b(inverse_locator_scale), .product(locator1));
-  gf256_multiply u_locator2 (.a(second_numerator[8*(output_word) +: 8]), .b(inverse_locator_scale), .product(locator2));
-  gf256_multiply u_slope (.a(slope_numerator[8*(output_word) +: 8]), .b(inverse_forney_scale), .product(slope));
-  gf256_multiply u_offset (.a(offset_numerator[8*(output_word) +: 8]), .b(inverse_forney_scale), .product(offset));
+  gf256_multiply u_locator1 (.a(first_numerator[output_word]), .b(inverse_locator_scale), .product(locator1));
+  gf256_multiply u_locator2 (.a(second_numerator[output_word]), .b(inverse_locator_scale), .product(locator2));
+  gf256_multiply u_slope (.a(slope_numerator[output_word]), .b(inverse_forney_scale), .product(slope));
+  gf256_multiply u_offset (.a(offset_numerator[output_word]), .b(inverse_forney_scale), .product(offset));
   gf256_scale #(.EXPONENT(-197)) u_first_start (.value(locator1), .scaled(first_start));
   gf256_scale #(.EXPONENT(-394)) u_second_start (.value(locator2), .scaled(second_start));
   gf256_scale #(.EXPONENT(197)) u_slope_start (.value(slope), .scaled(slope_start));
@@ -179,7 +179,7 @@ module lane_fec_solve (
       chien_second[8*output_word +: 8] <= second_start;
       forney_slope[8*output_word +: 8] <= slope_start;
       forney_offset[8*output_word +: 8] <= offset;
-      locator_degree[2*output_word +: 2] <= degree[2*(output_word) +: 2];
+      locator_degree[2*output_word +: 2] <= degree[output_word];
       decode_failed[output_word] <= failed[output_word];
     end
   end

@@ -53,30 +53,30 @@ module lane_tx_pack #(
   end
 
   // sequencers: 0 leads the output by LEAD cycles, 1 drives it
-  reg [1:0] running;
-  reg [3:0] current_kind;
-  reg [11:0] current_index;
-  reg [9:0] tag_read;
-  reg [3:0] next_kind;
-  reg [9:0] tag_following;
-  reg [5:0] current_count;
-  reg [5:0] frame_count;
-  reg [11:0] stepped_index;
+  reg running [0:1];
+  reg [1:0] current_kind [0:1];
+  reg [5:0] current_index [0:1];
+  reg [4:0] tag_read [0:1];
+  reg [1:0] next_kind [0:1];
+  reg [4:0] tag_following [0:1];
+  reg [2:0] current_count [0:1];
+  reg [2:0] frame_count [0:1];
+  reg [5:0] stepped_index [0:1];
   reg [5:0] remaining;
   integer sequencer;
   integer lookahead;
 
   always @(*) begin
     for (lookahead = 0; lookahead < 2; lookahead = lookahead + 1) begin
-      tag_following[5*lookahead +: 5] = tag_read[5*(lookahead) +: 5] + 5'd1;
-      remaining = 6'd33 - current_index[6*(lookahead) +: 6];
-      current_count[3*lookahead +: 3] = current_index[6*(lookahead) +: 6] >= 6'd28 ? remaining[2:0] : 3'd5;
-      frame_count[3*lookahead +: 3] = 3'd0;
-      if (current_kind[2*(lookahead) +: 2] == KIND_FRAME)
-        frame_count[3*lookahead +: 3] = current_count[3*lookahead +: 3];
-      if (next_kind[2*(lookahead) +: 2] == KIND_FRAME)
-        frame_count[3*lookahead +: 3] = frame_count[3*lookahead +: 3] + 3'd5 - current_count[3*lookahead +: 3];
-      stepped_index[6*lookahead +: 6] = current_index[6*(lookahead) +: 6] + 6'd5;
+      tag_following[lookahead] = tag_read[lookahead] + 5'd1;
+      remaining = 6'd33 - current_index[lookahead];
+      current_count[lookahead] = current_index[lookahead] >= 6'd28 ? remaining[2:0] : 3'd5;
+      frame_count[lookahead] = 3'd0;
+      if (current_kind[lookahead] == KIND_FRAME)
+        frame_count[lookahead] = current_count[lookahead];
+      if (next_kind[lookahead] == KIND_FRAME)
+        frame_count[lookahead] = frame_count[lookahead] + 3'd5 - current_count[lookahead];
+      stepped_index[lookahead] = current_index[lookahead] + 6'd5;
     end
   end
 
@@ -84,25 +84,25 @@ module lane_tx_pack #(
     for (sequencer = 0; sequencer < 2; sequencer = sequencer + 1) begin
       if (reset) begin
         running[sequencer] <= 1'b0;
-        current_kind[2*(sequencer) +: 2] <= KIND_IDLE;
-        current_index[6*(sequencer) +: 6] <= 6'd0;
-        tag_read[5*(sequencer) +: 5] <= 5'd0;
-        next_kind[2*(sequencer) +: 2] <= KIND_IDLE;
+        current_kind[sequencer] <= KIND_IDLE;
+        current_index[sequencer] <= 6'd0;
+        tag_read[sequencer] <= 5'd0;
+        next_kind[sequencer] <= KIND_IDLE;
       end else if (~running[sequencer]) begin
         if (start_count == (sequencer == 0 ? OUTPUT_DELAY - LEAD - 1 : OUTPUT_DELAY - 1)) begin
           running[sequencer] <= 1'b1;
-          current_kind[2*(sequencer) +: 2] <= tag_kind[2*tag_read[5*(sequencer) +: 5] +: 2];
-          next_kind[2*(sequencer) +: 2] <= tag_kind[2*tag_following[5*sequencer +: 5] +: 2];
-          current_index[6*(sequencer) +: 6] <= 6'd0;
-          tag_read[5*(sequencer) +: 5] <= tag_following[5*sequencer +: 5];
+          current_kind[sequencer] <= tag_kind[2*tag_read[sequencer] +: 2];
+          next_kind[sequencer] <= tag_kind[2*tag_following[sequencer] +: 2];
+          current_index[sequencer] <= 6'd0;
+          tag_read[sequencer] <= tag_following[sequencer];
         end
-      end else if (stepped_index[6*sequencer +: 6] >= 6'd33) begin
-        current_kind[2*(sequencer) +: 2] <= next_kind[2*(sequencer) +: 2];
-        next_kind[2*(sequencer) +: 2] <= tag_kind[2*tag_following[5*sequencer +: 5] +: 2];
-        current_index[6*(sequencer) +: 6] <= stepped_index[6*sequencer +: 6] - 6'd33;
-        tag_read[5*(sequencer) +: 5] <= tag_following[5*sequencer +: 5];
+      end else if (stepped_index[sequencer] >= 6'd33) begin
+        current_kind[sequencer] <= next_kind[sequencer];
+        next_kind[sequencer] <= tag_kind[2*tag_following[sequencer] +: 2];
+        current_index[sequencer] <= stepped_index[sequencer] - 6'd33;
+        tag_read[sequencer] <= tag_following[sequencer];
       end else begin
-        current_index[6*(sequencer) +: 6] <= stepped_index[6*sequencer +: 6];
+        current_index[sequencer] <= stepped_index[sequencer];
       end
     end
   end
@@ -112,7 +112,7 @@ module lane_tx_pack #(
   reg [5:0] fetch_entry;
 
   wire [4:0] entry_size = fetch_entry == LAST_ENTRY ? 5'd8 : 5'd16;
-  wire [4:0] demand = {2'd0, frame_count[2:0]};
+  wire [4:0] demand = {2'd0, frame_count[0]};
   wire fetch_needed = running[0] && credit < demand;
 
   always @(posedge clk) begin
@@ -151,7 +151,7 @@ module lane_tx_pack #(
   end
 
   // output word
-  wire [5:0] remaining_output = 6'd33 - current_index[11:6];
+  wire [5:0] remaining_output = 6'd33 - current_index[1];
   reg [19:0] word;
   reg [2:0] skip;
   reg [4:0] source;
@@ -161,16 +161,16 @@ module lane_tx_pack #(
 
   always @(*) begin
     skip = 3'd0;
-    if (current_kind[3:2] != KIND_FRAME && next_kind[3:2] == KIND_FRAME)
-      skip = current_count[5:3];
+    if (current_kind[1] != KIND_FRAME && next_kind[1] == KIND_FRAME)
+      skip = current_count[1];
     word = 20'd0;
     for (position = 0; position < 5; position = position + 1) begin
-      if (position < current_count[5:3]) begin
-        kind = current_kind[3:2];
-        index = current_index[11:6] + position[5:0];
+      if (position < current_count[1]) begin
+        kind = current_kind[1];
+        index = current_index[1] + position[5:0];
       end else begin
-        kind = next_kind[3:2];
-        index = position[5:0] - {3'd0, current_count[5:3]};
+        kind = next_kind[1];
+        index = position[5:0] - {3'd0, current_count[1]};
       end
       source = read_nibble + position[4:0] - {2'd0, skip};
       if (kind == KIND_FRAME)
@@ -187,10 +187,10 @@ module lane_tx_pack #(
       block_start <= 1'b0;
       block_offset <= 3'd0;
     end else if (running[1]) begin
-      read_nibble <= read_nibble + {2'd0, frame_count[5:3]};
+      read_nibble <= read_nibble + {2'd0, frame_count[1]};
       tx_data <= word;
-      block_start <= current_index[11:6] == 6'd0 || current_index[11:6] >= 6'd29;
-      block_offset <= current_index[11:6] == 6'd0 ? 3'd0 : remaining_output[2:0];
+      block_start <= current_index[1] == 6'd0 || current_index[1] >= 6'd29;
+      block_offset <= current_index[1] == 6'd0 ? 3'd0 : remaining_output[2:0];
     end
   end
 endmodule

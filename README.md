@@ -34,7 +34,7 @@ need stands open in `signoff/pending`.
 | Partition utilization | 53% at the start | 52.9%, 139.97 x 46.98 um | met |
 | Die aspect and channels | about 1:2.4, channels at most 12 um | 179.28 x 429.30 um (1:2.39), 7.02 um | met |
 | Pin edges, macro rules, layers, scan chains | floorplan targets | `make lane-check` passes | partition only |
-| Mutants | 26 of 30 and 14 of 20 caught | not judged, see `signoff/pending` | open |
+| Mutants | 26 of 30 and 14 of 20 caught | not judged: with no mutant on, the check's copy of the RTL fails the bench, see `signoff/pending` | open |
 | Clock slew, trunk layers, SLVT share, idle power, IR drop | the plan's targets | not run | open |
 | Scan shift through every chain, four-state reset simulation, flat timing | own scripts | not written yet | open |
 | DRC, LVS, antennas, routing | clean | not run | open |
