@@ -63,3 +63,8 @@ max = 220
 [[goal]]
 figure = "bench_tx_words_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: partitions at 53% starting utilization, 1:2.39 die, 7.02 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 76965

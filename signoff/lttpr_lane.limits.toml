@@ -24,3 +24,8 @@ ir_drop_pct = 0.8
 top_layer = "M6"
 top_supply_layer = "M6"
 
+
+# outline fixed at RTL freeze: 137.808 x 46.980 um at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6474.3
