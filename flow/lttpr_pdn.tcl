@@ -19,10 +19,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+# pdngen's own V6 and V8 arrays break the deck's cut spacing, so the cut pitch is given.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $v6_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
-# pdngen's own V8 arrays (and V6 arrays below) break the deck's cut spacing, so the cut pitch is given.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # partitions

@@ -42,9 +42,20 @@ module lane_control (
     .reset(core_reset)
   );
 
-  reset_sync u_rx_reset_sync (
+  // The rx reset passes four stages. While the last two release it, the rx gate is held open, so that the rx
+  // registers see the reset on at least one edge even if rx_clk was stopped all through the reset.
+  wire rx_reset_early;
+
+  reset_sync u_rx_reset_early (
     .clk(rx_clk),
     .reset_n_in(core_rst_n),
+    .scan_mode(scan_mode),
+    .reset(rx_reset_early)
+  );
+
+  reset_sync u_rx_reset_sync (
+    .clk(rx_clk),
+    .reset_n_in(~rx_reset_early),
     .scan_mode(scan_mode),
     .reset(rx_reset)
   );
@@ -59,40 +70,40 @@ module lane_control (
   );
 
   // input registers
-  reg rx_clock_enable;
-
   always @(posedge core_clk) begin
     if (core_reset) begin
       fec_enable <= 1'b0;
-      rx_clock_enable <= 1'b0;
       release_pulse <= 1'b0;
       skip_pulse <= 1'b0;
       command <= 2'd0;
     end else begin
       fec_enable <= config_fec_enable;
-      rx_clock_enable <= config_rx_clock_enable;
       release_pulse <= deskew_release;
       skip_pulse <= deskew_skip;
       command <= comp_command;
     end
   end
 
-  // rx clock gate, held open while the rx domain is in reset
+  // rx clock gate
+  // The enable is taken in reset as well, since the link control raises it before it releases the lane and drops
+  // it only after the lane has been in reset for eight cycles. A disabled lane's rx clock then stops.
+  reg rx_clock_enable;
   wire rx_clock_enable_sync;
   reg rx_gate_open;
 
+  always @(posedge core_clk) begin
+    rx_clock_enable <= config_rx_clock_enable;
+  end
+
   cdc_sync u_rx_enable_sync (
     .clk(rx_clk),
-    .reset(rx_reset),
+    .reset(1'b0),
     .data_in(rx_clock_enable),
     .data_out(rx_clock_enable_sync)
   );
 
   always @(posedge rx_clk) begin
-    if (rx_reset)
-      rx_gate_open <= 1'b1;
-    else
-      rx_gate_open <= rx_clock_enable_sync;
+    rx_gate_open <= rx_clock_enable_sync | (rx_reset & ~rx_reset_early);
   end
 
   clock_gate u_rx_gate (

@@ -63,8 +63,12 @@ module lttpr_clock_control (
             end
             ENABLING: begin
               count <= count + 4'd1;
-              if (sequence_done)
+              if (!link_enable[link]) begin
+                state <= DISABLING;
+                count <= 4'd0;
+              end else if (sequence_done) begin
                 state <= RUNNING;
+              end
             end
             RUNNING: begin
               if (!link_enable[link]) begin
@@ -82,9 +86,10 @@ module lttpr_clock_control (
       end
 
       wire starting = (state == DISABLED) & link_enable[link];
-      wire stopping = (state == RUNNING) & ~link_enable[link];
-      wire opening = (state == ENABLING) & sequence_done;
+      wire stopping = ((state == RUNNING) | (state == ENABLING)) & ~link_enable[link];
+      wire opening = (state == ENABLING) & sequence_done & link_enable[link];
       wire closing = (state == DISABLING) & sequence_done;
+      wire rx_closing = (state == DISABLING) & (count == 4'd7);
 
       // gates stay open through reset, so every synchronous reset behind them is applied
       always @(posedge clk) begin
@@ -109,9 +114,13 @@ module lttpr_clock_control (
             link_gate_open[link] <= 1'b1;
           end else if (closing) begin
             lane_gate_open[4*link+3:4*link] <= 4'b0000;
-            lane_rx_clock_enable[4*link+3:4*link] <= 4'b0000;
             link_gate_open[link] <= 1'b0;
           end
+
+          // The rx gates are told to close halfway through the disable, while the partitions' clocks still run to
+          // take the command.
+          if (rx_closing)
+            lane_rx_clock_enable[4*link+3:4*link] <= 4'b0000;
         end
       end
 
