@@ -209,3 +209,63 @@ found by the sign-off gate simulation, which repeats each run with other seeds.
      - The link deskews again after any lane's fill alarm, as after a lock loss.
      - ``errors`` with seeds 1 to 20 (its rx clock stop empties link B's buffers)
      - passes (4f774b1)
+
+The idle-power measurement after RTL freeze showed that a disabled lane's rx clock kept running (row 26). The change
+that stops it was reviewed in the same way before its RTL was written, by working the cases of rows 22 and 5 through
+the new sequence. Rows 27 to 30 are what that review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 28 6 28 22 13
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 26
+     - A disabled link holds its lanes in reset, and each rx gate was held open while its reset was asserted, so
+       the rx registers and rx clock tree of every disabled lane switched at 1 GHz. Idle power was 17.77% of the
+       workload's.
+     - serious
+     - The link control drops the rx gate enable eight cycles into the disable sequence, while the partition clock
+       still runs. The lane takes the enable in reset, and its rx gate closes a few rx cycles later. The enable
+       rises again at the start of the enable sequence, 16 cycles before the reset is released.
+     - ``enable`` (gated rx clock edges counted while disabled), ``make idle-power``
+     - open
+   * - 27
+     - With a lane's rx clock stopped from power-up until after the first enable has released the lane, the gate's
+       own flops can start closed, the rx reset is released on the second rx edge, and no rx register ever sees its
+       reset.
+     - serious
+     - The rx reset passes four stages, and the rx gate is held open while the last two release it, so at least
+       one gated edge carries the reset.
+     - ``enable`` (rx clock stopped from power-up through the first enable), from zero, all-ones and random
+       initial values
+     - open
+   * - 28
+     - A counter that kept the gate open for three rx cycles after the enable dropped was never cleared if rx_clk
+       started after the core reset with the link disabled, so the gate enable stayed unknown in a four-state
+       simulation.
+     - minor
+     - No counter. The gate follows the synchronized enable and the release window only, and the enable's
+       synchronizer is unreset so that it carries the enable during reset.
+     - ``make reset-sim`` (rx clock started after the reset with the link disabled)
+     - open
+   * - 29
+     - A disable during the enable sequence waited for the sequence to end, so the lanes' reset pin rose for one
+       cycle and the rx gates closed up to 34 cycles after the disable.
+     - minor
+     - A disable ends the enable sequence at once, and the disable sequence runs in full.
+     - ``resets`` (``presetn`` and a cleared enable bit in each cycle of the enable sequence)
+     - open
+   * - 30
+     - The plan said that every rx gate is held open while its domain is in reset, and that a domain in reset takes
+       no input. Both were made false by the change, and the idle list omitted the rx flops left on the ungated
+       clock.
+     - minor
+     - The plan states the release window, names ``config_rx_clock_enable`` as the one input taken in reset, and
+       lists the seven ungated rx flops of each lane.
+     - none (text)
+     - done
