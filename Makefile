@@ -195,6 +195,16 @@ idle-power: $(FINAL_INPUTS) $(TECH)/longlife.sdc
 flat-timing: $(FINAL_INPUTS) $(TECH)/longlife.sdc
 	$(FINAL_SETTINGS) LANE_VIEWS=$(LANE_VIEWS) OUT_DIR=$(TOP)/flat_timing python3 scripts/flat_timing.py
 
+# timing exceptions and the endpoints each covers, at both levels and flat, on the synthesized netlists and the
+# partition's slow timing model
+TOP_NETLIST ?= $(TOP)/synth/lttpr.v
+LANE_LIB ?= $(LANE_VIEWS)/lttpr_lane_ss.lib
+
+.PHONY: exceptions
+exceptions: $(LANE_NETLIST) $(TOP_NETLIST) $(LANE_LIB) $(TECH)/longlife.sdc
+	LANE_NETLIST=$(LANE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) LANE_LIB=$(LANE_LIB) OUT_DIR=build/exceptions \
+	  sta -no_init -no_splash -exit scripts/exceptions.tcl
+
 # partition picture
 .PHONY: lane-image
 lane-image: $(LANE)/place/lttpr_lane.png
