@@ -5,12 +5,14 @@
 # rx_clk_N and core_clk crossings
 # The two clocks are asynchronous. Inside each partition the crossings go through Gray pointers, two-flop
 # synchronizers and sideband entries that a synchronized pointer releases, so each is bounded to one period and has
-# no hold check.
+# no hold check. The core side starts from registers only, because scan_en is timed on core_clk in shift and
+# reaches the rx clock gates and rx scan flops, which keep both checks.
+set core_registers [all_registers -clock core_clk]
 for {set lane 0} {$lane < 8} {incr lane} {
   set_max_delay -ignore_clock_latency 1000 -from [get_clocks rx_clk_$lane] -to [get_clocks core_clk]
-  set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks rx_clk_$lane]
+  set_max_delay -ignore_clock_latency 1000 -from $core_registers -to [get_clocks rx_clk_$lane]
   set_false_path -hold -from [get_clocks rx_clk_$lane] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk_$lane]
+  set_false_path -hold -from $core_registers -to [get_clocks rx_clk_$lane]
 }
 
 # partition resets

@@ -76,11 +76,12 @@ set_false_path -hold -from [get_ports {core_rst_n presetn}]
 # pclk and core_clk crossings
 # The APB clock is asynchronous to the core. Crossings go through two-flop synchronizers and request and
 # acknowledge handshakes whose data is held until acknowledged, so each is bounded to one core period and has
-# no hold check.
+# no hold check. The core side starts from registers only, so that the scan controls, which are timed on
+# core_clk, keep their hold checks into the pclk domain.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 1000 -from [all_registers -clock core_clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
+set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks pclk]
 
 # scan_en and scan_mode
 # They settle within a 10 ns shift cycle and are static in function, so their setup is bounded at 10 ns into

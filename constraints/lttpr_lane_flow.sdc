@@ -43,11 +43,12 @@ set_false_path -hold -from [get_ports core_rst_n]
 # rx_clk and core_clk crossings
 # The two clocks are asynchronous (up to 300 ppm apart). Crossings go through two-flop synchronizers on Gray
 # pointers and levels, or read skew-buffer sideband entries that a synchronized pointer has released, so each
-# is bounded to one period of the faster clock and has no hold check.
+# is bounded to one period of the faster clock and has no hold check. The core side starts from registers only,
+# so that the scan controls, which are timed on core_clk, keep their hold checks into the rx domain.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks rx_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_max_delay -ignore_clock_latency 1000 -from [all_registers -clock core_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks rx_clk]
 
 # scan_en and scan_mode
 # They are left free so that repair sees the shift hold paths through the clock gates. They settle within a

@@ -7,8 +7,9 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# shift holds scan enable and scan mode high, which also holds the synchronous resets inactive
-set_case_analysis 1 [get_ports scan_en]
+# shift holds scan mode high, which also holds the synchronous resets inactive
+# Scan enable is left free and timed like the other inputs. Held at 1, it makes sta disable the kit clock gate's
+# unconditional CLK to GCLK arc, the only one with a rising edge, and every register behind a gate loses its clock.
 set_case_analysis 1 [get_ports scan_mode]
 
 source build/tech/longlife.sdc
@@ -21,7 +22,7 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# Every port but the scan controls and resets gets 4 ns of the 10 ns shift period each way, because the top
+# Every port but scan_mode and the resets gets 4 ns of the 10 ns shift period each way, because the top
 # routes scan from its north edge over up to 420 um.
 for {set lane 0} {$lane < 8} {incr lane} {
   set rx_outside [at_mean_arrival rx_clk_$lane]
@@ -29,6 +30,8 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set_input_delay {*}$rx_outside -min 0 [get_ports rx_data_$lane\[*\]]
 }
 set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_output_delay {*}$core_outside -max 4000 [get_ports {tx_data_* status_*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {tx_data_* status_*}]
 set apb_outside [at_mean_arrival pclk]
@@ -65,8 +68,9 @@ set_false_path -hold -from [get_ports {core_rst_n presetn}]
 # pclk and core_clk crossings
 # The tester may run the two clocks apart. Crossings go through two-flop synchronizers and request and
 # acknowledge handshakes whose data is held until acknowledged, so each is bounded to one core period and has
-# no hold check.
+# no hold check. The core side starts from registers only, because scan_en is timed on core_clk and reaches the
+# pclk scan flops, which keep both checks.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 1000 -from [all_registers -clock core_clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
+set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks pclk]
