@@ -203,6 +203,10 @@ synchronous reset inactive, and ``scan_en`` opens every clock gate. In functiona
 chains are stitched by placement, so their order is found only in the final netlist, and the RTL drives ``scan_out``
 with 0.
 
+The ``shift`` SDC holds ``scan_mode`` at 1 by case analysis but times ``scan_en`` as an input with 4 ns each way. With
+``scan_en`` held at 1, sta drops the only rising CLK to GCLK arc of the kit's clock gates and leaves every gated
+register without a clock (Plan, Timing exceptions). A chip-level shift analysis in sta must do the same.
+
 Power
 -----
 

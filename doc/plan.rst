@@ -280,9 +280,10 @@ Clocks and modes
      - APB, asynchronous to the core.
 
 Every clock is defined on its port under these names. Mode ``func`` times the clocks at the periods above. Mode
-``shift`` times each clock at 10 ns with ``scan_en`` and ``scan_mode`` held at 1 by case analysis. The flow's own repair
-uses one SDC in which ``scan_en`` and ``scan_mode`` are left free, to avoid hiding the shift hold paths through clock
-gates from repair. The clock uncertainty is 30 ps for setup and 8 ps for hold.
+``shift`` times each clock at 10 ns with ``scan_mode`` held at 1 by case analysis and ``scan_en`` timed as an input
+(Timing exceptions). The flow's own repair uses one SDC in which ``scan_en`` and ``scan_mode`` are left free, to avoid
+hiding the shift hold paths through clock gates from repair. The clock uncertainty is 30 ps for setup and 8 ps for
+hold.
 
 Crossings
 ~~~~~~~~~
@@ -350,6 +351,219 @@ Every crossing goes through a wrapper: ``cdc_sync`` (two flops per bit, for leve
      - core
      - pclk
      - ``cdc_sync`` (``u_link_status_sync``, levels).
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every exception bounds one of the crossings above or an asynchronous reset, or sets the scan controls of a mode. A
+crossing between two clocks is bounded to one period with ``set_max_delay -ignore_clock_latency 1000`` and has its hold
+check removed with ``set_false_path -hold``. Each reset gets the same pair from its pin. The constraints hold no
+multicycle path, clock group or disabled arc. The only exception that covers a path inside one clock is the flat
+analysis's pair through the partitions' ``core_rst_n``.
+
+The table gives the endpoints that each exception covers when it is counted alone, with the case analysis of its mode
+set and no other exception applied. The two commands of a pair select the same paths, so one count serves both. A case
+analysis covers the endpoints of every path from its pin, which are the paths that its constant can remove. The counts
+are from ``make exceptions`` on commit d9e6baa, at SS on the synthesized netlists of commit 05c77b8, with the
+partition at the top read as the SS timing model of the partition routed from the same commit. The routed netlists
+hold more endpoints, because every scan flop adds a scan input and a scan enable check. Mode ``flow`` is the flow's own
+repair SDC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 16 14 8 30 16
+
+   * - Level
+     - Mode
+     - Command
+     - Clock pair or port
+     - Endpoints
+     - Reason and startpoints
+     - Proof or assertion
+   * - ``lttpr_lane``
+     - func
+     - ``set_case_analysis 0``
+     - ``scan_en``
+     - 5
+     - Functional operation holds the scan controls low. The endpoints are the test enables of the rx gate and the
+       four SRAM clock gates.
+     - mode definition, both pins tied low by the chip (Integration, Scan)
+   * - ``lttpr_lane``
+     - func
+     - ``set_case_analysis 0``
+     - ``scan_mode``
+     - 2,698
+     - As above. The endpoints are the registers with a synchronous reset, which ``scan_mode`` reaches through the
+       bypass of the reset synchronizers.
+     - mode definition
+   * - ``lttpr_lane``
+     - shift
+     - ``set_case_analysis 1``
+     - ``scan_mode``
+     - 2,698
+     - Shift bypasses the reset synchronizers, which holds every synchronous reset inactive.
+     - scan shift simulation through every chain with ``scan_mode`` at 1
+   * - ``lttpr_lane``
+     - func, shift, flow
+     - ``set_max_delay``, ``set_false_path -hold``
+     - from ``core_rst_n``
+     - 4
+     - The reset is asserted asynchronously and released through synchronizers. The endpoints are the reset pins
+       of ``u_core_reset_sync`` and ``u_rx_reset_early``.
+     - no clock at the start
+   * - ``lttpr_lane``
+     - func, flow (shift)
+     - ``set_max_delay``, ``set_false_path -hold``
+     - ``rx_clk`` to ``core_clk``
+     - 53 (51)
+     - From the Gray write pointer (6), block and frame lock, the lock-loss and overflow toggles into their
+       synchronizers, from the 192 sideband flops read below the synchronized write pointer into the read side, and
+       from ``u_rx_reset_sync`` into ``u_buffer_reset_sync``, which ``scan_mode`` holds in shift.
+     - crossing
+   * - ``lttpr_lane``
+     - func
+     - ``set_max_delay``, ``set_false_path -hold``
+     - ``core_clk`` to ``rx_clk``
+     - 7
+     - From the Gray read pointer (6) and ``rx_clock_enable`` into their synchronizers.
+     - crossing
+   * - ``lttpr_lane``
+     - shift, flow
+     - ``set_max_delay``, ``set_false_path -hold``
+     - ``core_clk`` registers to ``rx_clk``
+     - 7
+     - As in func. The scan controls, timed on ``core_clk``, keep their checks into the rx domain.
+     - crossing
+   * - ``lttpr_lane``
+     - flow
+     - ``set_max_delay 10000``
+     - from ``scan_en``, ``scan_mode``
+     - 2,703
+     - Both settle within a 10 ns shift cycle and are static in function. Their hold checks stay.
+     - setup bound only
+   * - ``lttpr``
+     - func
+     - ``set_case_analysis 0``
+     - ``scan_en``
+     - 18
+     - The test enables of the ten root gates and the partitions' ``scan_en`` pins.
+     - mode definition
+   * - ``lttpr``
+     - func
+     - ``set_case_analysis 0``
+     - ``scan_mode``
+     - 2,459
+     - The top's registers with a synchronous reset and the partitions' ``scan_mode`` pins.
+     - mode definition
+   * - ``lttpr``
+     - shift
+     - ``set_case_analysis 1``
+     - ``scan_mode``
+     - 2,459
+     - As for the partition.
+     - scan shift simulation through every chain
+   * - ``lttpr``
+     - func, shift, flow
+     - ``set_max_delay``, ``set_false_path -hold``
+     - from ``core_rst_n``, ``presetn``
+     - 12
+     - Both resets are asserted asynchronously and released through synchronizers. The endpoints are the reset
+       pins of ``u_core_reset_sync`` and ``u_apb_reset_sync`` and the eight partitions' ``core_rst_n``.
+     - no clock at the start
+   * - ``lttpr``
+     - func, shift, flow
+     - ``set_max_delay``, ``set_false_path -hold``
+     - ``pclk`` to ``core_clk``
+     - 734
+     - From the command word (26 bits, held until acknowledged), the request toggle, the interrupt handshake's
+       acknowledge toggle and the pclk flops of the two reset carriers. Besides four synchronizers, the endpoints are
+       those that decode
+       the command after its toggle has passed the synchronizer: the 672 counter bits that it clears, the counter
+       read mux (17), the running configuration (24), the response word (16) and the acknowledge toggle.
+     - crossing
+   * - ``lttpr``
+     - func
+     - ``set_max_delay``, ``set_false_path -hold``
+     - ``core_clk`` to ``pclk``
+     - 45
+     - From the response word (16) and interrupt event word (7), held until acknowledged, the link status levels
+       (18), two toggles and the core flops of the two reset carriers. The endpoints are the status synchronizer
+       (18), the read data
+       register that takes the response (16), the interrupt status (7) and four synchronizers.
+     - crossing
+   * - ``lttpr``
+     - shift, flow
+     - ``set_max_delay``, ``set_false_path -hold``
+     - ``core_clk`` registers to ``pclk``
+     - 45
+     - As in func. The scan controls keep their checks into the pclk domain.
+     - crossing
+   * - ``lttpr``
+     - flow
+     - ``set_max_delay 10000``
+     - from ``scan_en``, ``scan_mode``
+     - 2,461
+     - As for the partition.
+     - setup bound only
+   * - flat
+     - func, shift
+     - ``set_max_delay``, ``set_false_path -hold`` (eight pairs each way)
+     - ``rx_clk_N`` to ``core_clk``, ``core_clk`` registers to ``rx_clk_N``
+     - 53 (51 in shift) and 9 per lane
+     - The partition's own crossings under the top's names, and the link's release register into the partition's
+       early rx reset synchronizer (2).
+     - crossing
+   * - flat
+     - func, shift
+     - ``set_max_delay``, ``set_false_path -hold``
+     - through ``u_lane_*/core_rst_n``
+     - 32
+     - The lane reset is the AND of ``core_rst_n`` and the link's release register. From that register to the
+       partition's core reset synchronizer the path lies inside ``core_clk``.
+     - the 32 endpoints are the reset pins of each partition's core and early rx reset synchronizers, two flops
+       each, whose second stage resolves a release in any cycle; ``enable`` and ``resets`` release the lanes in
+       mid-traffic
+
+The flat analysis also reads the top's own exceptions. There the reset pair covers 36 endpoints (four synchronizer
+flops in each partition in place of its pin), the crossings the same 734 and 45 as at the top, and the case analysis
+50 endpoints for ``scan_en`` and 24,035 for ``scan_mode``. Every startpoint in the table belongs to a
+crossing that the sign-off configuration lists, and every endpoint of a crossing exception lies in the receiving
+domain's synchronizer or in the logic that a qualified crossing lets read.
+
+In mode ``shift``, ``scan_en`` is not held by case analysis. With its test enable at a constant 1, sta disables the
+unconditional CLK to GCLK arc of the kit's clock gates, because the conditional falling arc is then always true, and the
+unconditional arc is the only one with a rising edge. Every register behind a gate would lose its clock. ``scan_en`` is
+timed as an input with 4 ns each way instead, like the other ports in shift. The crossing exceptions from ``core_clk``
+start at its registers in shift, in the flow SDC and in the flat analysis, because ``scan_en`` and ``scan_mode`` are
+timed on ``core_clk`` and a clock pair would also remove their hold checks into ``rx_clk`` and ``pclk``. The table
+below counts the endpoints that each mode times with all its exceptions applied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Endpoints timed in func
+     - In shift
+     - In shift with ``scan_en`` held at 1
+     - In flow
+   * - ``lttpr_lane``
+     - 2,916
+     - 2,917
+     - 2,178
+     - 2,921
+   * - ``lttpr``
+     - 2,945
+     - 2,954
+     - 1,408
+     - 2,971
+   * - flat
+     - 25,641
+     - 25,658
+     - 1,296
+     - no flow SDC
+
+``make exceptions`` prints one figure per level, the endpoints under a path exception in func or shift: 64 for the
+partition, 791 at the top and 1,295 flat.
 
 Resets
 ------
