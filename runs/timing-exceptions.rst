@@ -77,6 +77,10 @@ Mode ``func`` is unchanged, with 2,916, 2,945 and 25,641 endpoints timed at the 
 ``tests/cases`` was seen to fail the count: a misspelt clock, an option it cannot read, an exception that covers
 nothing and ``scan_en`` held at 1 in shift. A missing partition model fails it as well.
 
+``signoff run --early`` passes lock, sdc, constrained and exceptions with the narrowed SDCs at both levels: the
+partition on its placed database of 05c77b8 (13,932 endpoints timed over both modes, 252 excepted), the top on its
+synthesized netlist with the partition's model (5,899 timed, 3,164 excepted).
+
 Not run: the shift sign-off and flat timing with the new SDCs, which need a new route of both levels, since the routed
 databases were repaired without the scan controls' hold into ``rx_clk`` and ``pclk``. The routed netlists, whose scan
 flops add endpoints, were not counted.
