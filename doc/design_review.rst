@@ -124,17 +124,17 @@ of ``tb/lttpr_tb.sv``) or flow run that covers it. The state column says whether
      - Trunks balanced to the longest. Timing models written one corner per session from an SDC without
        ``set_driving_cell``.
      - flat timing of the hierarchy at SS and FF
-     - met: eight trunks within 17.6 ps (run 12); flat hold +1.0 ps in func, +6.1 ps in shift, the shift figure
-       without the gated registers (row 17)
+     - met: eight trunks within 17.6 ps (run 12); flat hold +1.0 ps in func, +6.1 ps in shift with ``scan_en``
+       held at 1 (row 17)
    * - 17
      - Case analysis on ``scan_en`` in the flow hides shift hold paths through clock gates from repair.
      - minor
      - The flow repairs with one SDC that leaves ``scan_en`` and ``scan_mode`` free.
      - ``signoff`` timing in mode ``shift`` and the scan shift simulation, ``make exceptions``
-     - open: the shift timing of runs 11 and 12 held ``scan_en`` at 1, which in sta stops the clock at every clock
-       gate, so no gated register was timed in shift, and the flow SDC's crossing exceptions hid the scan controls'
-       hold into ``rx_clk`` and ``pclk``; both SDCs are narrowed (d9e6baa) and shift needs a new route and sign-off;
-       4 of 4 partition chains shift on run 11
+     - open: the shift timing of runs 11 and 12 held ``scan_en`` at 1, which in sta and OpenROAD stops the clock
+       at every clock gate (the partition's early run times 2,702 fewer endpoints with it), and the flow SDC's
+       crossing exceptions hid the scan controls' hold into ``rx_clk`` and ``pclk``; both SDCs are narrowed
+       (d9e6baa) and shift needs a new route and sign-off; 4 of 4 partition chains shift on run 11
    * - 18
      - The top's RX ports connect straight to partition pins with no room for a port buffer.
      - minor

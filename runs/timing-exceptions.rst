@@ -21,9 +21,12 @@ The count failed in mode ``shift`` at every level::
 The kit's clock gates (``ICGx1`` to ``ICGx8DC``) model CLK to GCLK with two falling arcs, under ``when`` conditions
 ``ENA + !ENA * SE`` and ``!ENA * !SE``, and one unconditional arc that alone has a rising edge. With ``scan_en`` held at
 1 the first condition is always true, and sta then disables the unconditional arc as the default one. GCLK keeps only a
-falling edge, so every rising-edge register behind a gate is unclocked. OpenROAD's timer does the same on the
-partition, so the shift sign-off of runs 11 and 12, which read these SDCs in OpenROAD, cannot have timed the gated
-registers. At the top these include every partition, whose clocks leave the root gates.
+falling edge, so every rising-edge register behind a gate is unclocked. OpenROAD's timer does the same. The
+sign-off's own early run on the partition's placed database of 05c77b8 times 11,230 endpoints over both modes with the
+old shift SDC and 13,932 with the new one, and passes with either. At the top the gated registers include every
+partition, whose clocks leave the root gates. The top's early run on its synthesized netlist times 5,889 and 5,899
+endpoints with the two SDCs, so it does not show the loss there, while sessions of OpenROAD and sta on the same netlist
+time 1,408 and 2,954 endpoints in shift. The routed databases of runs 11 and 12 were not reexamined.
 
 The shift SDCs now hold only ``scan_mode`` by case analysis and time ``scan_en`` as an input with 4 ns each way. The
 scan controls are timed on ``core_clk``, so a clock-pair exception from ``core_clk`` also removed their hold checks into

@@ -34,8 +34,8 @@ estimates.
 | Function, ten testbench runs on the RTL | all pass | 10 of 10, and on both netlists from four starts each (partition `gatesim`) | met |
 | Latency, receive word to transmit word | at most 220 cycles | 199 cycles (`bench_latency_cycles`) | met |
 | Throughput | 1000 words per 1000 cycles | 1000 (`bench_tx_words_per_kcycle`) | met |
-| Core clock, partition, func and shift | 1.0 GHz at SS | setup +36.4 ps, hold +7.7 ps at FF (run 11); shift held `scan_en` at 1, which left every gated register without a clock (`runs/timing-exceptions.rst`) | func met, shift open |
-| Core clock, top | 1.0 GHz at SS | setup +51.7 ps at SS, hold +3.6 ps at FF, both modes, on the partition's timing models (run 12); shift without the gated registers, as for the partition | func met, shift open |
+| Core clock, partition, func and shift | 1.0 GHz at SS | setup +36.4 ps, hold +7.7 ps at FF (run 11); shift held `scan_en` at 1, which stops the clock at every gate (the early sign-off run times 2,702 fewer partition endpoints with it, `runs/timing-exceptions.rst`) | func met, shift open |
+| Core clock, top | 1.0 GHz at SS | setup +51.7 ps at SS, hold +3.6 ps at FF, both modes, on the partition's timing models (run 12); shift read the SDC that held `scan_en` at 1, to be rerun | func met, shift open |
 | Clock slew | at most 60 ps | partition 20.6 ps at TT (run 11); top 72.1 ps at TT on 8 of 2,453 clock pins, one leaf in `u_counters` (run 12) | top open |
 | Partition size | about 22,000 cells | 21,811 cells at synthesis, `FEC_BYTES` = 6 | met |
 | Top size | about 12,000 cells | 16,787 cells at synthesis | 40% over, see `doc/plan.rst` |
@@ -50,7 +50,7 @@ estimates.
 | Scan shift through every chain | each chain shifts at its length | 4 of 4 partition chains, 35 of 35 top chains with the partition in all eight places (runs 11 and 12, `make lane-scan top-scan`) | met |
 | Outputs after reset, four-state simulation | no control output X or Z | 0 of 119 unknown, RTL and synthesized partition (`make reset-sim reset-sim-netlist`) | met |
 | Idle power ratio | idle within 15% of full load | 17.77%, 14.95 of 84.12 mW of standard-cell power at TT, on the routed netlists of runs 11 and 12 (`make idle-power`) | open |
-| Flat timing of the hierarchy | own script at SS and FF | func: setup +37.2 ps at SS, hold +1.0 ps at FF; shift: +102.4 and +6.1 ps without the gated registers, on the routed netlists and SPEFs of runs 11 and 12 (`make flat-timing`) | func met, shift open |
+| Flat timing of the hierarchy | own script at SS and FF | func: setup +37.2 ps at SS, hold +1.0 ps at FF; shift: +102.4 and +6.1 ps with `scan_en` held at 1, on the routed netlists and SPEFs of runs 11 and 12 (`make flat-timing`) | func met, shift open |
 | DRC, LVS, routing | clean | partition clean (run 11); top LVS and routing clean, DRC 21,460 V6 spacing markers in the strip's M2-to-M7 via stacks (run 12) | top open |
 
 ## Build and test
