@@ -51,7 +51,7 @@ set height [expr {$outline_rows * $row_height}]
 set core_bottom [expr {$core_inset_rows * $row_height}]
 set core_top [expr {$height - $core_bottom}]
 set core_height [expr {$core_top - $core_bottom}]
-set width [expr {ceil($cell_area / $utilization / $core_height / $outline_step) * $outline_step}]
+set width $outline_width
 puts [format "floorplan: %.1f um2 of cells and macros, outline %.3f x %.3f um, core %.1f%% full" \
   $cell_area $width $height [expr {100 * $cell_area / ($width * $core_height)}]]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 $core_bottom $width $core_top] -site $site_name

@@ -69,7 +69,7 @@ set root_buffer BUFx16f_ASAP7_75t_L
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_segment 90.0
 set trunk_spacing 1.08
-set trunk_balance 10
+set trunk_step 16
 set delay_buffer BUFx2_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L

@@ -85,14 +85,15 @@ foreach term [sinks $root_net] {
 if {[llength $partition_gates] != 8} {
   error "cts: [llength $partition_gates] partition gates on the root, not 8"
 }
-set branch [insert_clock_buffer $root_net $top_loads $delay_buffer [expr {$pin_x - 8.0}] $pin_y clock_top_delay_0]
+set branch [insert_clock_buffer $root_net $top_loads $trunk_buffer [expr {$pin_x - 8.0}] $pin_y clock_top_delay_0]
 set top_net [[$branch findITerm Y] getNet]
 puts "cts: [llength $top_loads] top clock loads on the delayed branch"
 
 # partition trunks
 # Each trunk runs from its gate north or south along the strip on M7, then west on M6 to the partition's pin at
-# the middle of its east edge. Every trunk gets the buffer count of the longest, spread evenly along its path,
-# with the last beside the partition pin.
+# the middle of its east edge. A trunk buffer beside the gate drives it, since the gate is too weak for the first
+# segment. Every trunk gets the buffer count of the longest, spread evenly along its path, with the last beside
+# the partition pin.
 set longest 0.0
 foreach entry $partition_gates {
   lassign $entry gate lane
@@ -112,6 +113,9 @@ foreach entry $partition_gates {
   set run [expr {abs($gate_x - $lane_x)}]
   set net [[$gate findITerm GCLK] getNet]
   $net setSigType CLOCK
+  set driver [insert_clock_buffer $net [list [$lane findITerm core_clk]] $trunk_buffer [expr {$gate_x - 1.0}] $gate_y \
+    [$lane getName]_trunk_0]
+  set net [[$driver findITerm Y] getNet]
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set along [expr {($rise + $run) * $stage / $stages}]
     if {$along <= $rise} {
@@ -126,7 +130,7 @@ foreach entry $partition_gates {
     set net [[$buffer findITerm Y] getNet]
   }
 }
-puts "cts: eight partition trunks of $stages buffers, longest path [format %.1f $longest] um"
+puts "cts: eight partition trunks of [expr {$stages + 1}] buffers, longest path [format %.1f $longest] um"
 detailed_placement
 
 # top tree
@@ -145,34 +149,86 @@ puts "cts: trees on $tree_nets"
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size -sink_clustering_buffer $cts_sink_buffer -sink_clustering_max_diameter $cts_cluster_diameter
 set_propagated_clock [all_clocks]
+
+# straggling leaf sinks
+# The clusterer fills each leaf to its size and then hands the sinks left over to leaves with room, wherever those
+# are: one leaf in the counters reached 120 um, routed on the signal layers. A sink that lies farther than the
+# cluster diameter from its leaf buffer moves to the nearest leaf buffer below the same tree net.
+proc tree_root {net} {
+  global tree_nets
+  while {[$net getName] ni $tree_nets} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [$net getName]
+}
+proc distance {a b} {
+  lassign [center $a] ax ay
+  lassign [center $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    lappend leaves [list $inst [tree_root [[$inst findITerm A] getNet]]]
+  }
+}
+set moved 0
+foreach entry $leaves {
+  lassign $entry leaf root
+  foreach sink [sinks [[$leaf findITerm Y] getNet]] {
+    set sink_inst [$sink getInst]
+    set best [distance $leaf $sink_inst]
+    if {$best <= $cts_cluster_diameter} continue
+    set target ""
+    foreach other $leaves {
+      lassign $other candidate candidate_root
+      if {$candidate_root ne $root || $candidate eq $leaf} continue
+      set length [distance $candidate $sink_inst]
+      if {$length < $best} {
+        set best $length
+        set target $candidate
+      }
+    }
+    if {$target ne ""} {
+      $sink disconnect
+      $sink connect [[$target findITerm Y] getNet]
+      incr moved
+    }
+  }
+}
+puts "cts: $moved leaf sinks moved to a nearer leaf buffer"
 detailed_placement
 estimate_parasitics -placement
 
 # trunk balance
-# A trunk that is early by more than the tolerance gets a delay buffer after its gate, until all eight arrive
-# within it of the latest.
-for {set round 0} {$round < 12} {incr round} {
+# Each trunk that is early gets as many delay buffers as the nearest whole number of steps, placed between the
+# gate and the trunk's driver on short nets, until every trunk is within half a step of the latest. One step per
+# round overshot and chased the latest upward by 50 ps.
+for {set round 0} {$round < 6} {incr round} {
   set arrivals {}
   foreach entry $partition_gates {
     lassign $entry gate lane
     dict set arrivals [$lane getName] [clock_arrival [$lane getName]/core_clk]
   }
+  puts "cts: partition clock arrivals [dict map {name time} $arrivals { format %.1f $time }]"
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set early {}
+  set inserted_now 0
   foreach entry $partition_gates {
     lassign $entry gate lane
-    if {$latest - [dict get $arrivals [$lane getName]] > $trunk_balance} {
-      lappend early $entry
-    }
-  }
-  puts "cts: partition clock arrivals [dict map {name time} $arrivals { format %.1f $time }]"
-  if {![llength $early]} break
-  foreach entry $early {
-    lassign $entry gate lane
+    set count [expr {round(($latest - [dict get $arrivals [$lane getName]]) / $trunk_step)}]
     set net [[$gate findITerm GCLK] getNet]
     lassign [center $gate] x y
-    insert_clock_buffer $net [sinks $net] $delay_buffer [expr {$x - 2.0}] $y [$lane getName]_trunk_delay_$round
+    for {set index 0} {$index < $count} {incr index} {
+      insert_clock_buffer $net [sinks $net] $delay_buffer [expr {$x - 2.0 - $index * 0.5}] $y \
+        [$lane getName]_trunk_delay_${round}_$index
+      incr inserted_now
+    }
   }
+  if {!$inserted_now} break
   detailed_placement
   estimate_parasitics -placement
 }
@@ -199,7 +255,7 @@ proc delay_top_branch {count} {
 set inserted 0
 set start [mean_clock_arrival core_clk ss]
 set top_mean $start
-if {$top_mean < $target - $trunk_balance} {
+if {$top_mean < $target - $trunk_step} {
   set top_mean [delay_top_branch 4]
   set step [expr {($top_mean - $start) / 4.0}]
   set count [expr {int(floor(($target - $top_mean) / $step))}]

@@ -15,14 +15,14 @@ set abc_load 3.9
 # floorplan
 # 174 rows (46.98 um) stack eight partitions, seven 6.75 um channels and the core margins into a die of about
 # 1:2.4 with a 30 um strip, at the partition area that 53% gives. The core stops one row short of the top and
-# bottom edges, so that the edge rails keep their vias. The width follows from the area in steps of 0.432 um,
-# a whole number of sites and of M5 tracks.
+# bottom edges, so that the edge rails keep their vias. The width was taken from the area at RTL freeze, in
+# steps of 0.432 um (a whole number of sites and of M5 tracks), and is fixed since then.
 set site_name asap7sc7p5t
 set outline_rows 174
+set outline_width 137.808
 set core_inset_rows 1
 set utilization 0.53
 set utilization_tolerance 0.03
-set outline_step 0.432
 
 # Macros by master: left edge as a fraction of the width, and orientation. The pins are on the west side in
 # R0. The skew RAM faces west toward the rx writer at the west end, and the frame RAM faces east toward the
