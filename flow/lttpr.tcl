@@ -80,5 +80,10 @@ set slew_margin 15
 set hold_margin 15
 set setup_margin 5
 
+# repair
+# Repair buffers every wire longer than 50 um. The tx nets to the east-edge port buffers ran 76 um from a BUFx2,
+# which the global-route estimate passed and the extracted routes put at 147.6 ps of slew at SS.
+set repair_args {-max_wire_length 50}
+
 # routing
 set routing_adjustment 0.25

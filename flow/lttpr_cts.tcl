@@ -150,10 +150,11 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $cts_buffers -roo
   -sink_clustering_size $cts_cluster_size -sink_clustering_buffer $cts_sink_buffer -sink_clustering_max_diameter $cts_cluster_diameter
 set_propagated_clock [all_clocks]
 
-# straggling leaf sinks
-# The clusterer fills each leaf to its size and then hands the sinks left over to leaves with room, wherever those
-# are: one leaf in the counters reached 120 um, routed on the signal layers. A sink that lies farther than the
-# cluster diameter from its leaf buffer moves to the nearest leaf buffer below the same tree net.
+# straggling sinks
+# The clusterer fills each buffer of a level to its size and then hands the sinks left over to buffers with room,
+# wherever those are: one leaf in the counters reached 120 um, routed on the signal layers. A sink that lies
+# farther than the cluster diameter from its buffer (twice that above the leaves) moves to the nearest buffer of
+# the same level below the same tree net.
 proc tree_root {net} {
   global tree_nets
   while {[$net getName] ni $tree_nets} {
@@ -170,23 +171,24 @@ proc distance {a b} {
   lassign [center $b] bx by
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
-set leaves {}
+set tree_buffers {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_* [$inst getName]]} {
-    lappend leaves [list $inst [tree_root [[$inst findITerm A] getNet]]]
+  if {[regexp {^clkbuf_(leaf|[0-9]+)_} [$inst getName] -> level]} {
+    lappend tree_buffers [list $inst $level [tree_root [[$inst findITerm A] getNet]]]
   }
 }
 set moved 0
-foreach entry $leaves {
-  lassign $entry leaf root
-  foreach sink [sinks [[$leaf findITerm Y] getNet]] {
+foreach entry $tree_buffers {
+  lassign $entry buffer level root
+  set reach [expr {$level eq "leaf" ? $cts_cluster_diameter : 2 * $cts_cluster_diameter}]
+  foreach sink [sinks [[$buffer findITerm Y] getNet]] {
     set sink_inst [$sink getInst]
-    set best [distance $leaf $sink_inst]
-    if {$best <= $cts_cluster_diameter} continue
+    set best [distance $buffer $sink_inst]
+    if {$best <= $reach} continue
     set target ""
-    foreach other $leaves {
-      lassign $other candidate candidate_root
-      if {$candidate_root ne $root || $candidate eq $leaf} continue
+    foreach other $tree_buffers {
+      lassign $other candidate candidate_level candidate_root
+      if {$candidate_level ne $level || $candidate_root ne $root || $candidate eq $buffer} continue
       set length [distance $candidate $sink_inst]
       if {$length < $best} {
         set best $length
@@ -200,14 +202,15 @@ foreach entry $leaves {
     }
   }
 }
-puts "cts: $moved leaf sinks moved to a nearer leaf buffer"
+puts "cts: $moved sinks of the tree moved to a nearer buffer of their level"
 detailed_placement
 estimate_parasitics -placement
 
 # trunk balance
-# Each trunk that is early gets as many delay buffers as the nearest whole number of steps, placed between the
-# gate and the trunk's driver on short nets, until every trunk is within half a step of the latest. One step per
-# round overshot and chased the latest upward by 50 ps.
+# Each trunk that is early gets as many delay buffers as the nearest whole number of steps to the latest trunk,
+# placed between the gate and the trunk's driver on short nets. The target stays that first latest arrival, so
+# the trunks end within about one step of each other. Chasing the latest instead raised all eight by 50 ps.
+set trunk_target ""
 for {set round 0} {$round < 6} {incr round} {
   set arrivals {}
   foreach entry $partition_gates {
@@ -216,10 +219,13 @@ for {set round 0} {$round < 6} {incr round} {
   }
   puts "cts: partition clock arrivals [dict map {name time} $arrivals { format %.1f $time }]"
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  if {$trunk_target eq ""} {
+    set trunk_target $latest
+  }
   set inserted_now 0
   foreach entry $partition_gates {
     lassign $entry gate lane
-    set count [expr {round(($latest - [dict get $arrivals [$lane getName]]) / $trunk_step)}]
+    set count [expr {round(($trunk_target - [dict get $arrivals [$lane getName]]) / $trunk_step)}]
     set net [[$gate findITerm GCLK] getNet]
     lassign [center $gate] x y
     for {set index 0} {$index < $count} {incr index} {
@@ -270,7 +276,7 @@ puts [format "cts: top registers at %.1f ps, partition registers at %.1f ps (tru
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin {*}$repair_args
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
 report_checks -path_delay min -group_path_count 400 -endpoint_path_count 1 -format end > $::env(OUT_DIR)/hold_before.rpt
 repair_timing -hold -hold_margin $hold_margin

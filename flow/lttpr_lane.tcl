@@ -57,6 +57,7 @@ set slew_margin 15
 set macro_clock_gate ICGx8DC_ASAP7_75t_L
 set hold_margin 10
 set setup_margin 5
+set repair_args {}
 
 # routing
 set routing_adjustment 0.25

@@ -99,7 +99,7 @@ foreach {clock chains} $scan_chains {
 # Repair keeps 10% of the slew limit in hand, because legalization still moves cells by a few microns.
 buffer_ports
 estimate_parasitics -placement
-repair_design -slew_margin 10
+repair_design -slew_margin 10 {*}$repair_args
 
 # legal placement
 # The regions only guide global placement. They are removed before legalization, so that port and repair buffers,
