@@ -494,7 +494,8 @@ Memories
      - two frame slots of 50 entries, one arriving and one being corrected, with address bit 6 selecting the slot
 
 Each macro sits behind a wrapper (``lane_ram_64x64``, ``lane_ram_128x64``) with the project's behavioural model, because
-the kit's model has other ports. Each wrapper gates the macro's write and read clocks per access. The Liberty charges
+the kit's model has other ports. Each wrapper gates the macro's write and read clocks per access, and a port's clock
+must pulse only in cycles in which the port's enable (``wen_in`` or ``ren_in``) is asserted. The Liberty charges
 1.345 pJ per clock edge, which would come to 5.4 mW a macro if both clocks ran every cycle. Read data (218 ps clock to
 output) is registered before any logic. The macros' Liberty is typical only, so every figure that rests on them is an
 estimate.

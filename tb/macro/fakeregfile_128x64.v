@@ -19,4 +19,13 @@ module fakeregfile_128x64 (
   always @(posedge rclk)
     if (ren_in)
       rdata_out <= memory[raddr_in];
+
+  // clock edges only with an access
+  always @(posedge wclk)
+    if (!wen_in)
+      $error("write clock edge without a write");
+
+  always @(posedge rclk)
+    if (!ren_in)
+      $error("read clock edge without a read");
 endmodule
