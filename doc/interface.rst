@@ -406,10 +406,12 @@ later.
 
 When a lane of a sending link loses frame lock or pulses ``event_fill_alarm``, the link control pulses ``deskew_skip``
 to all four lanes, lowers ``status_link_up`` and deskews again. A frame that a lane cannot complete because its buffer
-runs empty is completed with zero blocks, and ``event_fill_alarm`` pulses. The blocks that arrive after an underflow or
-an overflow keep the lane's own skew, so without a new deskew the lanes would take their next frame starts up to the
-skew apart. For the same reason the link deskews again when the four lanes do not raise ``comp_slot`` in the same
-cycles.
+runs empty is completed with zero blocks, and ``event_fill_alarm`` pulses. A buffer overflows only when it is full (see
+the plan, Skew buffer capacity), and every block that arrives while it is full is discarded with one pulse of
+``event_fill_alarm``. The blocks that arrive after an underflow or an overflow keep the lane's own skew, so without a
+new deskew the lanes would take their next frame starts up to the skew apart. For the same reason the link deskews again
+when the four lanes do not raise ``comp_slot`` in the same cycles. A link that deskews again after an overflow starts
+with full buffers, so it can go down again at the next discarded blocks until the discards have left room.
 
 Registers
 ---------

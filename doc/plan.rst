@@ -530,10 +530,14 @@ operation is built up as follows.
    * - Capacity
      - 32
 
+Without the lane skew the items come to 5 blocks, which is the most that a lane holds when it arrives together with the
+latest lane of its link.
+
 The overflow alarm is raised at the capacity. A block that arrives while the write side sees 32 blocks is discarded and
-``event_fill_alarm`` pulses. The write side sees the read pointer late, so its fill is never lower than the true one and
-no overflow is missed. The margin is large because ``fakeregfile_64x64`` is the smallest register file in the kit that
-holds 16 blocks (the 32x46 macro would hold 10).
+``event_fill_alarm`` pulses. The write side sees the read pointer at most one block late, so its fill is never lower
+than the true one and never more than one block higher. No overflow is missed, and none is raised while the buffer
+holds fewer than 31 blocks. The margin is large because ``fakeregfile_64x64`` is the smallest register file in the kit
+that holds 16 blocks (the 32x46 macro would hold 10).
 
 Frame buffer capacity
 ~~~~~~~~~~~~~~~~~~~~~

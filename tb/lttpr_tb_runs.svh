@@ -344,6 +344,14 @@ function automatic void configure_run();
       random_skew(1, 4);
       watchdog_ns = 30000.0;
     end
+    "overflow": begin
+      for (int lane = 0; lane < 4; lane++)
+        set_skew(lane, 57);
+      random_skew(1, 4);
+      for (int index = 0; index < 4000; index++)
+        cb_override[frame_key(0, index)] = 0;
+      watchdog_ns = 40000.0;
+    end
     default: begin
       report_error($sformatf("no run named %s", test_name));
       $display("BENCH FAIL");
@@ -366,6 +374,7 @@ task automatic perform_run();
     "enable": run_enable();
     "resets": run_resets();
     "apb": run_apb();
+    "overflow": run_overflow();
     default: ;
   endcase
 endtask
@@ -1370,4 +1379,87 @@ task automatic run_apb();
   if (status[5:0] != 6'd0)
     report_error($sformatf("IRQ_STATUS is %08h after clearing every bit", status));
   note("interrupts");
+endtask
+
+// Link A's recovered clock runs 2% fast, far beyond the compensation range, and its source sends no CBs, so each
+// skew buffer of the link gains one block every 6.6 / 0.02 = 330 cycles until it overflows. The lanes have no skew,
+// so each buffer holds at most the unskewed occupancy when the drift starts, and at least 31 blocks at the alarm.
+localparam real OVERFLOW_SPEED = 1.02;
+localparam int UNSKEWED_FILL = 5;
+localparam int OVERFLOW_FILL = 31;
+localparam int BUFFER_BLOCKS = 32;
+
+task automatic run_overflow();
+  int last;
+  int waited;
+  int earliest;
+  int latest;
+  int alarms;
+  int value;
+  real block_cycles;
+  logic [31:0] status;
+
+  start_run();
+  write_link_control(32'h0000_0031);
+  bring_up(2'b01);
+  inject_correctable(0, 2, 8, last);
+  wait_checked(0, last);
+  clear_counters();
+  clear_irq(32'h0000_007F);
+
+  // every frame sent before the alarm is compared
+  check_level[0] = 1;
+  rx_period[0] = core_period / OVERFLOW_SPEED;
+  block_cycles = 6.6 / (OVERFLOW_SPEED - 1.0);
+  earliest = int'($ceil((OVERFLOW_FILL - UNSKEWED_FILL) * block_cycles));
+  // 20 cycles for the alarm's way through the synchronizer and the link control
+  latest = int'($floor(BUFFER_BLOCKS * block_cycles)) + 20;
+  waited = 0;
+  while (status_link_up[0] && waited <= latest) begin
+    @(posedge core_clk);
+    waited++;
+  end
+  if (status_link_up[0])
+    report_error($sformatf("link A still up %0d cycles after its rx clock ran fast", waited));
+  else if (waited < earliest)
+    report_error($sformatf("link A goes down %0d cycles after its rx clock ran fast, before its buffers can be full",
+                           waited));
+  note($sformatf("link A down %0d cycles after its rx clock ran fast, the overflow due after %0d to %0d", waited,
+                 earliest, latest));
+
+  // The frame that lost a block may still leave. The link deskews again with full buffers, so it can go down
+  // several more times until the discarded blocks have made room, and it is disabled once it has come up again.
+  forget_link(0);
+  check_level[0] = 0;
+  rx_period[0] = core_period;
+  waited = 0;
+  while (!status_link_up[0] && waited <= 400) begin
+    @(posedge core_clk);
+    waited++;
+  end
+  if (!status_link_up[0])
+    report_error($sformatf("link A does not deskew again within %0d cycles of the overflow", waited));
+
+  alarms = 0;
+  for (int lane = 0; lane < 4; lane++) begin
+    read_counter(lane, 3, value);
+    alarms += value;
+    read_counter(lane, 2, value);
+    if (value != 0)
+      report_error($sformatf("COUNT_%0d_2 counts %0d lock losses after an overflow", lane, value));
+  end
+  if (alarms == 0)
+    report_error("no lane of link A counts a fill alarm after an overflow");
+  read_irq_status(status);
+  if ((status & 32'h0000_002F) != 32'h0000_0025)
+    report_error($sformatf("IRQ_STATUS is %08h after an overflow, expected link A down, up and fill alarm", status));
+  note($sformatf("link A deskewed again %0d cycles after an overflow, %0d fill alarms counted", waited, alarms));
+
+  write_link_control(32'h0000_0030);
+  wait_cycles(60);
+  write_link_control(32'h0000_0031);
+  bring_up(2'b01);
+  inject_correctable(0, 3, 8, last);
+  wait_checked(0, last);
+  note("link A sends again after a disable and enable");
 endtask
