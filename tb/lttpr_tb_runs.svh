@@ -1424,8 +1424,9 @@ task automatic run_overflow();
   else if (waited < earliest)
     report_error($sformatf("link A goes down %0d cycles after its rx clock ran fast, before its buffers can be full",
                            waited));
-  note($sformatf("link A down %0d cycles after its rx clock ran fast, the overflow due after %0d to %0d", waited,
-                 earliest, latest));
+  else
+    note($sformatf("link A down %0d cycles after its rx clock ran fast, the overflow due after %0d to %0d", waited,
+                   earliest, latest));
 
   // The frame that lost a block may still leave. The link deskews again with full buffers, so it can go down
   // several more times until the discarded blocks have made room, and it is disabled once it has come up again.
