@@ -131,3 +131,96 @@ also proved equal to their previous versions with Yosys (``equiv_make``, ``equiv
 
 Not run: gate-level simulation, and the top's synthesis and placement on the narrower partition, so the die figures
 of the README are still those of run 7.
+
+Partition survivors
+-------------------
+
+At commit 5c68f85 the partition still had the eight survivors above, against a bar of 26 of 30. Two of them are now
+caught by rules that the specification states and the bench checks. The other six change nothing that the top's ports
+can show, and five of them change no output of the partition at all. They are argued below and not counted.
+
+The plan (Memories) now requires that a macro port's clock pulses only in cycles in which the port's enable is asserted.
+The macro models of the bench stop the run at any other edge. With the skew RAM's write gate held open (mutant 16) every
+run stops at the first rx edge::
+
+    [1000000] %Error: fakeregfile_64x64.v:26: Assertion failed in lttpr_tb.dut.u_lane_0.u_skew_buffer.u_skew_ram.u_macro: write clock edge without a write
+
+The other three clock checks failed in the same way on a scratch copy of the RTL with the skew RAM's read gate, or one
+of the frame RAM's gates, held open.
+
+The new ``overflow`` run drives link A's rx clock 2% fast, with no skew between its lanes and no CBs from its source, so
+each skew buffer gains one block every 330 cycles. The plan (Skew buffer capacity) now states that no overflow alarm is
+raised while a buffer holds fewer than 31 blocks, and that an unskewed lane holds at most 5 blocks. The link must
+therefore go down between (31 - 5) x 330 = 8,580 and 32 x 330 + 20 = 10,580 cycles after the clock change. The RTL went
+down after 9,802 cycles. With the rx copy of the read pointer corrupted (mutant 7) the write side saw a full buffer at
+about 17 blocks::
+
+    ERROR at 7363.5 ns: link A goes down 5041 cycles after its rx clock ran fast, before its buffers can be full
+
+The run then requires the link to deskew again within 400 cycles (it took 106), a fill alarm in ``COUNT_N_3`` and
+``IRQ_STATUS``, no lock loss counted, and correct frames after a disable and an enable. Each of these checks failed on a
+scratch copy of the RTL with one fault: overflow never detected (frames differ, and the link was still up after 10,580
+cycles), no release after the first deskew, fill alarms not counted, an overflow counted as a lock loss.
+
+The interface now also says what follows an overflow. The link deskews again with full buffers, so every block discarded
+while a lane holds or sends raises the alarm again. At the nominal rx rate the RTL came up ten times and went down again
+nine of them, over about 1,700 cycles, before it stayed up. The run therefore disables the link and enables it again
+before it sends traffic.
+
+Both additions pass all eleven runs on the RTL from zero, all-ones and random initial values
+(``+verilator+rand+reset+0``, ``1`` and ``2`` at seed 1, random values at seeds 2 to 4). The ``overflow`` run also
+passes at seeds 1 to 8 from all three starts. It adds about 16 us of simulated time, under a second of CPU.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+   * - ``lttpr_lane``
+     - 5c68f85
+     - 22 caught, 1 equivalent
+     - 18 caught, 1 equivalent
+   * - ``lttpr_lane``
+     - 658f146
+     - 24 caught, 1 equivalent
+     - 18 caught, 1 equivalent
+   * - ``lttpr``
+     - 5c68f85
+     - 27 caught
+     - 20 caught, 3 equivalent
+   * - ``lttpr``
+     - 658f146
+     - 27 caught
+     - 20 caught, 3 equivalent
+
+The top meets both bars before and after, with the same draw. Its survivors are ``search_step[7]`` inverted in one
+partition, the training generator of link B blind to a forwarded frame start in the cycle it arrives, and the buffer
+reset synchronizer of lane 6 held out of reset. The partition still misses the first bar with 24 of 30. The six
+survivors left are these.
+
+Reset value of ``miss_count`` at 4 (survivor 17, and control survivor 105, which also clears the count at acquisition).
+Every block that reaches the distance stage without block lock clears the count, and block lock takes 16 blocks after
+any reset, so the count is 0 before anything can read it. A frame start as the first block after a reset cannot reach
+it, because frame lock needs block lock first. Neither mutant changes an output of ``lane_rx_align``.
+
+``decode_failed`` held at 0 (survivor 5). The solver flags a codeword only when S0 and S1 are 0 and S2 or S3 is not. Its
+residue then stays nonzero whatever roots the search finds, since one root would need e = S0 = 0 and two roots would
+need equal locators. The parity check fails the codeword anyway, with the same event, count and kept parity.
+
+Reset values of the root lists (survivors 19, 20 and 26, which invert two data bits and one address bit of the reset
+writes of ``store_locator`` and ``store_value``). Both lists are copied into ``root_locator`` and ``root_value`` for
+every root slot, but ``lane_fec_parity`` adds an entry's products into the residue only where ``root_valid`` is set, and
+the correction reads ``store_value`` only under ``store_valid``. The same reset clears ``store_valid``, which is set
+again only together with a new write of both lists.
+
+First stage of the core reset synchronizer never reset (survivor 12). The partition's core side leaves reset one cycle
+early. The check applies the mutant to all eight partitions, so the lanes stay in step with each other, and only their
+block-time cadence moves by one cycle against the top's logic. Nothing at the top's ports has a stated cycle relation to
+a lane's reset release. The release follows a configuration write through the APB handshake, and everything that a lane
+shows after it waits for received blocks. In the ``train`` run the bench found link B up and checked 1,085 cycles after
+its enable instead of 1,244, a time that the specification leaves free. The release latency could be checked exactly
+only at the partition's own ports, by a bench that the project does not have.
+
+Not run: gate-level simulation with the new macro checks, and the ``gatesim`` and ``coverage`` checks at either level.

@@ -45,7 +45,7 @@ estimates.
 | Static IR drop | 0.8% partition, 1.7% top | partition 0.34% (run 11); top 1.28% fed at the bump points (run 12) | met |
 | Trunk-layer share | at least 90% | partition 93.3% on M5 and M6 (run 11); top 92.7% on M6 and M7 (run 12) | met |
 | SLVT share | at most 28% of cells | 0% at both levels, all LVT (runs 11 and 12, `make lane-vt top-vt`) | met |
-| Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 19 of 20; partition 22 of 30 and 18 of 20 (`runs/mutant-copy.rst`) | partition open |
+| Mutants | 26 of 30 and 14 of 20 caught | top 27 of 30 and 20 of 20; partition 24 of 30 and 18 of 20, commit 658f146 (`runs/mutant-copy.rst`) | partition open |
 | Coverage | 90% of lines and branches | passes at both levels | met |
 | Scan shift through every chain | each chain shifts at its length | 4 of 4 partition chains, 35 of 35 top chains with the partition in all eight places (runs 11 and 12, `make lane-scan top-scan`) | met |
 | Outputs after reset, four-state simulation | no control output X or Z | 0 of 119 unknown, RTL and synthesized partition (`make reset-sim reset-sim-netlist`) | met |
