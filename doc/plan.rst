@@ -708,7 +708,8 @@ Memories
      - two frame slots of 50 entries, one arriving and one being corrected, with address bit 6 selecting the slot
 
 Each macro sits behind a wrapper (``lane_ram_64x64``, ``lane_ram_128x64``) with the project's behavioural model, because
-the kit's model has other ports. Each wrapper gates the macro's write and read clocks per access. The Liberty charges
+the kit's model has other ports. Each wrapper gates the macro's write and read clocks per access, and a port's clock
+must pulse only in cycles in which the port's enable (``wen_in`` or ``ren_in``) is asserted. The Liberty charges
 1.345 pJ per clock edge, which would come to 5.4 mW a macro if both clocks ran every cycle. Read data (218 ps clock to
 output) is registered before any logic. The macros' Liberty is typical only, so every figure that rests on them is an
 estimate.
@@ -743,10 +744,14 @@ operation is built up as follows.
    * - Capacity
      - 32
 
+Without the lane skew the items come to 5 blocks, which is the most that a lane holds when it arrives together with the
+latest lane of its link.
+
 The overflow alarm is raised at the capacity. A block that arrives while the write side sees 32 blocks is discarded and
-``event_fill_alarm`` pulses. The write side sees the read pointer late, so its fill is never lower than the true one and
-no overflow is missed. The margin is large because ``fakeregfile_64x64`` is the smallest register file in the kit that
-holds 16 blocks (the 32x46 macro would hold 10).
+``event_fill_alarm`` pulses. The write side sees the read pointer at most one block late, so its fill is never lower
+than the true one and never more than one block higher. No overflow is missed, and none is raised while the buffer
+holds fewer than 31 blocks. The margin is large because ``fakeregfile_64x64`` is the smallest register file in the kit
+that holds 16 blocks (the 32x46 macro would hold 10).
 
 Frame buffer capacity
 ~~~~~~~~~~~~~~~~~~~~~
