@@ -224,3 +224,15 @@ its enable instead of 1,244, a time that the specification leaves free. The rele
 only at the partition's own ports, by a bench that the project does not have.
 
 Not run: gate-level simulation with the new macro checks, and the ``gatesim`` and ``coverage`` checks at either level.
+
+Draw after the rx gate change
+-----------------------------
+
+The rx gate change of ``lane_control`` (commit c8a549a) moved the draw, since the draw follows each expression's
+text. The first core reset synchronizer stage left it. On commit c723954 the partition catches 25 of 30 over all modules,
+with one more proved equivalent by the check, and passes the control bar. The five survivors are 5, 17, 19, 20 and 26,
+each argued above as changing no output of the partition, and control survivors 102 and 105. The bar of 26 is missed by
+one mutant that no test can show, so the miss stays in ``signoff/pending``::
+
+    OPEN  mutants      1 of 2 items passed, 257 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
