@@ -150,11 +150,11 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $cts_buffers -roo
   -sink_clustering_size $cts_cluster_size -sink_clustering_buffer $cts_sink_buffer -sink_clustering_max_diameter $cts_cluster_diameter
 set_propagated_clock [all_clocks]
 
-# straggling sinks
-# The clusterer fills each buffer of a level to its size and then hands the sinks left over to buffers with room,
-# wherever those are: one leaf in the counters reached 120 um, routed on the signal layers. A sink that lies
-# farther than the cluster diameter from its buffer (twice that above the leaves) moves to the nearest buffer of
-# the same level below the same tree net.
+# straggling leaf sinks
+# The clusterer fills each leaf to its size and then hands the sinks left over to leaves with room, wherever those
+# are: one leaf in the counters reached 120 um, routed on the signal layers. A sink that lies farther than the
+# cluster diameter from its leaf buffer moves to the nearest leaf buffer below the same tree net. Moving the
+# stragglers of the upper levels as well overloaded their buffers.
 proc tree_root {net} {
   global tree_nets
   while {[$net getName] ni $tree_nets} {
@@ -171,24 +171,23 @@ proc distance {a b} {
   lassign [center $b] bx by
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
-set tree_buffers {}
+set leaves {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_(leaf|[0-9]+)_} [$inst getName] -> level]} {
-    lappend tree_buffers [list $inst $level [tree_root [[$inst findITerm A] getNet]]]
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    lappend leaves [list $inst [tree_root [[$inst findITerm A] getNet]]]
   }
 }
 set moved 0
-foreach entry $tree_buffers {
-  lassign $entry buffer level root
-  set reach [expr {$level eq "leaf" ? $cts_cluster_diameter : 2 * $cts_cluster_diameter}]
+foreach entry $leaves {
+  lassign $entry buffer root
   foreach sink [sinks [[$buffer findITerm Y] getNet]] {
     set sink_inst [$sink getInst]
     set best [distance $buffer $sink_inst]
-    if {$best <= $reach} continue
+    if {$best <= $cts_cluster_diameter} continue
     set target ""
-    foreach other $tree_buffers {
-      lassign $other candidate candidate_level candidate_root
-      if {$candidate_level ne $level || $candidate_root ne $root || $candidate eq $buffer} continue
+    foreach other $leaves {
+      lassign $other candidate candidate_root
+      if {$candidate_root ne $root || $candidate eq $buffer} continue
       set length [distance $candidate $sink_inst]
       if {$length < $best} {
         set best $length
@@ -202,14 +201,21 @@ foreach entry $tree_buffers {
     }
   }
 }
-puts "cts: $moved sinks of the tree moved to a nearer buffer of their level"
+puts "cts: $moved leaf sinks moved to a nearer leaf buffer"
 detailed_placement
 estimate_parasitics -placement
 
 # trunk balance
-# Each trunk that is early gets as many delay buffers as the nearest whole number of steps to the latest trunk,
-# placed between the gate and the trunk's driver on short nets. The target stays that first latest arrival, so
-# the trunks end within about one step of each other. Chasing the latest instead raised all eight by 50 ps.
+# Each trunk that is early gets as many delay buffers as the nearest whole number of steps to its target,
+# placed between the gate and the trunk's driver on short nets. The target is the latest trunk, or later where
+# the top's own tree is already later than the partitions' registers would be, since the top's branch can only
+# be delayed. The target stays fixed, so the trunks end within about one step of each other. Chasing the latest
+# instead raised all eight by 50 ps.
+set file [open $::env(PARTITION_VIEWS)/${partition}_ss.latency]
+set partition_insertion [string trim [read $file]]
+close $file
+sta::worst_slack_cmd max
+set top_start [mean_clock_arrival core_clk ss]
 set trunk_target ""
 for {set round 0} {$round < 6} {incr round} {
   set arrivals {}
@@ -220,7 +226,7 @@ for {set round 0} {$round < 6} {incr round} {
   puts "cts: partition clock arrivals [dict map {name time} $arrivals { format %.1f $time }]"
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   if {$trunk_target eq ""} {
-    set trunk_target $latest
+    set trunk_target [expr {max($latest, $top_start - $partition_insertion)}]
   }
   set inserted_now 0
   foreach entry $partition_gates {
@@ -242,9 +248,6 @@ for {set round 0} {$round < 6} {incr round} {
 # top branch delay
 # The partitions' registers clock at the trunk's arrival plus the partition's own insertion delay, which its
 # views give. The branch gets delay buffers until the top's registers clock within one buffer of that.
-set file [open $::env(PARTITION_VIEWS)/${partition}_ss.latency]
-set partition_insertion [string trim [read $file]]
-close $file
 set target [expr {$latest + $partition_insertion}]
 proc delay_top_branch {count} {
   global branch pin_x pin_y delay_buffer inserted
