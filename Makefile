@@ -19,7 +19,7 @@ define inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: tech lane lane-synth lane-floorplan lane-pdn lane-place lane-timing lane-check lane-cts lane-groute lane-droute lane-final \
+.PHONY: tech lane lane-synth lane-floorplan lane-pdn lane-place lane-timing lane-check lane-cts lane-groute lane-droute lane-eco lane-final \
   clean-lane FORCE
 
 lane: lane-final lane-timing lane-check
@@ -90,11 +90,19 @@ $(LANE)/droute/lttpr_lane.odb: $(LANE)/droute/inputs.md5
 	LEVEL=lttpr_lane OUT_DIR=$(@D) TECH_DIR=$(TECH) IN_DB=$(LANE)/groute/lttpr_lane.odb \
 	  $(OPENROAD) flow/droute.tcl > $(@D)/log 2>&1 || (tail -20 $(@D)/log; exit 1)
 
-$(LANE)/final/inputs.md5: $(LANE)/droute/lttpr_lane.odb flow/finish.tcl flow/gds.py FORCE
+$(LANE)/eco/inputs.md5: $(LANE)/droute/lttpr_lane.odb flow/eco.tcl flow/kit.tcl flow/lttpr_lane.tcl \
+    constraints/lttpr_lane_flow.sdc $(TECH)/longlife.sdc $(TECH)/layers.tcl FORCE
+	$(inputs)
+
+$(LANE)/eco/lttpr_lane.odb: $(LANE)/eco/inputs.md5
+	LEVEL=lttpr_lane OUT_DIR=$(@D) TECH_DIR=$(TECH) IN_DB=$(LANE)/droute/lttpr_lane.odb CORNERS="SS FF" \
+	  $(OPENROAD) flow/eco.tcl > $(@D)/log 2>&1 || (tail -20 $(@D)/log; exit 1)
+
+$(LANE)/final/inputs.md5: $(LANE)/eco/lttpr_lane.odb flow/finish.tcl flow/gds.py FORCE
 	$(inputs)
 
 $(LANE)/final/lttpr_lane.odb: $(LANE)/final/inputs.md5
-	LEVEL=lttpr_lane OUT_DIR=$(@D) IN_DB=$(LANE)/droute/lttpr_lane.odb \
+	LEVEL=lttpr_lane OUT_DIR=$(@D) IN_DB=$(LANE)/eco/lttpr_lane.odb \
 	  $(OPENROAD) flow/finish.tcl > $(@D)/log 2>&1 || (tail -20 $(@D)/log; exit 1)
 
 $(LANE)/final/lttpr_lane.gds: $(LANE)/final/lttpr_lane.odb
@@ -105,6 +113,7 @@ $(LANE)/final/lttpr_lane.gds: $(LANE)/final/lttpr_lane.odb
 lane-cts: $(LANE)/cts/lttpr_lane.odb
 lane-groute: $(LANE)/groute/lttpr_lane.odb
 lane-droute: $(LANE)/droute/lttpr_lane.odb
+lane-eco: $(LANE)/eco/lttpr_lane.odb
 lane-final: $(LANE)/final/lttpr_lane.gds
 
 $(LANE)/place/timing.rpt: $(LANE)/place/lttpr_lane.odb flow/timing.tcl constraints/lttpr_lane_func.sdc
@@ -115,7 +124,7 @@ lane-check: $(LANE)/place/lttpr_lane.odb
 	LEVEL=lttpr_lane TECH_DIR=$(TECH) IN_DB=$(LANE)/place/lttpr_lane.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 clean-lane:
-	rm -rf $(LANE)/synth $(LANE)/floorplan $(LANE)/pdn $(LANE)/place $(LANE)/cts $(LANE)/groute $(LANE)/droute $(LANE)/final
+	rm -rf $(LANE)/synth $(LANE)/floorplan $(LANE)/pdn $(LANE)/place $(LANE)/cts $(LANE)/groute $(LANE)/droute $(LANE)/eco $(LANE)/final
 
 include flow/lttpr.mk
 

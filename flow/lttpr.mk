@@ -4,7 +4,7 @@ TOP_RTL := rtl/lttpr.v $(filter-out rtl/lttpr.v rtl/lttpr_lane.v,$(wildcard rtl/
 LANE_VIEWS := $(LANE)/views
 VIEW_CORNERS := ss tt ff
 
-.PHONY: top top-synth top-floorplan top-pdn top-place top-timing top-image top-cts top-groute top-droute top-final \
+.PHONY: top top-synth top-floorplan top-pdn top-place top-timing top-image top-cts top-groute top-droute top-eco top-final \
   top-check lane-views clean-top
 
 top: top-final top-timing top-image top-check
@@ -17,6 +17,7 @@ top-image: $(TOP)/place/lttpr.png
 top-cts: $(TOP)/cts/lttpr.odb
 top-groute: $(TOP)/groute/lttpr.odb
 top-droute: $(TOP)/droute/lttpr.odb
+top-eco: $(TOP)/eco/lttpr.odb
 top-final: $(TOP)/final/lttpr.gds
 LANE_VIEW_FILES := $(LANE_VIEWS)/lttpr_lane.lef $(VIEW_CORNERS:%=$(LANE_VIEWS)/lttpr_lane_%.lib)
 lane-views: $(LANE_VIEW_FILES)
@@ -90,11 +91,19 @@ $(TOP)/droute/lttpr.odb: $(TOP)/droute/inputs.md5
 	LEVEL=lttpr OUT_DIR=$(@D) TECH_DIR=$(TECH) IN_DB=$(TOP)/groute/lttpr.odb \
 	  $(OPENROAD) flow/droute.tcl > $(@D)/log 2>&1 || (tail -20 $(@D)/log; exit 1)
 
-$(TOP)/final/inputs.md5: $(TOP)/droute/lttpr.odb $(LANE)/final/lttpr_lane.gds flow/finish.tcl flow/gds.py FORCE
+$(TOP)/eco/inputs.md5: $(TOP)/droute/lttpr.odb $(LANE_VIEW_FILES) flow/eco.tcl flow/kit.tcl flow/lttpr.tcl \
+    constraints/lttpr_flow.sdc $(TECH)/longlife.sdc $(TECH)/layers.tcl FORCE
+	$(inputs)
+
+$(TOP)/eco/lttpr.odb: $(TOP)/eco/inputs.md5
+	LEVEL=lttpr OUT_DIR=$(@D) TECH_DIR=$(TECH) IN_DB=$(TOP)/droute/lttpr.odb PARTITION_VIEWS=$(LANE_VIEWS) CORNERS="SS FF" \
+	  $(OPENROAD) flow/eco.tcl > $(@D)/log 2>&1 || (tail -20 $(@D)/log; exit 1)
+
+$(TOP)/final/inputs.md5: $(TOP)/eco/lttpr.odb $(LANE)/final/lttpr_lane.gds flow/finish.tcl flow/gds.py FORCE
 	$(inputs)
 
 $(TOP)/final/lttpr.odb: $(TOP)/final/inputs.md5
-	LEVEL=lttpr OUT_DIR=$(@D) IN_DB=$(TOP)/droute/lttpr.odb \
+	LEVEL=lttpr OUT_DIR=$(@D) IN_DB=$(TOP)/eco/lttpr.odb \
 	  $(OPENROAD) flow/finish.tcl > $(@D)/log 2>&1 || (tail -20 $(@D)/log; exit 1)
 
 $(TOP)/final/lttpr.gds: $(TOP)/final/lttpr.odb
