@@ -785,6 +785,20 @@ and the flow's layer settings, which are listed under Clock plan.
 The base library is LVT, with flops and clock buffers in LVT. SLVT is allowed on critical paths up to 28% of the cells,
 and RVT on hold buffers.
 
+Flow
+----
+
+Each level is built by one script per stage, and every stage starts from the database that the previous one wrote. An
+ECO stage runs between detailed routing and finishing. It extracts the routed layout and reads the parasitics into both
+timing corners under the flow constraints, as the earlier stages read them. The fillers are then removed, and slew,
+capacitance, setup and hold are repaired with the margins of the clock-tree and global-route stages. Cells that kept
+their master are locked while the placer legalizes the new and resized cells. The nets of every added, resized or
+removed cell are routed again globally. Every signal net is then routed again in detail from its guide, because in a new
+session the detailed router assigns tracks to a net even where its old wires remain, and the two copies short. Antennas
+are checked, fillers placed and supplies connected before a second extraction. The stage reports slew, capacitance,
+setup WNS and TNS at SS and hold WNS at FF before and after the repair, side by side. When nothing needs repair, the
+routing is left as it was and only the fillers are placed again.
+
 Figures from runs
 -----------------
 
