@@ -63,7 +63,7 @@ report_worst_slack -min
 remove_fillers
 lassign [snapshot] cells_before nets_before
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin {*}$repair_args
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin $hold_margin
 
