@@ -24,11 +24,13 @@ module lttpr_tb;
   real rx_period [0:1];
   real rx_phase [0:1];
   bit rx_hold [0:1];
+  logic [7:0] rx_absent = 8'd0;
   real watchdog_ns = 20000.0;
   bit clocks_go = 1'b0;
   logic core_clk = 1'b0;
   logic pclk = 1'b0;
   logic [7:0] rx_clk = 8'd0;
+  logic [7:0] line_clk = 8'd0;
   logic core_rst_n = 1'b0;
   logic presetn = 1'b0;
 
@@ -169,14 +171,17 @@ module lttpr_tb;
     end
   end
 
-  // the four lanes of a link share one recovered clock, which a run can stop
+  // The four lanes of a link share one recovered clock, which a run can stop. A run can also leave one lane's
+  // clock absent, as from a SerDes without signal. The line keeps its own clock then, so that lane's words are lost.
   for (genvar link = 0; link < 2; link++) begin : g_rx_clock
     initial begin
       wait (clocks_go);
       #(rx_phase[link]);
       forever begin
-        rx_clk[4 * link +: 4] = rx_hold[link] ? 4'h0 : 4'hF;
+        line_clk[4 * link +: 4] = rx_hold[link] ? 4'h0 : 4'hF;
+        rx_clk[4 * link +: 4] = line_clk[4 * link +: 4] & ~rx_absent[4 * link +: 4];
         #(rx_period[link] / 2.0);
+        line_clk[4 * link +: 4] = 4'h0;
         rx_clk[4 * link +: 4] = 4'h0;
         #(rx_period[link] / 2.0);
       end
@@ -196,6 +201,9 @@ module lttpr_tb;
     for (int lane = 0; lane < 8; lane++) begin
       tx_reset_lane(lane, 0);
       ck_reset_lane(lane);
+      rx_words_received[lane] = 0;
+      lost_frame[lane] = -1;
+      rx_absent[lane] = 1'b0;
       case_frame[lane] = -1;
       case_line[lane] = 0;
       case_count[lane] = 0;
@@ -206,6 +214,7 @@ module lttpr_tb;
       rx_period[link] = core_period;
       rx_phase[link] = 0.25 + 0.4 * link;
       rx_hold[link] = 1'b0;
+      judged[link] = 1'b1;
       train_first[link] = 32'h7FFF_FFFF;
       train_last[link] = 32'h7FFF_FFFF;
       check_level[link] = 0;
@@ -229,6 +238,7 @@ module lttpr_tb;
     end
     for (int i = 0; i < 1024; i++)
       launch_time[i] = 0.0;
+    absent_lane = 0;
     core_cycle = 0;
     core_reset_edges = 0;
     apb_waits = 0;

@@ -25,6 +25,14 @@ int stale_limit [0:1];
 // rx clock stopped through an enable: zeros and no lock until the link is up again
 bit rx_stopped [0:1];
 
+// words that reached each lane since its rx clock was last absent, and the latest frame whose start it lost
+int rx_words_received [0:7];
+int lost_frame [0:7];
+int absent_lane;
+
+// whether the link's outputs are judged at all
+bit judged [0:1];
+
 // frame after the latest CB added by the link
 int last_add_index [0:1];
 
@@ -148,10 +156,11 @@ function automatic logic [131:0] tx_next_block(input int lane, output bit frame_
 endfunction
 
 for (genvar lane = 0; lane < 8; lane++) begin : g_transmitter
-  always @(posedge rx_clk[lane]) begin
+  always @(posedge line_clk[lane]) begin
     logic [131:0] block;
     bit frame_start;
     int slot;
+    rx_words_received[lane] = rx_absent[lane] ? 0 : rx_words_received[lane] + 1;
     if (tx_lead_words[lane] > 0) begin
       tx_lead_words[lane]--;
       rx_word[lane] <= 20'd0;
@@ -160,7 +169,10 @@ for (genvar lane = 0; lane < 8; lane++) begin : g_transmitter
         block = tx_next_block(lane, frame_start);
         // the block's first bit is in this word, which the receiver captures at the next edge
         if (frame_start) begin
-          fs_sent[lane] = 1'b1;
+          if (rx_absent[lane])
+            lost_frame[lane] = tx_frame[lane];
+          else
+            fs_sent[lane] = 1'b1;
           slot = tx_frame[lane] % RING;
           arrival_time[lane][slot] = $realtime + rx_period[lane / 4];
           arrival_index[lane][slot] = tx_frame[lane];
@@ -568,8 +580,8 @@ function automatic void ck_frame_done(input int lane);
   end
   slot = index % RING;
   if (index <= stale_limit[link])
-    ck_error(lane, $sformatf("frame %0d, received before link %s was enabled again, is sent after the enable", index,
-                             link_name(link)));
+    ck_error(lane, $sformatf("frame %0d is sent, but link %s received only frames after %0d since its last enable",
+                             index, link_name(link), stale_limit[link]));
   if (switch_kind[link] == SWITCH_TRAIN)
     ck_switch_frame(lane, !switch_value[link], index);
   if (source != expected_source(lane) && level >= 1)
@@ -792,6 +804,8 @@ always @(posedge core_clk) begin
       down_cycles[link] = 0;
     else
       down_cycles[link]++;
+    if (!judged[link])
+      continue;
 
     zero_needed = (quiet[link] && core_cycle >= quiet_from[link]) || core_reset_edges >= 2 ||
                   (link_enabled[link] && !run_train_gen[link] && down_cycles[link] >= 400);
@@ -826,8 +840,9 @@ always @(posedge core_clk) begin
       for (int lane = 4 * link; lane < 4 * link + 4; lane++)
         ck_reference_armed[lane] = 1'b0;
 
-    // an enable with the rx clock stopped: zeros until the link is up again, and no lock while the clock is stopped
-    if (rx_stopped[link] && status_link_up[link] && !rx_hold[link])
+    // An enable with the rx clock stopped, or absent on some lanes: zeros until the link is up again, no lock while
+    // the clock is stopped, and no lock on a lane before its clock has brought the 16 blocks that block lock needs.
+    if (rx_stopped[link] && status_link_up[link] && !rx_hold[link] && rx_absent[4 * link +: 4] == 4'd0)
       rx_stopped[link] = 1'b0;
     // each failure is reported once, and ends the check
     if (rx_stopped[link]) begin
@@ -842,6 +857,17 @@ always @(posedge core_clk) begin
                                link_name(link), status_link_up[link], status_lane_lock[4 * link +: 4]));
         rx_stopped[link] = 1'b0;
       end
+      if (rx_stopped[link] && status_link_up[link] && rx_absent[4 * link +: 4] != 4'd0) begin
+        report_error($sformatf("link %s is up with the rx clock of lanes %04b absent", link_name(link),
+                               rx_absent[4 * link +: 4]));
+        rx_stopped[link] = 1'b0;
+      end
+      for (int lane = 4 * link; lane < 4 * link + 4; lane++)
+        if (rx_stopped[link] && status_lane_lock[lane] && rx_words_received[lane] < 16 * 132 / 20) begin
+          report_error($sformatf("lane %0d shows frame lock %0d words after its rx clock started", lane,
+                                 rx_words_received[lane]));
+          rx_stopped[link] = 1'b0;
+        end
     end
 
     if (status_link_up[link] && status_lane_lock[4 * link +: 4] != 4'hF)

@@ -344,6 +344,14 @@ function automatic void configure_run();
       random_skew(1, 4);
       watchdog_ns = 30000.0;
     end
+    "rxstart": begin
+      random_skew(0, 4);
+      random_skew(1, 4);
+      absent_lane = line_code::random_below(8);
+      rx_absent[absent_lane] = 1'b1;
+      judged[absent_lane / 4] = 1'b0;
+      watchdog_ns = 30000.0;
+    end
     default: begin
       report_error($sformatf("no run named %s", test_name));
       $display("BENCH FAIL");
@@ -366,6 +374,7 @@ task automatic perform_run();
     "enable": run_enable();
     "resets": run_resets();
     "apb": run_apb();
+    "rxstart": run_rxstart();
     default: ;
   endcase
 endtask
@@ -1370,4 +1379,88 @@ task automatic run_apb();
   if (status[5:0] != 6'd0)
     report_error($sformatf("IRQ_STATUS is %08h after clearing every bit", status));
   note("interrupts");
+endtask
+
+// One lane's rx clock is absent from power-up through a first enable, a disable and a second enable, and starts only
+// after the second enable has released the lane. Later it is lost in mid-traffic and stays absent through a core
+// reset and the enable that follows it. Each time the clock starts, the lane must lock on new frames only, and its
+// link must come up and carry data as after any enable.
+// A reset pin that is low from time zero clears no flop in simulation, so a lane without rx edges may show any lock
+// or fill, and its rx reset may be released. Its link is judged only from the disable on, and the lane gets two rx
+// edges while that disable holds its pin low, which clear its synchronizers as the pin does in silicon. They come
+// while the disable sequence runs, after the lane has taken the dropped rx gate enable. The rx flops keep their
+// power-up values unless the rx gate passes those two edges.
+task automatic pass_absent_edges();
+  wait (line_clk[absent_lane] == 1'b0);
+  rx_absent[absent_lane] = 1'b0;
+  repeat (2) begin
+    wait (rx_clk[absent_lane] == 1'b0);
+    wait (rx_clk[absent_lane] == 1'b1);
+  end
+  rx_absent[absent_lane] = 1'b1;
+endtask
+
+task automatic start_absent_clock(input int link);
+  #(0.001 * line_code::random_below(1000));
+  stale_limit[link] = lost_frame[absent_lane];
+  rx_absent[absent_lane] = 1'b0;
+  note($sformatf("rx clock of lane %0d starts after frame %0d", absent_lane, stale_limit[link]));
+endtask
+
+task automatic run_rxstart();
+  int link;
+  int last [0:1];
+
+  link = absent_lane / 4;
+  start_run();
+  write_link_control(32'h0000_0033);
+  bring_up(2'b01 << (1 - link));
+  fork
+    write_link_control(32'h0000_0033 & ~(32'd1 << link));
+    begin
+      wait (apb_penable);
+      wait_cycles(16);
+      pass_absent_edges();
+    end
+  join
+  wait_cycles(60);
+  judged[link] = 1'b1;
+  forget_link(link);
+  wait_cycles(20);
+  write_link_control(32'h0000_0033);
+  rx_stopped[link] = 1'b1;
+  wait_cycles(40 + line_code::random_below(400));
+  start_absent_clock(link);
+  bring_up(2'b01 << link);
+  clear_counters();
+  for (int index = 0; index < 2; index++)
+    inject_correctable(index, 3, 8, last[index]);
+  wait_checked(0, last[0]);
+  wait_checked(1, last[1]);
+  check_counters(0, 7, 5'b01111);
+  note($sformatf("link %s up after power-up with the rx clock of lane %0d absent", link_name(link), absent_lane));
+
+  // Clock lost in mid-traffic and still absent through a core reset and the enable that follows it. The reset cuts
+  // the frames in progress at any bit, so neither link's frames are compared until it is up again.
+  wait_cycles(line_code::random_below(160));
+  check_level[link] = 0;
+  rx_absent[absent_lane] = 1'b1;
+  wait_cycles(50 + line_code::random_below(200));
+  check_level[1 - link] = 0;
+  #(0.3);
+  core_rst_n = 1'b0;
+  core_reset_effects();
+  #(40.0);
+  core_rst_n = 1'b1;
+  rx_stopped[link] = 1'b1;
+  wait_cycles(300 + line_code::random_below(300));
+  start_absent_clock(link);
+  bring_up(2'b11);
+  for (int index = 0; index < 2; index++)
+    inject_correctable(index, 3, 8, last[index]);
+  wait_checked(0, last[0]);
+  wait_checked(1, last[1]);
+  check_counters(0, 7, 5'b01111);
+  note($sformatf("link %s up after a core reset with the rx clock of lane %0d absent", link_name(link),
+                 absent_lane));
 endtask
