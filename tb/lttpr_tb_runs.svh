@@ -931,6 +931,43 @@ task automatic run_enable();
   wait_checked(0, last[0]);
   check_counters(0, 3, 5'b00011);
   note($sformatf("link A back after an enable with its rx clock stopped in frame %0d", stopped_frame));
+
+  // presetn asserted in each cycle of an enable sequence: the sequence ends early or is followed by the disable,
+  // neither link comes up, and the next enable works
+  write_link_control(32'h0000_0030);
+  wait_cycles(60);
+  for (int delay = 3; delay < 22; delay++)
+    enable_met_by_presetn(delay);
+  expect_read(12'h004, LINK_CONTROL_RESET);
+  write_link_control(32'h0000_0033);
+  bring_up(2'b11);
+  for (int link = 0; link < 2; link++)
+    inject_correctable(link, 2, 8, last[link]);
+  wait_checked(0, last[0]);
+  wait_checked(1, last[1]);
+  note("presetn in each cycle of an enable sequence, then both links enabled");
+endtask
+
+// The write reaches the link control about 3 core cycles after its access phase begins, so these delays put
+// presetn from just before the enable sequence to just after it. The link control sees presetn only after the next
+// pclk edge, so only a few of the delays end the sequence, and the others disable the link after it.
+task automatic enable_met_by_presetn(input int delay);
+  @(posedge pclk);
+  fork
+    apb_transfer(1'b1, 12'h004, 32'h0000_0033, 4'hF, 400);
+    begin
+      wait (apb_penable);
+      repeat (delay) @(posedge core_clk);
+      #(0.3);
+      apb_ready_before_reset = apb_pready;
+      presetn = 1'b0;
+      apb_reset_effects();
+      #(25.0);
+      presetn = 1'b1;
+    end
+  join
+  apb_ready_before_reset = 1'b0;
+  wait_pclk(4);
 endtask
 
 // each reset alone in mid-traffic, and in every cycle of a pending handshake
