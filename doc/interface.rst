@@ -305,7 +305,8 @@ and is driven to or from the link control in the top.
    * - ``config_rx_clock_enable``
      - in
      - 1
-     - opens the lane's ``rx_clk`` gate (synchronized inside)
+     - 1 opens the lane's ``rx_clk`` gate and 0 closes it (synchronized inside). It is the one input that the lane
+       takes while it is in reset.
    * - ``deskew_release``
      - in
      - 1
@@ -521,6 +522,10 @@ Outcomes of requests that meet
      - The link enters its disable sequence. Its configuration is taken from the register at the next enable.
    * - enable while the disable sequence runs
      - The sequence completes, then the enable sequence starts.
+   * - disable while the enable sequence runs
+     - The enable sequence ends at once. The lanes' reset is never released, ``status_link_up`` stays 0, and the
+       disable sequence runs in full. Only ``presetn`` can meet the sequence. A write that clears ``ENABLE_x`` reaches
+       the core after the sequence that the preceding write started has ended.
    * - ``IRQ_STATUS`` write-1-to-clear and a new event on that bit in the same cycle
      - The bit stays set.
    * - CB command and deskew release in one cycle
@@ -564,15 +569,18 @@ clock.
        their values. ``apb_pready`` is low while the ``pclk`` domain is in reset, so that an access in the first cycle
        after ``presetn`` rises waits until the synchronizer has released the domain.
 
-A link is enabled by setting its ``ENABLE`` bit. Its partition and top clock gates open, the lanes are held in reset for
-16 core cycles with ``rx_clk`` running, the reset is released through the lanes' synchronizers, and the lanes hunt,
-lock and deskew. A link is disabled by clearing the bit. Its lanes are put in reset with the gates open, held so for 16
-core cycles, and then the gates close. A disabled link sends zeros. ``status_link_up`` and the lane lock bits of a
-disabled link are 0.
+A link is enabled by setting its ``ENABLE`` bit. Its partition, rx and top clock gates open, the lanes are held in
+reset for 16 core cycles with ``rx_clk`` running, the reset is released through the lanes' synchronizers, and the lanes
+hunt, lock and deskew. A link is disabled by clearing the bit. Its lanes are put in reset with the gates open and held
+so for 16 core cycles, and then the gates close. The rx gates close earlier, a few ``rx_clk`` cycles after the eighth
+cycle of that sequence, so a disabled lane's ``rx_clk`` drives only the flops of its rx gate. A disabled link sends
+zeros. ``status_link_up`` and the lane lock bits of a disabled link are 0.
 
 The disable and enable sequences are timed on ``core_clk`` alone, so that they complete while a lane's ``rx_clk`` is
 stopped. A lane's rx side is reset at the first ``rx_clk`` edges after its reset asserts, which with a stopped
-``rx_clk`` is when the clock returns. The core side of the lane's skew buffer stays in reset until the rx side has
+``rx_clk`` is when the clock returns. Its rx reset is released at the fourth ``rx_clk`` edge after the lane's
+``core_rst_n`` rises, and at least one edge before that reaches the rx registers with the reset applied, also when
+``rx_clk`` first starts after the release. The core side of the lane's skew buffer stays in reset until the rx side has
 left reset, as seen through a synchronizer, so that no stale entry or write pointer is read after an enable. A lane
 whose ``rx_clk`` is stopped through an enable therefore shows no block lock and no fill, and sends zeros, until
 ``rx_clk`` runs.

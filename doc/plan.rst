@@ -322,7 +322,7 @@ Every crossing goes through a wrapper: ``cdc_sync`` (two flops per bit, for leve
    * - Lane reset
      - core
      - core, rx
-     - ``reset_sync`` in each domain of the partition.
+     - ``reset_sync`` in each domain of the partition, two in series in rx.
    * - Release of the lane's rx reset
      - rx
      - core
@@ -363,8 +363,11 @@ reports back, so that a pulse of any length reaches both domains. A short ``core
 reset for about three ``pclk`` cycles. Either reset resets both ends of each handshake, so that no handshake is left
 half done. The pclk side learns of a core reset two to three ``pclk`` cycles after it asserts, so an access whose
 acknowledge was already on its way completes normally within that time. All other flops use a synchronous reset, because
-the ASAP7 scan flop (``SDFH``) has no reset pin. Each root gate and rx gate is held open while its domain's reset is
-asserted, so that the synchronous resets behind it take effect. While a domain is in reset its ports accept nothing.
+the ASAP7 scan flop (``SDFH``) has no reset pin. Each root gate is held open while its domain's reset is asserted, so
+that the synchronous resets behind it take effect. A lane's rx gate passes at least one ``rx_clk`` edge with the rx
+reset applied before that reset is released, and it closes during the disable sequence while the lane stays in reset.
+While a domain is in reset its ports accept nothing. The one exception is ``config_rx_clock_enable``, which a lane takes
+while it is in reset, because its rx gate must close while the disable holds the lane in reset.
 
 .. list-table::
    :header-rows: 1
@@ -392,16 +395,38 @@ link enable.
 Link disable and enable
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A disabled link is held in reset. On disable, the link's partition gates, rx gates and top gate stay open while its four
-lanes and its top datapath logic are held in reset for 16 core cycles, which is more than three cycles of each clock.
-The gates then close. On enable, the gates open, the lanes are held in reset for 16 core cycles with ``rx_clk``
-running, and the reset is then released through the lanes' synchronizers. The running configuration (FEC enable,
-training, remap) is taken from the registers at the start of the enable, and FEC enable and training also follow the
-registers while the link is enabled. The lanes then hunt, lock and deskew again. An enable that arrives during the
-disable sequence waits until the sequence completes.
+A disabled link is held in reset. On disable, the link's partition gates and top gate stay open while its four lanes
+and its top datapath logic are held in reset for 16 core cycles, which is more than three cycles of each clock. The
+gates then close. Eight cycles into the sequence, the link control drops each lane's rx gate enable
+(``config_rx_clock_enable``). The partition's core clock still runs then, and the lane takes the enable although it is
+in reset. The lane's rx gate closes a few ``rx_clk`` cycles later, so a disabled lane's gated rx clock has no edges
+while the link stays disabled. A core reset is the exception, since it opens the gates again for its own sequence.
+
+On enable, the gates open and the rx gate enable rises at the start of the 16-cycle sequence, so that the rx registers
+see their reset on a running gated clock. The lanes are held in reset for the 16 cycles, and the reset is then released
+through the lanes' synchronizers. The running configuration (FEC enable, training, remap) is taken from the registers at
+the start of the enable, and FEC enable and training also follow the registers while the link is enabled. The lanes
+then hunt, lock and deskew again. An enable that arrives during the disable sequence waits until the sequence
+completes. A disable that arrives during the enable sequence ends it at once, so the lanes' reset is never released and
+the disable sequence runs in full. Only ``presetn`` can do this, because a write that clears ``ENABLE_x`` reaches the
+link control long after the sequence that the write before it started has ended.
 
 The lane reset pin is the AND of ``core_rst_n`` and the link's release flop, so that a core reset reaches the lanes at
 once and its release is timed by the sequence.
+
+The lane's rx reset passes four ``rx_clk`` stages, two ``reset_sync`` in series (``u_rx_reset_early`` and
+``u_rx_reset_sync``), all cleared by the lane's reset pin. While the last two stages release the reset, the rx gate is
+held open, so that the rx registers see the reset on at least one edge even if ``rx_clk`` was stopped throughout the
+reset and the disable. The release therefore comes at the fourth ``rx_clk`` edge after the lane's ``core_rst_n`` rises.
+
+The last edge of a lane's gated rx clock comes at most 9 ``core_clk`` cycles plus 4 ``rx_clk`` cycles after the edge at
+which the link control starts the disable sequence. The lane's input register takes the dropped enable at the ninth
+edge, and the enable synchronizer and the gate flop close the gate at the third ``rx_clk`` edge after that, which is the
+last to pass. A metastable first synchronizer stage adds one ``rx_clk`` cycle. The lane's core gate closes at the
+sixteenth edge, so the drop is taken with seven cycles to spare. The link control leaves a core reset in its disable
+sequence, so after a core reset the same bound runs from the release of the top's reset. An ``rx_clk`` that stops
+before the gate has closed and restarts while the link is disabled passes at most three more edges, all with the reset
+applied. In scan mode ``scan_en`` opens every gate.
 
 Both sequences are counted on ``core_clk`` alone, so they also complete while a lane's ``rx_clk`` is stopped. The rx
 flops are then reset only when the clock returns, and until then they hold their old write pointer, sideband and lock
@@ -752,7 +777,8 @@ links idle the following still switch:
 * link control, clock control and the core ends of the handshakes
 * the counters, behind their enables
 * the APB domain on ``pclk`` at 100 MHz
-* the RX port buffers and the nets up to the rx gates, if the SerDes keeps its recovered clocks running
+* the RX port buffers and the nets up to the rx gates, and in each lane the seven flops that run its rx gate (the two
+  rx reset synchronizers, the enable synchronizer and the gate flop), if the SerDes keeps its recovered clocks running
 
 The logic left on the clock is about 4,000 of the 192,000 cells (estimate). Leakage of the whole block counts in the
 idle figure as well, and it grows with the SLVT share. The ratio is measured from the idle and workload runs of the
