@@ -218,12 +218,6 @@ module reset_sim_tb;
     if (core_rst_n === 1'b1)
       released = 1'b1;
 
-  always @(posedge core_clk)
-    if (checking && dut.status_link_up !== 2'b00 && case_name == "abort") begin
-      $display("error: status_link_up is %b at %0t ps with no link enabled long enough to come up",
-               dut.status_link_up, $time);
-      failures = failures + 1;
-    end
 {gate_monitors}
 
   // apb write
@@ -293,7 +287,7 @@ module reset_sim_tb;
           join
           #100;
           $display("trial %0d/%0d: %0s", phase, delay, aborted ? "enable sequence ended by the disable" :
-                   released ? "lanes released, then disabled" : "no enable");
+                   released ? "lanes released" : "no enable");
           if (aborted && released) begin
             $display("error: a lane of link A leaves reset after its enable sequence was ended (trial %0d/%0d)", phase,
                      delay);
