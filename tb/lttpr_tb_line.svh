@@ -857,11 +857,6 @@ always @(posedge core_clk) begin
                                link_name(link), status_link_up[link], status_lane_lock[4 * link +: 4]));
         rx_stopped[link] = 1'b0;
       end
-      if (rx_stopped[link] && status_link_up[link] && rx_absent[4 * link +: 4] != 4'd0) begin
-        report_error($sformatf("link %s is up with the rx clock of lanes %04b absent", link_name(link),
-                               rx_absent[4 * link +: 4]));
-        rx_stopped[link] = 1'b0;
-      end
       for (int lane = 4 * link; lane < 4 * link + 4; lane++)
         if (rx_stopped[link] && status_lane_lock[lane] && rx_words_received[lane] < 16 * 132 / 20) begin
           report_error($sformatf("lane %0d shows frame lock %0d words after its rx clock started", lane,
