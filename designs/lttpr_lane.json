@@ -59,7 +59,8 @@
       "+test=resets",
       "+test=apb",
       "+test=cbcorrupt",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=rxstart"
     ]
   },
   "macros": [
