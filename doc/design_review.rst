@@ -236,8 +236,9 @@ the new sequence. Rows 27 to 30 are what that review found.
      - The link control drops the rx gate enable eight cycles into the disable sequence, while the partition clock
        still runs. The lane takes the enable in reset, and its rx gate closes a few rx cycles later. The enable
        rises again at the start of the enable sequence, 16 cycles before the reset is released.
-     - ``enable`` (gated rx clock edges counted while disabled), ``make idle-power``
-     - open
+     - ``make reset-sim`` (no gated rx edge later than 9 core plus 4 rx cycles after a disable starts),
+       ``make idle-power``
+     - passes (d96f9ea), idle figure in ``runs/runs.rst``
    * - 27
      - With a lane's rx clock stopped from power-up until after the first enable has released the lane, the gate's
        own flops can start closed, the rx reset is released on the second rx edge, and no rx register ever sees its
@@ -245,9 +246,9 @@ the new sequence. Rows 27 to 30 are what that review found.
      - serious
      - The rx reset passes four stages, and the rx gate is held open while the last two release it, so at least
        one gated edge carries the reset.
-     - ``enable`` (rx clock stopped from power-up through the first enable), from zero, all-ones and random
-       initial values
-     - open
+     - ``rxstart`` (one lane's rx clock absent from power-up through two enables, and again through a core
+       reset), from zero, all-ones and random initial values
+     - passes (d96f9ea); a two-stage draft failed 8 of 100 random starts
    * - 28
      - A counter that kept the gate open for three rx cycles after the enable dropped was never cleared if rx_clk
        started after the core reset with the link disabled, so the gate enable stayed unknown in a four-state
@@ -255,15 +256,16 @@ the new sequence. Rows 27 to 30 are what that review found.
      - minor
      - No counter. The gate follows the synchronized enable and the release window only, and the enable's
        synchronizer is unreset so that it carries the enable during reset.
-     - ``make reset-sim`` (rx clock started after the reset with the link disabled)
-     - open
+     - ``make reset-sim`` (case ``rxlate``: rx clock started after the reset with the link disabled)
+     - passes (d96f9ea); a counter-based gate left the gate unknown
    * - 29
      - A disable during the enable sequence waited for the sequence to end, so the lanes' reset pin rose for one
-       cycle and the rx gates closed up to 34 cycles after the disable.
+       cycle and the rx gates closed up to 34 cycles after the disable. Only ``presetn`` can meet the sequence,
+       since a register write reaches the link control 60 core cycles after the one before.
      - minor
      - A disable ends the enable sequence at once, and the disable sequence runs in full.
-     - ``resets`` (``presetn`` and a cleared enable bit in each cycle of the enable sequence)
-     - open
+     - ``enable`` (``presetn`` at 19 delays over the enable sequence), ``make reset-sim`` (case ``abort``)
+     - passes (d96f9ea)
    * - 30
      - The plan said that every rx gate is held open while its domain is in reset, and that a domain in reset takes
        no input. Both were made false by the change, and the idle list omitted the rx flops left on the ungated
