@@ -121,26 +121,39 @@ include flow/lttpr.mk
 
 # continuous integration: the functional sign-off checks, the model's tests, the partition placed, and the early
 # constraint checks of both levels
+# make ci runs them side by side on CI_CORES cores. The top's functional run, whose mutants take longest, gets half
+# of the cores, the partition's a quarter, and the partition's flow and the early checks the rest.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
+CI_CORES ?= 8
+CI_FLOW_CORES := $(shell expr $(CI_CORES) / 4 \| 1)
+CI_TOP_CORES := $(shell expr $(CI_CORES) / 2 \| 1)
+CI_LANE_CORES := $(shell expr $(CI_CORES) - $(CI_FLOW_CORES) - $(CI_TOP_CORES) \| 1)
+BENCH_LANE_CORES ?= $(THREADS)
+BENCH_TOP_CORES ?= $(THREADS)
 
-.PHONY: ci model-test bench-lane bench-top early-lane early-top
+.PHONY: ci ci-checks model-test bench-lane bench-top early-lane early-top
 
-ci: model-test bench-lane bench-top lane-place lane-check early-lane early-top
+ci:
+	$(MAKE) -j 6 --output-sync=target --no-print-directory THREADS=$(CI_FLOW_CORES) \
+	  BENCH_LANE_CORES=$(CI_LANE_CORES) BENCH_TOP_CORES=$(CI_TOP_CORES) ci-checks
+
+ci-checks: model-test bench-lane bench-top lane-place lane-check early-lane early-top
 
 model-test:
 	python3 -m unittest discover -s model/tests
 
 bench-lane:
-	signoff run signoff/lttpr_lane.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/lttpr_lane.ci
+	signoff run signoff/lttpr_lane.toml --only $(SIGNOFF_CI_CHECKS) -j $(BENCH_LANE_CORES) \
+	  --out build/signoff/lttpr_lane.ci
 
 bench-top:
-	signoff run signoff/lttpr.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/lttpr.ci
+	signoff run signoff/lttpr.toml --only $(SIGNOFF_CI_CHECKS) -j $(BENCH_TOP_CORES) --out build/signoff/lttpr.ci
 
 early-lane: $(LANE)/place/lttpr_lane.odb
-	signoff run signoff/lttpr_lane.toml --early $(LANE)/place/lttpr_lane.odb
+	signoff run signoff/lttpr_lane.toml -j $(THREADS) --early $(LANE)/place/lttpr_lane.odb
 
 early-top: $(TOP)/synth/lttpr.v
-	signoff run signoff/lttpr.toml --early $(TOP)/synth/lttpr.v
+	signoff run signoff/lttpr.toml -j $(THREADS) --early $(TOP)/synth/lttpr.v
 
 # own checks: scan shift through every chain, four-state reset simulation, SLVT share
 # Each takes its database or netlist from a variable, so that it runs on the final one as well.
