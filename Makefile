@@ -233,13 +233,72 @@ signoff-top: top-final signoff-lane
 	signoff run signoff/lttpr.toml
 
 # hand-off views
+# Each view comes from the databases that make signoff judged, so run it after make signoff, when it rebuilds
+# nothing. The SDCs are written from a session on the final layout and read back in a second one, which must give
+# the same slack. One SPEF serves every corner, because the kit's extraction rules have one corner.
 HANDOFF := build/handoff
+HANDOFF_MODES := func shift
+HANDOFF_TOP := $(addprefix $(HANDOFF)/lttpr/,lttpr.gds lttpr.lef lttpr.v lttpr_power.v lttpr.spef \
+  $(HANDOFF_MODES:%=lttpr_%.sdc))
+HANDOFF_LANE := $(addprefix $(HANDOFF)/lttpr_lane/,lttpr_lane.lef lttpr_lane.v lttpr_lane.spef \
+  $(VIEW_CORNERS:%=lttpr_lane_%.lib) $(VIEW_CORNERS:%=lttpr_lane_%.latency) $(HANDOFF_MODES:%=lttpr_lane_%.sdc))
+HANDOFF_TECH := $(HANDOFF)/tech/longlife.tcl $(HANDOFF)/tech/longlife.sdc
 
-handoff: top-final lane-views
-	mkdir -p $(HANDOFF)
-	cp $(TOP)/final/lttpr.gds $(TOP)/final/lttpr.v $(TOP)/final/lttpr.spef $(TOP)/final/lttpr.def $(HANDOFF)/
-	cp $(LANE)/final/lttpr_lane.gds $(LANE)/final/lttpr_lane.v $(LANE)/final/lttpr_lane.spef $(HANDOFF)/
-	cp $(LANE_VIEWS)/lttpr_lane.lef $(LANE_VIEWS)/lttpr_lane_ss.lib $(LANE_VIEWS)/lttpr_lane_tt.lib \
-	  $(LANE_VIEWS)/lttpr_lane_ff.lib $(HANDOFF)/
-	cp constraints/lttpr_func.sdc constraints/lttpr_shift.sdc constraints/lttpr_lane_func.sdc \
-	  constraints/lttpr_lane_shift.sdc $(TECH)/longlife.sdc scripts/longlife.tcl $(HANDOFF)/
+handoff: $(HANDOFF_TOP) $(HANDOFF_LANE) $(HANDOFF_TECH)
+
+$(TOP)/final/lttpr_power.v: $(TOP)/final/lttpr.odb ;
+$(LANE_VIEWS)/lttpr_lane_%.latency: $(LANE_VIEWS)/lttpr_lane_%.lib ;
+
+# top
+$(HANDOFF)/lttpr/lttpr.gds: $(TOP)/final/lttpr.gds flow/handoff_gds.py
+	@mkdir -p $(@D)
+	GDS=$< TOP=lttpr PLACED="lttpr:lttpr_lane:8 $(LANE_MACROS:%=lttpr_lane:%:1)" klayout -zz -r flow/handoff_gds.py
+	cp $< $@
+
+$(HANDOFF)/lttpr/lttpr.lef: $(TOP)/final/lttpr.odb flow/handoff_lef.tcl
+	@mkdir -p $(@D) $(TOP)/handoff
+	LEVEL=lttpr IN_DB=$< OUT=$@ $(OPENROAD) flow/handoff_lef.tcl > $(TOP)/handoff/lef.log 2>&1 \
+	  || (rm -f $@; tail -20 $(TOP)/handoff/lef.log; exit 1)
+
+$(addprefix $(HANDOFF)/lttpr/,lttpr.v lttpr_power.v lttpr.spef): $(HANDOFF)/lttpr/%: $(TOP)/final/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/lttpr/lttpr_%.sdc: constraints/lttpr_%.sdc $(TOP)/final/lttpr.odb $(TOP)/final/lttpr.spef \
+    $(LANE_VIEW_FILES) $(TECH)/longlife.sdc flow/handoff.tcl
+	@mkdir -p $(@D) $(TOP)/handoff
+	LEVEL=lttpr IN_DB=$(TOP)/final/lttpr.odb SPEF=$(TOP)/final/lttpr.spef PARTITION_VIEWS=$(LANE_VIEWS) SDC=$< \
+	  WRITE_SDC=$@ SLACK=$(TOP)/handoff/$*.slack $(OPENROAD) flow/handoff.tcl > $(TOP)/handoff/$*.log 2>&1 \
+	  || (rm -f $@; tail -20 $(TOP)/handoff/$*.log; exit 1)
+	LEVEL=lttpr IN_DB=$(TOP)/final/lttpr.odb SPEF=$(TOP)/final/lttpr.spef PARTITION_VIEWS=$(LANE_VIEWS) SDC=$@ \
+	  EXPECT=$(TOP)/handoff/$*.slack $(OPENROAD) flow/handoff.tcl > $(TOP)/handoff/$*.check.log 2>&1 \
+	  || (rm -f $@; tail -20 $(TOP)/handoff/$*.check.log; exit 1)
+
+# partition
+$(addprefix $(HANDOFF)/lttpr_lane/,lttpr_lane.v lttpr_lane.spef): $(HANDOFF)/lttpr_lane/%: $(LANE)/final/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+LANE_VIEW_COPIES := lttpr_lane.lef $(VIEW_CORNERS:%=lttpr_lane_%.lib) $(VIEW_CORNERS:%=lttpr_lane_%.latency)
+$(addprefix $(HANDOFF)/lttpr_lane/,$(LANE_VIEW_COPIES)): $(HANDOFF)/lttpr_lane/%: $(LANE_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/lttpr_lane/lttpr_lane_%.sdc: constraints/lttpr_lane_%.sdc $(LANE)/final/lttpr_lane.odb \
+    $(LANE)/final/lttpr_lane.spef $(TECH)/longlife.sdc flow/handoff.tcl
+	@mkdir -p $(@D) $(LANE)/handoff
+	LEVEL=lttpr_lane IN_DB=$(LANE)/final/lttpr_lane.odb SPEF=$(LANE)/final/lttpr_lane.spef SDC=$< WRITE_SDC=$@ \
+	  SLACK=$(LANE)/handoff/$*.slack $(OPENROAD) flow/handoff.tcl > $(LANE)/handoff/$*.log 2>&1 \
+	  || (rm -f $@; tail -20 $(LANE)/handoff/$*.log; exit 1)
+	LEVEL=lttpr_lane IN_DB=$(LANE)/final/lttpr_lane.odb SPEF=$(LANE)/final/lttpr_lane.spef SDC=$@ \
+	  EXPECT=$(LANE)/handoff/$*.slack $(OPENROAD) flow/handoff.tcl > $(LANE)/handoff/$*.check.log 2>&1 \
+	  || (rm -f $@; tail -20 $(LANE)/handoff/$*.check.log; exit 1)
+
+# long-life technology set
+$(HANDOFF)/tech/longlife.tcl: scripts/longlife.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/tech/longlife.sdc: $(TECH)/longlife.sdc
+	@mkdir -p $(@D)
+	cp $< $@
