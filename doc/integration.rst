@@ -1,162 +1,111 @@
 Integration
 ===========
 
-The block ``lttpr`` is the complete logical datapath of a two-link DisplayPort 2.1 UHBR20 retimer, delivered as one hard
-macro of 179.28 x 429.30 um on ASAP7 (run 6, commit 6e15daf tree). It sits between the eight receive SerDes lanes on its
-west edge and the eight transmit SerDes lanes on its east edge, and the chip's AUX controller programs it over APB4 from
-the north edge. Inside are eight hardened lane partitions (``lttpr_lane``, 139.968 x 46.980 um each) and the top logic.
-Lanes 0 to 3 form link A and lanes 4 to 7 link B, with lane 0 at the north end.
+The block ``lttpr`` is the complete logical datapath of a two-link DisplayPort 2.1 UHBR20 retimer. It is delivered as
+one hard macro of 179.28 x 429.30 um on ASAP7 (run 12, commit b1d9c54). It sits between the eight receive SerDes lanes
+on its west edge and the eight transmit SerDes lanes on its east edge, and the chip's AUX controller programs it over
+APB4 from the north edge. Inside are eight hardened lane partitions (``lttpr_lane``, 137.808 x 46.980 um each, run 11)
+in a column along the west edge and the top logic in a strip 33.05 um wide along their east side. Lanes 0 to 3 form
+link A and lanes 4 to 7 link B, with lane 0 at the north end.
 
-Hand-off views
---------------
-
-``make handoff`` builds every view from a clean checkout with the installed tools and collects them in
-``build/handoff``. The GDS, netlist, DEF and SPEF of each level are written to ``build/LEVEL/final/``, and the
-partition's abstract and timing models to ``build/lttpr_lane/views/``. The views of runs 11 and 12 are the ones the
-README's figures come from.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Level
-     - Content
-   * - GDS
-     - ``lttpr``
-     - Full layout, partitions and SRAMs included.
-   * - LEF
-     - ``lttpr_lane``
-     - Abstract with pins and obstructions, the one the top is built on.
-   * - Liberty
-     - ``lttpr_lane``
-     - One timing model per corner (SS, TT, FF), each written in its own session from an SDC without
-       ``set_driving_cell``. Beside each, ``lttpr_lane_CORNER.latency`` gives the mean insertion delay of the
-       partition's registers (148.3 ps at SS in run 11), which the top's tree matches.
-   * - Netlist
-     - ``lttpr_lane``, ``lttpr``
-     - Final Verilog netlists with scan chains stitched.
-   * - SPEF
-     - ``lttpr_lane``, ``lttpr``
-     - Parasitics extracted with the kit's rules, one set for every corner. A flat analysis reads the partition's
-       SPEF under each ``u_lane_N`` (``scripts/flat_timing.py``).
-   * - SDC
-     - ``lttpr_lane``, ``lttpr``
-     - One per mode (``func``, ``shift``), in ``constraints/``. Each reads the long-life fragment from
-       ``build/tech`` and the sign-off command's port-budget procedures (``/opt/signoff/sdc.tcl``), which set the
-       port budgets against the mean clock arrival of the built tree.
-   * - Long-life set
-     - both
-     - ``scripts/longlife.tcl``, which writes the derate and transition fragment and the layer settings from the
-       installed kit.
-
-The SS corner is 0.63 V and 100 C, and FF is 0.77 V. Setup is timed at SS and hold at SS and FF. The long-life fragment
-applies a late cell derate of 1.1025 and an early one of 0.95, 5% each way on nets, 1.155 and 0.90 on the SRAMs, and
-maximum transitions of 120 ps on data and 60 ps on clock paths. A chip-level analysis must read the same fragment to
-reproduce the block's timing.
-
-The SRAM Liberty in the kit is typical only, so every timing and power figure that involves the SRAMs is an estimate.
+Figures in this document name the run of ``runs/runs.rst`` that gave them. Runs 11 (partition, flow of commit 95a6445
+on the RTL of b1fe23c) and 12 (top, commit b1d9c54) are the routed databases at RTL freeze. Every figure so named will
+be replaced by the run that rebuilds both levels for sign-off.
 
 Pins
 ----
 
+Signal pins are placed on M4 along the east and west edges and on M5 along the north edge. No pin is on the south
+edge. Each lane's pins lie within the height of its partition, so the SerDes lanes should be placed in the same north
+to south order.
+
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Dir
-     - Width
-     - Edge
-     - Clock
-     - External budget
-   * - ``rx_clk_N``
-     - in
-     - 1
-     - west, at partition N
-     -
-     -
-   * - ``rx_data_N``
-     - in
-     - 20
-     - west, at partition N
-     - ``rx_clk_N``
-     - input delay 400 ps
-   * - ``tx_data_N``
-     - out
-     - 20
-     - east, at partition N
-     - ``core_clk``
-     - output delay 450 ps
-   * - ``core_clk``, ``core_rst_n``
-     - in
-     - 1, 1
-     - east, mid-height
-     -
-     - reset bounded by ``set_max_delay``
-   * - ``pclk``, ``presetn``
-     - in
-     - 1, 1
-     - north
-     -
-     -
-   * - ``apb_*``
-     - in, out
-     -
-     - north
-     - ``pclk``
-     - 4.5 ns each way
-   * - ``irq``
-     - out
-     - 1
-     - north
-     - ``pclk``
-     - output delay 500 ps
-   * - ``status_link_up``, ``status_lane_lock``
-     - out
-     - 2, 8
-     - north
-     - ``core_clk``
-     - output delay 500 ps
-   * - ``scan_en``, ``scan_mode``
-     - in
-     - 1, 1
-     - north
-     -
-     - static in ``func``
-   * - ``scan_in``, ``scan_out``
-     - in, out
-     - 35, 35
-     - north
-     - each chain's clock
-     - mode ``shift``
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - west
+     - M4
+     - 168
+     - ``rx_clk_N`` and ``rx_data_N``, within partition N's height
+   * - east
+     - M4
+     - 162
+     - ``tx_data_N`` within partition N's height, ``core_clk`` at mid-height (y = 214.65 um), ``core_rst_n`` within
+       4 um of it
+   * - north
+     - M5
+     - 173
+     - ``pclk``, ``presetn``, ``apb_*``, ``irq``, ``status_*``, ``scan_en``, ``scan_mode``, ``scan_in``,
+       ``scan_out``, all over the top strip (x = 144.07 to 177.12 um)
 
-The budgets are the external share of each cycle that the block assumes, and the chip must stay within them. Each pin is
-placed at the height of its lane, so the SerDes lanes should be placed in the same north-to-south order. The north
-pins are placed over the top strip, at the east end of the north edge. The functions
-of the ports are defined in Interface, Ports of the top level.
+.. list-table::
+   :header-rows: 1
 
-``status_link_up`` and ``status_lane_lock`` are registered on ``core_clk``. A consumer in another clock domain must
+   * - Lane
+     - Partition height (y, um)
+   * - 0
+     - 380.16 to 427.14
+   * - 1
+     - 326.16 to 373.14
+   * - 2
+     - 272.16 to 319.14
+   * - 3
+     - 218.16 to 265.14
+   * - 4
+     - 164.16 to 211.14
+   * - 5
+     - 110.16 to 157.14
+   * - 6
+     - 56.16 to 103.14
+   * - 7
+     - 2.16 to 49.14
+
+The partition has 21 signal pins on M4 along its west edge (``rx_clk``, ``rx_data``) and 62 on M4 along its east edge,
+with ``core_clk`` at the middle. Its supply pins are M6 straps across the whole outline. The functions of all ports are
+defined in Interface, Ports of the top level and Ports of the lane partition.
+
+``status_link_up`` and ``status_lane_lock`` are registered on ``core_clk``, so a consumer in another clock domain must
 synchronize them. ``irq`` is a level, active high, registered on ``pclk``.
 
 Clocks
 ------
 
+Each clock enters at its own pin and is buffered inside the block. The chip's tree ends at the pin. Every port budget
+counts from the mean clock arrival at the block's registers, so the chip must clock the SerDes and the AUX controller as
+if they shared a tree with those registers, which is the pin's arrival plus the insertion delay below.
+
 .. list-table::
    :header-rows: 1
 
    * - Clock
+     - Pin
      - Frequency
-     - Source
+     - Insertion delay from the pin at SS
    * - ``core_clk``
+     - east, mid-height
      - 1.0 GHz, within 300 ppm
-     - The chip's transmit clock. The TX SerDes must take ``tx_data_N`` on this clock, or on one balanced to it,
-       because the output budget is referred to ``core_clk`` at the pin.
+     - Partition pins at 261.2 to 278.9 ps, partition registers at 427.2 ps, top registers at 399.5 ps (clock stage
+       of run 12). The sign-off run gives 374 ps of latency and 57.7 ps of skew at the top's registers (run 12).
    * - ``rx_clk_N``
+     - west, at partition N
      - 1.0 GHz, within 300 ppm
-     - The recovered clock of RX SerDes lane N, which also launches ``rx_data_N``. The four lanes of a link must share
-       one frequency.
+     - Not read yet. The path is the port buffer in the RX column, the partition pin and the partition's rx tree.
    * - ``pclk``
+     - north
      - 100 MHz
-     - The AUX controller's APB clock, asynchronous to the core.
+     - Not read yet. The tree lies in the north end of the strip.
+
+``make handoff`` prints the mean register arrival of every clock at SS, TT and FF when it writes the SDCs (build
+folder, ``handoff/MODE.log`` of each level). The rows that are not read yet will be filled from that output.
+
+``core_clk`` is the chip's transmit clock. The TX SerDes must take ``tx_data_N`` on this clock, balanced to the block's
+registers, because the output budget is referred to ``core_clk`` at those registers. ``rx_clk_N`` is the recovered clock
+of RX SerDes lane N, which also launches ``rx_data_N``. The four lanes of a link must share one frequency. The input
+budget counts from the arrival of ``rx_clk_N`` at the lane's rx registers, so ``rx_data_N`` must reach its pins no
+earlier than that arrival and at most 400 ps after it. ``pclk`` is the AUX controller's APB clock.
 
 The three groups are asynchronous to each other, and the block synchronizes every crossing itself. The compensation
 assumes at most 600 ppm between a lane and the core, which is the sum of the two 300 ppm tolerances.
@@ -165,23 +114,113 @@ A link's ``rx_clk_N`` must run cleanly whenever the link is enabled. The enable 
 ``rx_clk`` running and releases them through synchronizers on ``rx_clk``, so a lane whose clock is stopped stays in
 reset and never locks. While a link is disabled its rx clocks are gated at the partition pins and may run or stop.
 
-Resets
-------
+Port budgets and exceptions
+---------------------------
 
-``core_rst_n`` resets the datapath and ``presetn`` the APB domain. Both are active low, asserted asynchronously and
-released through synchronizers inside, so the chip may drive them from any domain. They are independent, and either may
-be asserted alone. The block's behaviour for each case is given in Interface, Resets and link enable.
+The budgets are the external share of each cycle that the block assumes, and the chip must stay within them. Each is
+an input or output delay against the mean register arrival of its clock, with 0 as the minimum. Every input is
+assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and every output to see 4 fF.
 
-The clocks must run during and after a reset, because every flop other than the synchronizers takes its reset on a clock
-edge. ``core_rst_n`` also reaches the lane partitions through an AND gate, not only through the synchronizers, so its
-path is bounded by ``set_max_delay`` and the chip's reset net must be timed to it.
+.. list-table::
+   :header-rows: 1
 
-Scan
-----
+   * - Ports
+     - Clock
+     - Mode ``func`` (ps)
+     - Mode ``shift`` (ps)
+   * - ``rx_data_N``
+     - ``rx_clk_N``
+     - input 400
+     - input 4,000
+   * - ``tx_data_N``
+     - ``core_clk``
+     - output 450
+     - output 4,000
+   * - ``status_link_up``, ``status_lane_lock``
+     - ``core_clk``
+     - output 500
+     - output 4,000
+   * - ``apb_*`` inputs and outputs
+     - ``pclk``
+     - 4,500 each way
+     - 4,000 each way
+   * - ``irq``
+     - ``pclk``
+     - output 500
+     - output 4,000
+   * - ``scan_in`` (chain's clock)
+     - ``core_clk``, ``rx_clk_N`` or ``pclk``
+     - input 250, or 2,500 on ``pclk``
+     - input 4,000
+   * - ``scan_out`` (chain's clock)
+     - ``core_clk``, ``rx_clk_N`` or ``pclk``
+     - output 50, or 500 on ``pclk``
+     - output 4,000
 
-The block has full scan with 35 chains, each within one clock domain and at most about 1,500 flops long. In each
-partition the three ``core_clk`` chains hold about 300, 850 and 850 flops and the ``rx_clk`` chain 568 (run 5, commit
-6e15daf tree).
+In mode ``func`` the scan ports carry no data and the tester holds them. A quarter of the period at the inputs leaves
+the flight from the north edge to the southern partitions, and a twentieth at the outputs leaves a southern chain's
+end the 430 um back to the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``scan_en`` and ``scan_mode`` held at 0 by case analysis (1 in ``shift``)
+     - both
+     - They are static in each mode and have no budget. Shift holds both at 1.
+   * - ``core_rst_n`` and ``presetn``: ``set_max_delay -ignore_clock_latency`` 1,000 ps, no hold check
+     - both
+     - Each reset is asserted asynchronously and released through a synchronizer in every domain that it resets.
+   * - ``pclk`` to ``core_clk`` and back: ``set_max_delay -ignore_clock_latency`` 1,000 ps, no hold check
+     - both
+     - Every crossing goes through two-flop synchronizers or a request and acknowledge handshake whose data is held
+       until acknowledged.
+   * - ``rx_clk`` to ``core_clk`` and back, inside each partition: the same form
+     - both
+     - Gray pointers, two-flop synchronizers and skew-buffer entries read only below the synchronized write pointer.
+       At the top these paths lie inside the partition's timing model. A flat analysis must add them under the top's
+       names, as ``constraints/lttpr_flat.sdc`` does, and the partition's ``core_rst_n`` exception with them.
+
+The reset bound covers the paths inside the block from each reset pin to its synchronizers. Note that ``core_rst_n``
+also reaches the partitions through an AND gate, not only through synchronizers, which is why its path is bounded. The
+chip's reset nets need no timing against the block's clocks.
+
+Resets and scan by mode
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Mode ``func``
+     - Mode ``shift``
+   * - ``scan_en``, ``scan_mode``
+     - tied to 0
+     - held at 1
+   * - Clocks
+     - ``core_clk`` and ``rx_clk_N`` at 1.0 GHz, ``pclk`` at 100 MHz
+     - every clock driven by the tester at 10 ns
+   * - Clock gates
+     - opened by the link sequencer and the SRAM wrappers
+     - every gate is opened by ``scan_en``
+   * - ``core_rst_n``, ``presetn``
+     - asserted asynchronously, released through two-stage synchronizers
+     - no effect on any scan flop, because ``scan_mode`` holds every synchronous reset inactive
+   * - Port budgets
+     - as in the table above
+     - 4 ns of the 10 ns period each way
+
+``core_rst_n`` resets the datapath and ``presetn`` the APB domain. Both are active low and may be driven from any
+domain. They are independent, and either may be asserted alone. The block's response to each is given in Interface,
+Resets and link enable. The clocks must run during and after a reset, because every flop other than the synchronizers
+takes its reset on a clock edge.
+
+The block has full scan with 35 chains, each within one clock domain. Every flop is a scan flop except the reset
+synchronizers. The chains are stitched by placement, so their order is found only in the final netlist, and the RTL
+drives ``scan_out`` with 0. In each partition the CI placement of commit 30bd650 holds 561, 842 and 726 flops on the
+three ``core_clk`` chains and 568 on the ``rx_clk`` chain (``make lane-check``).
 
 .. list-table::
    :header-rows: 1
@@ -197,23 +236,207 @@ partition the three ``core_clk`` chains hold about 300, 850 and 850 flops and th
    * - 34
      - ``pclk``
 
-In shift, ``scan_mode`` and ``scan_en`` are held at 1 and every clock (``core_clk``, ``rx_clk_0`` to ``rx_clk_7`` and
-``pclk``) is driven by the tester at 10 ns. ``scan_mode`` bypasses the reset synchronizers, which holds every
-synchronous reset inactive, and ``scan_en`` opens every clock gate. In functional operation both must be tied to 0. The
-chains are stitched by placement, so their order is found only in the final netlist, and the RTL drives ``scan_out``
-with 0.
+A capture cycle with ``scan_mode`` at 1 and ``scan_en`` at 0 has no timing mode of its own.
 
 Power
 -----
 
-The block has one supply, VDD and VSS, with no power domains. Its supply pins are the M9 straps of the top's mesh
-(1.6 um straps on M8 and M9 at a 10.8 um pitch). The partitions' M6 pins are picked up by the top's M7 straps inside the
-GDS.
+The block has one supply, VDD and VSS, with no power domains. Its supply pins are the M9 straps of the top's mesh, 2.0 um
+wide in VDD and VSS pairs on a 5.4 um pitch, with M8 straps of the same size beneath them (run 12). The partitions' M6
+straps are picked up by the top's M7 straps inside the GDS.
 
-The static IR-drop limit of 2.5% per rail is shared as 0.8% inside a partition and 1.7% at the top. The top's share is
-analyzed with supply points on M9 that model a bump array of one bump per rail every 50 um, each bump taken as the strap
-points under a 16 um pad. A chip whose bumps over the block are sparser than that must repeat the top's analysis with
-its own bump map. Each of the 16 SRAMs is taken at 1.5 mW.
+The grid was designed and analyzed for one bump per rail every 50 um, VDD bumps at (25 + 50i, 25 + 50j) um and VSS
+bumps at (50 + 50i, 50 + 50j) um from the lower left corner. Each bump feeds the M9 straps of its net under a 16 um
+pad, which gives 36 VDD bumps (99 feed points) and 24 VSS bumps (64 feed points) over the die. A chip whose bumps over
+the block are sparser than that must repeat the top's analysis with its own bump map.
+
+The static IR-drop limit of 2.5% per rail is used up inside the block, counted from ideal supplies at the bump points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Limit
+     - Measured
+   * - Partition, from its M6 pins
+     - 0.8%
+     - 0.34% (run 11, estimate)
+   * - Top, from the bumps to the partition pins and its own cells
+     - 1.7%
+     - 1.28% (run 12, estimate)
+   * - Chip, bumps and package
+     - none of the 2.5%
+     -
+
+The drop in the package, the bumps and any chip wiring above M9 therefore comes on top of the 2.5% and belongs to the
+chip's own supply budget. The two measured shares add to 1.62%, which leaves 0.88% of the block's limit unused at
+present. Each of the 16 SRAMs is taken at 1.5 mW in the IR analysis.
+
+Hand-off views
+--------------
+
+``make handoff`` collects every view in ``build/handoff`` from the databases that ``make signoff`` judged. It builds
+nothing that is committed. The GDS, netlists and SPEFs come from the finishing stage of each level, the partition's
+abstract and models from ``make lane-views``, and the top's abstract and the SDCs from ``flow/handoff_lef.tcl`` and
+``flow/handoff.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``build/handoff``
+     - Built by
+     - Checked with
+   * - Top GDS
+     - ``lttpr/lttpr.gds``
+     - ``make top-final``
+     - The sign-off ``drc`` and ``lvs`` checks on the same file (run 12: LVS clean, DRC open). ``make handoff``
+       counts eight ``lttpr_lane`` in ``lttpr`` and one of each SRAM in ``lttpr_lane`` (``flow/handoff_gds.py``).
+   * - Top abstract
+     - ``lttpr/lttpr.lef``
+     - ``make handoff``
+     - Read back in the same session, it must hold one macro of the die's size with a pin for every port.
+   * - Top netlist
+     - ``lttpr/lttpr.v``, and ``lttpr/lttpr_power.v`` with supply pins
+     - ``make top-final``
+     - ``make flat-timing`` and ``make idle-power`` read it (runs 11 and 12).
+   * - Top SPEF
+     - ``lttpr/lttpr.spef``
+     - ``make top-final``
+     - ``make flat-timing``, which fails on an unread line or a loaded driver without parasitics (runs 11 and 12).
+   * - Top SDC
+     - ``lttpr/lttpr_func.sdc``, ``lttpr/lttpr_shift.sdc``
+     - ``make handoff``
+     - Read back in a second session, it must give the slack of the project's SDC at SS, TT and FF within 0.1 ps.
+   * - Partition abstract
+     - ``lttpr_lane/lttpr_lane.lef``
+     - ``make lane-views``
+     - The top is built and signed off on it (``macros``, run 12).
+   * - Partition timing models
+     - ``lttpr_lane/lttpr_lane_ss.lib``, ``_tt.lib``, ``_ff.lib``, and a ``.latency`` file for each
+     - ``make lane-views``
+     - The top's sign-off timing (run 12), and ``make flat-timing``, which times the top on the models beside the
+       flat netlists.
+   * - Partition netlist
+     - ``lttpr_lane/lttpr_lane.v``
+     - ``make lane-final``
+     - ``make flat-timing`` and ``make idle-power`` (runs 11 and 12).
+   * - Partition SPEF
+     - ``lttpr_lane/lttpr_lane.spef``
+     - ``make lane-final``
+     - ``make flat-timing`` (runs 11 and 12).
+   * - Partition SDC
+     - ``lttpr_lane/lttpr_lane_func.sdc``, ``lttpr_lane/lttpr_lane_shift.sdc``
+     - ``make handoff``
+     - As the top's SDC.
+   * - Long-life technology set
+     - ``tech/longlife.tcl`` and the fragment it writes, ``tech/longlife.sdc``
+     - ``make tech``
+     - The sign-off ``sdc`` check, which holds derates and limits to the specification in every run.
+
+The kit's extraction rules have one corner, so one SPEF per level serves SS, TT and FF. The SRAM cells in the GDS are
+empty, because the kit ships their abstracts only. The chip must merge the SRAM layouts by cell name
+(``fakeregfile_64x64``, ``fakeregfile_128x64``). Each hand-off SDC holds the mode's constraints as read on the final
+layout, with the long-life fragment written out and each port budget referred to a named register clock pin by
+``-reference_pin``, so it is read without the project's files. The project's own SDCs in ``constraints/`` give the
+reason for each exception. ``make handoff`` has been checked with ``make -n``, and its scripts were run on a placed
+partition of commit 30bd650. It has not yet been run on the final databases.
+
+The long-life fragment applies a late cell derate of 1.1025 and an early one of 0.95, 5% each way on nets, 1.155 and
+0.90 on the SRAMs, and maximum transitions of 120 ps on data and 60 ps on clock paths. The SS corner is 0.63 V and
+100 C, and FF is 0.77 V. Setup is timed at SS and hold at SS and FF. A chip-level analysis must read the same fragment
+to reproduce the block's timing.
+
+Partition timing models
+-----------------------
+
+The top is timed with the partition as a Liberty model, one per corner. Each model is written by
+``write_timing_model`` in a session of its own, from the routed partition and its SPEF, because with several corners
+loaded every model gets the slow clock-to-output, which hides hold at the top. The session reads the functional SDC
+without its ``set_driving_cell`` lines, since the tool counts an input's driving cell into every arc (about 25 ps on
+the clock port). The top's own drivers are timed at the top.
+
+A session that times the top must read the model of its own corner, or each model with ``read_liberty -corner`` where
+several corners are defined. The models include the partition's clock tree. ``lttpr_lane_CORNER.latency`` gives the
+mean insertion delay of the partition's registers (148.3 ps at SS in run 11), and the top's tree delivers
+``core_clk`` to the partition pins so that those registers clock with the top's own.
+
+The models are written in mode ``func``, with ``scan_en`` at 0. Paths into and out of the partitions in mode ``shift``
+are therefore held by the flat analysis (``make flat-timing``), which links the partition netlist in all eight places
+with both levels' SPEFs. On runs 11 and 12 it gave +37.2 ps of setup at SS and +1.0 ps of hold at FF in ``func``, and
++102.4 and +6.1 ps in ``shift``. The model read the scan ports more pessimistically than the flat netlist on the first
+route (``runs/flat-timing-idle-power.rst``). Hold inside a partition read up to 6 ps worse flat than alone, so the
+partition keeps its own hold margin (+7.7 ps at FF, run 11).
+
+Estimates from the SRAM model
+-----------------------------
+
+The kit's Liberty for both SRAMs is typical only. Timing uses it at every corner with the derates above, and power
+uses it directly, so every figure below is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power of each SRAM in the workload, against 1.5 mW taken for IR
+     - 1.59 mW
+     - 11
+   * - Partition power in the workload at TT
+     - 12.08 mW
+     - 11
+   * - Block power in the workload at TT, of which the partitions
+     - 105.9 mW, 96.6 mW
+     - 12
+   * - SRAM power left out of the idle-power ratio, idle and workload
+     - 2.06 mW, 28.76 mW
+     - 11 and 12
+   * - Static IR drop, partition and top
+     - 0.34%, 1.28%
+     - 11, 12
+   * - Slack of the paths to and from the SRAMs, and the model arcs that pass through them
+     - not reported apart from the partition's worst, +36.4 ps of setup at SS and +7.7 ps of hold at FF
+     - 11
+
+Open items
+----------
+
+The design is not signed off. Each item below stands in ``signoff/pending`` with its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+     - Cause and next step
+   * - Partition mutants
+     - 22 of 30 caught over all modules, against 26. Control logic passes with 18 of 20.
+     - 11
+     - The eight survivors change no port that a run can reach (``runs/mutant-copy.rst``).
+   * - Top data slew
+     - 24 pins over 120 ps at SS, worst 147.6 ps
+     - 12
+     - Inputs of the east-edge output port buffers, routed longer than estimated at the last repair. A repair stage on
+       the routed database is next.
+   * - Top clock slew
+     - 72.1 ps at TT on 8 of 2,453 clock pins, against 60 ps
+     - 12
+     - One leaf net in ``u_counters``, which needs a smaller cluster or a stronger buffer.
+   * - Top DRC
+     - 21,460 markers of V6.S.1-2-3 (V6 spacing)
+     - 12
+     - The top grid's via stacks from M2 to M7 in the strip need a cut pitch, which takes a new grid and route.
+   * - Top sign-off of the levels
+     - open while the partition's own run is SIGNOFF OPEN
+     - 11, 12
+     - Follows the partition's mutants.
+   * - Idle-power ratio
+     - 17.77% (14.95 of 84.12 mW of standard-cell power at TT), against 15%
+     - 11 and 12
+     - A disabled lane is held in reset with its rx gate open, so its rx registers and tree switch at 1 GHz (about
+       11.1 mW). The rx gate must close once the disable sequence has reset the rx domain.
 
 Bringing up a link
 ------------------
@@ -253,12 +476,7 @@ Known limits
   every 69 frames, so an upstream that sends CBs less often than that cannot be followed. The far-end transmitter
   sends one after every 16th frame.
 * The latency from receive word to transmit word, excluding the deskew wait, is 199 cycles in the testbench's
-  workload run (commit 6e15daf), within a limit of 220. It varies with the fill of the skew buffer, and the worst
-  case at +/-300 ppm is 203 cycles (Plan, Latency).
+  workload run, within a limit of 220. It varies with the fill of the skew buffer, and the worst case at +/-300 ppm is
+  203 cycles (Plan, Latency).
 * The block applies no back-pressure and sends zeros on a lane that is not deskewed or whose link is disabled.
 * A core reset clears the counters. An APB reset does not.
-* Only the ``func`` and ``shift`` modes are timed. A capture cycle with ``scan_mode`` at 1 and ``scan_en`` at 0 has no
-  mode of its own.
-* The clock trees, routing, GDS and the sign-off runs have not been run, nor have the IR-drop analysis, the idle-power
-  ratio, the trunk-layer share and the SLVT share. The power and IR figures in this document are planned values until
-  those runs replace them.

@@ -60,11 +60,14 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the
-partition's flow through placement with its floorplan and scan check, and `signoff run --early` on both levels.
+partition's flow through placement with its floorplan and scan check, and `signoff run --early` on both levels. They
+run side by side on `CI_CORES` cores (8 unless set). A clean clone of commit 30bd650 passed in 16.4 minutes on six
+cores of a shared machine (`runs/ci-side-by-side.rst`).
 `make lane` and `make top` carry each level to GDS; `make tech` writes the long-life technology set. `make signoff`
 rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each and then the project's own checks
-on the final databases, which takes about three hours. `make handoff` collects the hand-off views (GDS, LEF, Liberty
-per corner, netlists, SPEF, SDC and the technology-set script) in `build/handoff`. The project's own checks, outside CI,
+on the final databases, which takes about three hours. `make handoff` builds the hand-off views (GDS, LEF, Liberty
+per corner, netlists, SPEF, SDC per mode and the technology set) in `build/handoff` from the final databases, and
+Integration, Hand-off views lists each with the check it was given. The project's own checks, outside CI,
 are `make lane-scan top-scan` (scan shift simulation), `make reset-sim reset-sim-netlist` (four-state simulation after
 reset), `make lane-vt top-vt` (SLVT share), `make lane-trunks top-trunks` (trunk-layer share on the routed DEF), `make
 idle-power` (idle against workload power on the routed netlists) and `make flat-timing` (the whole hierarchy in one
