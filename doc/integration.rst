@@ -361,9 +361,10 @@ several corners are defined. The models include the partition's clock tree. ``lt
 mean insertion delay of the partition's registers (148.3 ps at SS in run 11), and the top's tree delivers
 ``core_clk`` to the partition pins so that those registers clock with the top's own.
 
-The models are written in mode ``func``, with ``scan_en`` at 0. Paths into and out of the partitions in mode ``shift``
-are therefore held by the flat analysis (``make flat-timing``), which links the partition netlist in all eight places
-with both levels' SPEFs. On runs 11 and 12 it gave +37.2 ps of setup at SS and +1.0 ps of hold at FF in ``func``, and
+The models are written in mode ``func``, with ``scan_en`` and ``scan_mode`` at 0, so a session that times the top in
+mode ``shift`` on the models sees the partition's arcs as they are in ``func``. Shift across the partition pins is
+timed by the flat analysis (``make flat-timing``), which links the partition netlist in all eight places with both
+levels' SPEFs. On runs 11 and 12 it gave +37.2 ps of setup at SS and +1.0 ps of hold at FF in ``func``, and
 +102.4 and +6.1 ps in ``shift``. The model read the scan ports more pessimistically than the flat netlist on the first
 route (``runs/flat-timing-idle-power.rst``). Hold inside a partition read up to 6 ps worse flat than alone, so the
 partition keeps its own hold margin (+7.7 ps at FF, run 11).
