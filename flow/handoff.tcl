@@ -57,12 +57,12 @@ if {[info exists ::env(WRITE_SDC)]} {
   puts $file [join $slacks \n]
   close $file
 
-  # mean register arrival of each clock, which a chip's tree must meet
+  # insertion delay of each clock, the mean arrival at its registers with the SDC's driving cell at the pin
   # A clock that reaches only a partition has no register at this level and reads 0.
   foreach clock [get_clocks *] {
     set name [get_name $clock]
-    set arrivals [lmap corner $corners { format %.1f [mean_clock_arrival $name $corner] }]
-    puts "handoff: $top [file tail $::env(SDC)] $name mean register arrival [join $arrivals { }] ps at $corners"
+    set delays [lmap corner $corners { format %.1f [mean_clock_arrival $name $corner] }]
+    puts "handoff: $top [file tail $::env(SDC)] $name insertion delay [join $delays { }] ps at $corners"
   }
 }
 
