@@ -92,14 +92,16 @@ if they shared a tree with those registers, which is the pin's arrival plus the 
    * - ``rx_clk_N``
      - west, at partition N
      - 1.0 GHz, within 300 ppm
-     - Not read yet. The path is the port buffer in the RX column, the partition pin and the partition's rx tree.
+     - Not read at the top. Behind the port buffer in the RX column, the partition's rx registers clock 213.1 ps
+       after its ``rx_clk`` pin (partition of commit c8a549a before its sign-off, ``make handoff``).
    * - ``pclk``
      - north
      - 100 MHz
      - Not read yet. The tree lies in the north end of the strip.
 
-``make handoff`` prints the mean register arrival of every clock at SS, TT and FF when it writes the SDCs (build
-folder, ``handoff/MODE.log`` of each level). The rows that are not read yet will be filled from that output.
+``make handoff`` prints the insertion delay of every clock at SS, TT and FF when it writes the SDCs
+(``build/LEVEL/handoff/MODE.log``), taken as the mean register arrival with the SDC's ``BUFx4_ASAP7_75t_L`` at the
+pin. The rows that are not read yet will be filled from that output.
 
 ``core_clk`` is the chip's transmit clock. The TX SerDes must take ``tx_data_N`` on this clock, balanced to the block's
 registers, because the output budget is referred to ``core_clk`` at those registers. ``rx_clk_N`` is the recovered clock
@@ -339,8 +341,10 @@ empty, because the kit ships their abstracts only. The chip must merge the SRAM 
 (``fakeregfile_64x64``, ``fakeregfile_128x64``). Each hand-off SDC holds the mode's constraints as read on the final
 layout, with the long-life fragment written out and each port budget referred to a named register clock pin by
 ``-reference_pin``, so it is read without the project's files. The project's own SDCs in ``constraints/`` give the
-reason for each exception. ``make handoff`` has been checked with ``make -n``, and its scripts were run on a placed
-partition of commit 30bd650. It has not yet been run on the final databases.
+reason for each exception. ``make handoff`` has been checked with ``make -n``. Its partition views, SDCs and the
+technology set were built from the partition of commit c8a549a before its sign-off, where both SDCs read back to the
+same slack (``func``: +25.8 ps of setup at SS, +3.85 ps of hold at FF). The top's views have not been built yet, and
+the GDS and abstract checks were tried only on a placed partition of commit 30bd650.
 
 The long-life fragment applies a late cell derate of 1.1025 and an early one of 0.95, 5% each way on nets, 1.155 and
 0.90 on the SRAMs, and maximum transitions of 120 ps on data and 60 ps on clock paths. The SS corner is 0.63 V and
