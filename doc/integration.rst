@@ -343,7 +343,7 @@ layout, with the long-life fragment written out and each port budget referred to
 ``-reference_pin``, so it is read without the project's files. The project's own SDCs in ``constraints/`` give the
 reason for each exception. ``make handoff`` has been checked with ``make -n``. Its partition views, SDCs and the
 technology set were built from the partition of commit c8a549a before its sign-off, where both SDCs read back to the
-same slack (``func``: +25.8 ps of setup at SS, +3.85 ps of hold at FF). The top's views have not been built yet, and
+same slack (``func``: +25.8 ps of setup at SS, +3.9 ps of hold at FF). The top's views have not been built yet, and
 the GDS and abstract checks were tried only on a placed partition of commit 30bd650.
 
 The long-life fragment applies a late cell derate of 1.1025 and an early one of 0.95, 5% each way on nets, 1.155 and
