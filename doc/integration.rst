@@ -106,8 +106,8 @@ pin. The rows that are not read yet will be filled from that output.
 ``core_clk`` is the chip's transmit clock. The TX SerDes must take ``tx_data_N`` on this clock, balanced to the block's
 registers, because the output budget is referred to ``core_clk`` at those registers. ``rx_clk_N`` is the recovered clock
 of RX SerDes lane N, which also launches ``rx_data_N``. The four lanes of a link must share one frequency. The input
-budget counts from the arrival of ``rx_clk_N`` at the lane's rx registers, so ``rx_data_N`` must reach its pins no
-earlier than that arrival and at most 400 ps after it. ``pclk`` is the AUX controller's APB clock.
+budget counts from the arrival of ``rx_clk_N`` at the lane's rx registers, so a word must reach the ``rx_data_N``
+pins no earlier than its launching edge reaches those registers and at most 400 ps after it. ``pclk`` is the AUX controller's APB clock.
 
 The three groups are asynchronous to each other, and the block synchronizes every crossing itself. The compensation
 assumes at most 600 ppm between a lane and the core, which is the sum of the two 300 ppm tolerances.
