@@ -8,7 +8,7 @@ APB4 from the north edge. Inside are eight hardened lane partitions (``lttpr_lan
 in a column along the west edge and the top logic in a strip 33.05 um wide along their east side. Lanes 0 to 3 form
 link A and lanes 4 to 7 link B, with lane 0 at the north end.
 
-Figures in this document name the run of ``runs/runs.rst`` that gave them. Runs 11 (partition, flow of commit 95a6445
+Figures in this document name the run in the table of runs that gave them. Runs 11 (partition, flow of commit 95a6445
 on the RTL of b1fe23c) and 12 (top, commit b1d9c54) are the routed databases at RTL freeze. Every figure so named will
 be replaced by the run that rebuilds both levels for sign-off.
 
@@ -73,9 +73,11 @@ synchronize them. ``irq`` is a level, active high, registered on ``pclk``.
 Clocks
 ------
 
-Each clock enters at its own pin and is buffered inside the block. The chip's tree ends at the pin. Every port budget
-counts from the mean clock arrival at the block's registers, so the chip must clock the SerDes and the AUX controller as
-if they shared a tree with those registers, which is the pin's arrival plus the insertion delay below.
+Each clock enters at its own pin and is buffered inside the block, and the chip's tree ends at the pin. The budgets
+on ``core_clk`` and ``pclk`` count from the mean clock arrival at the top's registers, so the chip must clock the TX
+SerDes and the AUX controller as if they shared a tree with those registers, which is the pin's arrival plus the
+insertion delay below. ``rx_clk_N`` reaches no register of the top, only the partition, so its budgets count from the
+clock at the pin.
 
 .. list-table::
    :header-rows: 1
@@ -83,31 +85,32 @@ if they shared a tree with those registers, which is the pin's arrival plus the 
    * - Clock
      - Pin
      - Frequency
-     - Insertion delay from the pin at SS
+     - Insertion delay at SS, TT, FF
    * - ``core_clk``
      - east, mid-height
      - 1.0 GHz, within 300 ppm
-     - Partition pins at 261.2 to 278.9 ps, partition registers at 427.2 ps, top registers at 399.5 ps (clock stage
-       of run 12). The sign-off run gives 374 ps of latency and 57.7 ps of skew at the top's registers (run 12).
+     - 391.4, 280.2 and 214.9 ps to the top's registers. The partitions' registers clock with them. At SS in run 12
+       the trunks reached the partition pins at 261.2 to 278.9 ps and the partitions' registers at 427.2 ps, against
+       399.5 ps for the top's (clock stage).
    * - ``rx_clk_N``
      - west, at partition N
      - 1.0 GHz, within 300 ppm
-     - Not read at the top. Behind the port buffer in the RX column, the partition's rx registers clock 213.1 ps
-       after its ``rx_clk`` pin (partition of commit c8a549a before its sign-off, ``make handoff``).
+     - No register at the top. Behind the port buffer in the RX column, the partition's rx registers clock 213.1,
+       150.9 and 115.6 ps after its ``rx_clk`` pin.
    * - ``pclk``
      - north
      - 100 MHz
-     - Not read yet. The tree lies in the north end of the strip.
+     - 75.8, 54.0 and 39.3 ps
 
-``make handoff`` prints the insertion delay of every clock at SS, TT and FF when it writes the SDCs
-(``build/LEVEL/handoff/MODE.log``), taken as the mean register arrival with the SDC's ``BUFx4_ASAP7_75t_L`` at the
-pin. The rows that are not read yet will be filled from that output.
+The delays at SS, TT and FF are those of the rebuild of commit c8a549a before its sign-off, as ``make handoff``
+prints them when it writes the SDCs (``build/LEVEL/handoff/func.log``). Each is the mean register arrival with the
+SDC's ``BUFx4_ASAP7_75t_L`` driving the pin.
 
 ``core_clk`` is the chip's transmit clock. The TX SerDes must take ``tx_data_N`` on this clock, balanced to the block's
 registers, because the output budget is referred to ``core_clk`` at those registers. ``rx_clk_N`` is the recovered clock
-of RX SerDes lane N, which also launches ``rx_data_N``. The four lanes of a link must share one frequency. The input
-budget counts from the arrival of ``rx_clk_N`` at the lane's rx registers, so a word must reach the ``rx_data_N``
-pins no earlier than its launching edge reaches those registers and at most 400 ps after it. ``pclk`` is the AUX controller's APB clock.
+of RX SerDes lane N, which also launches ``rx_data_N``. The four lanes of a link must share one frequency. A word must
+reach the ``rx_data_N`` pins between 0 and 400 ps after its launching edge reaches the ``rx_clk_N`` pin. ``pclk`` is
+the AUX controller's APB clock.
 
 The three groups are asynchronous to each other, and the block synchronizes every crossing itself. The compensation
 assumes at most 600 ppm between a lane and the core, which is the sum of the two 300 ppm tolerances.
@@ -120,7 +123,7 @@ Port budgets and exceptions
 ---------------------------
 
 The budgets are the external share of each cycle that the block assumes, and the chip must stay within them. Each is
-an input or output delay against the mean register arrival of its clock, with 0 as the minimum. Every input is
+an input or output delay with 0 as the minimum, counted as the Clocks section gives. Every input is
 assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and every output to see 4 fF.
 
 .. list-table::
@@ -243,9 +246,9 @@ A capture cycle with ``scan_mode`` at 1 and ``scan_en`` at 0 has no timing mode 
 Power
 -----
 
-The block has one supply, VDD and VSS, with no power domains. Its supply pins are the M9 straps of the top's mesh, 2.0 um
-wide in VDD and VSS pairs on a 5.4 um pitch, with M8 straps of the same size beneath them (run 12). The partitions' M6
-straps are picked up by the top's M7 straps inside the GDS.
+The block has one supply, VDD and VSS, with no power domains. Its supply pins are the M9 straps of the top's mesh, 2.0
+um wide in VDD and VSS pairs on a 5.4 um pitch, with M8 straps of the same size beneath them (run 12). The partitions'
+M6 straps are picked up by the top's M7 straps inside the GDS.
 
 The grid was designed and analyzed for one bump per rail every 50 um, VDD bumps at (25 + 50i, 25 + 50j) um and VSS
 bumps at (50 + 50i, 50 + 50j) um from the lower left corner. Each bump feeds the M9 straps of its net under a 16 um
@@ -341,10 +344,9 @@ empty, because the kit ships their abstracts only. The chip must merge the SRAM 
 (``fakeregfile_64x64``, ``fakeregfile_128x64``). Each hand-off SDC holds the mode's constraints as read on the final
 layout, with the long-life fragment written out and each port budget referred to a named register clock pin by
 ``-reference_pin``, so it is read without the project's files. The project's own SDCs in ``constraints/`` give the
-reason for each exception. ``make handoff`` has been checked with ``make -n``. Its partition views, SDCs and the
-technology set were built from the partition of commit c8a549a before its sign-off, where both SDCs read back to the
-same slack (``func``: +25.8 ps of setup at SS, +3.9 ps of hold at FF). The top's views have not been built yet, and
-the GDS and abstract checks were tried only on a placed partition of commit 30bd650.
+reason for each exception. ``make handoff`` was run as one command on copies of the final databases of commit
+c8a549a, before their sign-off, and every check above passed (run record Hand-off views). It has not been run on
+databases that passed the sign-off command.
 
 The long-life fragment applies a late cell derate of 1.1025 and an early one of 0.95, 5% each way on nets, 1.155 and
 0.90 on the SRAMs, and maximum transitions of 120 ps on data and 60 ps on clock paths. The SS corner is 0.63 V and
@@ -366,11 +368,11 @@ mean insertion delay of the partition's registers (148.3 ps at SS in run 11), an
 ``core_clk`` to the partition pins so that those registers clock with the top's own.
 
 The models are written in mode ``func``, with ``scan_en`` and ``scan_mode`` at 0, so a session that times the top in
-mode ``shift`` on the models sees the partition's arcs as they are in ``func``. Shift across the partition pins is
-timed by the flat analysis (``make flat-timing``), which links the partition netlist in all eight places with both
-levels' SPEFs. On runs 11 and 12 it gave +37.2 ps of setup at SS and +1.0 ps of hold at FF in ``func``, and
-+102.4 and +6.1 ps in ``shift``. The model read the scan ports more pessimistically than the flat netlist on the first
-route (``runs/flat-timing-idle-power.rst``). Hold inside a partition read up to 6 ps worse flat than alone, so the
+mode ``shift`` on the models sees the partition's arcs as they are in ``func``. Shift across the partition pins is timed
+by the flat analysis (``make flat-timing``), which links the partition netlist in all eight places with both levels'
+SPEFs. On runs 11 and 12 it gave +37.2 ps of setup at SS and +1.0 ps of hold at FF in ``func``, and +102.4 and +6.1 ps
+in ``shift``. The model read the scan ports more pessimistically than the flat netlist on the first route (run record
+Flat timing and idle power on the routed levels). Hold inside a partition read up to 6 ps worse flat than alone, so the
 partition keeps its own hold margin (+7.7 ps at FF, run 11).
 
 Estimates from the SRAM model
@@ -419,7 +421,7 @@ The design is not signed off. Each item below stands in ``signoff/pending`` with
    * - Partition mutants
      - 22 of 30 caught over all modules, against 26. Control logic passes with 18 of 20.
      - 11
-     - The eight survivors change no port that a run can reach (``runs/mutant-copy.rst``).
+     - The eight survivors change no port that a run can reach (run record Mutant check's copy of the RTL).
    * - Top data slew
      - 24 pins over 120 ps at SS, worst 147.6 ps
      - 12

@@ -11,33 +11,49 @@ back in a second session, which must give the same worst setup and hold slack at
 abstract is written by ``flow/handoff_lef.tcl`` and read back against the die and the port names, and the top's GDS is
 counted by ``flow/handoff_gds.py`` for eight partitions and one SRAM of each kind in every partition.
 
-Partition of commit c8a549a
----------------------------
+Rebuild of commit c8a549a
+-------------------------
 
-The partition's hand-off views were built from copies of the partition's final database, SPEF and views of commit
-c8a549a, before its sign-off. The top had not reached its finishing stage, so its views were not built. Both SDCs read
-back to the slack of the project's SDCs::
+``make handoff`` ran as one command on copies of both levels' final databases, SPEFs, GDS and the partition's views of
+commit c8a549a, before their sign-off, with ``make -o`` on the copied files so that nothing was rebuilt. It passed in
+3.8 minutes at ``-j 2`` and ``THREADS=2``, and ``build/handoff`` came to 149 MB::
 
-    handoff: lttpr_lane lttpr_lane_func.sdc ss setup slack 25.8
-    handoff: lttpr_lane lttpr_lane_func.sdc ff hold slack 3.85
+    handoff_gds: lttpr holds 8 of lttpr_lane
+    handoff_gds: lttpr_lane holds 1 of fakeregfile_64x64
+    handoff_gds: lttpr_lane holds 1 of fakeregfile_128x64
+    handoff: lttpr abstract 179.28 x 429.3 um, 505 pins
+    handoff: build/handoff/lttpr/lttpr_func.sdc gives the slack of the project's SDC at ss, tt, ff
+    handoff: build/handoff/lttpr/lttpr_shift.sdc gives the slack of the project's SDC at ss, tt, ff
     handoff: build/handoff/lttpr_lane/lttpr_lane_func.sdc gives the slack of the project's SDC at ss, tt, ff
-    handoff: lttpr_lane lttpr_lane_shift.sdc ss setup slack 868.02
     handoff: build/handoff/lttpr_lane/lttpr_lane_shift.sdc gives the slack of the project's SDC at ss, tt, ff
+
+The slack compared is that of the hand-off session, with the three corners loaded together and one SPEF, and it is
+not the sign-off figure. In mode ``func`` it read +72.3 ps of setup at SS and -5.06 ps of hold at FF at the top, and
++25.8 and +3.85 ps in the partition. A session at FF alone on the top's hand-off SDC gave -1.86 ps of hold on
+``u_counters/corrected[12]`` (scan input). The sign-off run of this rebuild judges both.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock (mode ``func``)
+     - Level
      - Insertion delay at SS, TT, FF (ps)
    * - ``core_clk``
+     - top
+     - 391.4, 280.2, 214.9
+   * - ``pclk``
+     - top
+     - 75.8, 54.0, 39.3
+   * - ``core_clk``
+     - partition
      - 182.7, 133.4, 104.9
    * - ``rx_clk``
+     - partition
      - 213.1, 150.9, 115.6
 
-The ``core_clk`` figures stand above those of the views' ``.latency`` files (154.6, 120.2 and 101.0 ps), because the
-views are written without the SDC's driving cell, whose slower edge at the pin this session keeps.
-
-The two SDC sessions take about a minute and a half each at ``THREADS=2``.
+The partition's ``core_clk`` figures stand above those of its views' ``.latency`` files (154.6, 120.2 and 101.0 ps),
+because the views are written without the SDC's driving cell, whose slower edge at the pin this session keeps. The
+``rx_clk_N`` budgets of the top's SDCs count from the pin, since no register of the top is on those clocks.
 
 Failing inputs
 --------------
@@ -51,4 +67,4 @@ Each check was run once on a bad input, made from a good output by hand in the b
   names``
 * the GDS of the placed partition checked as the top: ``top cells are ['lttpr_lane'], not lttpr alone``
 
-Not run: the top's abstract, SDCs and GDS count on a routed top, and ``make handoff`` as one command.
+Not run: ``make handoff`` on databases that passed the sign-off command, and from a clean checkout.
