@@ -4,7 +4,7 @@ TOP_RTL := rtl/lttpr.v $(filter-out rtl/lttpr.v rtl/lttpr_lane.v,$(wildcard rtl/
 LANE_VIEWS := $(LANE)/views
 VIEW_CORNERS := ss tt ff
 
-.PHONY: top top-synth top-floorplan top-pdn top-place top-timing top-image top-cts top-groute top-droute top-eco top-final \
+.PHONY: top-picture top top-synth top-floorplan top-pdn top-place top-timing top-image top-cts top-groute top-droute top-eco top-final \
   top-check lane-views clean-top
 
 top: top-final top-timing top-image top-check
@@ -124,3 +124,9 @@ $(TOP)/place/lttpr.png: $(TOP)/place/lttpr.odb flow/lttpr_image.py
 
 clean-top:
 	rm -rf $(TOP) $(LANE_VIEWS)
+
+# picture of the routed top for the README, written by flow/lttpr_routed_image.py
+doc/images/lttpr_routed.png: $(TOP)/final/lttpr.gds flow/lttpr_routed_image.py
+	GDS=$< PNG=$@ klayout -zz -r flow/lttpr_routed_image.py > $(TOP)/final/image.log 2>&1 || (tail -20 $(TOP)/final/image.log; exit 1)
+
+top-picture: doc/images/lttpr_routed.png
