@@ -40,11 +40,13 @@ set region_density 0.45
 set region_minimum 8.0
 
 # power grid
-# Straps come in VDD and VSS pairs at each pitch. 0.544 um is the widest M7 in the kit's width table.
+# Straps come in VDD and VSS pairs at each pitch. 0.544 um is the widest M7 in the kit's width table. The offset
+# keeps the last VSS strap inside the core, since a strap cut by the core edge got narrower via stacks whose M5
+# shapes broke M5.W.3.
 set m7_width 0.544
 set m7_spacing 0.5
 set m7_pitch 10.8
-set m7_offset 2.0
+set m7_offset 1.8
 set mesh_width 2.0
 set mesh_spacing 0.7
 set mesh_pitch 5.4
