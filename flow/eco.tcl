@@ -63,9 +63,11 @@ report_worst_slack -min
 remove_fillers
 lassign [snapshot] cells_before nets_before
 global_route -start_incremental
-repair_design -slew_margin $slew_margin {*}$repair_args
-repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin $hold_margin
+# Only what the extracted routes violate is repaired. The earlier stages' margins would add cells to a block that
+# meets its limits, and every change costs a detailed route of the whole block.
+repair_design -slew_margin 0
+repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin 0
 
 # Cells that kept their master are locked while the placer legalizes, so that only new and resized cells move.
 set locked {}

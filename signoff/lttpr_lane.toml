@@ -111,6 +111,14 @@ reason = "the lane reset is asserted asynchronously and released through a synch
 
 [[crossing]]
 scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_control.u_core_reset_sync.stage1", "u_control.u_core_reset_sync.stage2", "u_control.u_rx_reset_early.stage1",
+  "u_control.u_rx_reset_early.stage2"]
+modes = ["shift"]
+reason = "core_rst_n is held high through shift, and scan_mode masks the synchronizers' outputs, so their stages take no reset in that mode"
+
+[[crossing]]
+scheme = "reset"
 from = ["u_control.u_rx_reset_sync.stage2"]
 modes = ["func"]
 reason = "the rx side's synchronized reset, which holds the skew buffer's core side in reset until the rx side has left it"
