@@ -891,8 +891,18 @@ flops beside the gates keeps the enable paths short.
 
 The eight partition trunks are balanced to the longest, because one timing model serves all eight copies. The longest
 goes to partition 0 or 7, about 189 um north or south and 34 um west, or about 223 um in all. Unbalanced, the trunks
-would differ by about 160 um, which is roughly 45 to 65 ps at SS (estimate). Inside a partition the trunk runs on M6
-west across it, with branches on M5, and the leaves use M2 to M4.
+would differ by about 160 um, which is roughly 45 to 65 ps at SS (estimate). Each trunk starts with a BUFx12f beside its
+gate, since the gate alone is too weak for the first 70 um segment, and carries the same number of BUFx12f along its
+path. The shorter trunks are then delayed by BUFx2 stages between the gate and that first buffer, each worth about
+16 ps at SS. Every trunk gets the whole number of stages nearest to its gap to one fixed target, the latest trunk or the
+arrival that the top's own tree already implies, so the trunks end within about one stage of each other. Inside a
+partition the trunk runs on M6 west across it, with branches on M5, and the leaves use M2 to M4.
+
+The top's registers are spread along the whole strip, so its tree has sparse leaves. The tree builder fills each leaf
+cluster to 16 sinks and then hands the sinks left over to leaves with room, wherever those are. One such leaf in the
+counters spanned 95 um on the signal layers and reached 141 ps of clock slew at TT. After the tree is built, every leaf
+sink that lies more than the 25 um cluster diameter from its leaf buffer is moved to the nearest leaf buffer below the
+same gate.
 
 Each ``rx_clk_N`` runs from its west-edge pin, through its port buffer in the RX column, straight into partition N. A
 gate beside the partition pin stops it while the lane is disabled.
@@ -957,9 +967,14 @@ Power
 -----
 
 Partitions have M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and supply pins on M6. The top has its own M1 and
-M2 rails, M7 straps 0.544 um wide that pick up the partitions' M6 pins, and a mesh of 1.6 um straps on M8 and M9 at a
-10.8 um pitch. M9 carries the block's supply pins. The grid is fed from points on M9 that model the chip's bump array,
-one bump per rail every 50 um, each taken as the strap points under a 16 um pad.
+M2 rails, M7 straps 0.544 um wide at a 10.8 um pitch that pick up the partitions' M6 pins, and a mesh of 2.0 um
+straps on M8 and M9 at a 5.4 um pitch. M9 carries the block's supply pins. The grid is fed from points on M9 that model
+the chip's bump array, one bump per rail every 50 um, each taken as the strap points under a 16 um pad.
+
+The rails reach the M7 straps through via stacks, whose V6 and V8 arrays are given a cut pitch of 0.078 and 0.114 um.
+The tool's own arrays put V6 cuts 34 nm apart against a 45 nm rule (21,460 markers in run 12). The M7 straps are placed
+so that the last one stays inside the core. A strap cut by the core edge got narrower stacks, whose M5 shapes broke
+M5.W.3 (533 markers in run 14).
 
 IR drop
 ~~~~~~~
@@ -1036,13 +1051,21 @@ Flow
 Each level is built by one script per stage, and every stage starts from the database that the previous one wrote. An
 ECO stage runs between detailed routing and finishing. It extracts the routed layout and reads the parasitics into both
 timing corners under the flow constraints, as the earlier stages read them. The fillers are then removed, and slew,
-capacitance, setup and hold are repaired with the margins of the clock-tree and global-route stages. Cells that kept
+capacitance, setup and hold are repaired where the extracted routes violate their limits, with no margin. Cells that kept
 their master are locked while the placer legalizes the new and resized cells. The nets of every added, resized or
 removed cell are routed again globally. Every signal net is then routed again in detail from its guide, because in a new
 session the detailed router assigns tracks to a net even where its old wires remain, and the two copies short. Antennas
 are checked, fillers placed and supplies connected before a second extraction. The stage reports slew, capacitance,
 setup WNS and TNS at SS and hold WNS at FF before and after the repair, side by side. When nothing needs repair, the
-routing is left as it was and only the fillers are placed again.
+routing is left as it was and only the fillers are placed again. The reroute of every net has been run once, on the
+partition with 45 hold buffers added for the global-route stage's 10 ps margin. The router reported no violation, but
+sign-off's routing check then found thousands of corner-spacing and minimum-area markers on M2 to M6 and five wires
+missing from the GDS. The cause is not found, so the stage repairs only true violations, and a change on a block that
+needs it must be checked by the routing check before it is used.
+
+At the top, repair also buffers every wire longer than 50 um (``repair_design -max_wire_length``). Without that, the
+tx nets from link B's output registers to the east-edge port buffers ran 76 um from a BUFx2, which the global-route
+estimate passed and the extracted routes put at up to 150.5 ps of slew at SS.
 
 Figures from runs
 -----------------

@@ -178,6 +178,33 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"] {
 for {set lane 0} {$lane < 8} {incr lane} {
   puts "partition u_lane_$lane [sta::instance_power [get_cells u_lane_$lane] $scene]"
 }
+
+# power by unit, from the first part of each cell's name at either level
+# Cells that belong to no unit are the clock tree, and the port, repair and hold buffers.
+set units {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} continue
+  set name [string map {\\ {}} [get_full_name $cell]]
+  set level top
+  if {[regexp {^u_lane_[0-7]/(.*)$} $name -> name]} {
+    set level partitions
+  }
+  if {[regexp {^(u_[^/]+)/} $name -> unit]} {
+    regsub {_[ab]$} $unit {} unit
+  } elseif {[regexp {^(clkbuf|clkload|clock_|u_lane_[0-7]_trunk)} $name]} {
+    set unit "clock tree"
+  } else {
+    set unit "buffers"
+  }
+  set key "$level $unit"
+  if {![dict exists $units $key]} {
+    dict set units $key 0.0
+  }
+  dict set units $key [expr {[dict get $units $key] + [lindex [sta::instance_power $cell $scene] 3]}]
+}
+dict for {unit value} $units {
+  puts "unit $unit $value"
+}
 report_power > $::env(REPORT)
 """
 (out_dir / "power.tcl").write_text(power_tcl)
@@ -204,7 +231,8 @@ def power(name):
     values = [float(value) for value in design[1].split()]
     macros = sum(float(line.split()[-1]) for line in re.findall(r"^macro .*$", text, re.M))
     partitions = sum(float(line.split()[-1]) for line in re.findall(r"^partition .*$", text, re.M))
-    return {"problems": problems, "total": values[3] * 1e3, "macros": macros * 1e3,
+    units = {unit: float(value) * 1e3 for unit, value in re.findall(r"^unit (.+) (\S+)$", text, re.M)}
+    return {"problems": problems, "total": values[3] * 1e3, "macros": macros * 1e3, "units": units,
             "cells": (values[3] - macros) * 1e3, "partitions": (partitions - macros) * 1e3,
             "stopped_clocks": text.count("Warning 1453"),
             "share": 100.0 * int(annotated[1]) / (int(annotated[1]) + int(unannotated[1]))}
@@ -241,6 +269,13 @@ if "cells" in results["idle"] and "cells" in results["workload"]:
     report.append(f"idle over workload {ratio:.2f}% (limit {limit_pct:.0f}%)")
     if ratio > limit_pct:
         failures.append(f"idle power is {ratio:.2f}% of the workload's, above {limit_pct:.0f}%")
+if "units" in results["idle"] and "units" in results["workload"]:
+    report += ["", "power by level and unit, mW (eight partitions together; SRAM macros included)",
+               "level       unit                      workload      idle"]
+    idle_units = results["idle"]["units"]
+    for unit in sorted(idle_units, key=idle_units.get, reverse=True):
+        level, name = unit.split(" ", 1)
+        report.append(f"{level:10}  {name:24}  {results['workload']['units'].get(unit, 0.0):8.2f}  {idle_units[unit]:8.2f}")
 report.append("")
 report += [f"FAIL {failure}" for failure in failures] or ["idle power within the limit"]
 (out_dir / "idle_power.rpt").write_text("\n".join(report) + "\n")
