@@ -105,10 +105,12 @@ $(LANE)/final/lttpr_lane.odb: $(LANE)/final/inputs.md5
 	LEVEL=lttpr_lane OUT_DIR=$(@D) IN_DB=$(LANE)/eco/lttpr_lane.odb \
 	  $(OPENROAD) flow/finish.tcl > $(@D)/log 2>&1 || (tail -20 $(@D)/log; exit 1)
 
-$(LANE)/final/lttpr_lane.gds: $(LANE)/final/lttpr_lane.odb
+$(LANE)/final/lttpr_lane.gds: $(LANE)/final/lttpr_lane.odb flow/gds.py flow/wires.py
+	IN_DB=$< OUT=$(@D)/lttpr_lane.wires openroad -python -no_init -no_splash -exit flow/wires.py > $(@D)/wires.log 2>&1 \
+	  || (tail -20 $(@D)/wires.log; exit 1)
 	DEF=$(LANE)/final/lttpr_lane.def OUT=$@ TOP=lttpr_lane LEFS="$(KIT_LEFS) $(LANE_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)" \
-	  GDS_FILES="$(KIT_GDS)" EMPTY_ALLOWED="^fakeregfile_" klayout -zz -r flow/gds.py > $(@D)/gds.log 2>&1 \
-	  || (tail -20 $(@D)/gds.log; exit 1)
+	  WIRES=$(@D)/lttpr_lane.wires GDS_FILES="$(KIT_GDS)" EMPTY_ALLOWED="^fakeregfile_" klayout -zz -r flow/gds.py \
+	  > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
 
 lane-cts: $(LANE)/cts/lttpr_lane.odb
 lane-groute: $(LANE)/groute/lttpr_lane.odb

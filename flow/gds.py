@@ -1,4 +1,4 @@
-# klayout -zz -r flow/gds.py, with DEF, OUT, TOP, LEFS, GDS_FILES and PARTITION_GDS (space separated) and
+# klayout -zz -r flow/gds.py, with DEF, OUT, TOP, LEFS, GDS_FILES and PARTITION_GDS (space separated), WIRES and
 # EMPTY_ALLOWED (a regex)
 import os
 import re
@@ -21,6 +21,24 @@ top = layout.cell(top_name)
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+
+# routed segments as the database holds them (flow/wires.py), over the paths read from the DEF
+lefdef = options.lefdef_config
+layer_map = lefdef.layer_map
+with open(os.environ["WIRES"]) as wires:
+    units = float(wires.readline().split()[1])
+    layers = {}
+    added = 0
+    for line in wires:
+        name, *box = line.split()
+        if name not in layers:
+            target = layer_map.mapping(layer_map.logical(pya.LayerInfo(name)))
+            index = layout.find_layer(target.layer, target.datatype)
+            layers[name] = index if index is not None else layout.layer(target.layer, target.datatype)
+        left, bottom, right, top_edge = (float(value) / units for value in box)
+        top.shapes(layers[name]).insert(pya.DBox(left, bottom, right, top_edge))
+        added += 1
+print("gds: %d routed segments added from %s" % (added, os.environ["WIRES"]))
 
 # Partition layouts come first. They carry the kit's cells too, so the kit's own layouts then replace any cell
 # that already has one, rather than add a second copy of its shapes.

@@ -106,8 +106,10 @@ $(TOP)/final/lttpr.odb: $(TOP)/final/inputs.md5
 	LEVEL=lttpr OUT_DIR=$(@D) IN_DB=$(TOP)/eco/lttpr.odb \
 	  $(OPENROAD) flow/finish.tcl > $(@D)/log 2>&1 || (tail -20 $(@D)/log; exit 1)
 
-$(TOP)/final/lttpr.gds: $(TOP)/final/lttpr.odb
-	DEF=$(TOP)/final/lttpr.def OUT=$@ TOP=lttpr LEFS="$(KIT_LEFS) $(LANE_VIEWS)/lttpr_lane.lef" \
+$(TOP)/final/lttpr.gds: $(TOP)/final/lttpr.odb $(LANE)/final/lttpr_lane.gds flow/gds.py flow/wires.py
+	IN_DB=$< OUT=$(@D)/lttpr.wires openroad -python -no_init -no_splash -exit flow/wires.py > $(@D)/wires.log 2>&1 \
+	  || (tail -20 $(@D)/wires.log; exit 1)
+	DEF=$(TOP)/final/lttpr.def OUT=$@ TOP=lttpr LEFS="$(KIT_LEFS) $(LANE_VIEWS)/lttpr_lane.lef" WIRES=$(@D)/lttpr.wires \
 	  PARTITION_GDS=$(LANE)/final/lttpr_lane.gds GDS_FILES="$(KIT_GDS)" EMPTY_ALLOWED="^fakeregfile_" \
 	  klayout -zz -r flow/gds.py > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
 
