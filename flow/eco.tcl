@@ -141,6 +141,14 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# The database is written before the second extraction, because extract_parasitics drops the router's patches.
+# The first extraction has already dropped those of this session, so an unchanged block passes on its input.
+if {$changed > 0} {
+  write_db $out_dir/$top.odb
+} else {
+  file copy -force $::env(IN_DB) $out_dir/$top.odb
+}
+
 # after
 extract eco_after
 set after [figures $out_dir/checks_after.rpt]
@@ -177,5 +185,3 @@ foreach {title listing} [list before $out_dir/checks_before.rpt after $out_dir/c
   puts $report "\nslew and capacitance violators $title\n[expr {$text eq {} ? {none} : $text}]"
 }
 close $report
-
-write_db $out_dir/$top.odb

@@ -166,3 +166,25 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - 0
      - 16,779 cells at synthesis, 21,286 placed, die 179.28 x 429.30 um, strip 33.05 um
      - ``freeze-route.rst``
+   * - 13
+     - c8a549a
+     - ``lttpr_lane``
+     - GDS and whole sign-off
+     - +25.8
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 21,825 cells at synthesis, outline 138.24 x 46.98 um (from the area, over the 6,474.3 um2 limit)
+     - ``closure-route.rst``
+   * - 14
+     - c8a549a
+     - ``lttpr``
+     - GDS, partial sign-off
+     - +72.3
+     - 0
+     - -1.9 (FF)
+     - 0
+     - 533 (M5.W.3)
+     - die of run 13's partition, 2,870 hold buffers at the tree stage
+     - ``closure-route.rst``
