@@ -105,7 +105,8 @@
       "+test=enable",
       "+test=resets",
       "+test=apb",
-      "+test=cbcorrupt"
+      "+test=cbcorrupt",
+      "+test=meet"
     ]
   },
   "macros": [

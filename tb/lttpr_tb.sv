@@ -21,6 +21,7 @@ module lttpr_tb;
   real core_period = 1.0;
   real pclk_period = 10.0;
   real pclk_phase = 3.3;
+  real pclk_stretch = 0.0;
   real rx_period [0:1];
   real rx_phase [0:1];
   bit rx_hold [0:1];
@@ -100,6 +101,7 @@ module lttpr_tb;
   `include "lttpr_tb_line.svh"
   `include "lttpr_tb_apb.svh"
   `include "lttpr_tb_runs.svh"
+  `include "lttpr_tb_meet.svh"
 
   lttpr dut (
     .core_clk(core_clk),
@@ -165,7 +167,8 @@ module lttpr_tb;
       pclk = 1'b1;
       #(pclk_period / 2.0);
       pclk = 1'b0;
-      #(pclk_period / 2.0);
+      #(pclk_period / 2.0 + pclk_stretch);
+      pclk_stretch = 0.0;
     end
   end
 

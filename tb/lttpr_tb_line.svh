@@ -193,6 +193,7 @@ int ck_position [0:7];
 int ck_misses [0:7];
 logic [3167:0] ck_frame [0:7];
 longint ck_frame_bit [0:7];
+real ck_frame_time [0:7];
 bit ck_frame_clean [0:7];
 int ck_cbs [0:7];
 int ck_cbs_before [0:7];
@@ -225,6 +226,7 @@ function automatic void ck_reset_lane(input int lane);
   ck_misses[lane] = 0;
   ck_frame[lane] = '0;
   ck_frame_bit[lane] = 0;
+  ck_frame_time[lane] = 0.0;
   ck_frame_clean[lane] = 1'b0;
   ck_cbs[lane] = 0;
   ck_cbs_before[lane] = 0;
@@ -636,6 +638,7 @@ function automatic void ck_start_frame(input int lane, input logic [131:0] block
   ck_frame[lane] = '0;
   ck_frame[lane][131:0] = block;
   ck_frame_bit[lane] = bit_number;
+  ck_frame_time[lane] = $realtime;
   ck_frame_clean[lane] = block != '0;
   ck_position[lane] = 1;
   if (measure[link]) begin

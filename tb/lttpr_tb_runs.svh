@@ -344,6 +344,11 @@ function automatic void configure_run();
       random_skew(1, 4);
       watchdog_ns = 30000.0;
     end
+    "meet": begin
+      random_skew(0, 4);
+      random_skew(1, 4);
+      watchdog_ns = 200000.0;
+    end
     default: begin
       report_error($sformatf("no run named %s", test_name));
       $display("BENCH FAIL");
@@ -366,6 +371,7 @@ task automatic perform_run();
     "enable": run_enable();
     "resets": run_resets();
     "apb": run_apb();
+    "meet": run_meet();
     default: ;
   endcase
 endtask
@@ -683,9 +689,12 @@ task automatic run_errors();
     if (value == 0)
       report_error($sformatf("COUNT_%0d_3 shows no fill alarm after the buffer ran empty", lane));
   end
+  // The link down event comes in the cycle in which the fill alarm starts its crossing to pclk.
   read_irq_status(status);
   if (!status[5])
     report_error("IRQ_STATUS shows no fill alarm after the buffer ran empty");
+  if (status[3:0] != 4'b1010)
+    report_error($sformatf("IRQ_STATUS is %08h after link B went down and up again", status));
   note("link B recovered after its buffers ran empty");
 endtask
 
@@ -925,6 +934,14 @@ task automatic run_enable();
 endtask
 
 // each reset alone in mid-traffic, and in every cycle of a pending handshake
+localparam int APB_RESET_WAITS = 8;
+localparam int REFRESH_WAITS = 4;
+
+function automatic void check_waits(input string what, input int limit);
+  if (apb_waits > limit)
+    report_error($sformatf("%s takes %0d wait states, more than %0d", what, apb_waits, limit));
+endfunction
+
 function automatic void core_reset_effects();
   for (int lane = 0; lane < 8; lane++)
     for (int k = 0; k < 5; k++)
@@ -1010,10 +1027,15 @@ task automatic handshake_trial(input bit apb_reset, input int cycle, input bit w
     if (apb_error || apb_data != model_remap)
       report_error($sformatf("first read after presetn (cycle %0d) gives %08h, error %0b, expected %08h", cycle,
                              apb_data, apb_error, model_remap));
+    check_waits("first read after presetn", APB_RESET_WAITS);
   end else begin
     apb_transfer(1'b0, counter_address(3, 0), 32'd0, 4'd0, 400);
-    if (!apb_error && apb_data != 32'd0)
-      report_error($sformatf("first counter read after core reset gives %08h", apb_data));
+    if (apb_error || apb_data != 32'd0)
+      report_error($sformatf("first counter read after a 40 ns core reset gives %08h, error %0b", apb_data,
+                             apb_error));
+    check_waits("first counter read after core reset", 8 + REFRESH_WAITS);
+    apb_transfer(1'b0, 12'h008, 32'd0, 4'd0, 400);
+    check_waits("REMAP read after the first access after core reset", REFRESH_WAITS);
     wait_pclk(8);
     expect_read(12'h008, model_remap);
     expect_read(counter_address(3, 0), 32'd0);
@@ -1093,16 +1115,19 @@ task automatic phase_trial(input bit apb_reset, input real phase, input real wid
   // the first cycle after the reset, or after the access if that ends later
   if (done_at < released_at)
     @(posedge pclk);
+  // Only a pulse shorter than four pclk cycles can leave the core in reset through the first access.
   if (!apb_reset) begin
     apb_transfer(1'b0, counter_address(lane, 0), 32'd0, 4'd0, 20);
-    if (!apb_error && apb_data != 32'd0)
-      report_error($sformatf("first counter read after a core reset (phase %0.2f ns, %0.1f ns pulse) gives %08h",
-                             phase, width, apb_data));
+    if ((!apb_error || width >= 4.0 * pclk_period) && (apb_error || apb_data != 32'd0))
+      report_error($sformatf("first counter read after a core reset (phase %0.2f ns, %0.1f ns pulse) gives %08h, %s",
+                             phase, width, apb_data, apb_error ? "pslverr" : "no error"));
+    check_waits("first counter read after core reset", 8 + REFRESH_WAITS);
   end
   apb_transfer(1'b0, 12'h008, 32'd0, 4'd0, 20);
   if (apb_error || apb_data != model_remap)
     report_error($sformatf("REMAP read after %s (phase %0.2f ns, %0.1f ns pulse) gives %08h, error %0b, expected %08h",
                            apb_reset ? "presetn" : "a core reset", phase, width, apb_data, apb_error, model_remap));
+  check_waits("REMAP read after a reset", apb_reset ? APB_RESET_WAITS : REFRESH_WAITS);
 endtask
 
 task automatic run_resets();
@@ -1141,8 +1166,10 @@ task automatic run_resets();
   core_rst_n = 1'b1;
   @(posedge pclk);
   apb_transfer(1'b0, counter_address(0, 0), 32'd0, 4'd0);
-  if (!apb_error && apb_data != 32'd0)
-    report_error($sformatf("counter read in the first cycle after core reset gives %08h", apb_data));
+  if (apb_error || apb_data != 32'd0)
+    report_error($sformatf("counter read in the first cycle after core reset gives %08h, error %0b", apb_data,
+                           apb_error));
+  check_waits("counter read in the first cycle after core reset", 8 + REFRESH_WAITS);
   bring_up(2'b11);
   check_counters(0, 7, 5'b01111);
   for (int link = 0; link < 2; link++)
@@ -1165,6 +1192,7 @@ task automatic run_resets();
   apb_transfer(1'b0, 12'h000, 32'd0, 4'd0);
   if (apb_error || apb_data != ID_VALUE)
     report_error($sformatf("ID read in the first cycle after presetn gives %08h, error %0b", apb_data, apb_error));
+  check_waits("ID read in the first cycle after presetn", APB_RESET_WAITS);
   expect_read(12'h004, LINK_CONTROL_RESET);
   expect_read(12'h008, REMAP_RESET);
   read_counter(0, 0, value);
