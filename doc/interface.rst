@@ -484,53 +484,22 @@ Access timing
 ~~~~~~~~~~~~~
 
 Reads of ``ID``, ``LINK_CONTROL``, ``REMAP``, ``LINK_STATUS``, ``IRQ_STATUS`` and ``IRQ_ENABLE`` and writes of
-``IRQ_STATUS`` and ``IRQ_ENABLE`` complete without wait states. A write of ``LINK_CONTROL``, ``REMAP`` or
-``COUNTER_CLEAR`` and a read of a counter cross to the core through a handshake, and ``apb_pready`` stays low until it
-completes (at most 8 ``pclk`` cycles while the core runs).
+``IRQ_STATUS`` and ``IRQ_ENABLE`` complete without wait states. They act at the ``pclk`` edge that ends the setup
+phase. A write of ``LINK_CONTROL``, ``REMAP`` or ``COUNTER_CLEAR`` and a read of a counter cross to the core through a
+handshake, and ``apb_pready`` stays low until it completes (at most 8 ``pclk`` cycles while the core runs). Reads and
+writes take the same path, so two transfers whose setup phases end at the same ``pclk`` edge reach the core in the same
+cycle. A crossing write updates its register in the ``pclk`` domain when the core acknowledges it, before
+``apb_pready`` rises.
+
+After either reset, once the ``pclk`` domain is out of reset and sees the core out of reset, it sends the contents of
+``LINK_CONTROL`` and ``REMAP`` to the core again. Every access waits while that transfer runs (see Requests that
+meet).
 
 ``apb_pslverr`` is asserted, with ``apb_prdata`` 0 and no register changed, for an access to an unlisted address, a
 write to a read-only register, a read of ``COUNTER_CLEAR``, and an access that crosses to the core while the core is in
 reset or whose handshake is pending when either reset reaches the ``pclk`` domain. A ``core_rst_n`` reaches it through a
 two-stage synchronizer, two to three ``pclk`` cycles after it asserts, so an access whose acknowledge is already on its
 way in that time can still complete normally.
-
-Outcomes of requests that meet
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Requests
-     - Outcome
-   * - counter read and an increment of that counter
-     - The core takes the snapshot from the counter register in the cycle that the request arrives. An increment in
-       that cycle is counted and shows in the next read.
-   * - ``COUNTER_CLEAR`` and an increment in the same cycle
-     - The clear wins and the increment is lost.
-   * - write of ``FEC_ENABLE_x``, ``TRAIN_GEN_x`` or ``TRAIN_CHECK_x`` while the link is enabled
-     - The write completes and reads back at once. ``FEC_ENABLE_x`` takes effect at the next frame that enters the
-       decoders, and ``TRAIN_GEN_x`` at the next FS block time of the forwarded stream, in all four lanes together
-       (see the line format). ``TRAIN_CHECK_x`` takes effect at once, and the first data block after it is not
-       checked.
-   * - write of ``REMAP`` while the link is enabled
-     - The write completes and reads back at once. The link keeps its running map, and the new one takes effect at
-       the next enable.
-   * - configuration write that also enables the link
-     - The new configuration takes effect, then the link is enabled.
-   * - write that disables a link
-     - The link enters its disable sequence. Its configuration is taken from the register at the next enable.
-   * - enable while the disable sequence runs
-     - The sequence completes, then the enable sequence starts.
-   * - ``IRQ_STATUS`` write-1-to-clear and a new event on that bit in the same cycle
-     - The bit stays set.
-   * - CB command and deskew release in one cycle
-     - Cannot occur: a held lane raises no ``comp_slot``. A ``deskew_skip`` while ``comp_slot`` is high takes effect
-       after the slot.
-   * - handshake pending when ``core_rst_n`` or ``presetn`` asserts
-     - Both ends of every handshake return to idle. The pending access completes with ``apb_pslverr`` once ``pclk``
-       runs out of reset, within 12 ``pclk`` cycles of the reset's release; a write has no effect. The 12 cycles are
-       the release through the ``pclk`` synchronizer, the wait for the core's acknowledgment of the reset through its
-       own synchronizer, and the error response.
 
 Interrupts
 ~~~~~~~~~~
@@ -561,8 +530,7 @@ clock.
        ``LINK_CONTROL``. Accesses that cross to the core complete with ``apb_pslverr`` while it is in reset.
    * - ``presetn`` alone
      - Every register returns to its default, which disables both links through their disable sequence. Counters keep
-       their values. ``apb_pready`` is low while the ``pclk`` domain is in reset, so that an access in the first cycle
-       after ``presetn`` rises waits until the synchronizer has released the domain.
+       their values. ``apb_pready`` is low while the ``pclk`` domain is in reset.
 
 A link is enabled by setting its ``ENABLE`` bit. Its partition and top clock gates open, the lanes are held in reset for
 16 core cycles with ``rx_clk`` running, the reset is released through the lanes' synchronizers, and the lanes hunt,
@@ -570,9 +538,133 @@ lock and deskew. A link is disabled by clearing the bit. Its lanes are put in re
 core cycles, and then the gates close. A disabled link sends zeros. ``status_link_up`` and the lane lock bits of a
 disabled link are 0.
 
+From 40 ``core_clk`` cycles after a link's ``ENABLE`` bit is cleared until the bit is set again, the gated rx clock of
+each of its lanes (the output of ``u_rx_gate`` in the lane's ``lane_control``) has no edges, while ``rx_clk`` keeps
+running. A core reset opens every gate for its duration, so after ``core_rst_n`` rises with the bit clear the 40
+cycles count again from the release.
+
 The disable and enable sequences are timed on ``core_clk`` alone, so that they complete while a lane's ``rx_clk`` is
 stopped. A lane's rx side is reset at the first ``rx_clk`` edges after its reset asserts, which with a stopped
 ``rx_clk`` is when the clock returns. The core side of the lane's skew buffer stays in reset until the rx side has
 left reset, as seen through a synchronizer, so that no stale entry or write pointer is read after an enable. A lane
 whose ``rx_clk`` is stopped through an enable therefore shows no block lock and no fill, and sends zeros, until
 ``rx_clk`` runs.
+
+Requests that meet
+------------------
+
+The tables give the outcome wherever two requests can meet on one register, counter, interrupt bit, link sequence or
+partition port. Cycles are ``core_clk`` cycles where no clock is named, and a request reaches the core as given under
+Access timing.
+
+Registers and counters
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - counter read and an increment of that counter in the same cycle
+     - The read takes its snapshot from the counter in the cycle in which the request reaches the core. The snapshot
+       holds the increments of earlier cycles. The increment of that cycle is counted and shows in the next read.
+   * - ``COUNTER_CLEAR`` and an increment in the same cycle
+     - The clear acts in the cycle in which the request reaches the core. It wins, and the increment of that cycle is
+       lost with the earlier counts. An increment one cycle later is counted.
+   * - ``COUNTER_CLEAR`` and a counter read in the next transfer
+     - The read returns only the increments after the clear.
+   * - write of a register and a read of it in the next transfer
+     - The read returns the value written, within the register's fields. For ``IRQ_STATUS`` it returns the bits left
+       set and any set by new events.
+   * - access while the configuration is sent to the core after a reset
+     - The access waits until that transfer has completed. This adds at most 4 wait states, so a crossing access takes
+       at most 12. The order of the two is not visible, because the transfer carries the registers' own contents.
+   * - access in the first ``pclk`` cycle after ``presetn`` rises
+     - The access waits while the ``pclk`` domain is in reset and while the configuration is sent, and then completes
+       normally, with at most 8 wait states.
+   * - access in the first ``pclk`` cycle after ``core_rst_n`` rises
+     - A crossing access waits up to four cycles while the ``pclk`` domain still sees the core in reset. It then
+       completes normally, or with ``apb_pslverr`` if the core is still in reset. After a ``core_rst_n`` pulse of at
+       least four ``pclk`` cycles it completes normally, with at most 12 wait states. A local access is answered as
+       at any other time.
+   * - handshake pending when ``core_rst_n`` or ``presetn`` asserts
+     - Both ends of every handshake return to idle. The pending access completes with ``apb_pslverr`` once ``pclk``
+       runs out of reset, within 12 ``pclk`` cycles of the reset's release, and a write has no effect. The 12 cycles
+       are the release through the ``pclk`` synchronizer, the wait for the core's acknowledgment of the reset through
+       its own synchronizer, and the error response.
+
+Interrupts
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - ``IRQ_STATUS`` write-1-to-clear and a new event on that bit in the same ``pclk`` cycle
+     - The event wins and the bit stays set.
+   * - events of both links in the same cycle
+     - Every bit that an event sets is set. A failed codeword, fill alarm or deskew time-out in both links sets its one
+       bit.
+   * - an event while an earlier one is crossing to ``pclk``, from the cycle in which that crossing starts
+     - The later event is merged into the next crossing, and no event is lost.
+
+Link enable and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two crossing writes reach the core at least five ``pclk`` cycles apart, which is longer than a 16-cycle sequence at the
+rated ``core_clk``. The rows on writes inside a sequence apply when ``core_clk`` runs slower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - write of ``FEC_ENABLE_x``, ``TRAIN_GEN_x`` or ``TRAIN_CHECK_x`` while the link is enabled
+     - The write completes and reads back at once. ``FEC_ENABLE_x`` takes effect at the next frame that enters the
+       decoders, and ``TRAIN_GEN_x`` at the next FS block time of the forwarded stream, in all four lanes together
+       (see the line format). ``TRAIN_CHECK_x`` takes effect at once, and the first data block after it is not
+       checked.
+   * - write of ``REMAP`` while the link is enabled
+     - The write completes and reads back at once. The link keeps its running map, and the new one takes effect at
+       the next enable.
+   * - configuration write that also enables the link
+     - The new configuration takes effect, then the link is enabled.
+   * - write that disables a link
+     - The link enters its disable sequence. Its configuration is taken from the register at the next enable.
+   * - enable while the disable sequence runs
+     - The sequence completes, then the enable sequence starts with the configuration of the enabling write.
+   * - disable while the enable sequence runs
+     - The sequence completes, then the disable sequence starts. The link does not come up and sends zeros.
+   * - other configuration written while either sequence runs
+     - It takes effect as if written when the sequence completes. ``FEC_ENABLE_x``, ``TRAIN_GEN_x`` and
+       ``TRAIN_CHECK_x`` written during the enable sequence therefore apply from the link's first frame.
+
+Partition ports and lane events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - CB command and deskew release in one cycle
+     - Cannot occur, because a held lane raises no ``comp_slot``. A ``deskew_skip`` while ``comp_slot`` is high takes
+       effect after the slot.
+   * - ``deskew_release`` and ``deskew_skip`` to a lane in one cycle
+     - Cannot occur. The link control releases only a link that is not up, and sends ``deskew_skip`` to all four
+       lanes only while the link is up, or to a lane that timed out in a cycle without a release.
+   * - all four lanes held and a lane's time-out in the same cycle
+     - The release wins, and no time-out is sent or counted.
+   * - all four lanes held and a lock loss or fill alarm of one of them in the same cycle
+     - The link is not released in that cycle.
+   * - time-outs of several lanes of a link in the same cycle
+     - Each of those lanes gets ``deskew_skip``, and ``DESKEW_TIMEOUT_x`` counts each of them.
+   * - block lock and frame lock of a lane lost in the same cycle
+     - One lock loss is counted.
+   * - skew buffer overflow and a frame running short in the same cycle
+     - One fill alarm is counted.
+   * - lock loss and fill alarm of a lane in the same cycle
+     - Each is counted once in its own counter, and the link deskews once.
+   * - corrected symbols and a failed codeword in one frame
+     - Both are reported in the same cycle, and each counter adds its own count.
