@@ -119,13 +119,13 @@ clean-lane:
 
 include flow/lttpr.mk
 
-# continuous integration: the functional sign-off checks, the model's tests, the partition placed, and the early
-# constraint checks of both levels
+# continuous integration: the functional sign-off checks, the model's tests, the partition placed, the early
+# constraint checks of both levels, and the quiet rx gates
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci model-test bench-lane bench-top early-lane early-top
 
-ci: model-test bench-lane bench-top lane-place lane-check early-lane early-top
+ci: model-test bench-lane bench-top lane-place lane-check early-lane early-top rx-gate-quiet
 
 model-test:
 	python3 -m unittest discover -s model/tests
@@ -161,6 +161,15 @@ reset-sim:
 
 reset-sim-netlist: $(LANE_NETLIST)
 	LANE_NETLIST=$(LANE_NETLIST) OUT_DIR=build/reset_sim/netlist python3 scripts/reset_sim.py
+
+# quiet rx gates of disabled links, probed inside the partitions, which the sign-off bench may not do
+.PHONY: rx-gate-quiet rx-gate-quiet-netlist
+
+rx-gate-quiet:
+	OUT_DIR=build/rx_gate_quiet/rtl python3 scripts/rx_gate_quiet.py
+
+rx-gate-quiet-netlist: $(LANE_NETLIST)
+	LANE_NETLIST=$(LANE_NETLIST) OUT_DIR=build/rx_gate_quiet/netlist python3 scripts/rx_gate_quiet.py
 
 lane-trunks: $(LANE)/final/lttpr_lane.gds
 	python3 scripts/trunk_share.py $(LANE)/final/lttpr_lane.def M5 M6 core_clk rx_clk
@@ -206,7 +215,7 @@ $(LANE)/place/lttpr_lane.png: $(LANE)/place/lttpr_lane.odb flow/lttpr_lane_image
 
 # Whole sign-off: both levels to GDS, the sign-off command on each, and the project's own checks on the final
 # databases. Run it with -k to see every failure.
-FINAL_CHECKS := lane-scan top-scan reset-sim lane-vt top-vt lane-trunks top-trunks idle-power flat-timing
+FINAL_CHECKS := lane-scan top-scan reset-sim rx-gate-quiet lane-vt top-vt lane-trunks top-trunks idle-power flat-timing
 
 .PHONY: signoff signoff-lane signoff-top handoff
 
