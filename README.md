@@ -31,7 +31,7 @@ estimates.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Function, ten testbench runs on the RTL | all pass | 10 of 10, and on both netlists from four starts each (partition `gatesim`) | met |
+| Function, eleven testbench runs on the RTL | all pass | 11 of 11 at both levels (commit d203b08); the ten runs before `meet` also on both netlists from four starts each (partition `gatesim`) | met |
 | Latency, receive word to transmit word | at most 220 cycles | 199 cycles (`bench_latency_cycles`) | met |
 | Throughput | 1000 words per 1000 cycles | 1000 (`bench_tx_words_per_kcycle`) | met |
 | Core clock, partition, func and shift | 1.0 GHz at SS | setup +36.4 ps, hold +7.7 ps at FF (run 11) | met |
@@ -49,6 +49,7 @@ estimates.
 | Coverage | 90% of lines and branches | passes at both levels | met |
 | Scan shift through every chain | each chain shifts at its length | 4 of 4 partition chains, 35 of 35 top chains with the partition in all eight places (runs 11 and 12, `make lane-scan top-scan`) | met |
 | Outputs after reset, four-state simulation | no control output X or Z | 0 of 119 unknown, RTL and synthesized partition (`make reset-sim reset-sim-netlist`) | met |
+| Gated rx clocks of a disabled link | no edges from 40 cycles after the disable | 46,524 edges over the eight lanes in the `idle` and `enable` runs, on the RTL and with the synthesized partition (commit 4361009, `make rx-gate-quiet rx-gate-quiet-netlist`) | open |
 | Idle power ratio | idle within 15% of full load | 17.77%, 14.95 of 84.12 mW of standard-cell power at TT, on the routed netlists of runs 11 and 12 (`make idle-power`) | open |
 | Flat timing of the hierarchy | own script at SS and FF | func: setup +37.2 ps at SS, hold +1.0 ps at FF; shift: +102.4 and +6.1 ps, on the routed netlists and SPEFs of runs 11 and 12 (`make flat-timing`) | met |
 | DRC, LVS, routing | clean | partition clean (run 11); top LVS and routing clean, DRC 21,460 V6 spacing markers in the strip's M2-to-M7 via stacks (run 12) | top open |
@@ -60,15 +61,17 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the
-partition's flow through placement with its floorplan and scan check, and `signoff run --early` on both levels.
+partition's flow through placement with its floorplan and scan check, `signoff run --early` on both levels, and `make
+rx-gate-quiet`, which runs the `idle` and `enable` runs inside a wrapper that counts the edges of every partition's
+gated rx clock while its link is disabled, a probe that the sign-off testbench may not make.
 `make lane` and `make top` carry each level to GDS; `make tech` writes the long-life technology set. `make signoff`
 rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each and then the project's own checks
 on the final databases, which takes about three hours. `make handoff` collects the hand-off views (GDS, LEF, Liberty
 per corner, netlists, SPEF, SDC and the technology-set script) in `build/handoff`. The project's own checks, outside CI,
 are `make lane-scan top-scan` (scan shift simulation), `make reset-sim reset-sim-netlist` (four-state simulation after
-reset), `make lane-vt top-vt` (SLVT share), `make lane-trunks top-trunks` (trunk-layer share on the routed DEF), `make
-idle-power` (idle against workload power on the routed netlists) and `make flat-timing` (the whole hierarchy in one
-timing session).
+reset), `make rx-gate-quiet-netlist` (the rx gate check of CI with the synthesized partition), `make lane-vt top-vt`
+(SLVT share), `make lane-trunks top-trunks` (trunk-layer share on the routed DEF), `make idle-power` (idle against
+workload power on the routed netlists) and `make flat-timing` (the whole hierarchy in one timing session).
 They take the database or netlist from `LANE_DB`, `TOP_DB` and `LANE_NETLIST`, print a `FIGURE` line, write their
 reports under `build/`, and exit nonzero on a miss. Each was seen to fail once on a bad input.
 
