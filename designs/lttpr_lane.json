@@ -60,7 +60,8 @@
       "+test=apb",
       "+test=cbcorrupt",
       "+test=overflow",
-      "+test=rxstart"
+      "+test=rxstart",
+      "+test=meet"
     ]
   },
   "macros": [
