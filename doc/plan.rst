@@ -1057,11 +1057,10 @@ removed cell are routed again globally. Every signal net is then routed again in
 session the detailed router assigns tracks to a net even where its old wires remain, and the two copies short. Antennas
 are checked, fillers placed and supplies connected before a second extraction. The stage reports slew, capacitance,
 setup WNS and TNS at SS and hold WNS at FF before and after the repair, side by side. When nothing needs repair, the
-routing is left as it was and only the fillers are placed again. The reroute of every net has been run once, on the
-partition with 45 hold buffers added for the global-route stage's 10 ps margin. The router reported no violation, but
-sign-off's routing check then found thousands of corner-spacing and minimum-area markers on M2 to M6 and five wires
-missing from the GDS. The cause is not found, so the stage repairs only true violations, and a change on a block that
-needs it must be checked by the routing check before it is used.
+routing is left as it was. The database is written before the second extraction, and an unchanged block's input is
+passed on as it is, because ``extract_parasitics`` drops the router's patches. A first version wrote the database
+after extracting, and sign-off's routing check then found 8,368 minimum-area and 1,600 corner-spacing markers on a
+partition that the router had left clean.
 
 At the top, repair also buffers every wire longer than 50 um (``repair_design -max_wire_length``). Without that, the
 tx nets from link B's output registers to the east-edge port buffers ran 76 um from a BUFx2, which the global-route
