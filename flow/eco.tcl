@@ -147,6 +147,7 @@ if {$changed > 0} {
   write_db $out_dir/$top.odb
 } else {
   file copy -force $::env(IN_DB) $out_dir/$top.odb
+  file mtime $out_dir/$top.odb [clock seconds]
 }
 
 # after
