@@ -60,8 +60,7 @@
       "+test=apb",
       "+test=cbcorrupt",
       "+test=overflow",
-      "+test=rxstart",
-      "+test=meet"
+      "+test=rxstart"
     ]
   },
   "macros": [

@@ -172,9 +172,11 @@ end the 430 um back to the north edge.
    * - Exception
      - Modes
      - Reason
-   * - ``scan_en`` and ``scan_mode`` held at 0 by case analysis (1 in ``shift``)
+   * - ``scan_mode`` held at 0 by case analysis in ``func`` and at 1 in ``shift``, ``scan_en`` held at 0 in ``func``
      - both
-     - They are static in each mode and have no budget. Shift holds both at 1.
+     - Both are static in ``func``. In ``shift``, ``scan_en`` is an input on ``core_clk`` with 4 ns each way like
+       the other shift ports, and must not be held at 1 there: sta then drops the only rising CLK to GCLK arc of the
+       kit's clock gates and leaves every gated register unclocked.
    * - ``core_rst_n`` and ``presetn``: ``set_max_delay -ignore_clock_latency`` 1,000 ps, no hold check
      - both
      - Each reset is asserted asynchronously and released through a synchronizer in every domain that it resets.
@@ -374,8 +376,8 @@ mean insertion delay of the partition's registers (148.3 ps at SS in run 11), an
 The models are written in mode ``func``, with ``scan_en`` and ``scan_mode`` at 0, so a session that times the top in
 mode ``shift`` on the models sees the partition's arcs as they are in ``func``. Shift across the partition pins is timed
 by the flat analysis (``make flat-timing``), which links the partition netlist in all eight places with both levels'
-SPEFs. On runs 11 and 12 it gave +37.2 ps of setup at SS and +1.0 ps of hold at FF in ``func``, and +102.4 and +6.1 ps
-in ``shift``. The model read the scan ports more pessimistically than the flat netlist on the first route (run record
+SPEFs. Its figures are in Open items and figures. The shift figures of runs 11 and 12 were read with ``scan_en`` held at
+1 and timed only the ungated registers, so they do not cover shift. The model read the scan ports more pessimistically than the flat netlist on the first route (run record
 Flat timing and idle power on the routed levels). Hold inside a partition read up to 6 ps worse flat than alone, so the
 partition keeps its own hold margin (+7.7 ps at FF, run 11).
 

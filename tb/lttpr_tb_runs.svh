@@ -342,7 +342,7 @@ function automatic void configure_run();
     "apb": begin
       random_skew(0, 4);
       random_skew(1, 4);
-      watchdog_ns = 30000.0;
+      watchdog_ns = 230000.0;
     end
     "overflow": begin
       for (int lane = 0; lane < 4; lane++)
@@ -359,11 +359,6 @@ function automatic void configure_run();
       rx_absent[absent_lane] = 1'b1;
       judged[absent_lane / 4] = 1'b0;
       watchdog_ns = 30000.0;
-    end
-    "meet": begin
-      random_skew(0, 4);
-      random_skew(1, 4);
-      watchdog_ns = 200000.0;
     end
     default: begin
       report_error($sformatf("no run named %s", test_name));
@@ -386,10 +381,12 @@ task automatic perform_run();
     "train": run_train();
     "enable": run_enable();
     "resets": run_resets();
-    "apb": run_apb();
+    "apb": begin
+      run_apb();
+      run_meet();
+    end
     "overflow": run_overflow();
     "rxstart": run_rxstart();
-    "meet": run_meet();
     default: ;
   endcase
 endtask
@@ -971,6 +968,9 @@ endtask
 // pclk edge, so only a few of the delays end the sequence, and the others disable the link after it.
 task automatic enable_met_by_presetn(input int delay);
   @(posedge pclk);
+  // the raw write below starts an enable sequence, so neither link is quiet until presetn disables it again
+  quiet[0] = 1'b0;
+  quiet[1] = 1'b0;
   fork
     apb_transfer(1'b1, 12'h004, 32'h0000_0033, 4'hF, 400);
     begin
@@ -980,6 +980,10 @@ task automatic enable_met_by_presetn(input int delay);
       apb_ready_before_reset = apb_pready;
       presetn = 1'b0;
       apb_reset_effects();
+      for (int link = 0; link < 2; link++) begin
+        quiet[link] = 1'b1;
+        quiet_from[link] = core_cycle + 100;
+      end
       #(25.0);
       presetn = 1'b1;
     end
