@@ -22,20 +22,26 @@ link B.
    * - ``lttpr_lane``
      - 8
      - 22,000
-     - 21,811 (run 11, RTL freeze b1fe23c)
+     - 21,825 (run 13, commit c8a549a)
      - ``fakeregfile_64x64``, ``fakeregfile_128x64``
    * - ``lttpr``
      - 1
      - 12,000
-     - 16,787 (RTL freeze b1fe23c)
+     - 16,817 (commit c8a549a on)
      - none outside the partitions
    * - Total
      -
      - 188,000
-     - 191,275
+     - 191,417
      - 16
 
-The top count is taken with the partitions as black boxes (Yosys, ASAP7 LVT at SS). It is about 40% above the
+The counts are standard cells, without the SRAM macros and the partition instances. The top is synthesized with the
+partitions as black boxes (Yosys, ASAP7 LVT at SS), and Yosys's own total of 16,825 includes the eight partition
+instances. ``make lane-synth top-synth`` on commit a1aae39, whose RTL and synthesis settings are those of c8a549a,
+gave 21,825 and 16,817. On the RTL freeze b1fe23c the top had 16,779 standard cells (run 12, sign-off figure
+``synth_cells``), which ``make top-synth`` on that commit reports as 16,787 with the partition instances, and the
+partition had 21,811 (run 11). The rx gate change of c8a549a, the only RTL change since, added 38 cells at the top
+and 14 in each partition. The top is about 40% above the
 estimate, mostly in the boundary registers to and from the partitions and in the 42 saturating counters.
 
 Data flow
@@ -866,8 +872,8 @@ of 0.432 um, a whole number of sites and of M5 tracks.
        33.05 (strip) + 2.16
      - 179.28 um
 
-The strip holds the top's 16,787 cells in about 13,100 um², so it is mostly wiring for the lane buses and the clock
-trunks.
+The strip holds the top's 16,817 standard cells, 2,167 um² at synthesis (commit c8a549a on), in about 14,050 um²
+(33.05 x 424.98 um), so it is mostly wiring for the lane buses and the clock trunks.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -1069,8 +1075,8 @@ estimate passed and the extracted routes put at up to 150.5 ps of slew at SS.
 Figures from runs
 -----------------
 
-Both levels have been carried through placement. The figures below are measured. Those that rest on the SRAM models
-are estimates, because the macros' Liberty is typical only.
+The figures below are measured. Those that rest on the SRAM models are estimates, because the macros' Liberty is
+typical only.
 
 .. list-table::
    :header-rows: 1
@@ -1091,14 +1097,14 @@ are estimates, because the macros' Liberty is typical only.
      -
      - 14 to 30 cycles at 0 and +/-300 ppm
      - receive-side unit bench on commit 3c3d409 (the bench is not kept in the repository)
-   * - Partition cells at synthesis
+   * - Partition standard cells at synthesis
      - about 22,000
-     - 21,811 (P = 6)
-     - run 11, RTL freeze b1fe23c
-   * - Top cells at synthesis, partitions as black boxes
+     - 21,825 (P = 6)
+     - run 13, commit c8a549a
+   * - Top standard cells at synthesis, partitions as black boxes
      - about 12,000
-     - 16,787
-     - RTL freeze b1fe23c
+     - 16,817
+     - ``make top-synth`` on commit a1aae39, RTL of c8a549a (16,779 in run 12 on the RTL freeze)
    * - Partition outline and utilization
      - 53%
      - 137.808 x 46.980 um, 52.9%
