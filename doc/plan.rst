@@ -840,14 +840,11 @@ Partition outline and die
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A partition is wide and short, so that its pipeline runs west to east and the strip stays narrow. Its outline is fixed
-at RTL freeze at 53% utilization. The height must be a whole number of 0.27 um rows, and it is chosen so that the die
-comes out near 1:2.4 with a strip of about 30 um.
-
-At 53% the partition of run 3 needs about 6,580 um² (146.02 x 45.09 um at 167 rows, as placed in run 4). With h the
-partition height, the die height is 8h plus seven 6.75 um channels and two 2.16 um margins, or 8h + 51.6 um. The die
-width is the partition width plus the RX column, a 30 um strip and the margins, or 6,580 / h + 37.4 um. Setting the
-height to 2.4 times the width gives h = 46.9 um, or 174 rows. The width then follows from the synthesized area in steps
-of 0.432 um, a whole number of sites and of M5 tracks.
+at RTL freeze at 53% utilization. The height must be a whole number of 0.27 um rows. It was chosen from first
+estimates so that the die comes out near 1:2.4 with a strip of about 30 um: the partition of run 3 at 53% (about
+6,580 um²), seven 6.75 um channels and 2.16 um margins. With h the partition height, 8h + 51.6 = 2.4 (6,580 / h +
+37.4) gives h = 46.9 um, or 174 rows (run record Die aspect). The outline and die below follow from those 174 rows
+and the partition area at RTL freeze, as the floorplan scripts derive them.
 
 .. list-table::
    :header-rows: 1
@@ -856,21 +853,26 @@ of 0.432 um, a whole number of sites and of M5 tracks.
      - Derivation
      - Value
    * - Partition outline
-     - 174 rows of 0.27 um, width from the area at 53%
-     - 137.808 x 46.980 um
+     - 174 rows of 0.27 um, and the width from the area at 53% in steps of 0.432 um (a whole number of sites and of
+       M5 tracks), fixed at RTL freeze
+     - 137.808 x 46.980 um (6,474 um²)
    * - Partition utilization
      - at the floorplan (run 11, RTL freeze b1fe23c)
      - 52.9%
    * - Channel
-     - partition pitch of 54.0 um (25 steps of the 2.16 um grid) less 46.98 um
+     - the first whole number of rows of at least 6.0 um that puts the partition pitch on the 2.16 um grid (8 rows):
+       26 rows, for a pitch of 200 rows or 54.0 um
      - 7.02 um
    * - Die height
      - 2 x 2.16 + 8 x 46.98 + 7 x 7.02
      - 429.30 um
    * - Die width
-     - height / 2.4 in steps of 0.432 um, of which 2.16 + 3.024 (RX column) + 137.808 + 1.08 (partition halo) +
-       33.05 (strip) + 2.16
-     - 179.28 um
+     - 429.30 / 2.4 = 178.875 um, rounded up to a step of 0.432 um
+     - 179.28 um (1:2.39)
+   * - Strip
+     - the rest of the width, 179.28 - 2.16 (margin) - 3.024 (RX column) - 137.808 - 1.08 (partition halo) - 2.16
+       (margin), at least the 30 um that the floorplan script requires
+     - 33.05 um
 
 The strip holds the top's 16,817 standard cells, 2,167 um² at synthesis (commit c8a549a on), in about 14,050 um²
 (33.05 x 424.98 um), so it is mostly wiring for the lane buses and the clock trunks.
@@ -966,8 +968,10 @@ flops, and never end on a synchronizer's first stage. Every clock gate takes ``s
      - ``pclk``
 
 Each partition's chains come out on its own scan ports on the east edge and from there to the top's ports on the north
-edge. A partition holds 2,589 flops. Its three ``core_clk`` chains hold about 300, 850 and 850 flops and its ``rx_clk``
-chain 568 (run 5, commit 6e15daf tree).
+edge. A partition holds 2,697 scan flops and eight reset synchronizer flops (``make lane-synth`` on commit a1aae39,
+RTL of c8a549a). The CI placement of commit 30bd650, before the rx gate change, put 561, 842 and 726 flops on the
+three ``core_clk`` chains and 568 on the ``rx_clk`` chain (``make lane-check``). The chains of the current RTL have
+not been counted.
 
 Power
 -----
