@@ -241,7 +241,7 @@ decoder chain from that read to the partition output ``tx_data``, and the top's 
      - 4
    * - Pointer synchronization and decode, read at minimum fill, compensation band
      - ``lane_skew_buffer``, ``lane_skew_read``
-     - 10 to 26
+     - 10 to 26 (not reproducible from the repository)
    * - Decoder chain at P = 6, from ``block_tick`` to ``tx_data``
      - ``lane_fec_syndrome``, ``lane_fec_solve``, ``lane_fec_correct``, ``lane_fec_parity``, ``lane_tx_pack``
      - 170
@@ -250,15 +250,18 @@ decoder chain from that read to the partition output ``tx_data``, and the top's 
      - 3
    * - Total
      -
-     - 187 to 203
+     - 187 to 203 (not reproducible from the repository)
 
 The receive side was measured at 14 to 30 cycles from the rx word to ``block_tick`` at 0 and +/-300 ppm, in a
-receive-side unit bench on commit 3c3d409 that is not kept in the repository. The compensation band accounts for about 14 cycles of the spread, twice the 7 cycles first estimated. The
-decoder chain is fixed by the RTL. A frame's first block is held until the frame has arrived and its locator is solved,
-because correction needs it, and frame arrival alone is 159 cycles. At P = 4 the chain is 171 or 172 cycles.
+receive-side unit bench on commit 3c3d409. That bench is not kept in the repository, so the second row and the total
+cannot be reproduced from the repository. The compensation band accounts for about 14 cycles of the spread, twice the
+7 cycles first estimated. The decoder chain is fixed by the RTL. A frame's first block is held until the frame has
+arrived and its locator is solved, because correction needs it, and frame arrival alone is 159 cycles. At P = 4 the
+chain is 171 or 172 cycles.
 
-The testbench's workload run measured 199 cycles end to end (``bench_latency_cycles``, commit 6e15daf), with 1,000
-transmitted words per 1,000 cycles (``bench_tx_words_per_kcycle``, at least 1,000 required). The worst case of the
+The top testbench's workload run measured 199 cycles end to end (``bench_latency_cycles``, commit 6e15daf, and again
+in the sign-off runs 11 and 12 on the RTL freeze b1fe23c), with 1,000 transmitted words per 1,000 cycles
+(``bench_tx_words_per_kcycle``, at least 1,000 required). This is the figure that the repository reproduces. The worst case of the
 table leaves 17 cycles of margin.
 
 Clocks and modes
@@ -364,8 +367,14 @@ Timing exceptions
 Every exception bounds one of the crossings above or an asynchronous reset, or sets the scan controls of a mode. A
 crossing between two clocks is bounded to one period with ``set_max_delay -ignore_clock_latency 1000`` and has its hold
 check removed with ``set_false_path -hold``. Each reset gets the same pair from its pin. The constraints hold no
-multicycle path, clock group or disabled arc. The only exception that covers a path inside one clock is the flat
-analysis's pair through the partitions' ``core_rst_n``.
+multicycle path, clock group or disabled arc. Two kinds of exception cover paths inside one clock. The first is the
+flat analysis's pair through the partitions' ``core_rst_n``. The second is the flow SDCs' ``set_max_delay 10000``
+from ``scan_en`` and ``scan_mode`` at both levels, which bounds setup only, on inputs timed on ``core_clk`` into
+``core_clk`` registers, and which no sign-off mode reads.
+
+With the 650 ps input delay of the flow SDCs, that bound leaves about 9.35 ns inside the block. Shift sign-off leaves
+5.97 ns (4 ns of input delay and 30 ps of uncertainty in a 10 ns period), so the flow can accept a ``scan_en`` path
+that shift sign-off fails. This is open (Design review, row 17), and the flow SDCs keep the 10 ns bound for now.
 
 The table gives the endpoints that each exception covers when it is counted alone, with the case analysis of its mode
 set and no other exception applied. The two commands of a pair select the same paths, so one count serves both. A case
@@ -893,9 +902,13 @@ Clock plan
 
 ``core_clk`` enters at mid-height on the east edge. The root buffer and the clock-gate bank are placed beside the pin.
 The bank holds ten gates, one per partition and one per link's top logic, and their enable flops are on the ungated
-root. Each gate drives its own trunk, on M7 north and south along the strip and on M6 west into the partition's
-``core_clk`` pin. Gating whole partitions this close to the root is what the idle limit needs, and keeping the enable
-flops beside the gates keeps the enable paths short.
+root. Gating whole partitions this close to the root is what the idle limit needs, and keeping the enable flops beside
+the gates keeps the enable paths short.
+
+Each partition gate drives its own trunk, on M7 north and south along the strip and on M6 west into the partition's
+``core_clk`` pin. The two link gates drive no trunk. They hang with the top's ungated registers on a branch of the
+root, which is delayed so that the top's registers clock with the partitions' registers. The tree builder makes the
+tree below that branch and below each link gate, and leaves the partition trunks alone.
 
 The eight partition trunks are balanced to the longest, because one timing model serves all eight copies. The longest
 goes to partition 0 or 7, about 189 um north or south and 34 um west, or about 223 um in all. Unbalanced, the trunks
@@ -903,14 +916,16 @@ would differ by about 160 um, which is roughly 45 to 65 ps at SS (estimate). Eac
 gate, since the gate alone is too weak for the first 70 um segment, and carries the same number of BUFx12f along its
 path. The shorter trunks are then delayed by BUFx2 stages between the gate and that first buffer, each worth about
 16 ps at SS. Every trunk gets the whole number of stages nearest to its gap to one fixed target, the latest trunk or the
-arrival that the top's own tree already implies, so the trunks end within about one stage of each other. Inside a
+arrival that the top's own tree already implies, so the trunks end within about one stage of each other. In run 12
+the eight trunks arrived within 17.6 ps of each other at SS (261.2 to 278.9 ps). Inside a
 partition the trunk runs on M6 west across it, with branches on M5, and the leaves use M2 to M4.
 
 The top's registers are spread along the whole strip, so its tree has sparse leaves. The tree builder fills each leaf
-cluster to 16 sinks and then hands the sinks left over to leaves with room, wherever those are. One such leaf in the
-counters spanned 95 um on the signal layers and reached 141 ps of clock slew at TT. After the tree is built, every leaf
-sink that lies more than the 25 um cluster diameter from its leaf buffer is moved to the nearest leaf buffer below the
-same gate.
+cluster to 16 sinks and then hands the sinks left over to leaves with room, wherever those are. In run 12 one leaf of
+the counters ran on the signal layers from y = 287 to 409 um and reached 72.1 ps of clock slew at TT. In run 14 two
+counter sinks lay 95 um from their leaf buffer, at 141.4 ps at TT. After the tree is built, every leaf sink that lies
+more than the 25 um cluster diameter from its leaf buffer is now moved to the nearest leaf buffer below the same tree
+net. Both runs predate this move, and no recorded run has used it yet.
 
 Each ``rx_clk_N`` runs from its west-edge pin, through its port buffer in the RX column, straight into partition N. A
 gate beside the partition pin stops it while the lane is disabled.
@@ -1052,14 +1067,17 @@ and the flow's layer settings, which are listed under Clock plan.
    * - Timing corners
      - SS (0.63 V, 100 C) for setup and hold, FF (0.77 V) for hold
 
-The base library is LVT, with flops and clock buffers in LVT. SLVT is allowed on critical paths up to 28% of the cells,
-and RVT on hold buffers.
+The base library is LVT, with flops and clock buffers in LVT. SLVT would be allowed on critical paths up to 28% of the
+cells, and RVT on hold buffers, but the flow reads the LVT libraries only, in synthesis and in every OpenROAD stage.
+No stage can place an SLVT or RVT cell, which is why the measured SLVT share is 0% at both levels (runs 11 and 12).
 
 Flow
 ----
 
-Each level is built by one script per stage, and every stage starts from the database that the previous one wrote. An
-ECO stage runs between detailed routing and finishing. It extracts the routed layout and reads the parasitics into both
+Each level is built by one script per stage, and every stage starts from the database that the previous one wrote.
+Post-route repair (``flow/eco.tcl``) runs between detailed routing and finishing. It is not an ECO in the sense of
+the requirements, because it changes no frozen database, applies no patch from ``eco/`` and has no sign-off
+configuration of its own. It is an ordinary stage of every build. It extracts the routed layout and reads the parasitics into both
 timing corners under the flow constraints, as the earlier stages read them. The fillers are then removed, and slew,
 capacitance, setup and hold are repaired where the extracted routes violate their limits, with no margin. Cells that kept
 their master are locked while the placer legalizes the new and resized cells. The nets of every added, resized or
@@ -1074,7 +1092,8 @@ partition that the router had left clean.
 
 At the top, repair also buffers every wire longer than 50 um (``repair_design -max_wire_length``). Without that, the
 tx nets from link B's output registers to the east-edge port buffers ran 76 um from a BUFx2, which the global-route
-estimate passed and the extracted routes put at up to 150.5 ps of slew at SS.
+estimate passed. The extracted routes put the port buffers' inputs at up to 147.6 ps of slew at SS on 24 pins in
+run 12, and at up to 150.5 ps on 66 pins in run 14. Neither run had the limit.
 
 Figures from runs
 -----------------
@@ -1100,7 +1119,7 @@ typical only.
    * - Receive side, rx word to ``block_tick``
      -
      - 14 to 30 cycles at 0 and +/-300 ppm
-     - receive-side unit bench on commit 3c3d409 (the bench is not kept in the repository)
+     - receive-side unit bench on commit 3c3d409, not kept in the repository, so not reproducible from it
    * - Partition standard cells at synthesis
      - about 22,000
      - 21,825 (P = 6)
