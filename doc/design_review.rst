@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through it. Each
 row gives the failing case that was shown, its severity, the fix now in the plan, and the testbench run (``+test=NAME``
-of ``tb/lttpr_tb.sv``) or flow run that covers it. The state column says whether that run has been seen to pass, and on which commit or run of ``runs/runs.rst``.
+of ``tb/lttpr_tb.sv``) or flow run that covers it. The state column says whether that run has been seen to pass, and
+on which commit or on which run of the table in Runs.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +53,9 @@ of ``tb/lttpr_tb.sv``) or flow run that covers it. The state column says whether
      - A disabled link is held in reset. Gates stay open for the 16-cycle reset, then close. Every gate is open while
        its domain's reset is asserted.
      - ``enable`` (disable and enable in mid-traffic), ``resets``, the four-state simulation after reset
-     - bench runs pass (a6e6598); four-state simulation not written
+       (``make reset-sim``)
+     - bench runs pass (a6e6598), ``make reset-sim`` passes with 0 of 119 outputs unknown (f17fc87) and with its rx
+       cases (d96f9ea)
    * - 6
      - A counter read in flight when ``core_rst_n`` asserts hangs for the reset and then returns the previous
        snapshot for every later read.
@@ -97,13 +100,13 @@ of ``tb/lttpr_tb.sv``) or flow run that covers it. The state column says whether
      - minor
      - Late 1.155 and early 0.90 on the SRAMs, written by the long-life script.
      - ``signoff`` timing (``sdc``) and the floorplan and settings check
-     - early sdc check passes on both levels (a6e6598); whole run not done
+     - early sdc check passes on both levels (a6e6598), and timing passes in the whole sign-off of runs 11 and 12
    * - 13
      - With odd P a loop needs one of two constants, and P = 5 does not divide 396.
      - minor
-     - P = 4 planned. Odd P needs a two-constant select in each loop.
-     - synthesis at the chosen P and the single-cycle loop paths in placed timing
-     - partition placed with +29.1 ps at SS (run 7)
+     - P = 6 chosen (Plan, Decoder). Odd P needs a two-constant select in each loop.
+     - synthesis at P = 6 and the single-cycle loop paths in routed timing
+     - met: partition sign-off setup +36.4 ps at SS (run 11)
    * - 14
      - "Flush or 14 um" cannot hold north to south for the frame RAM in a 45 um partition, and 45 um is not a whole
        number of rows.
@@ -118,23 +121,26 @@ of ``tb/lttpr_tb.sv``) or flow run that covers it. The state column says whether
      - placed timing of the SRAM paths
      - met in placed timing of the partition (run 7)
    * - 16
-     - One timing model serves eight partitions whose trunks differ by 40 to 60 ps, and the model adds the port's
-       driving cell.
+     - One timing model serves eight partitions whose trunks, unbalanced, would differ by about 160 um, or roughly 45
+       to 65 ps at SS (estimate). The model also adds the port's driving cell. The plan as reviewed gave 150 um and
+       40 to 60 ps.
      - minor
      - Trunks balanced to the longest. Timing models written one corner per session from an SDC without
        ``set_driving_cell``.
      - flat timing of the hierarchy at SS and FF
-     - met: eight trunks within 17.6 ps (run 12); flat hold +1.0 ps in func, +6.1 ps in shift with ``scan_en``
-       held at 1 (row 17)
+     - met: eight trunks within 17.6 ps (run 12). Flat hold +1.0 ps in func and +6.1 ps in shift with ``scan_en``
+       held at 1 (row 17).
    * - 17
      - Case analysis on ``scan_en`` in the flow hides shift hold paths through clock gates from repair.
      - minor
      - The flow repairs with one SDC that leaves ``scan_en`` and ``scan_mode`` free.
      - ``signoff`` timing in mode ``shift`` and the scan shift simulation, ``make exceptions``
-     - open: the shift timing of runs 11 and 12 held ``scan_en`` at 1, which in sta and OpenROAD stops the clock
-       at every clock gate (the partition's early run times 2,702 fewer endpoints with it), and the flow SDC's
-       crossing exceptions hid the scan controls' hold into ``rx_clk`` and ``pclk``; both SDCs are narrowed
-       (d9e6baa) and shift needs a new route and sign-off; 4 of 4 partition chains shift on run 11
+     - Open. The shift timing of runs 11 and 12 held ``scan_en`` at 1, which in sta and OpenROAD stops the clock at
+       every clock gate. The partition's early run times 2,702 fewer endpoints with ``scan_en`` held. The flow SDC's
+       crossing exceptions also hid the scan controls' hold checks into ``rx_clk`` and ``pclk``. Both SDCs were narrowed
+       in d9e6baa, and shift needs a new route and sign-off. The flow SDCs' 10 ns setup bound from ``scan_en`` and
+       ``scan_mode`` leaves about 9.35 ns inside the block against the 5.97 ns of shift sign-off, and is open as well.
+       All 4 partition chains shift on run 11.
    * - 18
      - The top's RX ports connect straight to partition pins with no room for a port buffer.
      - minor
@@ -231,14 +237,18 @@ the new sequence. Rows 27 to 30 are what that review found.
    * - 26
      - A disabled link holds its lanes in reset, and each rx gate was held open while its reset was asserted, so
        the rx registers and rx clock tree of every disabled lane switched at 1 GHz. Idle power was 17.77% of the
-       workload's.
+       workload's (runs 11 and 12).
      - serious
      - The link control drops the rx gate enable eight cycles into the disable sequence, while the partition clock
        still runs. The lane takes the enable in reset, and its rx gate closes a few rx cycles later. The enable
        rises again at the start of the enable sequence, 16 cycles before the reset is released.
      - ``make reset-sim`` (no gated rx edge later than 9 core plus 4 rx cycles after a disable starts),
        ``make idle-power``
-     - passes (d96f9ea), idle figure in ``runs/runs.rst``
+     - ``make reset-sim`` passes (d96f9ea). The rx gate check (``make rx-gate-quiet``) counted 3,696 edges in the
+       ``enable`` run on b204cf8 and none in ``idle``. Those edges belong to real enable sequences in the
+       testbench's ``presetn`` trials, which enabled the links without recording it, so the check took them for a
+       disabled link. The testbench is corrected to record those enables. The idle figure will be in the run record
+       of runs 13 and 14.
    * - 27
      - With a lane's rx clock stopped from power-up until after the first enable has released the lane, the gate's
        own flops can start closed, the rx reset is released on the second rx edge, and no rx register ever sees its

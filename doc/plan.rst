@@ -259,10 +259,10 @@ cannot be reproduced from the repository. The compensation band accounts for abo
 arrived and its locator is solved, because correction needs it, and frame arrival alone is 159 cycles. At P = 4 the
 chain is 171 or 172 cycles.
 
-The top testbench's workload run measured 199 cycles end to end (``bench_latency_cycles``, commit 6e15daf, and again
-in the sign-off runs 11 and 12 on the RTL freeze b1fe23c), with 1,000 transmitted words per 1,000 cycles
-(``bench_tx_words_per_kcycle``, at least 1,000 required). This is the figure that the repository reproduces. The worst case of the
-table leaves 17 cycles of margin.
+The top testbench's workload run measured 199 cycles end to end (``bench_latency_cycles``, commit 6e15daf, and again in
+the sign-off runs 11 and 12 on the RTL freeze b1fe23c), with 1,000 transmitted words per 1,000 cycles
+(``bench_tx_words_per_kcycle``, at least 1,000 required). This is the figure that the repository reproduces. The worst
+case of the table leaves 17 cycles of margin.
 
 Clocks and modes
 ----------------
@@ -1075,20 +1075,20 @@ Flow
 ----
 
 Each level is built by one script per stage, and every stage starts from the database that the previous one wrote.
-Post-route repair (``flow/eco.tcl``) runs between detailed routing and finishing. It is not an ECO in the sense of
-the requirements, because it changes no frozen database, applies no patch from ``eco/`` and has no sign-off
-configuration of its own. It is an ordinary stage of every build. It extracts the routed layout and reads the parasitics into both
-timing corners under the flow constraints, as the earlier stages read them. The fillers are then removed, and slew,
-capacitance, setup and hold are repaired where the extracted routes violate their limits, with no margin. Cells that kept
-their master are locked while the placer legalizes the new and resized cells. The nets of every added, resized or
+Post-route repair (``flow/eco.tcl``) runs between detailed routing and finishing. It is not an ECO in the sense of the
+requirements, because it changes no frozen database, applies no patch from ``eco/`` and has no sign-off configuration of
+its own. It is an ordinary stage of every build. It extracts the routed layout and reads the parasitics into both timing
+corners under the flow constraints, as the earlier stages read them. The fillers are then removed, and slew,
+capacitance, setup and hold are repaired where the extracted routes violate their limits, with no margin. Cells that
+kept their master are locked while the placer legalizes the new and resized cells. The nets of every added, resized or
 removed cell are routed again globally. Every signal net is then routed again in detail from its guide, because in a new
 session the detailed router assigns tracks to a net even where its old wires remain, and the two copies short. Antennas
 are checked, fillers placed and supplies connected before a second extraction. The stage reports slew, capacitance,
 setup WNS and TNS at SS and hold WNS at FF before and after the repair, side by side. When nothing needs repair, the
 routing is left as it was. The database is written before the second extraction, and an unchanged block's input is
-passed on as it is, because ``extract_parasitics`` drops the router's patches. A first version wrote the database
-after extracting, and sign-off's routing check then found 8,368 minimum-area and 1,600 corner-spacing markers on a
-partition that the router had left clean.
+passed on as it is, because ``extract_parasitics`` drops the router's patches. A first version wrote the database after
+extracting, and sign-off's routing check then found 8,368 minimum-area and 1,600 corner-spacing markers on a partition
+that the router had left clean.
 
 At the top, repair also buffers every wire longer than 50 um (``repair_design -max_wire_length``). Without that, the
 tx nets from link B's output registers to the east-edge port buffers ran 76 um from a BUFx2, which the global-route
