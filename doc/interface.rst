@@ -6,10 +6,6 @@ cycle, finds block and frame lock, is deskewed against the other three lanes of 
 Reed-Solomon codeword corrected, and is sent out again at one word per cycle. Lanes 0 to 3 form link A and lanes 4 to 7
 link B. An APB4 slave gives access to configuration, status, interrupts and counters.
 
-This document gives what can be seen at the ports of the top level (``lttpr``) and of the lane partition
-(``lttpr_lane``): the line format, the ports, the registers, the reset behaviour, and the outcome wherever two requests
-meet on one address or resource.
-
 Line format
 -----------
 

@@ -25,9 +25,10 @@ The whole sign-off run passed 22 checks. It failed:
   driven by BUFx12f.
 * ``electrical``: 3 pins at up to 127.8 ps of data slew against 120 ps. Repair now keeps a 15% slew margin.
 * ``crossings``: no entries yet. The drafts became the three entries of ``signoff/lttpr_lane.toml``.
-* ``gatesim``: run ``errors`` failed from seed 3, on the RTL as well, which ``bench-underflow-deskew.rst`` traces to
-  the recovery after a buffer underflow.
-* ``mutants``: the copy of the RTL failed every traffic run, which ``mutant-copy.rst`` traces to a simulator fault.
+* ``gatesim``: run ``errors`` failed from seed 3, on the RTL as well. The cause is the recovery after a buffer
+  underflow (run record Lanes out of step after an underflow).
+* ``mutants``: the copy of the RTL failed every traffic run. The cause is a simulator fault (run record Mutant check's
+  copy of the RTL).
 * ``record``: no ``runs/signoff.csv`` yet.
 
 .. list-table::

@@ -16,7 +16,7 @@ overflow, detailed routing reached 0 markers, and the whole ``signoff run`` gave
 
 The two failures of run 9 are gone. The worst clock slew at TT fell from 71.8 ps to 20.6 ps with the smaller leaf
 clusters, and no data pin is over 120 ps. Gate simulation passes every run on both netlists from all four starts,
-which it did not in run 9 (``bench-underflow-deskew.rst``).
+which it did not in run 9 (run record Lanes out of step after an underflow).
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +52,8 @@ which it did not in run 9 (``bench-underflow-deskew.rst``).
      - not measured
      - 0%
 
-The mutant bar stays open at 22 of 30 (``mutant-copy.rst``). The run wrote the first rows of ``runs/signoff.csv``.
+The mutant bar stays open at 22 of 30 (run record Mutant check's copy of the RTL). The run wrote the first rows of
+``runs/signoff.csv``.
 
 Top
 ---

@@ -13,10 +13,11 @@ the read decision in ``lane_skew_read`` and back into the read-pointer increment
     ... read decision, read pointer increment ...       1000.1
     slack (VIOLATED)                                     -52.72
 
-The decoded write pointer is now registered before the fill is formed, so the Gray decode has a cycle of its own.
-Each block becomes visible to the read side one cycle later. The minimum fill of one block still holds, because a
-block is visible at least two cycles before it is read. The partition bench of the receive side passed at 0 and
-+/-300 ppm, with frame-start errors, skips while held and sending, and misses, with the change.
+The decoded write pointer is now registered before the fill is formed, so the Gray decode has a cycle of its own. Each
+block becomes visible to the read side one cycle later. The minimum fill of one block still holds, because a block is
+visible at least two cycles before it is read. The partition bench of the receive side passed at 0 and +/-300 ppm, with
+frame-start errors, skips while held and sending, and misses, with the change. That bench is not kept in the repository,
+so this check cannot be repeated from it.
 
 .. list-table::
    :header-rows: 1
