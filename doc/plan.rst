@@ -37,12 +37,12 @@ link B.
 
 The counts are standard cells, without the SRAM macros and the partition instances. The top is synthesized with the
 partitions as black boxes (Yosys, ASAP7 LVT at SS), and Yosys's own total of 16,825 includes the eight partition
-instances. ``make lane-synth top-synth`` on commit a1aae39, whose RTL and synthesis settings are those of c8a549a,
-gave 21,825 and 16,817. On the RTL freeze b1fe23c the top had 16,779 standard cells (run 12, sign-off figure
+instances. ``make lane-synth top-synth`` on commit a1aae39, whose RTL and synthesis settings are those of c8a549a, gave
+21,825 and 16,817. On the RTL freeze b1fe23c the top had 16,779 standard cells (run 12, sign-off figure
 ``synth_cells``), which ``make top-synth`` on that commit reports as 16,787 with the partition instances, and the
-partition had 21,811 (run 11). The rx gate change of c8a549a, the only RTL change since, added 38 cells at the top
-and 14 in each partition. The top is about 40% above the
-estimate, mostly in the boundary registers to and from the partitions and in the 42 saturating counters.
+partition had 21,811 (run 11). The rx gate change of c8a549a, the only RTL change since, added 38 cells at the top and
+14 in each partition. The top is about 40% above the estimate, mostly in the boundary registers to and from the
+partitions and in the 42 saturating counters.
 
 Data flow
 ~~~~~~~~~
@@ -914,11 +914,11 @@ The eight partition trunks are balanced to the longest, because one timing model
 goes to partition 0 or 7, about 189 um north or south and 34 um west, or about 223 um in all. Unbalanced, the trunks
 would differ by about 160 um, which is roughly 45 to 65 ps at SS (estimate). Each trunk starts with a BUFx12f beside its
 gate, since the gate alone is too weak for the first 70 um segment, and carries the same number of BUFx12f along its
-path. The shorter trunks are then delayed by BUFx2 stages between the gate and that first buffer, each worth about
-16 ps at SS. Every trunk gets the whole number of stages nearest to its gap to one fixed target, the latest trunk or the
-arrival that the top's own tree already implies, so the trunks end within about one stage of each other. In run 12
-the eight trunks arrived within 17.6 ps of each other at SS (261.2 to 278.9 ps). Inside a
-partition the trunk runs on M6 west across it, with branches on M5, and the leaves use M2 to M4.
+path. The shorter trunks are then delayed by BUFx2 stages between the gate and that first buffer, each worth about 16 ps
+at SS. Every trunk gets the whole number of stages nearest to its gap to one fixed target, the latest trunk or the
+arrival that the top's own tree already implies, so the trunks end within about one stage of each other. In run 12,
+which predates these balance stages, the eight trunks arrived within 17.6 ps of each other at SS (261.2 to 278.9 ps).
+Inside a partition the trunk runs on M6 west across it, with branches on M5, and the leaves use M2 to M4.
 
 The top's registers are spread along the whole strip, so its tree has sparse leaves. The tree builder fills each leaf
 cluster to 16 sinks and then hands the sinks left over to leaves with room, wherever those are. In run 12 one leaf of
