@@ -22,21 +22,27 @@ link B.
    * - ``lttpr_lane``
      - 8
      - 22,000
-     - 21,811 (run 11, RTL freeze b1fe23c)
+     - 21,825 (run 13, commit c8a549a)
      - ``fakeregfile_64x64``, ``fakeregfile_128x64``
    * - ``lttpr``
      - 1
      - 12,000
-     - 16,787 (RTL freeze b1fe23c)
+     - 16,817 (commit c8a549a on)
      - none outside the partitions
    * - Total
      -
      - 188,000
-     - 191,275
+     - 191,417
      - 16
 
-The top count is taken with the partitions as black boxes (Yosys, ASAP7 LVT at SS). It is about 40% above the
-estimate, mostly in the boundary registers to and from the partitions and in the 42 saturating counters.
+The counts are standard cells, without the SRAM macros and the partition instances. The top is synthesized with the
+partitions as black boxes (Yosys, ASAP7 LVT at SS), and Yosys's own total of 16,825 includes the eight partition
+instances. ``make lane-synth top-synth`` on commit a1aae39, whose RTL and synthesis settings are those of c8a549a, gave
+21,825 and 16,817. On the RTL freeze b1fe23c the top had 16,779 standard cells (run 12, sign-off figure
+``synth_cells``), which ``make top-synth`` on that commit reports as 16,787 with the partition instances, and the
+partition had 21,811 (run 11). The rx gate change of c8a549a, the only RTL change since, added 38 cells at the top and
+14 in each partition. The top is about 40% above the estimate, mostly in the boundary registers to and from the
+partitions and in the 42 saturating counters.
 
 Data flow
 ~~~~~~~~~
@@ -235,7 +241,7 @@ decoder chain from that read to the partition output ``tx_data``, and the top's 
      - 4
    * - Pointer synchronization and decode, read at minimum fill, compensation band
      - ``lane_skew_buffer``, ``lane_skew_read``
-     - 10 to 26
+     - 10 to 26 (not reproducible from the repository)
    * - Decoder chain at P = 6, from ``block_tick`` to ``tx_data``
      - ``lane_fec_syndrome``, ``lane_fec_solve``, ``lane_fec_correct``, ``lane_fec_parity``, ``lane_tx_pack``
      - 170
@@ -244,16 +250,19 @@ decoder chain from that read to the partition output ``tx_data``, and the top's 
      - 3
    * - Total
      -
-     - 187 to 203
+     - 187 to 203 (not reproducible from the repository)
 
 The receive side was measured at 14 to 30 cycles from the rx word to ``block_tick`` at 0 and +/-300 ppm, in a
-receive-side unit bench on commit 3c3d409 that is not kept in the repository. The compensation band accounts for about 14 cycles of the spread, twice the 7 cycles first estimated. The
-decoder chain is fixed by the RTL. A frame's first block is held until the frame has arrived and its locator is solved,
-because correction needs it, and frame arrival alone is 159 cycles. At P = 4 the chain is 171 or 172 cycles.
+receive-side unit bench on commit 3c3d409. That bench is not kept in the repository, so the second row and the total
+cannot be reproduced from the repository. The compensation band accounts for about 14 cycles of the spread, twice the
+7 cycles first estimated. The decoder chain is fixed by the RTL. A frame's first block is held until the frame has
+arrived and its locator is solved, because correction needs it, and frame arrival alone is 159 cycles. At P = 4 the
+chain is 171 or 172 cycles.
 
-The testbench's workload run measured 199 cycles end to end (``bench_latency_cycles``, commit 6e15daf), with 1,000
-transmitted words per 1,000 cycles (``bench_tx_words_per_kcycle``, at least 1,000 required). The worst case of the
-table leaves 17 cycles of margin.
+The top testbench's workload run measured 199 cycles end to end (``bench_latency_cycles``, commit 6e15daf, and again in
+the sign-off runs 11 and 12 on the RTL freeze b1fe23c), with 1,000 transmitted words per 1,000 cycles
+(``bench_tx_words_per_kcycle``, at least 1,000 required). This is the figure that the repository reproduces. The worst
+case of the table leaves 17 cycles of margin.
 
 Clocks and modes
 ----------------
@@ -358,8 +367,14 @@ Timing exceptions
 Every exception bounds one of the crossings above or an asynchronous reset, or sets the scan controls of a mode. A
 crossing between two clocks is bounded to one period with ``set_max_delay -ignore_clock_latency 1000`` and has its hold
 check removed with ``set_false_path -hold``. Each reset gets the same pair from its pin. The constraints hold no
-multicycle path, clock group or disabled arc. The only exception that covers a path inside one clock is the flat
-analysis's pair through the partitions' ``core_rst_n``.
+multicycle path, clock group or disabled arc. Two kinds of exception cover paths inside one clock. The first is the
+flat analysis's pair through the partitions' ``core_rst_n``. The second is the flow SDCs' ``set_max_delay 10000``
+from ``scan_en`` and ``scan_mode`` at both levels, which bounds setup only, on inputs timed on ``core_clk`` into
+``core_clk`` registers, and which no sign-off mode reads.
+
+With the 650 ps input delay of the flow SDCs, that bound leaves about 9.35 ns inside the block. Shift sign-off leaves
+5.97 ns (4 ns of input delay and 30 ps of uncertainty in a 10 ns period), so the flow can accept a ``scan_en`` path
+that shift sign-off fails. This is open (Design review, row 17), and the flow SDCs keep the 10 ns bound for now.
 
 The table gives the endpoints that each exception covers when it is counted alone, with the case analysis of its mode
 set and no other exception applied. The two commands of a pair select the same paths, so one count serves both. A case
@@ -834,14 +849,11 @@ Partition outline and die
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A partition is wide and short, so that its pipeline runs west to east and the strip stays narrow. Its outline is fixed
-at RTL freeze at 53% utilization. The height must be a whole number of 0.27 um rows, and it is chosen so that the die
-comes out near 1:2.4 with a strip of about 30 um.
-
-At 53% the partition of run 3 needs about 6,580 um² (146.02 x 45.09 um at 167 rows, as placed in run 4). With h the
-partition height, the die height is 8h plus seven 6.75 um channels and two 2.16 um margins, or 8h + 51.6 um. The die
-width is the partition width plus the RX column, a 30 um strip and the margins, or 6,580 / h + 37.4 um. Setting the
-height to 2.4 times the width gives h = 46.9 um, or 174 rows. The width then follows from the synthesized area in steps
-of 0.432 um, a whole number of sites and of M5 tracks.
+at RTL freeze at 53% utilization. The height must be a whole number of 0.27 um rows. It was chosen from first
+estimates so that the die comes out near 1:2.4 with a strip of about 30 um: the partition of run 3 at 53% (about
+6,580 um²), seven 6.75 um channels and 2.16 um margins. With h the partition height, 8h + 51.6 = 2.4 (6,580 / h +
+37.4) gives h = 46.9 um, or 174 rows (run record Die aspect). The outline and die below follow from those 174 rows
+and the partition area at RTL freeze, as the floorplan scripts derive them.
 
 .. list-table::
    :header-rows: 1
@@ -850,24 +862,29 @@ of 0.432 um, a whole number of sites and of M5 tracks.
      - Derivation
      - Value
    * - Partition outline
-     - 174 rows of 0.27 um, width from the area at 53%
-     - 137.808 x 46.980 um
+     - 174 rows of 0.27 um, and the width from the area at 53% in steps of 0.432 um (a whole number of sites and of
+       M5 tracks), fixed at RTL freeze
+     - 137.808 x 46.980 um (6,474 um²)
    * - Partition utilization
      - at the floorplan (run 11, RTL freeze b1fe23c)
      - 52.9%
    * - Channel
-     - partition pitch of 54.0 um (25 steps of the 2.16 um grid) less 46.98 um
+     - the first whole number of rows of at least 6.0 um that puts the partition pitch on the 2.16 um grid (8 rows):
+       26 rows, for a pitch of 200 rows or 54.0 um
      - 7.02 um
    * - Die height
      - 2 x 2.16 + 8 x 46.98 + 7 x 7.02
      - 429.30 um
    * - Die width
-     - height / 2.4 in steps of 0.432 um, of which 2.16 + 3.024 (RX column) + 137.808 + 1.08 (partition halo) +
-       33.05 (strip) + 2.16
-     - 179.28 um
+     - 429.30 / 2.4 = 178.875 um, rounded up to a step of 0.432 um
+     - 179.28 um (1:2.39)
+   * - Strip
+     - the rest of the width, 179.28 - 2.16 (margin) - 3.024 (RX column) - 137.808 - 1.08 (partition halo) - 2.16
+       (margin), at least the 30 um that the floorplan script requires
+     - 33.05 um
 
-The strip holds the top's 16,787 cells in about 13,100 um², so it is mostly wiring for the lane buses and the clock
-trunks.
+The strip holds the top's 16,817 standard cells, 2,167 um² at synthesis (commit c8a549a on), in about 14,050 um²
+(33.05 x 424.98 um), so it is mostly wiring for the lane buses and the clock trunks.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -885,24 +902,30 @@ Clock plan
 
 ``core_clk`` enters at mid-height on the east edge. The root buffer and the clock-gate bank are placed beside the pin.
 The bank holds ten gates, one per partition and one per link's top logic, and their enable flops are on the ungated
-root. Each gate drives its own trunk, on M7 north and south along the strip and on M6 west into the partition's
-``core_clk`` pin. Gating whole partitions this close to the root is what the idle limit needs, and keeping the enable
-flops beside the gates keeps the enable paths short.
+root. Gating whole partitions this close to the root is what the idle limit needs, and keeping the enable flops beside
+the gates keeps the enable paths short.
+
+Each partition gate drives its own trunk, on M7 north and south along the strip and on M6 west into the partition's
+``core_clk`` pin. The two link gates drive no trunk. They hang with the top's ungated registers on a branch of the
+root, which is delayed so that the top's registers clock with the partitions' registers. The tree builder makes the
+tree below that branch and below each link gate, and leaves the partition trunks alone.
 
 The eight partition trunks are balanced to the longest, because one timing model serves all eight copies. The longest
 goes to partition 0 or 7, about 189 um north or south and 34 um west, or about 223 um in all. Unbalanced, the trunks
 would differ by about 160 um, which is roughly 45 to 65 ps at SS (estimate). Each trunk starts with a BUFx12f beside its
 gate, since the gate alone is too weak for the first 70 um segment, and carries the same number of BUFx12f along its
-path. The shorter trunks are then delayed by BUFx2 stages between the gate and that first buffer, each worth about
-16 ps at SS. Every trunk gets the whole number of stages nearest to its gap to one fixed target, the latest trunk or the
-arrival that the top's own tree already implies, so the trunks end within about one stage of each other. Inside a
-partition the trunk runs on M6 west across it, with branches on M5, and the leaves use M2 to M4.
+path. The shorter trunks are then delayed by BUFx2 stages between the gate and that first buffer, each worth about 16 ps
+at SS. Every trunk gets the whole number of stages nearest to its gap to one fixed target, the latest trunk or the
+arrival that the top's own tree already implies, so the trunks end within about one stage of each other. In run 12,
+which predates these balance stages, the eight trunks arrived within 17.6 ps of each other at SS (261.2 to 278.9 ps).
+Inside a partition the trunk runs on M6 west across it, with branches on M5, and the leaves use M2 to M4.
 
 The top's registers are spread along the whole strip, so its tree has sparse leaves. The tree builder fills each leaf
-cluster to 16 sinks and then hands the sinks left over to leaves with room, wherever those are. One such leaf in the
-counters spanned 95 um on the signal layers and reached 141 ps of clock slew at TT. After the tree is built, every leaf
-sink that lies more than the 25 um cluster diameter from its leaf buffer is moved to the nearest leaf buffer below the
-same gate.
+cluster to 16 sinks and then hands the sinks left over to leaves with room, wherever those are. In run 12 one leaf of
+the counters ran on the signal layers from y = 287 to 409 um and reached 72.1 ps of clock slew at TT. In run 14 two
+counter sinks lay 95 um from their leaf buffer, at 141.4 ps at TT. After the tree is built, every leaf sink that lies
+more than the 25 um cluster diameter from its leaf buffer is now moved to the nearest leaf buffer below the same tree
+net. Both runs predate this move, and no recorded run has used it yet.
 
 Each ``rx_clk_N`` runs from its west-edge pin, through its port buffer in the RX column, straight into partition N. A
 gate beside the partition pin stops it while the lane is disabled.
@@ -960,8 +983,10 @@ flops, and never end on a synchronizer's first stage. Every clock gate takes ``s
      - ``pclk``
 
 Each partition's chains come out on its own scan ports on the east edge and from there to the top's ports on the north
-edge. A partition holds 2,589 flops. Its three ``core_clk`` chains hold about 300, 850 and 850 flops and its ``rx_clk``
-chain 568 (run 5, commit 6e15daf tree).
+edge. A partition holds 2,697 scan flops and eight reset synchronizer flops (``make lane-synth`` on commit a1aae39,
+RTL of c8a549a). The CI placement of commit 30bd650, before the rx gate change, put 561, 842 and 726 flops on the
+three ``core_clk`` chains and 568 on the ``rx_clk`` chain (``make lane-check``). The chains of the current RTL have
+not been counted.
 
 Power
 -----
@@ -1042,35 +1067,39 @@ and the flow's layer settings, which are listed under Clock plan.
    * - Timing corners
      - SS (0.63 V, 100 C) for setup and hold, FF (0.77 V) for hold
 
-The base library is LVT, with flops and clock buffers in LVT. SLVT is allowed on critical paths up to 28% of the cells,
-and RVT on hold buffers.
+The base library is LVT, with flops and clock buffers in LVT. SLVT would be allowed on critical paths up to 28% of the
+cells, and RVT on hold buffers, but the flow reads the LVT libraries only, in synthesis and in every OpenROAD stage.
+No stage can place an SLVT or RVT cell, which is why the measured SLVT share is 0% at both levels (runs 11 and 12).
 
 Flow
 ----
 
-Each level is built by one script per stage, and every stage starts from the database that the previous one wrote. An
-ECO stage runs between detailed routing and finishing. It extracts the routed layout and reads the parasitics into both
-timing corners under the flow constraints, as the earlier stages read them. The fillers are then removed, and slew,
-capacitance, setup and hold are repaired where the extracted routes violate their limits, with no margin. Cells that kept
-their master are locked while the placer legalizes the new and resized cells. The nets of every added, resized or
+Each level is built by one script per stage, and every stage starts from the database that the previous one wrote.
+Post-route repair (``flow/eco.tcl``) runs between detailed routing and finishing. It is not an ECO in the sense of the
+requirements, because it changes no frozen database, applies no patch from ``eco/`` and has no sign-off configuration of
+its own. It is an ordinary stage of every build. It extracts the routed layout and reads the parasitics into both timing
+corners under the flow constraints, as the earlier stages read them. The fillers are then removed, and slew,
+capacitance, setup and hold are repaired where the extracted routes violate their limits, with no margin. Cells that
+kept their master are locked while the placer legalizes the new and resized cells. The nets of every added, resized or
 removed cell are routed again globally. Every signal net is then routed again in detail from its guide, because in a new
 session the detailed router assigns tracks to a net even where its old wires remain, and the two copies short. Antennas
 are checked, fillers placed and supplies connected before a second extraction. The stage reports slew, capacitance,
 setup WNS and TNS at SS and hold WNS at FF before and after the repair, side by side. When nothing needs repair, the
 routing is left as it was. The database is written before the second extraction, and an unchanged block's input is
-passed on as it is, because ``extract_parasitics`` drops the router's patches. A first version wrote the database
-after extracting, and sign-off's routing check then found 8,368 minimum-area and 1,600 corner-spacing markers on a
-partition that the router had left clean.
+passed on as it is, because ``extract_parasitics`` drops the router's patches. A first version wrote the database after
+extracting, and sign-off's routing check then found 8,368 minimum-area and 1,600 corner-spacing markers on a partition
+that the router had left clean.
 
 At the top, repair also buffers every wire longer than 50 um (``repair_design -max_wire_length``). Without that, the
 tx nets from link B's output registers to the east-edge port buffers ran 76 um from a BUFx2, which the global-route
-estimate passed and the extracted routes put at up to 150.5 ps of slew at SS.
+estimate passed. The extracted routes put the port buffers' inputs at up to 147.6 ps of slew at SS on 24 pins in
+run 12, and at up to 150.5 ps on 66 pins in run 14. Neither run had the limit.
 
 Figures from runs
 -----------------
 
-Both levels have been carried through placement. The figures below are measured. Those that rest on the SRAM models
-are estimates, because the macros' Liberty is typical only.
+The figures below are measured. Those that rest on the SRAM models are estimates, because the macros' Liberty is
+typical only.
 
 .. list-table::
    :header-rows: 1
@@ -1090,15 +1119,15 @@ are estimates, because the macros' Liberty is typical only.
    * - Receive side, rx word to ``block_tick``
      -
      - 14 to 30 cycles at 0 and +/-300 ppm
-     - receive-side unit bench on commit 3c3d409 (the bench is not kept in the repository)
-   * - Partition cells at synthesis
+     - receive-side unit bench on commit 3c3d409, not kept in the repository, so not reproducible from it
+   * - Partition standard cells at synthesis
      - about 22,000
-     - 21,811 (P = 6)
-     - run 11, RTL freeze b1fe23c
-   * - Top cells at synthesis, partitions as black boxes
+     - 21,825 (P = 6)
+     - run 13, commit c8a549a
+   * - Top standard cells at synthesis, partitions as black boxes
      - about 12,000
-     - 16,787
-     - RTL freeze b1fe23c
+     - 16,817
+     - ``make top-synth`` on commit a1aae39, RTL of c8a549a (16,779 in run 12 on the RTL freeze)
    * - Partition outline and utilization
      - 53%
      - 137.808 x 46.980 um, 52.9%
