@@ -47,6 +47,8 @@ set m7_width 0.544
 set m7_spacing 0.5
 set m7_pitch 10.8
 set m7_offset 1.8
+set m7_edge_offset 173.556
+set m7_edge_pitch 200.0
 set mesh_width 2.0
 set mesh_spacing 0.7
 set mesh_pitch 5.4

@@ -17,6 +17,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+# The pattern's last VDD strap lies 10 um inside the east core edge, and the cells along that edge reached 2.26% of
+# drop through their rails, so the edge gets one more VDD strap west of the last VSS one.
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_edge_pitch -offset $m7_edge_offset -nets VDD
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 # pdngen's own V6 and V8 arrays break the deck's cut spacing, so the cut pitch is given.

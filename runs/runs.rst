@@ -5,7 +5,8 @@ Every run of the flow that decided something, in order. Stage is the last stage 
 SS (0.63 V, 100 C) in mode ``func`` with ideal clocks, the long-life derates and 30 ps of setup uncertainty, from the
 stage's own report (``build/LEVEL/place/timing.rpt``), and hold is the worst hold slack at the same corner. From run
 9 on, WNS and TNS are the sign-off run's setup slack at SS and hold is its worst hold slack at FF, over both modes,
-with propagated clocks and extracted parasitics; DRC is the router's marker count. Overflow and DRC are not
+with propagated clocks and extracted parasitics; DRC is the router's marker count, followed by sign-off's DRC markers
+in a class that stock blocks do not have where the DRC check was run. Overflow and DRC are not
 reported before global routing. Area is the standard-cell area after placement with the macros, from the flow log.
 The commit is the one whose files made the run; "tree" marks a run on uncommitted changes made on top of that commit.
 
@@ -163,7 +164,7 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - 0
      - +3.6 (FF)
      - 0
-     - 0
+     - 0; sign-off 21,460 (V6.S.1-2-3)
      - 16,779 cells at synthesis, 21,286 placed, die 179.28 x 429.30 um, strip 33.05 um
      - ``freeze-route.rst``
    * - 13
@@ -185,6 +186,6 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - 0
      - -1.9 (FF)
      - 0
-     - 533 (M5.W.3)
+     - 0; sign-off 533 (M5.W.3)
      - die of run 13's partition, 2,870 hold buffers at the tree stage
      - ``closure-route.rst``

@@ -107,3 +107,17 @@ scheme = "reset"
 from = ["core_rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through a synchronizer in their own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["shift"]
+reason = "core_rst_n is held high through shift, and scan_mode masks the synchronizer's output, so its stages take no reset in that mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+modes = ["shift"]
+reason = "presetn is held high through shift, and scan_mode masks the synchronizer's output, so its stages take no reset in that mode"
