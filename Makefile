@@ -247,20 +247,23 @@ $(LANE)/place/lttpr_lane.png: $(LANE)/place/lttpr_lane.odb flow/lttpr_lane_image
 	DEF=$(LANE)/place/lttpr_lane.def PNG=$@ klayout -zz -r flow/lttpr_lane_image.py > $(@D)/image.log 2>&1 \
 	  || (tail -20 $(@D)/image.log; exit 1)
 
-# Whole sign-off: both levels to GDS, the sign-off command on each, and the project's own checks on the final
-# databases. Run it with -k to see every failure.
+# Whole sign-off: both levels to GDS, the sign-off command on each, which records its figures in runs/signoff.csv,
+# and the project's own checks on the final databases. The own checks run beside the sign-off runs under -j. Run it
+# with -k to see every failure.
 FINAL_CHECKS := lane-scan top-scan reset-sim rx-gate-quiet lane-vt top-vt lane-trunks top-trunks idle-power flat-timing
 
-.PHONY: signoff signoff-lane signoff-top handoff
+.PHONY: signoff signoff-lane signoff-top own-checks handoff
 
-signoff: signoff-lane signoff-top
+signoff: signoff-lane signoff-top own-checks
+
+own-checks: lane-final lane-views top-final
 	$(MAKE) LANE_DB=$(LANE)/final/lttpr_lane.odb TOP_DB=$(TOP)/final/lttpr.odb $(FINAL_CHECKS)
 
 signoff-lane: lane-final lane-views
-	signoff run signoff/lttpr_lane.toml
+	signoff run signoff/lttpr_lane.toml --record
 
 signoff-top: top-final signoff-lane
-	signoff run signoff/lttpr.toml
+	signoff run signoff/lttpr.toml --record
 
 # hand-off views
 # Each view comes from the databases that make signoff judged, so run it after make signoff, when it rebuilds
