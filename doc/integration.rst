@@ -423,33 +423,24 @@ The design is not signed off. Each item below stands in ``signoff/pending`` with
    * - Item
      - Figure
      - Run
-     - Cause and next step
+     - Cause
    * - Partition mutants
-     - 22 of 30 caught over all modules, against 26. Control logic passes with 18 of 20.
-     - 11
-     - The eight survivors change no port that a run can reach (run record Mutant check's copy of the RTL).
-   * - Top data slew
-     - 24 pins over 120 ps at SS, worst 147.6 ps
-     - 12
-     - Inputs of the east-edge output port buffers, routed longer than estimated at the last repair. A repair stage on
-       the routed database is next.
-   * - Top clock slew
-     - 72.1 ps at TT on 8 of 2,453 clock pins, against 60 ps
-     - 12
-     - One leaf net in ``u_counters``, which needs a smaller cluster or a stronger buffer.
-   * - Top DRC
-     - 21,460 markers of V6.S.1-2-3 (V6 spacing)
-     - 12
-     - The top grid's via stacks from M2 to M7 in the strip need a cut pitch, which takes a new grid and route.
+     - 25 of 30 caught over all modules, against 26. Control logic passes with 18 of 20.
+     - 15
+     - The five survivors change no output of the partition: the reset value of the frame-miss count, which every
+       block clears before block lock, the solver's failure flag held at 0, whose codewords fail the parity residue
+       anyway, and three reset writes of the root lists, read only where marked valid (run record Mutant check's
+       copy of the RTL).
    * - Top sign-off of the levels
      - open while the partition's own run is SIGNOFF OPEN
-     - 11, 12
+     - 15, 17
      - Follows the partition's mutants.
-   * - Idle-power ratio
-     - 17.77% (14.95 of 84.12 mW of standard-cell power at TT), against 15%
-     - 11 and 12
-     - A disabled lane is held in reset with its rx gate open, so its rx registers and tree switch at 1 GHz (about
-       11.1 mW). The rx gate must close once the disable sequence has reset the rx domain.
+
+Known weaknesses that no check fails on are these. The flow SDCs bound ``scan_en`` and ``scan_mode`` at 10 ns for
+setup into every domain, looser than the shift window. The partition's ``rx_data`` budget counts from its registers'
+clock, while the top's counts from the pin, so hold on those inputs is held only at the top. The scan budgets of the
+two levels do not add up in either mode, and the top closes them on the partition's model. Neither was changed in the
+final build, because both need a new route of both levels.
 
 Bringing up a link
 ------------------
