@@ -138,15 +138,16 @@ on which commit or on which run of the table in Runs.
      - Open. The shift timing of runs 11 and 12 held ``scan_en`` at 1, which in sta and OpenROAD stops the clock at
        every clock gate. The partition's early run times 2,702 fewer endpoints with ``scan_en`` held. The flow SDC's
        crossing exceptions also hid the scan controls' hold checks into ``rx_clk`` and ``pclk``. Both SDCs were narrowed
-       in d9e6baa, and shift needs a new route and sign-off. The flow SDCs' 10 ns setup bound from ``scan_en`` and
-       ``scan_mode`` leaves about 9.35 ns inside the block against the 5.97 ns of shift sign-off, and is open as well.
+       in d9e6baa, and shift passes sign-off on runs 15 and 17 (+15.8 ps of setup and +9.8 ps of hold at the top).
+       The flow SDCs' 10 ns setup bound from ``scan_en`` and ``scan_mode`` leaves about 9.35 ns inside the block
+       against the 5.97 ns of shift sign-off, and is open as well.
        All 4 partition chains shift on run 11.
    * - 18
      - The top's RX ports connect straight to partition pins with no room for a port buffer.
      - minor
      - A column of rows about 3 um wide along the west edge holds the RX port buffers.
      - ``signoff`` electrical check at the top
-     - open: the RX side passes, 24 output-buffer inputs on the east edge are over 120 ps (run 12)
+     - passes (run 17): no pin over 120 ps at either edge
    * - 19
      - Forney for t = 2 needs the inverse of L1, and the single-error case another inverse.
      - minor
@@ -247,8 +248,8 @@ the new sequence. Rows 27 to 30 are what that review found.
      - ``make reset-sim`` passes (d96f9ea). The rx gate check (``make rx-gate-quiet``) counted 3,696 edges in the
        ``enable`` run on b204cf8 and none in ``idle``. Those edges belong to real enable sequences in the
        testbench's ``presetn`` trials, which enabled the links without recording it, so the check took them for a
-       disabled link. The testbench is corrected to record those enables. The idle figure will be in the run record
-       of runs 13 and 14.
+       disabled link. With the testbench corrected, both pass on runs 15 and 17 (0 edges), and the idle ratio is
+       5.75% against 15% (run record Closure route).
    * - 27
      - With a lane's rx clock stopped from power-up until after the first enable has released the lane, the gate's
        own flops can start closed, the rx reset is released on the second rx edge, and no rx register ever sees its

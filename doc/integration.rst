@@ -89,22 +89,22 @@ clock at the pin.
    * - ``core_clk``
      - east, mid-height
      - 1.0 GHz, within 300 ppm
-     - 391.4, 280.2 and 214.9 ps to the top's registers. The partitions' registers clock with them. At SS in run 12
-       the trunks reached the partition pins at 261.2 to 278.9 ps and the partitions' registers at 427.2 ps, against
-       399.5 ps for the top's (clock stage).
+     - 335.6, 247.9 and 198.2 ps to the top's registers. At SS the trunks reach the partition pins within 12 ps of
+       each other at placement (194 to 206 ps), and the partitions' registers clock 144 ps later, 6 ps before the
+       top's.
    * - ``rx_clk_N``
      - west, at partition N
      - 1.0 GHz, within 300 ppm
-     - No register at the top. Behind the port buffer in the RX column, the partition's rx registers clock 213.1,
-       150.9 and 115.6 ps after its ``rx_clk`` pin.
+     - No register at the top. Behind the port buffer in the RX column, the partition's rx registers clock 211.8,
+       154.9 and 123.8 ps after its ``rx_clk`` pin.
    * - ``pclk``
      - north
      - 100 MHz
-     - 75.8, 54.0 and 39.3 ps
+     - 75.7, 56.0 and 45.0 ps
 
-The delays at SS, TT and FF are those of the rebuild of commit c8a549a before its sign-off, as ``make handoff``
-prints them when it writes the SDCs (``build/LEVEL/handoff/func.log``). Each is the mean register arrival with the
-SDC's ``BUFx4_ASAP7_75t_L`` driving the pin.
+The delays are the mean register arrivals at SS, TT and FF that the sign-off runs of runs 15 and 17 report
+(``clock_arrival`` figures), with the SDC's ``BUFx4_ASAP7_75t_L`` driving each pin. The trunk and partition arrivals
+are the clock-tree stage's own at placement.
 
 ``core_clk`` is the chip's transmit clock. The TX SerDes must take ``tx_data_N`` on this clock, balanced to the block's
 registers, because the output budget is referred to ``core_clk`` at those registers. ``rx_clk_N`` is the recovered clock

@@ -79,3 +79,137 @@ was 3 nm long with no end extension, which the DEF writes as one path with the e
 holds it, and ``flow/gds.py`` adds them to the paths read from the DEF. LVS then passed::
 
     PASS  lvs          7 of 7 items passed, 106 s
+
+Clean rebuild (runs 15 to 17)
+-----------------------------
+
+Runs 15 to 17 were built in a clean clone by ``make signoff`` at 8 threads, the partition first (run 15). The top was
+built twice. Run 16 took it to GDS with the strap offset and the new clock tree, and its whole sign-off run passed
+clock slew, data slew, DRC, LVS and timing at every corner, which leaves run 14's misses closed. It failed static IR
+drop::
+
+    FAIL  ir           1 of 2 items passed, 478 s
+            fail drop/VDD: 2.2576 % (at most 1.7), 15.8 mV at clkbuf_3_7_0_clock_top_delay_0_clk_regs (176.526, 311.31)
+
+The worst point lay at the east edge of the strip. The last VDD strap of the M7 pattern was at x = 166.7 um, 10 um
+inside the core edge, so the cells along that edge, which now hold the repair buffers of the long tx nets and a
+level of the top's tree, drew their current along the M1 and M2 rails. Run 12 had the same straps but fewer cells
+there (1.28%). Run 17 adds one VDD strap on M7 at x = 175.4 um, west of the last VSS strap, with the same seven-cut
+via stacks as the others. Its placement and clock tree came out the same as run 16's, and only routing differs.
+
+The post-route repair stage changed nothing at either level: the partition's extracted routes had +34.5 ps of setup
+and +8.2 ps of hold, and the top's +15.8 ps and +9.8 ps under the flow constraints, with no slew or capacitance
+violation, so each routed database was passed on as it was.
+
+The final ``make signoff`` at commit fc91783 built nothing new and judged runs 15 and 17::
+
+    SIGNOFF OPEN lttpr_lane (not signed off): 26 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels
+    SIGNOFF OPEN lttpr (not signed off): 28 passed; open: levels; not applicable: lock, frozen, antenna, faults, record
+
+``lock`` was not applicable because the clone had no copy of the locked limits beside it. It passes in the working
+checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 12
+     - Run 14
+     - Run 16
+     - Run 17
+   * - setup slack at SS, top
+     - +51.7 ps
+     - +72.3 ps
+     - +8.3 ps
+     - +8.4 ps
+   * - hold slack at FF, top
+     - +3.6 ps
+     - -1.9 ps
+     - +10.0 ps
+     - +9.8 ps
+   * - clock slew at TT, top
+     - 72.1 ps
+     - 141.4 ps
+     - 24.7 ps
+     - 25.0 ps
+   * - data slew over 120 ps at SS, top
+     - 24 pins
+     - 66 pins
+     - none
+     - none
+   * - DRC markers beyond a stock block's, top
+     - 21,460 (V6)
+     - 533 (M5.W.3)
+     - 0
+     - 0
+   * - static IR drop, top
+     - 1.28%
+     - not run
+     - 2.26%
+     - 1.28%
+
+The top's setup slack fell from +51.7 ps to +8.4 ps. The worst path is now the bound of the pclk to core crossing,
+from the command register of the counter handshake through the counters' read select to ``read_data`` (1,000 ps
+with no clock latency). In run 16 it passed two buffers of the wire-length repair and six slew buffers of the select's
+fan-out. It is not a single-cycle path of the design, since the command is held until it is acknowledged.
+
+The partition's figures of run 15: setup +34.5 ps at SS, hold +8.2 ps at FF, clock slew 25.4 ps, static IR drop
+0.43%, 12.04 mW of which the two SRAMs 3.16 mW (estimate), trunk-layer share 90.3%. The project's own checks on the
+same databases: scan shift 4 of 4 and 35 of 35 chains, four-state simulation 0 of 119 unknown in three cases, gated rx
+clocks of disabled links 0 edges, SLVT 0% at both levels, trunk-layer share 94.1% at the top, flat timing +5.8 ps of
+setup and +8.2 ps of hold in ``func`` and +15.8 and +8.2 ps in ``shift``.
+
+Idle power
+----------
+
+With the rx gates of disabled lanes closed, ``make idle-power`` on runs 15 and 17 gives 4.84 mW of standard-cell
+power at TT in the idle window against 84.30 mW in the workload, 5.75% against the 15% limit (17.77% on runs 11 and
+12). The idle power by level and unit, with each unit's SRAM macro included in the partition rows and excluded from
+the ratio:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Workload (mW)
+     - Idle (mW)
+   * - top
+     - clock tree (root, gate bank, trunks, branch)
+     - 2.73
+     - 1.25
+   * - partitions
+     - ``u_skew_buffer`` (with the 64x64 SRAMs)
+     - 17.50
+     - 1.05
+   * - partitions
+     - ``u_frame_ram`` (the 128x64 SRAMs)
+     - 15.10
+     - 1.03
+   * - top
+     - ``u_counters``
+     - 0.95
+     - 0.96
+   * - partitions
+     - port, repair and hold buffers
+     - 1.56
+     - 0.76
+   * - top
+     - port, repair and hold buffers
+     - 1.28
+     - 0.61
+   * - partitions
+     - clock tree
+     - 21.01
+     - 0.42
+   * - top
+     - ``u_link_control``
+     - 0.27
+     - 0.27
+   * - both levels
+     - all other units
+     - 52.67
+     - 0.54
+
+The idle power that is left is the top's ungated root and its counters, which the plan keeps running so that
+counter reads and configuration writes complete while the links are idle, and leakage.

@@ -177,7 +177,7 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - 0
      - 0
      - 21,825 cells at synthesis, outline 138.24 x 46.98 um (from the area, over the 6,474.3 um2 limit)
-     - ``closure-route.rst``
+     - Closure route
    * - 14
      - c8a549a
      - ``lttpr``
@@ -188,4 +188,37 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - 0
      - 0; sign-off 533 (M5.W.3)
      - die of run 13's partition, 2,870 hold buffers at the tree stage
-     - ``closure-route.rst``
+     - Closure route
+   * - 15
+     - 2298af2, judged at fc91783
+     - ``lttpr_lane``
+     - GDS and whole sign-off from a clean clone
+     - +34.5
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0; sign-off 0
+     - 21,825 cells at synthesis, 22,038 placed, outline 137.808 x 46.980 um
+     - Closure route
+   * - 16
+     - 9b437f4
+     - ``lttpr``
+     - GDS and whole sign-off from a clean clone
+     - +8.3
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0; sign-off 0
+     - static IR drop 2.26% against 1.7%, 2,710 hold buffers at the tree stage
+     - Closure route
+   * - 17
+     - 2951184, judged at fc91783
+     - ``lttpr``
+     - GDS and whole sign-off from a clean clone
+     - +8.4
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0; sign-off 0
+     - 16,817 cells at synthesis, 21,743 placed, die 179.28 x 429.30 um, static IR drop 1.28%
+     - Closure route
