@@ -4,7 +4,7 @@ The datapath of a standalone DisplayPort 2.1 UHBR20 retimer (LTTPR) for two four
 20-bit word per cycle, finds 128b/132b block and frame lock, is deskewed against its link, has up to two symbol
 errors per RS(198,194) codeword corrected, and is sent again at one word per cycle. Eight identical hardened lane
 partitions (`lttpr_lane`) sit in a column beside a top strip (`lttpr`) that holds link control, lane-remap crossbars,
-training patterns, error counters and an APB4 register file. It is being closed on ASAP7 at 1.0 GHz under a
+training patterns, error counters and an APB4 register file. It is closed on ASAP7 at 1.0 GHz under a
 long-life technology set (5% aging derate on top of OCV, 120 ps data and 60 ps clock transition limits).
 
 ![routed top level](doc/images/lttpr_routed.png)
@@ -16,11 +16,12 @@ straps and trunks. The placed top and partition, with their units coloured, are 
 
 ## Targets and results
 
-**The design is not signed off.** The final `make signoff` (commit fc91783, runs 15 and 17 in `runs/runs.rst`) gives
+**The design is not signed off.** The final `make signoff` (commit fc91783, runs 15 and 17 of the run table) gives
 SIGNOFF OPEN at the partition, where only the mutant bar is open (25 of 30 caught against 26, the five survivors
-argued in the run record Mutant check's copy of the RTL as changing no output), and SIGNOFF OPEN at the top (28 checks pass) at the top, whose
-`levels` check follows the partition. Every other sign-off check passes at both levels. Every item that is not met
-stands in `signoff/pending` with its figure and cause.
+argued in the run record Mutant check's copy of the RTL as changing no output), and SIGNOFF OPEN at the top, where
+28 checks pass and only `levels`, which follows the partition, is open. Every other sign-off check passes at both
+levels, and the project's own checks pass on the same databases. The two open items stand in `signoff/pending` with
+their figures and causes. Release 1.0 is not declared.
 
 RTL freeze was declared at commit b1fe23c. The RTL has changed since only for the rx gate of a disabled lane (commit
 c8a549a, design review rows 26 to 30), which the idle-power measurement required. Partition figures are from run 15
@@ -51,7 +52,7 @@ derates and 30/8 ps of uncertainty. SRAM figures rest on the macros' typical-onl
 | Outputs after reset, four-state simulation | no control output X or Z | 0 of 119 unknown, in all three cases (`make reset-sim`, run 17) | met |
 | Gated rx clocks of a disabled link | no edges from 40 cycles after the disable | 0 edges over the eight lanes in the `idle` and `enable` runs (`make rx-gate-quiet`, run 17) | met |
 | Idle power ratio | idle within 15% of full load | 5.75%, 4.84 of 84.30 mW of standard-cell power at TT, on the routed netlists of runs 15 and 17 (`make idle-power`); of the idle 4.84 mW the top holds 3.27 mW, mostly its clock tree (1.25 mW) and the counters (0.96 mW), and the eight partitions 1.58 mW | met |
-| Flat timing of the hierarchy | own script at SS and FF | func: setup +5.8 ps at SS, hold +8.2 ps at FF; shift: +15.8 and +8.2 ps, on the routed netlists and SPEFs of runs 15 and 17 (`make flat-timing`) | func: setup +5.8 ps at SS, hold +8.2 ps at FF; shift: +15.8 and +8.2 ps, on the routed netlists and SPEFs of runs 15 and 17 (`make flat-timing`)STATE |
+| Flat timing of the hierarchy | own script at SS and FF | func: setup +5.8 ps at SS, hold +8.2 ps at FF; shift: +15.8 and +8.2 ps, on the routed netlists and SPEFs of runs 15 and 17 (`make flat-timing`) | met |
 
 ## Build and test
 
