@@ -54,6 +54,20 @@ derates and 30/8 ps of uncertainty. SRAM figures rest on the macros' typical-onl
 | Idle power ratio | idle within 15% of full load | 5.75%, 4.84 of 84.30 mW of standard-cell power at TT, on the routed netlists of runs 15 and 17 (`make idle-power`); of the idle 4.84 mW the top holds 3.27 mW, mostly its clock tree (1.25 mW) and the counters (0.96 mW), and the eight partitions 1.58 mW | met |
 | Flat timing of the hierarchy | own script at SS and FF | func: setup +5.8 ps at SS, hold +8.2 ps at FF; shift: +15.8 and +8.2 ps, on the routed netlists and SPEFs of runs 15 and 17 (`make flat-timing`) | met |
 
+## Open
+
+- The partition's mutant bar (25 of 30 against 26) and with it the top's `levels` check. Three attempts were made:
+  five bench checks at run 11, the SRAM models' per-access clock check and the `overflow` run in this build, and a
+  reading of each of the five survivors left, which change no output of the partition (run record Mutant check's copy
+  of the RTL). The item stays in `signoff/pending`.
+- Release 1.0 is not declared, since `signoff run --release` fails on an open item.
+- Found by the hand-off review and not yet changed, because each needs a new route of both levels or touches the
+  stage inputs: the flow SDCs bound `scan_en` and `scan_mode` at 10 ns, looser than the shift window; the partition's
+  `rx_data` budget counts from its registers' clock and the top's from the pin; the scan budgets of the two levels do
+  not add up; the detailed-route and finishing stages do not list every file they source among their inputs; the
+  top's floorplan check does not test the die aspect or the partitions' order; the top's clock-tree script reads
+  clock arrivals through an internal procedure of the sign-off SDC library.
+
 ## Build and test
 
 The test command, which CI runs through `.ci/run`, is:
