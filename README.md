@@ -78,7 +78,8 @@ It runs the reference model's tests, `signoff run --only lock,design,bench,mutan
 partition's flow through placement with its floorplan and scan check, `signoff run --early` on both levels, and `make
 rx-gate-quiet`, which runs the `idle` and `enable` runs inside a wrapper that counts the edges of every partition's
 gated rx clock while its link is disabled, a probe that the sign-off testbench may not make. They run side by side on
-`CI_CORES` cores (8 unless set).
+`CI_CORES` cores (8 unless set). A clean clone of commit 72b4863 passed `.ci/run` with an empty `HOME` in 12.5 minutes
+of wall time on this machine.
 `make lane` and `make top` carry each level to GDS; `make tech` writes the long-life technology set. `make signoff`
 rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each and then the project's own checks
 on the final databases, which took about three hours in the clean clone of runs 15 to 17. Each sign-off run records
