@@ -83,7 +83,8 @@ $(LANE)/groute/lttpr_lane.odb: $(LANE)/groute/inputs.md5
 	LEVEL=lttpr_lane OUT_DIR=$(@D) TECH_DIR=$(TECH) IN_DB=$(LANE)/cts/lttpr_lane.odb CORNERS="SS FF" \
 	  $(OPENROAD) flow/groute.tcl > $(@D)/log 2>&1 || (tail -20 $(@D)/log; exit 1)
 
-$(LANE)/droute/inputs.md5: $(LANE)/groute/lttpr_lane.odb flow/droute.tcl flow/kit.tcl FORCE
+$(LANE)/droute/inputs.md5: $(LANE)/groute/lttpr_lane.odb flow/droute.tcl flow/kit.tcl flow/lttpr_lane.tcl \
+    $(TECH)/layers.tcl FORCE
 	$(inputs)
 
 $(LANE)/droute/lttpr_lane.odb: $(LANE)/droute/inputs.md5
@@ -98,7 +99,7 @@ $(LANE)/eco/lttpr_lane.odb: $(LANE)/eco/inputs.md5
 	LEVEL=lttpr_lane OUT_DIR=$(@D) TECH_DIR=$(TECH) IN_DB=$(LANE)/droute/lttpr_lane.odb CORNERS="SS FF" \
 	  $(OPENROAD) flow/eco.tcl > $(@D)/log 2>&1 || (tail -20 $(@D)/log; exit 1)
 
-$(LANE)/final/inputs.md5: $(LANE)/eco/lttpr_lane.odb flow/finish.tcl flow/gds.py FORCE
+$(LANE)/final/inputs.md5: $(LANE)/eco/lttpr_lane.odb flow/finish.tcl flow/kit.tcl flow/lttpr_lane.tcl flow/gds.py FORCE
 	$(inputs)
 
 $(LANE)/final/lttpr_lane.odb: $(LANE)/final/inputs.md5
@@ -243,7 +244,6 @@ exceptions: $(LANE_NETLIST) $(TOP_NETLIST) $(LANE_LIB) $(TECH)/longlife.sdc
 lane-image: $(LANE)/place/lttpr_lane.png
 
 $(LANE)/place/lttpr_lane.png: $(LANE)/place/lttpr_lane.odb flow/lttpr_lane_image.py
-	echo "read_db $(LANE)/place/lttpr_lane.odb; write_def $(LANE)/place/lttpr_lane.def" | openroad -no_init -no_splash > $(@D)/def.log 2>&1
 	DEF=$(LANE)/place/lttpr_lane.def PNG=$@ klayout -zz -r flow/lttpr_lane_image.py > $(@D)/image.log 2>&1 \
 	  || (tail -20 $(@D)/image.log; exit 1)
 

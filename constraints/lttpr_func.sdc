@@ -46,11 +46,10 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 set_output_delay {*}$apb_outside -max 500 [get_ports irq]
 set_output_delay {*}$apb_outside -min 0 [get_ports irq]
 
-# Scan ports follow their chain's clock: chain 4k+c is chain c of lane k (3 on rx_clk_k), 32 and 33 are on
-# core_clk and 34 on pclk. In functional operation they carry no data and the tester holds them,
-# so a quarter of the period outside leaves the flight from the north edge to the south partitions. The outputs
-# get a twentieth of the period, since a south partition's chain end reaches the north edge after its clock tree,
-# its model's clock-to-output and about 430 um of wire.
+# scan ports, on their chain's clock
+# Chain 4k+c is chain c of lane k (3 on rx_clk_k), 32 and 33 are on core_clk and 34 on pclk. The tester holds
+# them in functional operation. A fifth of the period outside leaves the flight to the southmost partition within
+# its own scan_in budget, and a twentieth on the outputs leaves the flight back from it.
 for {set chain 0} {$chain < 35} {incr chain} {
   if {$chain == 34} {
     set clock pclk
@@ -60,10 +59,10 @@ for {set chain 0} {$chain < 35} {incr chain} {
     set clock core_clk
   }
   set outside [at_mean_arrival $clock]
-  set quarter [expr {[get_property [get_clocks $clock] period] / 4}]
-  set_input_delay {*}$outside -max $quarter [get_ports scan_in\[$chain\]]
+  set period [get_property [get_clocks $clock] period]
+  set_input_delay {*}$outside -max [expr {$period / 5}] [get_ports scan_in\[$chain\]]
   set_input_delay {*}$outside -min 0 [get_ports scan_in\[$chain\]]
-  set_output_delay {*}$outside -max [expr {$quarter / 5}] [get_ports scan_out\[$chain\]]
+  set_output_delay {*}$outside -max [expr {$period / 20}] [get_ports scan_out\[$chain\]]
   set_output_delay {*}$outside -min 0 [get_ports scan_out\[$chain\]]
 }
 

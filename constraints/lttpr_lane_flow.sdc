@@ -11,12 +11,9 @@ source build/tech/longlife.sdc
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
-# Budgets of the core_clk ports, from the top floorplan. A lane sits on a 51 um pitch (45.09 um rows and a 6 um
-# channel), and the link logic sits in the 30 um strip at the middle of its four lanes, so the farthest pin is
-# about 1.5 pitches and half the strip away, or 100 um of buffered wire (about 100 ps at SS). With the top's
-# setup, clock-to-output and 30 ps of skew between its registers and this block's model, the top needs about
-# 200 ps each way. It is given 650 ps in and 700 ps out because the strip carries the riskier paths, which
-# leaves 320 ps in and 270 ps out for the registers at this block's edge.
+# core_clk port budgets
+# The top keeps 650 ps in and 700 ps out for about 100 um of strip wiring to the farthest link unit, which leaves
+# 320 ps in and 270 ps out at this block's edge.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {scan_en scan_mode config_* deskew_release deskew_skip comp_command[*] scan_in[0] scan_in[1] scan_in[2]}]
@@ -26,11 +23,15 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 700 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
-# Budgets of the rx_clk ports. The top's rx_data budget is 400 ps at its west pin, and its port buffer in the
-# 3 um column beside this block adds about 30 ps.
+# rx_clk port budgets
+# They count from the clock at this block's rx registers, not from its rx_clk pin. The top's 400 ps at its west
+# pin and its port buffer give 430 ps, and the top holds rx_data for the rx insertion delay, since the
+# minimum of 0 here assumes no change before the registers' clock.
 set rx_outside [at_mean_arrival rx_clk]
-set_input_delay {*}$rx_outside -max 430 [get_ports {rx_data[*] scan_in[3]}]
-set_input_delay {*}$rx_outside -min 0 [get_ports {rx_data[*] scan_in[3]}]
+set_input_delay {*}$rx_outside -max 430 [get_ports rx_data[*]]
+set_input_delay {*}$rx_outside -min 0 [get_ports rx_data[*]]
+set_input_delay {*}$rx_outside -max 650 [get_ports scan_in[3]]
+set_input_delay {*}$rx_outside -min 0 [get_ports scan_in[3]]
 set_output_delay {*}$rx_outside -max 700 [get_ports scan_out[3]]
 set_output_delay {*}$rx_outside -min 0 [get_ports scan_out[3]]
 
@@ -51,6 +52,7 @@ set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks rx_clk]
 
 # scan_en and scan_mode
-# They are left free so that repair sees the shift hold paths through the clock gates. They settle within a
-# 10 ns shift cycle and are static in function, so their setup is bounded at 10 ns into either domain.
-set_max_delay 10000 -from [get_ports {scan_en scan_mode}]
+# They are left free so that repair sees the shift hold paths through the clock gates. Shift gives them 4.5 ns
+# of its 10 ns cycle outside this block and they are static in function, so their setup is bounded at 5.5 ns
+# into either domain.
+set_max_delay 5500 -from [get_ports {scan_en scan_mode}]

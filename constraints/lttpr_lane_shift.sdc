@@ -15,21 +15,22 @@ source build/tech/longlife.sdc
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
-# Budgets at 100 MHz. The top routes scan from its north edge over up to 420 um of strip, so it takes 4 ns of
-# every 10 ns period each way.
+# budgets at 100 MHz
+# The tester takes 4 ns of the 10 ns period at the top's pins, and the top's route from its north edge over up
+# to 430 um of strip takes up to 0.5 ns more, so 4.5 ns each way are outside this block.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {scan_en config_* deskew_release deskew_skip comp_command[*] scan_in[0] scan_in[1] scan_in[2]}]
 set core_outputs [get_ports {tx_data[*] event_* deskew_held comp_slot comp_slot_cb fill_level[*] status_* scan_out[0] scan_out[1] scan_out[2]}]
-set_input_delay {*}$core_outside -max 4000 $core_inputs
+set_input_delay {*}$core_outside -max 4500 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
-set_output_delay {*}$core_outside -max 4000 $core_outputs
+set_output_delay {*}$core_outside -max 4500 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 set rx_outside [at_mean_arrival rx_clk]
-set_input_delay {*}$rx_outside -max 4000 [get_ports {rx_data[*] scan_in[3]}]
+set_input_delay {*}$rx_outside -max 4500 [get_ports {rx_data[*] scan_in[3]}]
 set_input_delay {*}$rx_outside -min 0 [get_ports {rx_data[*] scan_in[3]}]
-set_output_delay {*}$rx_outside -max 4000 [get_ports scan_out[3]]
+set_output_delay {*}$rx_outside -max 4500 [get_ports scan_out[3]]
 set_output_delay {*}$rx_outside -min 0 [get_ports scan_out[3]]
 
 # core_rst_n

@@ -84,7 +84,7 @@ $(TOP)/groute/lttpr.odb: $(TOP)/groute/inputs.md5
 	LEVEL=lttpr OUT_DIR=$(@D) TECH_DIR=$(TECH) IN_DB=$(TOP)/cts/lttpr.odb PARTITION_VIEWS=$(LANE_VIEWS) CORNERS="SS FF" \
 	  $(OPENROAD) flow/groute.tcl > $(@D)/log 2>&1 || (tail -20 $(@D)/log; exit 1)
 
-$(TOP)/droute/inputs.md5: $(TOP)/groute/lttpr.odb flow/droute.tcl flow/kit.tcl FORCE
+$(TOP)/droute/inputs.md5: $(TOP)/groute/lttpr.odb flow/droute.tcl flow/kit.tcl flow/lttpr.tcl $(TECH)/layers.tcl FORCE
 	$(inputs)
 
 $(TOP)/droute/lttpr.odb: $(TOP)/droute/inputs.md5
@@ -99,7 +99,8 @@ $(TOP)/eco/lttpr.odb: $(TOP)/eco/inputs.md5
 	LEVEL=lttpr OUT_DIR=$(@D) TECH_DIR=$(TECH) IN_DB=$(TOP)/droute/lttpr.odb PARTITION_VIEWS=$(LANE_VIEWS) CORNERS="SS FF" \
 	  $(OPENROAD) flow/eco.tcl > $(@D)/log 2>&1 || (tail -20 $(@D)/log; exit 1)
 
-$(TOP)/final/inputs.md5: $(TOP)/eco/lttpr.odb $(LANE)/final/lttpr_lane.gds flow/finish.tcl flow/gds.py FORCE
+$(TOP)/final/inputs.md5: $(TOP)/eco/lttpr.odb $(LANE)/final/lttpr_lane.gds flow/finish.tcl flow/kit.tcl flow/lttpr.tcl \
+    flow/gds.py FORCE
 	$(inputs)
 
 $(TOP)/final/lttpr.odb: $(TOP)/final/inputs.md5

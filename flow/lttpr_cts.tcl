@@ -47,10 +47,23 @@ proc center {object} {
 # clock arrival at a pin, midway between early and late, at the slow corner
 proc clock_arrival {pin} {
   sta::worst_slack_cmd max
-  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
-  set corners [dict get $times core_clk]
-  set corner [expr {[dict exists $corners ss] ? "ss" : [lindex [dict keys $corners] 0]}]
-  return [sta::time_sta_ui [dict get $corners $corner]]
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      lassign [$path tag] index corner transition clock edge
+      if {$corner eq "ss" && $clock eq "core_clk" && $edge eq "^" && [string match "*(clock prop)*" [$path tag]]} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    error "cts: no propagated core_clk arrival at $pin"
+  }
+  return [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]]
 }
 
 # root buffer beside core_clk

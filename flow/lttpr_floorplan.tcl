@@ -75,8 +75,8 @@ set grid_x [expr {8 * $site_width}]
 set die_width [expr {max($die_height / $aspect, $strip_x + $strip_target + $core_margin)}]
 set die_width [expr {ceil($die_width / $grid_x - 1e-6) * $grid_x}]
 set strip_width [expr {$die_width - $core_margin - $strip_x}]
-if {$die_height / $die_width < 0.95 * $aspect} {
-  puts [format "floorplan: warning, aspect 1:%.2f against 1:%.1f, because the partition is %.1f um wide" \
+if {abs($die_height / $die_width - $aspect) > 0.05 * $aspect} {
+  error [format "floorplan: aspect 1:%.2f is not within 5%% of 1:%.1f, because the partition is %.1f um wide" \
     [expr {$die_height / $die_width}] $aspect $lane_width]
 }
 initialize_floorplan -site [$site getName] \

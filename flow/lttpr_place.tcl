@@ -114,11 +114,20 @@ detailed_placement
 check_placement -verbose
 
 # every endpoint constrained
+# check_setup passes an output that has only a -min delay, so unconstrained setup paths are looked for as well.
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set problems [utl::teeStringEnd]
+sta::redirect_string_begin
+report_checks -path_delay max -unconstrained -to [concat [all_outputs] [all_registers -data_pins]] \
+  -path_group unconstrained -group_path_count 10 -format end
+set unconstrained [string trim [sta::redirect_string_end]]
+if {![string match "No paths found*" $unconstrained]} {
+  append problems $unconstrained
+}
 if {[string trim $problems] ne ""} {
-  error "place: check_setup reports problems"
+  puts $problems
+  error "place: the constraints leave endpoints unconstrained"
 }
 
 # placed timing at SS

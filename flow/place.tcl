@@ -130,3 +130,4 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 write_db $::env(OUT_DIR)/$top.odb
+write_def $::env(OUT_DIR)/$top.def

@@ -103,6 +103,62 @@ if {$top eq "lttpr_lane"} {
   }
 }
 
+# die aspect, partition stack, channels and strip of the top
+if {$top eq "lttpr"} {
+  set die_aspect [expr {double([$die dy]) / [$die dx]}]
+  puts [format "check_floorplan: die %.3f x %.3f um, 1:%.2f" [um [$die dx]] [um [$die dy]] $die_aspect]
+  if {abs($die_aspect - $aspect) > 0.05 * $aspect} {
+    miss [format "die aspect 1:%.2f is not within 5%% of 1:%.1f" $die_aspect $aspect]
+  }
+  set lane_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition} {
+      dict set lane_boxes [$inst getName] [$inst getBBox]
+      if {[$inst getOrient] ne "R0"} {
+        miss "[$inst getName] is [$inst getOrient], not R0"
+      }
+      if {![$inst isFixed]} {
+        miss "[$inst getName] is not fixed"
+      }
+    }
+  }
+  if {[dict size $lane_boxes] != 8} {
+    miss "[dict size $lane_boxes] partitions, not 8"
+  }
+  set strip_west 0
+  for {set lane 0} {$lane < 8 && [dict size $lane_boxes] == 8} {incr lane} {
+    set box [dict get $lane_boxes u_lane_$lane]
+    set strip_west [expr {max($strip_west, [$box xMax])}]
+    if {[$box xMin] != [[dict get $lane_boxes u_lane_0] xMin]} {
+      miss "u_lane_$lane is not in the column of u_lane_0"
+    }
+    if {$lane > 0} {
+      set above [dict get $lane_boxes u_lane_[expr {$lane - 1}]]
+      set channel_now [um [expr {[$above yMin] - [$box yMax]}]]
+      if {$channel_now <= 0 || $channel_now > $channel_limit} {
+        miss [format "channel between u_lane_%d and u_lane_%d is %.2f um" [expr {$lane - 1}] $lane $channel_now]
+      }
+    }
+
+    # each lane's rx and tx pins within its partition's height
+    foreach term [$block getBTerms] {
+      if {![regexp "^(rx_clk|rx_data|tx_data)_$lane\\y" [$term getName]]} continue
+      foreach pin [$term getBPins] {
+        foreach pin_box [$pin getBoxes] {
+          if {[$pin_box yMin] < [$box yMin] || [$pin_box yMax] > [$box yMax]} {
+            miss "port [$term getName] lies outside the height of u_lane_$lane"
+          }
+        }
+      }
+    }
+  }
+  set strip_now [um [expr {[$core xMax] - $strip_west}]]
+  puts [format "check_floorplan: top strip %.2f um wide east of the partitions" $strip_now]
+  if {$strip_now < $strip_target} {
+    miss [format "top strip is %.2f um wide, under %.1f um" $strip_now $strip_target]
+  }
+}
+
 # pins, by the edge that the floorplan gives each port
 proc pin_edge {name} {
   foreach {pattern edge} $::pin_edges {

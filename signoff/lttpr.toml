@@ -45,7 +45,7 @@ load_ff = 4
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.2]
 
 [[timing.port]]
 name = "scan_out*"

@@ -87,13 +87,13 @@ output_ns = [0.0, 0.70]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.43]
+input_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
 
 # clock-domain crossings
 [[crossing]]
