@@ -162,10 +162,10 @@ bench-top:
 	signoff run signoff/lttpr.toml --only $(SIGNOFF_CI_CHECKS) -j $(BENCH_TOP_CORES) --out build/signoff/lttpr.ci
 
 early-lane: $(LANE)/place/lttpr_lane.odb
-	signoff run signoff/lttpr_lane.toml -j $(THREADS) --early $(LANE)/place/lttpr_lane.odb
+	signoff run signoff/lttpr_lane.toml -j $(THREADS) --early $(LANE)/place/lttpr_lane.odb --out build/signoff/lttpr_lane.early
 
 early-top: $(TOP)/synth/lttpr.v
-	signoff run signoff/lttpr.toml -j $(THREADS) --early $(TOP)/synth/lttpr.v
+	signoff run signoff/lttpr.toml -j $(THREADS) --early $(TOP)/synth/lttpr.v --out build/signoff/lttpr.early
 
 # own checks: scan shift through every chain, four-state reset simulation, SLVT share
 # Each takes its database or netlist from a variable, so that it runs on the final one as well.
@@ -197,10 +197,14 @@ rx-gate-quiet-netlist: $(LANE_NETLIST)
 	LANE_NETLIST=$(LANE_NETLIST) OUT_DIR=build/rx_gate_quiet/netlist python3 scripts/rx_gate_quiet.py
 
 lane-trunks: $(LANE)/final/lttpr_lane.gds
-	python3 scripts/trunk_share.py $(LANE)/final/lttpr_lane.def M5 M6 core_clk rx_clk
+	@mkdir -p $(LANE)/trunks
+	python3 scripts/trunk_share.py $(LANE)/final/lttpr_lane.def M5 M6 core_clk rx_clk > $(LANE)/trunks/trunk_share.rpt; \
+	  status=$$?; cat $(LANE)/trunks/trunk_share.rpt; exit $$status
 
 top-trunks: $(TOP)/final/lttpr.gds
-	python3 scripts/trunk_share.py $(TOP)/final/lttpr.def M6 M7 core_clk pclk $(foreach lane,0 1 2 3 4 5 6 7,rx_clk_$(lane))
+	@mkdir -p $(TOP)/trunks
+	python3 scripts/trunk_share.py $(TOP)/final/lttpr.def M6 M7 core_clk pclk $(foreach lane,0 1 2 3 4 5 6 7,rx_clk_$(lane)) \
+	  > $(TOP)/trunks/trunk_share.rpt; status=$$?; cat $(TOP)/trunks/trunk_share.rpt; exit $$status
 
 lane-vt: $(LANE_DB)
 	IN_DB=$(LANE_DB) OUT_DIR=$(LANE)/vt $(OPENROAD) scripts/vt_share.tcl
@@ -277,7 +281,9 @@ HANDOFF_LANE := $(addprefix $(HANDOFF)/lttpr_lane/,lttpr_lane.lef lttpr_lane.v l
   $(VIEW_CORNERS:%=lttpr_lane_%.lib) $(VIEW_CORNERS:%=lttpr_lane_%.latency) $(HANDOFF_MODES:%=lttpr_lane_%.sdc))
 HANDOFF_TECH := $(HANDOFF)/tech/longlife.tcl $(HANDOFF)/tech/longlife.sdc
 
+# The views must come from the files that the last sign-off run of each level read, with a verdict of PASS or OPEN.
 handoff: $(HANDOFF_TOP) $(HANDOFF_LANE) $(HANDOFF_TECH)
+	python3 scripts/signed_inputs.py build/signoff/lttpr_lane/report.json build/signoff/lttpr/report.json
 
 $(TOP)/final/lttpr_power.v: $(TOP)/final/lttpr.odb ;
 $(LANE_VIEWS)/lttpr_lane_%.latency: $(LANE_VIEWS)/lttpr_lane_%.lib ;

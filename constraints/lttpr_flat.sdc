@@ -1,6 +1,6 @@
-# Flat analysis reads this after the mode's SDC, with the partition netlist in all eight places. The top's SDCs time
-# each partition through its timing model, which holds these paths inside, so there the exceptions would match
-# nothing. They are the partition's own exceptions, the same in both modes, under the top's clock and pin names.
+# partition exceptions under the top's names
+# The top's SDCs time each partition through its model, which holds these paths inside. Flat, with the partition
+# netlist in all eight places, they need the partition's own exceptions, the same in both modes.
 
 # rx_clk_N and core_clk crossings
 # The two clocks are asynchronous. Inside each partition the crossings go through Gray pointers, two-flop

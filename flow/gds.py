@@ -1,5 +1,3 @@
-# klayout -zz -r flow/gds.py, with DEF, OUT, TOP, LEFS, GDS_FILES and PARTITION_GDS (space separated), WIRES and
-# EMPTY_ALLOWED (a regex)
 import os
 import re
 import sys

@@ -23,8 +23,11 @@ foreach corner $corners {
 }
 read_db $::env(IN_DB)
 
-# parasitics of the final layout
-read_spef $::env(SPEF)
+# parasitics of the final layout, read for each corner
+# Read once for all three corners, they gave the partition 4 ps less hold at FF than sign-off did.
+foreach corner $corners {
+  read_spef -corner $corner $::env(SPEF)
+}
 
 # constraints
 # Port budgets count from the register nearest the mean clock arrival, which at_mean_arrival finds on the built
@@ -38,14 +41,29 @@ if {[regexp -line {^\[WARNING STA-[0-9]+\].*(not found|matches nothing|no valid)
 }
 set_propagated_clock [all_clocks]
 
-# worst slack at each corner
+# endpoints, worst slack and slack sum at each corner
+# The sum over every endpoint's worst path catches a lost exception or budget away from the worst path.
 set slacks {}
 foreach corner $corners {
   foreach {check side} {setup max hold min} {
-    set path [lindex [find_timing_paths -corner $corner -path_delay $side -sort_by_slack] 0]
-    set slack [expr {$path ne "" ? [format %.2f [get_property $path slack]] : "none"}]
-    lappend slacks [list $corner $check $slack]
-    puts "handoff: $top [file tail $::env(SDC)] $corner $check slack $slack"
+    set paths [find_timing_paths -corner $corner -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+      -sort_by_slack]
+    set count 0
+    set worst none
+    set sum 0.0
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$worst eq "none" || $slack < $worst} {
+        set worst $slack
+      }
+      set sum [expr {$sum + $slack}]
+      incr count
+    }
+    if {$worst ne "none"} {
+      set worst [format %.2f $worst]
+    }
+    lappend slacks [list $corner $check $worst $count [format %.3f $sum]]
+    puts "handoff: $top [file tail $::env(SDC)] $corner $check slack $worst over $count endpoints, sum $sum"
   }
 }
 
@@ -66,17 +84,27 @@ if {[info exists ::env(WRITE_SDC)]} {
   }
 }
 
-# A written SDC must give the slack of the project's own to a tenth of a picosecond.
+# A written SDC must give the timing of the project's own: the same endpoints, the worst slack to a tenth of a
+# picosecond, and the slack sum to within the rounding of the written delays (0.2 fs an endpoint).
 if {[info exists ::env(EXPECT)]} {
   set file [open $::env(EXPECT)]
   set expected [split [string trim [read $file]] \n]
   close $file
+  if {[llength $expected] != [llength $slacks]} {
+    error "handoff: $::env(EXPECT) holds [llength $expected] lines, not [llength $slacks]"
+  }
   foreach want $expected have $slacks {
-    set before [lindex $want 2]
-    set after [lindex $have 2]
+    lassign $want corner check before count_before sum_before
+    lassign $have corner check after count_after sum_after
+    if {$count_before != $count_after} {
+      error "handoff: $::env(SDC) times $count_after endpoints for $corner $check, the project's SDC $count_before"
+    }
     if {"none" in [list $before $after] ? $before ne $after : abs($before - $after) > 0.1} {
       error "handoff: $::env(SDC) gives {$have}, the project's SDC gave {$want}"
     }
+    if {abs($sum_before - $sum_after) > max(0.01, 0.0002 * $count_before)} {
+      error "handoff: $::env(SDC) gives a slack sum of $sum_after for $corner $check, the project's SDC $sum_before"
+    }
   }
-  puts "handoff: $::env(SDC) gives the slack of the project's SDC at [join $corners {, }]"
+  puts "handoff: $::env(SDC) gives the timing of the project's SDC at [join $corners {, }]"
 }

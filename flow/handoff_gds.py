@@ -1,4 +1,3 @@
-# klayout -zz -r flow/handoff_gds.py, with GDS, TOP and PLACED (space-separated PARENT:CHILD:COUNT)
 import os
 import sys
 

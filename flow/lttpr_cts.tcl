@@ -12,7 +12,7 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer [lindex $trunk_layers($top) 0]
 set_routing_layers -signal [join $signal_layers($top) -] -clock [join $trunk_layers($top) -]
 
-# A buffer placed at x y (um) takes over the given loads of a net.
+# buffer at x y (um) for some loads of a net
 proc insert_clock_buffer {net loads master x y name} {
   global db block dbu
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -74,8 +74,6 @@ set root [insert_clock_buffer $clock_net [sinks $clock_net] $root_buffer [expr {
 set root_net [[$root findITerm Y] getNet]
 
 # partition gates and the top's branch
-# Every gate whose output reaches a partition's core_clk stays on the root. Everything else on the root moves to
-# a branch that is delayed until the top's registers clock with the partitions' registers.
 set partition_gates {}
 set top_loads {}
 foreach term [sinks $root_net] {
@@ -103,10 +101,8 @@ set top_net [[$branch findITerm Y] getNet]
 puts "cts: [llength $top_loads] top clock loads on the delayed branch"
 
 # partition trunks
-# Each trunk runs from its gate north or south along the strip on M7, then west on M6 to the partition's pin at
-# the middle of its east edge. A trunk buffer beside the gate drives it, since the gate is too weak for the first
-# segment. Every trunk gets the buffer count of the longest, spread evenly along its path, with the last beside
-# the partition pin.
+# A buffer beside each gate drives its trunk, because the gate is too weak for the first segment. Every trunk gets
+# the buffer count of the longest.
 set longest 0.0
 foreach entry $partition_gates {
   lassign $entry gate lane
@@ -146,8 +142,7 @@ foreach entry $partition_gates {
 puts "cts: eight partition trunks of [expr {$stages + 1}] buffers, longest path [format %.1f $longest] um"
 detailed_placement
 
-# top tree
-# The tree builder works below the delayed branch, behind the link gates and on pclk, and leaves the trunks.
+# top tree, below the delayed branch, the link gates and pclk
 set tree_nets [list [$top_net getName]]
 foreach term [$top_net getITerms] {
   set gated [[$term getInst] findITerm GCLK]
@@ -219,11 +214,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # trunk balance
-# Each trunk that is early gets as many delay buffers as the nearest whole number of steps to its target,
-# placed between the gate and the trunk's driver on short nets. The target is the latest trunk, or later where
-# the top's own tree is already later than the partitions' registers would be, since the top's branch can only
-# be delayed. The target stays fixed, so the trunks end within about one step of each other. Chasing the latest
-# instead raised all eight by 50 ps.
+# The target stays fixed, at the latest trunk or later where the top's own tree is already later, since the top's
+# branch can only be delayed. Chasing the latest trunk instead raised all eight by 50 ps.
 set file [open $::env(PARTITION_VIEWS)/${partition}_ss.latency]
 set partition_insertion [string trim [read $file]]
 close $file
@@ -257,10 +249,11 @@ for {set round 0} {$round < 6} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+if {$inserted_now} {
+  error "cts: the trunks were still being balanced after six rounds"
+}
 
-# top branch delay
-# The partitions' registers clock at the trunk's arrival plus the partition's own insertion delay, which its
-# views give. The branch gets delay buffers until the top's registers clock within one buffer of that.
+# top branch delay, to the trunk arrival plus the partition's own insertion delay
 set target [expr {$latest + $partition_insertion}]
 proc delay_top_branch {count} {
   global branch pin_x pin_y delay_buffer inserted

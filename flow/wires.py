@@ -1,7 +1,3 @@
-# openroad -python flow/wires.py, with IN_DB and OUT
-# Every routed segment of every signal net, as the database holds it, one rectangle per line in database units.
-# The DEF that the GDS is streamed from gives a path one extension at each end, while the database keeps one per
-# segment, so a short end segment can lose a few nanometres of metal in the GDS. The GDS adds these shapes back.
 import os
 
 import odb
@@ -9,6 +5,9 @@ import odb
 database = odb.dbDatabase.create()
 odb.read_db(database, os.environ["IN_DB"])
 block = database.getChip().getBlock()
+# routed segments of the signal nets, in database units
+# The DEF that the GDS is streamed from gives a path one extension at each end, while the database keeps one per
+# segment, so a short end segment can lose a few nanometres of metal in the GDS. The GDS adds these shapes back.
 count = 0
 with open(os.environ["OUT"], "w") as out:
     out.write(f"units {block.getDbUnitsPerMicron()}\n")

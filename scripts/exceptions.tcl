@@ -1,6 +1,3 @@
-# Run by sta without SESSION, this file runs one sta session of its own for each level and mode and sums them up.
-# With SESSION set, it is that session. The figure of a level counts the endpoints under a path exception or clock
-# group in func or shift, since the flow's own SDC serves repair only.
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
 
@@ -43,6 +40,7 @@ if {![info exists ::env(SESSION)]} {
   }
 
   # one session for each level and mode
+  # Each session runs this script again with SESSION set, so that no two SDCs meet in one sta session.
   set results {}
   if {![llength $failures]} {
     foreach {level mode files} $sessions {
@@ -105,6 +103,7 @@ if {![info exists ::env(SESSION)]} {
         }
       }
     }
+    # the flow's own SDC serves repair only, so a level's figure counts func and shift
     dict set figures $level [dict size $excepted]
   }
   if {[llength $failures]} {

@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Share of clock-trunk wire length on the planned layers, from a routed DEF.
-
-usage: trunk_share.py DEF LAYER LAYER CLOCK_PORT...
-"""
 import re
 import sys
 from collections import defaultdict
