@@ -139,8 +139,8 @@ on which commit or on which run of the table in Runs.
        every clock gate. The partition's early run times 2,702 fewer endpoints with ``scan_en`` held. The flow SDC's
        crossing exceptions also hid the scan controls' hold checks into ``rx_clk`` and ``pclk``. Both SDCs were narrowed
        in d9e6baa, and shift passes sign-off on runs 15 and 17 (+15.8 ps of setup and +9.8 ps of hold at the top).
-       The flow SDCs' 10 ns setup bound from ``scan_en`` and ``scan_mode`` leaves about 9.35 ns inside the block
-       against the 5.97 ns of shift sign-off, and is open as well.
+       The flow SDCs' setup bound from ``scan_en`` and ``scan_mode`` was 10 ns, looser than shift sign-off. It is
+       the shift window since 88281ef (6 ns at the top, 5.5 ns in the partition).
        All 4 partition chains shift on run 11.
    * - 18
      - The top's RX ports connect straight to partition pins with no room for a port buffer.

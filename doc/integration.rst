@@ -155,16 +155,17 @@ assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and every output to see 4 fF.
      - output 4,000
    * - ``scan_in`` (chain's clock)
      - ``core_clk``, ``rx_clk_N`` or ``pclk``
-     - input 250, or 2,500 on ``pclk``
+     - input 200, or 2,000 on ``pclk``
      - input 4,000
    * - ``scan_out`` (chain's clock)
      - ``core_clk``, ``rx_clk_N`` or ``pclk``
      - output 50, or 500 on ``pclk``
      - output 4,000
 
-In mode ``func`` the scan ports carry no data and the tester holds them. A quarter of the period at the inputs leaves
-the flight from the north edge to the southern partitions, and a twentieth at the outputs leaves a southern chain's
-end the 430 um back to the north edge.
+In mode ``func`` the scan ports carry no data and the tester holds them. A fifth of the period at the inputs leaves
+the flight from the north edge to the southern partitions within the partition's own budget, and a twentieth at the
+outputs leaves a southern chain's end the 430 um back to the north edge. The partition's budgets and the way the two
+levels add up are derived in the plan (Port budgets).
 
 .. list-table::
    :header-rows: 1
@@ -436,11 +437,9 @@ The design is not signed off. Each item below stands in ``signoff/pending`` with
      - 15, 17
      - Follows the partition's mutants.
 
-Known weaknesses that no check fails on are these. The flow SDCs bound ``scan_en`` and ``scan_mode`` at 10 ns for
-setup into every domain, looser than the shift window. The partition's ``rx_data`` budget counts from its registers'
-clock, while the top's counts from the pin, so hold on those inputs is held only at the top. The scan budgets of the
-two levels do not add up in either mode, and the top closes them on the partition's model. Neither was changed in the
-final build, because both need a new route of both levels.
+The partition's ``rx_data`` budget counts from the clock at its rx registers, while the top's counts from the pin, so
+the partition assumes that ``rx_data`` changes no earlier than its rx registers' clock. The top holds ``rx_data`` for
+that delay at the partition pins, and its sign-off checks it on the FF model.
 
 Bringing up a link
 ------------------

@@ -294,6 +294,64 @@ Every clock is defined on its port under these names. Mode ``func`` times the cl
 hiding the shift hold paths through clock gates from repair. The clock uncertainty is 30 ps for setup and 8 ps for
 hold.
 
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the share of a cycle outside the block, given as an input or output delay with 0 as the minimum. The top's
+functional budgets are the specification's. The partition's are set from the top's floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Top, ``func``
+     - Partition, ``func``
+     - Both, ``shift``
+   * - ``rx_data``
+     - input 400 ps, from the ``rx_clk_N`` pin
+     - input 430 ps, from the clock at the rx registers
+     - input 4 ns at the top, 4.5 ns at the partition
+   * - ``tx_data``, ``status_*``, ``event_*``, ``fill_level``, ``deskew_held``, ``comp_slot*``
+     - output 450 ps (``tx_data``), 500 ps (``status_*``)
+     - output 700 ps
+     - as ``rx_data``
+   * - ``config_*``, ``deskew_release``, ``deskew_skip``, ``comp_command``
+     - inside the top
+     - input 650 ps
+     - as ``rx_data``
+   * - ``apb_*``, ``irq``
+     - 4.5 ns each way, ``irq`` output 500 ps
+     - none
+     - 4 ns each way
+   * - ``scan_in``
+     - input a fifth of the chain's clock period (200 ps, 2 ns on ``pclk``)
+     - input 650 ps
+     - as ``rx_data``
+   * - ``scan_out``
+     - output a twentieth of the period (50 ps, 500 ps on ``pclk``)
+     - output 700 ps
+     - as ``rx_data``
+
+Every budget counts from the mean clock arrival at the registers of its clock, except the top's budgets on
+``rx_clk_N`` (``rx_data_N`` and the scan ports of the rx chains), which count from the pin because no register of the
+top is on ``rx_clk_N``. A link's units sit in the
+strip at the middle of its four partitions, so the farthest partition pin is about 1.5 lane pitches (81 um) north or
+south and half the strip across, or about 100 um of buffered wire and 100 ps at SS. With its own setup or
+clock-to-output and 30 ps of skew against the partition model, the top needs about 200 ps each way. It keeps 650 ps in
+and 700 ps out, because the strip carries the riskier paths, and the partition has 320 ps in and 270 ps out at its
+edge.
+
+The partition's ``rx_data`` budget is the top's 400 ps and about 30 ps of port buffer in the RX column. Because it
+counts from the partition's rx registers' clock, which arrives 211.8 ps (SS) and 123.8 ps (FF) after its ``rx_clk`` pin
+(run 15), its maximum is pessimistic by that delay, and its minimum of 0 assumes that ``rx_data`` changes no earlier
+than that clock. The top meets that hold requirement with hold buffers on ``rx_data``, and the top's sign-off checks it
+on the partition's FF model. A top that reuses the partition must do the same.
+
+The scan budgets add up across the levels. In ``func`` the top's 200 ps and at most 430 um of strip to the southmost
+partition stay within the partition's 650 ps, and the partition's 700 ps output budget covers the 430 um back and the
+top's 50 ps. In ``shift`` the tester takes 4 ns at the top's pins and the strip up to 0.5 ns more, which the
+partition's 4.5 ns each way covers.
+
 Crossings
 ~~~~~~~~~
 
@@ -368,13 +426,11 @@ Every exception bounds one of the crossings above or an asynchronous reset, or s
 crossing between two clocks is bounded to one period with ``set_max_delay -ignore_clock_latency 1000`` and has its hold
 check removed with ``set_false_path -hold``. Each reset gets the same pair from its pin. The constraints hold no
 multicycle path, clock group or disabled arc. Two kinds of exception cover paths inside one clock. The first is the
-flat analysis's pair through the partitions' ``core_rst_n``. The second is the flow SDCs' ``set_max_delay 10000``
-from ``scan_en`` and ``scan_mode`` at both levels, which bounds setup only, on inputs timed on ``core_clk`` into
-``core_clk`` registers, and which no sign-off mode reads.
-
-With the 650 ps input delay of the flow SDCs, that bound leaves about 9.35 ns inside the block. Shift sign-off leaves
-5.97 ns (4 ns of input delay and 30 ps of uncertainty in a 10 ns period), so the flow can accept a ``scan_en`` path
-that shift sign-off fails. This is open (Design review, row 17), and the flow SDCs keep the 10 ns bound for now.
+flat analysis's pair through the partitions' ``core_rst_n``. The second is the flow SDCs' ``set_max_delay`` from
+``scan_en`` and ``scan_mode`` at both levels, which bounds setup only, on inputs timed on ``core_clk`` into
+``core_clk`` registers, and which no sign-off mode reads. The bound is the shift window that sign-off leaves: 6 ns at
+the top, where shift gives the pins 4 ns of the 10 ns period, and 5.5 ns in the partition, whose shift budget is
+4.5 ns (Port budgets).
 
 The table gives the endpoints that each exception covers when it is counted alone, with the case analysis of its mode
 set and no other exception applied. The two commands of a pair select the same paths, so one count serves both. A case
@@ -451,10 +507,11 @@ repair SDC.
      - crossing
    * - ``lttpr_lane``
      - flow
-     - ``set_max_delay 10000``
+     - ``set_max_delay 5500``
      - from ``scan_en``, ``scan_mode``
      - 2,703
-     - Both settle within a 10 ns shift cycle and are static in function. Their hold checks stay.
+     - Both are static in function, and shift leaves them 5.5 ns of the 10 ns cycle inside the partition. Their hold
+       checks stay.
      - setup bound only
    * - ``lttpr``
      - func
@@ -515,10 +572,10 @@ repair SDC.
      - crossing
    * - ``lttpr``
      - flow
-     - ``set_max_delay 10000``
+     - ``set_max_delay 6000``
      - from ``scan_en``, ``scan_mode``
      - 2,461
-     - As for the partition.
+     - As for the partition, with the 6 ns that shift leaves inside the top.
      - setup bound only
    * - flat
      - func, shift
