@@ -2,22 +2,21 @@ Integration
 ===========
 
 The block ``lttpr`` is the complete logical datapath of a two-link DisplayPort 2.1 UHBR20 retimer. It is delivered as
-one hard macro of 179.28 x 429.30 um on ASAP7 (run 12, commit b1d9c54). It sits between the eight receive SerDes lanes
+one hard macro of 179.28 x 429.30 um on ASAP7 (run 19). It sits between the eight receive SerDes lanes
 on its west edge and the eight transmit SerDes lanes on its east edge, and the chip's AUX controller programs it over
-APB4 from the north edge. Inside are eight hardened lane partitions (``lttpr_lane``, 137.808 x 46.980 um each, run 11)
+APB4 from the north edge. Inside are eight hardened lane partitions (``lttpr_lane``, 137.808 x 46.980 um each, run 18)
 in a column along the west edge and the top logic in a strip 33.05 um wide along their east side. Lanes 0 to 3 form
 link A and lanes 4 to 7 link B, with lane 0 at the north end.
 
-Figures in this document name the run in the table of runs that gave them. Runs 11 (partition, flow of commit 95a6445
-on the RTL of b1fe23c) and 12 (top, commit b1d9c54) are the routed databases at RTL freeze. Every figure so named will
-be replaced by the run that rebuilds both levels for sign-off.
+Figures in this document name the run in the table of runs that gave them. Runs 18 (partition) and 19 (top) are the
+clean rebuild of commit 270f6ca by ``make signoff``, and the hand-off views are built from their databases.
 
 Pins
 ----
 
 Signal pins are placed on M4 along the east and west edges and on M5 along the north edge. No pin is on the south
 edge. Each lane's pins lie within the height of its partition, so the SerDes lanes should be placed in the same north
-to south order.
+to south order. The top's abstract covers the whole outline on M1 to M9, so the chip routes no signal over the block.
 
 .. list-table::
    :header-rows: 1
@@ -89,9 +88,10 @@ clock at the pin.
    * - ``core_clk``
      - east, mid-height
      - 1.0 GHz, within 300 ppm
-     - 335.6, 247.9 and 198.2 ps to the top's registers. At SS the trunks reach the partition pins within 12 ps of
-       each other at placement (194 to 206 ps), and the partitions' registers clock 144 ps later, 6 ps before the
-       top's.
+     - 335.6, 247.9 and 198.2 ps to the top's registers. The partitions' registers clock at the trunk's arrival at
+       the partition pin plus the partition's own 144.4 ps at SS (run 18). The clock-tree stage of run 19 put the
+       trunk arrivals at 189.6 to 202.0 ps and the partitions' registers 6.3 ps before the top's, an estimate at
+       placement.
    * - ``rx_clk_N``
      - west, at partition N
      - 1.0 GHz, within 300 ppm
@@ -102,9 +102,8 @@ clock at the pin.
      - 100 MHz
      - 75.7, 56.0 and 45.0 ps
 
-The delays are the mean register arrivals at SS, TT and FF that the sign-off runs of runs 15 and 17 report
-(``clock_arrival`` figures), with the SDC's ``BUFx4_ASAP7_75t_L`` driving each pin. The trunk and partition arrivals
-are the clock-tree stage's own at placement.
+The delays are the mean register arrivals at SS, TT and FF that the sign-off runs of runs 18 and 19 report, with the
+SDC's ``BUFx4_ASAP7_75t_L`` driving each pin.
 
 ``core_clk`` is the chip's transmit clock. The TX SerDes must take ``tx_data_N`` on this clock, balanced to the block's
 registers, because the output budget is referred to ``core_clk`` at those registers. ``rx_clk_N`` is the recovered clock
@@ -165,7 +164,9 @@ assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and every output to see 4 fF.
 In mode ``func`` the scan ports carry no data and the tester holds them. A fifth of the period at the inputs leaves
 the flight from the north edge to the southern partitions within the partition's own budget, and a twentieth at the
 outputs leaves a southern chain's end the 430 um back to the north edge. The partition's budgets and the way the two
-levels add up are derived in the plan (Port budgets).
+levels add up are derived in the plan (Port budgets). The partition's ``rx_data`` budget counts from the clock at its
+rx registers, so the top holds each ``rx_data_N`` bit at the partition pin for that insertion delay with buffers in the
+RX column, and the top's sign-off checks this on the partition's FF model.
 
 .. list-table::
    :header-rows: 1
@@ -227,22 +228,41 @@ takes its reset on a clock edge.
 
 The block has full scan with 35 chains, each within one clock domain. Every flop is a scan flop except the reset
 synchronizers. The chains are stitched by placement, so their order is found only in the final netlist, and the RTL
-drives ``scan_out`` with 0. In each partition the CI placement of commit 30bd650 holds 561, 842 and 726 flops on the
-three ``core_clk`` chains and 568 on the ``rx_clk`` chain (``make lane-check``).
+drives ``scan_out`` with 0. The kit's scan flop has only an inverting output, so a chain with an odd number of flops
+inverts its data. The lengths and polarities below are those that ``make lane-scan top-scan`` shifted through the
+final netlists of runs 18 and 19. Every partition has the same four chains.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Clock
-   * - 4k + c, c = 0 to 2 (partition k)
+     - Flops
+     - Inverted
+   * - 4k (partition k)
      - ``core_clk``
-   * - 4k + 3 (partition k)
+     - 584
+     - no
+   * - 4k + 1
+     - ``core_clk``
+     - 777
+     - yes
+   * - 4k + 2
+     - ``core_clk``
+     - 768
+     - no
+   * - 4k + 3
      - ``rx_clk_k``
+     - 568
+     - no
    * - 32, 33
      - ``core_clk``
+     - 1,152 each
+     - no
    * - 34
      - ``pclk``
+     - 147
+     - yes
 
 A capture cycle with ``scan_mode`` at 1 and ``scan_en`` at 0 has no timing mode of its own.
 
@@ -254,8 +274,9 @@ Power
 -----
 
 The block has one supply, VDD and VSS, with no power domains. Its supply pins are the M9 straps of the top's mesh, 2.0
-um wide in VDD and VSS pairs on a 5.4 um pitch, with M8 straps of the same size beneath them (run 12). The partitions'
-M6 straps are picked up by the top's M7 straps inside the GDS.
+um wide in VDD and VSS pairs on a 5.4 um pitch, with M8 straps of the same size beneath them (run 19). The partitions'
+M6 straps are picked up by the top's M7 straps inside the GDS. The chip's supply must land on the M9 straps, since the
+abstract leaves nothing else open above the block.
 
 The grid was designed and analyzed for one bump per rail every 50 um, VDD bumps at (25 + 50i, 25 + 50j) um and VSS
 bumps at (50 + 50i, 50 + 50j) um from the lower left corner. Each bump feeds the M9 straps of its net under a 16 um
@@ -272,17 +293,16 @@ The static IR-drop limit of 2.5% per rail is used up inside the block, counted f
      - Measured
    * - Partition, from its M6 pins
      - 0.8%
-     - 0.34% (run 11, estimate)
+     - 0.43% (run 18, estimate)
    * - Top, from the bumps to the partition pins and its own cells
      - 1.7%
-     - 1.28% (run 12, estimate)
+     - 1.28% (run 19, estimate)
    * - Chip, bumps and package
      - none of the 2.5%
      -
 
 The drop in the package, the bumps and any chip wiring above M9 therefore comes on top of the 2.5% and belongs to the
-chip's own supply budget. The two measured shares add to 1.62%, which leaves 0.88% of the block's limit unused at
-present. Each of the 16 SRAMs is taken at 1.5 mW in the IR analysis.
+chip's own supply budget. The two measured shares add to 1.71%, which leaves 0.79% of the block's limit unused. Each of the 16 SRAMs is taken at 1.5 mW in the IR analysis.
 
 Hand-off views
 --------------
@@ -302,7 +322,7 @@ abstract and models from ``make lane-views``, and the top's abstract and the SDC
    * - Top GDS
      - ``lttpr/lttpr.gds``
      - ``make top-final``
-     - The sign-off ``drc`` and ``lvs`` checks on the same file (run 12: LVS clean, DRC open). ``make handoff``
+     - The sign-off ``drc`` and ``lvs`` checks on the same file (run 19: both clean). ``make handoff``
        counts eight ``lttpr_lane`` in ``lttpr`` and one of each SRAM in ``lttpr_lane`` (``flow/handoff_gds.py``).
    * - Top abstract
      - ``lttpr/lttpr.lef``
@@ -311,32 +331,33 @@ abstract and models from ``make lane-views``, and the top's abstract and the SDC
    * - Top netlist
      - ``lttpr/lttpr.v``, and ``lttpr/lttpr_power.v`` with supply pins
      - ``make top-final``
-     - ``make flat-timing`` and ``make idle-power`` read it (runs 11 and 12).
+     - ``make flat-timing`` and ``make idle-power`` read it (runs 18 and 19).
    * - Top SPEF
      - ``lttpr/lttpr.spef``
      - ``make top-final``
-     - ``make flat-timing``, which fails on an unread line or a loaded driver without parasitics (runs 11 and 12).
+     - ``make flat-timing``, which fails on an unread line or a loaded driver without parasitics (runs 18 and 19).
    * - Top SDC
      - ``lttpr/lttpr_func.sdc``, ``lttpr/lttpr_shift.sdc``
      - ``make handoff``
-     - Read back in a second session, it must give the slack of the project's SDC at SS, TT and FF within 0.1 ps.
+     - Read back in a second session, it must time the same endpoints as the project's SDC at SS, TT and FF, with
+       the worst slack within 0.1 ps and the sum of every endpoint's slack within the rounding of the written delays.
    * - Partition abstract
      - ``lttpr_lane/lttpr_lane.lef``
      - ``make lane-views``
-     - The top is built and signed off on it (``macros``, run 12).
+     - The top is built and signed off on it (``macros``, run 19).
    * - Partition timing models
      - ``lttpr_lane/lttpr_lane_ss.lib``, ``_tt.lib``, ``_ff.lib``, and a ``.latency`` file for each
      - ``make lane-views``
-     - The top's sign-off timing (run 12), and ``make flat-timing``, which times the top on the models beside the
+     - The top's sign-off timing (run 19), and ``make flat-timing``, which times the top on the models beside the
        flat netlists.
    * - Partition netlist
      - ``lttpr_lane/lttpr_lane.v``
      - ``make lane-final``
-     - ``make flat-timing`` and ``make idle-power`` (runs 11 and 12).
+     - ``make flat-timing`` and ``make idle-power`` (runs 18 and 19).
    * - Partition SPEF
      - ``lttpr_lane/lttpr_lane.spef``
      - ``make lane-final``
-     - ``make flat-timing`` (runs 11 and 12).
+     - ``make flat-timing`` (runs 18 and 19).
    * - Partition SDC
      - ``lttpr_lane/lttpr_lane_func.sdc``, ``lttpr_lane/lttpr_lane_shift.sdc``
      - ``make handoff``
@@ -351,9 +372,9 @@ empty, because the kit ships their abstracts only. The chip must merge the SRAM 
 (``fakeregfile_64x64``, ``fakeregfile_128x64``). Each hand-off SDC holds the mode's constraints as read on the final
 layout, with the long-life fragment written out and each port budget referred to a named register clock pin by
 ``-reference_pin``, so it is read without the project's files. The project's own SDCs in ``constraints/`` give the
-reason for each exception. ``make handoff`` was run as one command on copies of the final databases of commit
-c8a549a, before their sign-off, and every check above passed (run record Hand-off views). It has not been run on
-databases that passed the sign-off command.
+reason for each exception. ``make handoff`` requires that each level's last sign-off report reads PASS or OPEN and
+that every file it read is unchanged, so the views come from the judged databases. It was run on the databases of runs
+18 and 19 after their sign-off, and every check above passed.
 
 The long-life fragment applies a late cell derate of 1.1025 and an early one of 0.95, 5% each way on nets, 1.155 and
 0.90 on the SRAMs, and maximum transitions of 120 ps on data and 60 ps on clock paths. The SS corner is 0.63 V and
@@ -371,16 +392,42 @@ the clock port). The top's own drivers are timed at the top.
 
 A session that times the top must read the model of its own corner, or each model with ``read_liberty -corner`` where
 several corners are defined. The models include the partition's clock tree. ``lttpr_lane_CORNER.latency`` gives the
-mean insertion delay of the partition's registers (148.3 ps at SS in run 11), and the top's tree delivers
-``core_clk`` to the partition pins so that those registers clock with the top's own.
+mean insertion delay of the partition's registers (144.4 ps at SS in run 18), and the top's tree delivers ``core_clk``
+to the partition pins so that those registers clock with the top's own.
 
 The models are written in mode ``func``, with ``scan_en`` and ``scan_mode`` at 0, so a session that times the top in
 mode ``shift`` on the models sees the partition's arcs as they are in ``func``. Shift across the partition pins is timed
 by the flat analysis (``make flat-timing``), which links the partition netlist in all eight places with both levels'
-SPEFs. Its figures are in Open items and figures. The shift figures of runs 11 and 12 were read with ``scan_en`` held at
-1 and timed only the ungated registers, so they do not cover shift. The model read the scan ports more pessimistically than the flat netlist on the first route (run record
-Flat timing and idle power on the routed levels). Hold inside a partition read up to 6 ps worse flat than alone, so the
-partition keeps its own hold margin (+7.7 ps at FF, run 11).
+SPEFs and adds the partition's own exceptions under the top's names. On the final netlists of runs 18 and 19 it gave
+the worst slacks below, in ps. The ``model`` rows time the same top with the partition's models in place of its
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Partition as
+     - Setup at SS
+     - Hold at FF
+   * - ``func``
+     - netlist
+     - +5.8
+     - +8.2
+   * - ``shift``
+     - netlist
+     - +15.8
+     - +8.2
+   * - ``func``
+     - model
+     - +7.6
+     - +9.8
+   * - ``shift``
+     - model
+     - +15.8
+     - +9.8
+
+Hold inside a partition reads up to 6 ps worse flat than alone, so the partition keeps its own hold margin (+8.2 ps at
+FF in run 18).
 
 Estimates from the SRAM model
 -----------------------------
@@ -395,23 +442,23 @@ uses it directly, so every figure below is an estimate.
      - Value
      - Run
    * - Power of each SRAM in the workload, against 1.5 mW taken for IR
-     - 1.59 mW
-     - 11
-   * - Partition power in the workload at TT
-     - 12.08 mW
-     - 11
-   * - Block power in the workload at TT, of which the partitions
-     - 105.9 mW, 96.6 mW
-     - 12
-   * - SRAM power left out of the idle-power ratio, idle and workload
-     - 2.06 mW, 28.76 mW
-     - 11 and 12
+     - 1.57 mW (``u_skew_ram``), 1.60 mW (``u_frame_ram``), over the whole ``workload`` run
+     - 18
+   * - Partition power in the workload at TT, SRAMs included
+     - 12.04 mW
+     - 18
+   * - Block power in the workload at TT
+     - 105.8 mW
+     - 19
+   * - SRAM power in the windows of the idle-power ratio, idle and traffic, all 16 together
+     - 2.06 mW, 28.75 mW (1.80 mW each while traffic flows)
+     - 18 and 19
    * - Static IR drop, partition and top
-     - 0.34%, 1.28%
-     - 11, 12
+     - 0.43%, 1.28%
+     - 18, 19
    * - Slack of the paths to and from the SRAMs, and the model arcs that pass through them
-     - not reported apart from the partition's worst, +36.4 ps of setup at SS and +7.7 ps of hold at FF
-     - 11
+     - not reported apart from the partition's worst, +34.5 ps of setup at SS and +8.2 ps of hold at FF
+     - 18
 
 Open items
 ----------
@@ -427,19 +474,15 @@ The design is not signed off. Each item below stands in ``signoff/pending`` with
      - Cause
    * - Partition mutants
      - 25 of 30 caught over all modules, against 26. Control logic passes with 18 of 20.
-     - 15
-     - The five survivors change no output of the partition: the reset value of the frame-miss count, which every
-       block clears before block lock, the solver's failure flag held at 0, whose codewords fail the parity residue
-       anyway, and three reset writes of the root lists, read only where marked valid (run record Mutant check's
-       copy of the RTL).
+     - 18
+     - The five survivors change no output of the partition. They are the reset value of the frame-miss count, which
+       every block clears before block lock, the solver's failure flag held at 0, whose codewords fail the parity
+       residue anyway, and three reset writes of the root lists, which are read only where marked valid (run record
+       Mutant check's copy of the RTL).
    * - Top sign-off of the levels
      - open while the partition's own run is SIGNOFF OPEN
-     - 15, 17
+     - 18, 19
      - Follows the partition's mutants.
-
-The partition's ``rx_data`` budget counts from the clock at its rx registers, while the top's counts from the pin, so
-the partition assumes that ``rx_data`` changes no earlier than its rx registers' clock. The top holds ``rx_data`` for
-that delay at the partition pins, and its sign-off checks it on the FF model.
 
 Bringing up a link
 ------------------
@@ -479,7 +522,7 @@ Known limits
   every 69 frames, so an upstream that sends CBs less often than that cannot be followed. The far-end transmitter
   sends one after every 16th frame.
 * The latency from receive word to transmit word, excluding the deskew wait, is 199 cycles in the testbench's
-  workload run, within a limit of 220. It varies with the fill of the skew buffer, and the worst case at +/-300 ppm is
-  203 cycles (Plan, Latency).
+  workload run, within a limit of 220. It varies with the fill of the skew buffer, and the highest measured is 209
+  cycles, in the run with the rx clocks 300 ppm from the core (Plan, Latency).
 * The block applies no back-pressure and sends zeros on a lane that is not deskewed or whose link is disabled.
 * A core reset clears the counters. An APB reset does not.

@@ -259,10 +259,11 @@ cannot be reproduced from the repository. The compensation band accounts for abo
 arrived and its locator is solved, because correction needs it, and frame arrival alone is 159 cycles. At P = 4 the
 chain is 171 or 172 cycles.
 
-The top testbench's workload run measured 199 cycles end to end (``bench_latency_cycles``, commit 6e15daf, and again in
-the sign-off runs 11 and 12 on the RTL freeze b1fe23c), with 1,000 transmitted words per 1,000 cycles
-(``bench_tx_words_per_kcycle``, at least 1,000 required). This is the figure that the repository reproduces. The worst
-case of the table leaves 17 cycles of margin.
+The top testbench measures the latency end to end in every run that carries traffic. The workload run measured 199
+cycles (``bench_latency_cycles``) with 1,000 transmitted words per 1,000 cycles (``bench_tx_words_per_kcycle``, at least
+1,000 required). The highest figure is the ``ppm`` run's 209 cycles, with the rx clocks 300 ppm from the core and the
+compensation band at its widest, followed by ``cbcorrupt`` at 208 (sign-off bench logs of runs 17 and 19). This leaves
+11 cycles of margin, and these are the figures that the repository reproduces.
 
 Clocks and modes
 ----------------
@@ -863,10 +864,10 @@ even with frames back to back.
 Floorplan
 ---------
 
-The die is 179.28 x 429.30 um, an aspect of 1:2.39 (run 12). The eight partitions are stacked
+The die is 179.28 x 429.30 um, an aspect of 1:2.39 (run 19). The eight partitions are stacked
 north to south in one column along the west edge, lane 0 at the north, with plain channels of 7.02 um between them (at
-most 12 um is allowed). A column of rows 3.024 um wide between the core edge and the partitions holds the RX port
-buffers. The top logic is placed in a strip 33.05 um wide along the partitions' east side, the full height of the die.
+most 12 um is allowed). A column 3.024 um wide between the core edge and the partitions holds the RX port
+buffers in rows 1.944 um wide, and the partitions' 1.08 um halo takes the rest. The top logic is placed in a strip 33.05 um wide along the partitions' east side, the full height of the die.
 The core margin is 2.16 um on every side.
 
 Data flows west to east. The RX pins enter each partition on its west edge, and the TX pins leave the strip's east edge
@@ -923,8 +924,8 @@ and the partition area at RTL freeze, as the floorplan scripts derive them.
        M5 tracks), fixed at RTL freeze
      - 137.808 x 46.980 um (6,474 um²)
    * - Partition utilization
-     - at the floorplan (run 11, RTL freeze b1fe23c)
-     - 52.9%
+     - at the floorplan (run 18)
+     - 53.0%
    * - Channel
      - the first whole number of rows of at least 6.0 um that puts the partition pitch on the 2.16 um grid (8 rows):
        26 rows, for a pitch of 200 rows or 54.0 um
@@ -973,16 +974,16 @@ would differ by about 160 um, which is roughly 45 to 65 ps at SS (estimate). Eac
 gate, since the gate alone is too weak for the first 70 um segment, and carries the same number of BUFx12f along its
 path. The shorter trunks are then delayed by BUFx2 stages between the gate and that first buffer, each worth about 16 ps
 at SS. Every trunk gets the whole number of stages nearest to its gap to one fixed target, the latest trunk or the
-arrival that the top's own tree already implies, so the trunks end within about one stage of each other. In run 12,
-which predates these balance stages, the eight trunks arrived within 17.6 ps of each other at SS (261.2 to 278.9 ps).
+arrival that the top's own tree already implies, so the trunks end within about one stage of each other. At the
+clock-tree stage of run 19 the eight trunks reached the partition pins at 193.8 to 206.1 ps at SS, against 153.7 to
+198.6 ps before the balance stages, an estimate at placement.
 Inside a partition the trunk runs on M6 west across it, with branches on M5, and the leaves use M2 to M4.
 
 The top's registers are spread along the whole strip, so its tree has sparse leaves. The tree builder fills each leaf
-cluster to 16 sinks and then hands the sinks left over to leaves with room, wherever those are. In run 12 one leaf of
-the counters ran on the signal layers from y = 287 to 409 um and reached 72.1 ps of clock slew at TT. In run 14 two
-counter sinks lay 95 um from their leaf buffer, at 141.4 ps at TT. After the tree is built, every leaf sink that lies
-more than the 25 um cluster diameter from its leaf buffer is now moved to the nearest leaf buffer below the same tree
-net. Both runs predate this move, and no recorded run has used it yet.
+cluster to 16 sinks and then hands the sinks left over to leaves with room, wherever those are. One leaf of the
+counters then ran on the signal layers from y = 287 to 409 um and reached 72.1 ps of clock slew at TT (run 12). After
+the tree is built, every leaf sink that lies more than the 25 um cluster diameter from its leaf buffer is moved to the
+nearest leaf buffer below the same tree net. Run 19 moved 39 sinks, and its worst clock slew was 25.0 ps at TT.
 
 Each ``rx_clk_N`` runs from its west-edge pin, through its port buffer in the RX column, straight into partition N. A
 gate beside the partition pin stops it while the lane is disabled.
@@ -1079,7 +1080,7 @@ its supply pins.
 Each SRAM is taken at 1.5 mW. With per-access clock gating each macro's clocks run about 30% of the cycles (two entries
 per 6.6-cycle block in the skew buffer, 50 entries per 158.4 cycles in the frame buffer), which gives about 0.3 x 5.4 =
 1.6 mW from the Liberty (estimate). Where the workload gives less than 1.5 mW, the sign-off configuration adds the
-difference. The SRAM power is not added twice. Two macros at 1.5 mW put 0.46 W/mm² into a 6,576 um² partition, against
+difference. The SRAM power is not added twice. Two macros at 1.5 mW put 0.46 W/mm² into a 6,474 um² partition, against
 1.6 W/mm² had the clocks run freely.
 
 Idle power
@@ -1126,7 +1127,7 @@ and the flow's layer settings, which are listed under Clock plan.
 
 The base library is LVT, with flops and clock buffers in LVT. SLVT would be allowed on critical paths up to 28% of the
 cells, and RVT on hold buffers, but the flow reads the LVT libraries only, in synthesis and in every OpenROAD stage.
-No stage can place an SLVT or RVT cell, which is why the measured SLVT share is 0% at both levels (runs 11 and 12).
+No stage can place an SLVT or RVT cell, which is why the measured SLVT share is 0% at both levels (runs 18 and 19).
 
 Flow
 ----
@@ -1167,12 +1168,12 @@ typical only.
      - Source
    * - Latency
      - at most 220 cycles
-     - 199 cycles
-     - testbench workload run, ``bench_latency_cycles``, commit 6e15daf
+     - 199 cycles in ``workload``, 209 in ``ppm``, the highest
+     - testbench, ``bench_latency_cycles`` and each run's ``FIGURE latency_cycles`` line, runs 18 and 19
    * - Throughput
      - at least 1,000 words per 1,000 cycles
      - 1,000
-     - testbench workload run, ``bench_tx_words_per_kcycle``, commit 6e15daf
+     - testbench workload run, ``bench_tx_words_per_kcycle``, runs 18 and 19
    * - Receive side, rx word to ``block_tick``
      -
      - 14 to 30 cycles at 0 and +/-300 ppm
@@ -1180,19 +1181,20 @@ typical only.
    * - Partition standard cells at synthesis
      - about 22,000
      - 21,825 (P = 6)
-     - run 13, commit c8a549a
+     - run 18
    * - Top standard cells at synthesis, partitions as black boxes
      - about 12,000
      - 16,817
-     - ``make top-synth`` on commit a1aae39, RTL of c8a549a (16,779 in run 12 on the RTL freeze)
+     - run 19
    * - Partition outline and utilization
      - 53%
-     - 137.808 x 46.980 um, 52.9%
-     - run 11, RTL freeze b1fe23c
+     - 137.808 x 46.980 um, 53.0%
+     - run 18
    * - Die
      - about 1:2.4, channels at most 12 um
      - 179.28 x 429.30 um (1:2.39), channels 7.02 um, strip 33.05 um
-     - run 12
+     - run 19
 
-Both levels are routed to GDS (runs 11 and 12). The sign-off figures of each, the trunk-layer share, the SLVT share,
-the idle-power ratio and the SRAM power are in the README's table of targets, with the run that gave each.
+Both levels are routed to GDS and judged by the sign-off command in runs 18 and 19. The sign-off figures of each, the
+trunk-layer share, the SLVT share, the idle-power ratio and the SRAM power are in the README's table of targets, with
+the run that gave each.

@@ -7,7 +7,7 @@ c8a549a) and found the causes of the top's open items. Run 15 is the rebuild tha
 Partition outline (run 13)
 --------------------------
 
-The floorplan still took the partition's width from its cell area at 53%. The rx gate change added 16 cells, and the
+The floorplan still took the partition's width from its cell area at 53%. The rx gate change added 14 cells, and the
 width grew by one 0.432 um step to 138.24 um, which broke the outline limit that RTL freeze set::
 
     FAIL  goals        ...
@@ -31,7 +31,7 @@ The leaf buffer that drove them sat at y = 142.8 um, with 14 link B registers ar
 with room, wherever those are, and the strip's registers are sparse. Run 12's 72.1 ps leaf in ``u_counters`` had the
 same cause, with sinks from y = 287 to 409 um. The same slow clock gave the only hold miss, -1.9 ps at FF into
 ``u_counters/corrected[12]``. The clock-tree script now moves every leaf sink that lies more than the 25 um cluster
-diameter from its leaf buffer to the nearest leaf buffer below the same gate (39 sinks in run 15). Moving the
+diameter from its leaf buffer to the nearest leaf buffer below the same gate (39 sinks in run 17). Moving the
 stragglers of the upper levels too was tried at placement and put 22 sinks on one level-3 buffer, so it is not done.
 
 The trunk balance was also rewritten. Each trunk's first segment was driven by the gate itself, and the first

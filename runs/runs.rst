@@ -45,7 +45,7 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - not run
      - not run
      - 22,044 cells (P = 6)
-     - ``skew-pointer-path.rst``
+     - Skew buffer pointer path
    * - 3
      - 3c3d409
      - ``lttpr_lane``
@@ -56,7 +56,7 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - not run
      - not run
      - 22,216 cells (P = 6), 167 rows
-     - ``skew-pointer-path.rst``
+     - Skew buffer pointer path
    * - 4
      - 9c46723 tree
      - ``lttpr``
@@ -67,7 +67,7 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - not run
      - not run
      - 17,658 cells and 6,800 taps, die 184.5 x 412.3 um (1:2.24)
-     - ``die-aspect.rst``
+     - Die aspect
    * - 5
      - 6e15daf tree
      - ``lttpr_lane``
@@ -78,7 +78,7 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - not run
      - not run
      - outline 139.97 x 46.98 um (174 rows), 52.9%
-     - ``die-aspect.rst``
+     - Die aspect
    * - 6
      - 6e15daf tree
      - ``lttpr``
@@ -89,7 +89,7 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - not run
      - not run
      - die 179.3 x 429.3 um (1:2.39)
-     - ``die-aspect.rst``, ``scan-port-budget.rst``
+     - Die aspect, Scan port budget in mode func
    * - 7
      - a6e6598
      - ``lttpr_lane``
@@ -111,7 +111,7 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - not run
      - not run
      - 16,534 cells at synthesis, 2,409 scan flops, strip 19.6% full
-     - ``scan-port-budget.rst``
+     - Scan port budget in mode func
    * - 8
      - 03dc805
      - ``lttpr_lane``
@@ -122,7 +122,7 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - not run
      - not run
      - 21,743 cells at synthesis, outline 137.81 x 46.98 um, 52.9% at the floorplan
-     - ``mutant-copy.rst``
+     - Mutant check's copy of the RTL
    * - 9
      - 877cf3a tree
      - ``lttpr_lane``
@@ -133,7 +133,7 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - 0
      - 0
      - 22,167 cells at synthesis, 22,280 placed with the tree and repair
-     - ``first-route.rst``
+     - First route of both levels
    * - 10
      - ac08ba6 tree
      - ``lttpr``
@@ -144,7 +144,7 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - 0
      - 0
      - die 179.28 x 429.30 um, 1,898 hold buffers
-     - ``first-route.rst``
+     - First route of both levels
    * - 11
      - 95a6445
      - ``lttpr_lane``
@@ -155,7 +155,7 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - 0
      - 0
      - 21,811 cells at synthesis, 22,092 placed, outline 137.81 x 46.98 um
-     - ``freeze-route.rst``
+     - Route at RTL freeze
    * - 12
      - b1d9c54
      - ``lttpr``
@@ -166,7 +166,7 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - 0
      - 0; sign-off 21,460 (V6.S.1-2-3)
      - 16,779 cells at synthesis, 21,286 placed, die 179.28 x 429.30 um, strip 33.05 um
-     - ``freeze-route.rst``
+     - Route at RTL freeze
    * - 13
      - c8a549a
      - ``lttpr_lane``
