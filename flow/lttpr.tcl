@@ -49,6 +49,7 @@ set m7_pitch 10.8
 set m7_offset 1.8
 set m7_edge_offset 173.556
 set m7_edge_pitch 200.0
+set m7_west_offset 144.288
 set mesh_width 2.0
 set mesh_spacing 0.7
 set mesh_pitch 5.4

@@ -20,6 +20,10 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch
 # The pattern's last VDD strap lies 10 um inside the east core edge, and the cells along that edge reached 2.26% of
 # drop through their rails, so the edge gets one more VDD strap west of the last VSS one.
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_edge_pitch -offset $m7_edge_offset -nets VDD
+# The VSS strap at the strip's west edge, next to the partition halos, gets no via stack on 136 of its rails, which
+# then reach VSS only at the next strap 10.8 um east (1.75% of drop). A second VSS strap beside the first VDD strap
+# feeds them from 2.4 um away.
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_edge_pitch -offset $m7_west_offset -nets VSS
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 # pdngen's own V6 and V8 arrays break the deck's cut spacing, so the cut pitch is given.
