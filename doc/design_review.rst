@@ -129,7 +129,7 @@ on which commit or on which run of the table in Runs.
      - Trunks balanced to the longest. Timing models written one corner per session from an SDC without
        ``set_driving_cell``.
      - flat timing of the hierarchy at SS and FF
-     - met: eight trunks within 12.3 ps at the clock-tree stage (run 19). Flat timing of runs 18 and 19 gives
+     - met: eight trunks within 12.2 ps at the clock-tree stage (run 19). Flat timing of runs 18 and 19 gives
        +5.8 ps of setup at SS and +8.2 ps of hold at FF in func, and +15.8 and +8.2 ps in shift.
    * - 17
      - Case analysis on ``scan_en`` in the flow hides shift hold paths through clock gates from repair.

@@ -90,7 +90,7 @@ clock at the pin.
      - 1.0 GHz, within 300 ppm
      - 335.6, 247.9 and 198.2 ps to the top's registers. The partitions' registers clock at the trunk's arrival at
        the partition pin plus the partition's own 144.4 ps at SS (run 18). The clock-tree stage of run 19 put the
-       trunk arrivals at 189.6 to 202.0 ps and the partitions' registers 6.3 ps before the top's, an estimate at
+       trunk arrivals at 193.9 to 206.1 ps and the partitions' registers 7.3 ps before the top's, an estimate at
        placement.
    * - ``rx_clk_N``
      - west, at partition N

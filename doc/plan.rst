@@ -975,15 +975,15 @@ gate, since the gate alone is too weak for the first 70 um segment, and carries 
 path. The shorter trunks are then delayed by BUFx2 stages between the gate and that first buffer, each worth about 16 ps
 at SS. Every trunk gets the whole number of stages nearest to its gap to one fixed target, the latest trunk or the
 arrival that the top's own tree already implies, so the trunks end within about one stage of each other. At the
-clock-tree stage of run 19 the eight trunks reached the partition pins at 193.8 to 206.1 ps at SS, against 153.7 to
-198.6 ps before the balance stages, an estimate at placement.
+clock-tree stage of run 19 the eight trunks reached the partition pins at 193.9 to 206.1 ps at SS, against 153.8 to
+198.7 ps before the balance stages, an estimate at placement.
 Inside a partition the trunk runs on M6 west across it, with branches on M5, and the leaves use M2 to M4.
 
 The top's registers are spread along the whole strip, so its tree has sparse leaves. The tree builder fills each leaf
 cluster to 16 sinks and then hands the sinks left over to leaves with room, wherever those are. One leaf of the
 counters then ran on the signal layers from y = 287 to 409 um and reached 72.1 ps of clock slew at TT (run 12). After
 the tree is built, every leaf sink that lies more than the 25 um cluster diameter from its leaf buffer is moved to the
-nearest leaf buffer below the same tree net. Run 19 moved 39 sinks, and its worst clock slew was 25.0 ps at TT.
+nearest leaf buffer below the same tree net. Run 19 moved 45 sinks, and its worst clock slew was 25.0 ps at TT.
 
 Each ``rx_clk_N`` runs from its west-edge pin, through its port buffer in the RX column, straight into partition N. A
 gate beside the partition pin stops it while the lane is disabled.

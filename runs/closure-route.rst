@@ -148,10 +148,12 @@ checkout.
      - 2.26%
      - 1.28%
 
-The top's setup slack fell from +51.7 ps to +8.4 ps. The worst path is now the bound of the pclk to core crossing,
-from the command register of the counter handshake through the counters' read select to ``read_data`` (1,000 ps
-with no clock latency). In run 16 it passed two buffers of the wire-length repair and six slew buffers of the select's
-fan-out. It is not a single-cycle path of the design, since the command is held until it is acknowledged.
+The top's setup slack fell from +51.7 ps to +8.4 ps. The worst path is the output ``status_link_up[1]`` against its
+500 ps budget. Link B's status register sits in the south half of the strip, about 311 um below its north-edge pin.
+The worst register path, +15.8 ps, is the bound of the pclk to core crossing, from the command register of the
+counter handshake through the counters' read select to ``read_data`` (1,000 ps with no clock latency). In run 16 it
+passed two buffers of the wire-length repair and six slew buffers of the select's fan-out. It is not a single-cycle
+path of the design, since the command is held until it is acknowledged.
 
 The partition's figures of run 15: setup +34.5 ps at SS, hold +8.2 ps at FF, clock slew 25.4 ps, static IR drop
 0.43%, 12.04 mW of which the two SRAMs 3.16 mW (estimate), trunk-layer share 90.3%. The project's own checks on the
