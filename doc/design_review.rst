@@ -39,7 +39,7 @@ on which commit or on which run of the table in Runs.
      - Add and drop steer the lowest fill into a band one block above the minimum. The highest fill only raises an
        alarm.
      - ``ppm`` (latency at +300 and -300 ppm, with and without skew), ``workload``
-     - passes, 199 cycles in workload and 209 in ``ppm``, the highest (runs 17 and 19)
+     - passes, 199 cycles in workload and 209 in ``ppm``, the highest (runs 17 and 20)
    * - 4
      - The core end of the counter handshake sat behind a link gate, so with both links idle a counter read never
        completes and the bus hangs.
@@ -69,8 +69,8 @@ on which commit or on which run of the table in Runs.
      - serious
      - Each SRAM wrapper gates its macro's clocks per access.
      - sign-off power run of the partition (``macro_power_mw``) and the IR runs of both levels
-     - met: 1.57 and 1.60 mW per SRAM in the workload, IR 0.43% in the partition (run 18) and 1.28% at the top
-       (run 19)
+     - met: 1.57 and 1.60 mW per SRAM in the workload, IR 0.43% in the partition (run 18) and 1.27% at the top
+       (run 20)
    * - 8
      - An unframed training pattern is never released by deskew and overflows the skew buffer.
      - serious
@@ -101,7 +101,7 @@ on which commit or on which run of the table in Runs.
      - minor
      - Late 1.155 and early 0.90 on the SRAMs, written by the long-life script.
      - ``signoff`` timing (``sdc``) and the floorplan and settings check
-     - early sdc check passes on both levels (a6e6598), and timing passes in the whole sign-off of runs 18 and 19
+     - early sdc check passes on both levels (a6e6598), and timing passes in the whole sign-off of runs 18 and 20
    * - 13
      - With odd P a loop needs one of two constants, and P = 5 does not divide 396.
      - minor
@@ -129,24 +129,24 @@ on which commit or on which run of the table in Runs.
      - Trunks balanced to the longest. Timing models written one corner per session from an SDC without
        ``set_driving_cell``.
      - flat timing of the hierarchy at SS and FF
-     - met: eight trunks within 12.2 ps at the clock-tree stage (run 19). Flat timing of runs 18 and 19 gives
-       +5.8 ps of setup at SS and +8.2 ps of hold at FF in func, and +15.8 and +8.2 ps in shift.
+     - met: eight trunks within 12.2 ps at the clock-tree stage (run 20). Flat timing of runs 18 and 20 gives
+       +11.0 ps of setup at SS and +8.2 ps of hold at FF in func, and +19.6 and +8.2 ps in shift.
    * - 17
      - Case analysis on ``scan_en`` in the flow hides shift hold paths through clock gates from repair.
      - minor
      - The flow repairs with one SDC that leaves ``scan_en`` and ``scan_mode`` free.
      - ``signoff`` timing in mode ``shift`` and the scan shift simulation, ``make exceptions``
-     - passes (runs 18 and 19). The shift timing of runs 11 and 12 held ``scan_en`` at 1, which in sta and OpenROAD
+     - passes (runs 18 and 20). The shift timing of runs 11 and 12 held ``scan_en`` at 1, which in sta and OpenROAD
        stops the clock at every clock gate, and the flow SDC's crossing exceptions hid the scan controls' hold checks
        into ``rx_clk`` and ``pclk``. Both SDCs were narrowed in d9e6baa, and the flow SDCs' setup bound from
        ``scan_en`` and ``scan_mode`` is the shift window since 88281ef. Shift passes sign-off at both levels in runs
-       18 and 19 (+15.8 ps of setup and +9.8 ps of hold at the top), and all 35 chains shift.
+       18 and 20 (+19.6 ps of setup and +11.8 ps of hold at the top), and all 35 chains shift.
    * - 18
      - The top's RX ports connect straight to partition pins with no room for a port buffer.
      - minor
      - A column of rows about 3 um wide along the west edge holds the RX port buffers.
      - ``signoff`` electrical check at the top
-     - passes (run 19): no pin over 120 ps at either edge
+     - passes (run 20): no pin over 120 ps at either edge
    * - 19
      - Forney for t = 2 needs the inverse of L1, and the single-error case another inverse.
      - minor
@@ -247,8 +247,8 @@ the new sequence. Rows 27 to 30 are what that review found.
      - ``make reset-sim`` passes (d96f9ea). The rx gate check (``make rx-gate-quiet``) counted 3,696 edges in the
        ``enable`` run on b204cf8 and none in ``idle``. Those edges belong to real enable sequences in the
        testbench's ``presetn`` trials, which enabled the links without recording it, so the check took them for a
-       disabled link. With the testbench corrected, both pass on runs 18 and 19 (0 edges), and the idle ratio is
-       5.75% against 15% (run record Closure route).
+       disabled link. With the testbench corrected, both pass on runs 18 and 20 (0 edges), and the idle ratio is
+       5.74% against 15% (runs 18 and 20, run record Release rebuild).
    * - 27
      - With a lane's rx clock stopped from power-up until after the first enable has released the lane, the gate's
        own flops can start closed, the rx reset is released on the second rx edge, and no rx register ever sees its

@@ -2,14 +2,15 @@ Integration
 ===========
 
 The block ``lttpr`` is the complete logical datapath of a two-link DisplayPort 2.1 UHBR20 retimer. It is delivered as
-one hard macro of 179.28 x 429.30 um on ASAP7 (run 19). It sits between the eight receive SerDes lanes
+one hard macro of 179.28 x 429.30 um on ASAP7 (run 20). It sits between the eight receive SerDes lanes
 on its west edge and the eight transmit SerDes lanes on its east edge, and the chip's AUX controller programs it over
 APB4 from the north edge. Inside are eight hardened lane partitions (``lttpr_lane``, 137.808 x 46.980 um each, run 18)
 in a column along the west edge and the top logic in a strip 33.05 um wide along their east side. Lanes 0 to 3 form
 link A and lanes 4 to 7 link B, with lane 0 at the north end.
 
-Figures in this document name the run in the table of runs that gave them. Runs 18 (partition) and 19 (top) are the
-clean rebuild of commit 270f6ca by ``make signoff``, and the hand-off views are built from their databases.
+Figures in this document name the run in the table of runs that gave them. Run 18 (partition) is the rebuild of
+commit 270f6ca from a clean clone by ``make signoff``. Run 20 (top) is the same clone at commit 5e11def, whose top grid
+adds one VSS strap. The hand-off views are built from their databases.
 
 Pins
 ----
@@ -88,8 +89,8 @@ clock at the pin.
    * - ``core_clk``
      - east, mid-height
      - 1.0 GHz, within 300 ppm
-     - 335.6, 247.9 and 198.2 ps to the top's registers. The partitions' registers clock at the trunk's arrival at
-       the partition pin plus the partition's own 144.4 ps at SS (run 18). The clock-tree stage of run 19 put the
+     - 336.7, 248.5 and 198.5 ps to the top's registers. The partitions' registers clock at the trunk's arrival at
+       the partition pin plus the partition's own 144.4 ps at SS (run 18). The clock-tree stage of run 20 put the
        trunk arrivals at 193.9 to 206.1 ps and the partitions' registers 7.3 ps before the top's, an estimate at
        placement.
    * - ``rx_clk_N``
@@ -100,9 +101,9 @@ clock at the pin.
    * - ``pclk``
      - north
      - 100 MHz
-     - 75.7, 56.0 and 45.0 ps
+     - 76.2, 56.4 and 45.4 ps
 
-The delays are the mean register arrivals at SS, TT and FF that the sign-off runs of runs 18 and 19 report, with the
+The delays are the mean register arrivals at SS, TT and FF that the sign-off runs of runs 18 and 20 report, with the
 SDC's ``BUFx4_ASAP7_75t_L`` driving each pin.
 
 ``core_clk`` is the chip's transmit clock. The TX SerDes must take ``tx_data_N`` on this clock, balanced to the block's
@@ -230,7 +231,7 @@ The block has full scan with 35 chains, each within one clock domain. Every flop
 synchronizers. The chains are stitched by placement, so their order is found only in the final netlist, and the RTL
 drives ``scan_out`` with 0. The kit's scan flop has only an inverting output, so a chain with an odd number of flops
 inverts its data. The lengths and polarities below are those that ``make lane-scan top-scan`` shifted through the
-final netlists of runs 18 and 19. Every partition has the same four chains.
+final netlists of runs 18 and 20. Every partition has the same four chains.
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +275,7 @@ Power
 -----
 
 The block has one supply, VDD and VSS, with no power domains. Its supply pins are the M9 straps of the top's mesh, 2.0
-um wide in VDD and VSS pairs on a 5.4 um pitch, with M8 straps of the same size beneath them (run 19). The partitions'
+um wide in VDD and VSS pairs on a 5.4 um pitch, with M8 straps of the same size beneath them (run 20). The partitions'
 M6 straps are picked up by the top's M7 straps inside the GDS. The chip's supply must land on the M9 straps, since the
 abstract leaves nothing else open above the block.
 
@@ -296,13 +297,14 @@ The static IR-drop limit of 2.5% per rail is used up inside the block, counted f
      - 0.43% (run 18, estimate)
    * - Top, from the bumps to the partition pins and its own cells
      - 1.7%
-     - 1.28% (run 19, estimate)
+     - 1.27% (run 20, estimate)
    * - Chip, bumps and package
      - none of the 2.5%
      -
 
 The drop in the package, the bumps and any chip wiring above M9 therefore comes on top of the 2.5% and belongs to the
-chip's own supply budget. The two measured shares add to 1.71%, which leaves 0.79% of the block's limit unused. Each of the 16 SRAMs is taken at 1.5 mW in the IR analysis.
+chip's own supply budget. The two measured shares add to 1.70%, which leaves 0.80% of the block's limit unused. Each
+of the 16 SRAMs is taken at 1.5 mW in the IR analysis.
 
 Hand-off views
 --------------
@@ -322,7 +324,7 @@ abstract and models from ``make lane-views``, and the top's abstract and the SDC
    * - Top GDS
      - ``lttpr/lttpr.gds``
      - ``make top-final``
-     - The sign-off ``drc`` and ``lvs`` checks on the same file (run 19: both clean). ``make handoff``
+     - The sign-off ``drc`` and ``lvs`` checks on the same file (run 20: both clean). ``make handoff``
        counts eight ``lttpr_lane`` in ``lttpr`` and one of each SRAM in ``lttpr_lane`` (``flow/handoff_gds.py``).
    * - Top abstract
      - ``lttpr/lttpr.lef``
@@ -331,11 +333,11 @@ abstract and models from ``make lane-views``, and the top's abstract and the SDC
    * - Top netlist
      - ``lttpr/lttpr.v``, and ``lttpr/lttpr_power.v`` with supply pins
      - ``make top-final``
-     - ``make flat-timing`` and ``make idle-power`` read it (runs 18 and 19).
+     - ``make flat-timing`` and ``make idle-power`` read it (runs 18 and 20).
    * - Top SPEF
      - ``lttpr/lttpr.spef``
      - ``make top-final``
-     - ``make flat-timing``, which fails on an unread line or a loaded driver without parasitics (runs 18 and 19).
+     - ``make flat-timing``, which fails on an unread line or a loaded driver without parasitics (runs 18 and 20).
    * - Top SDC
      - ``lttpr/lttpr_func.sdc``, ``lttpr/lttpr_shift.sdc``
      - ``make handoff``
@@ -344,20 +346,20 @@ abstract and models from ``make lane-views``, and the top's abstract and the SDC
    * - Partition abstract
      - ``lttpr_lane/lttpr_lane.lef``
      - ``make lane-views``
-     - The top is built and signed off on it (``macros``, run 19).
+     - The top is built and signed off on it (``macros``, run 20).
    * - Partition timing models
      - ``lttpr_lane/lttpr_lane_ss.lib``, ``_tt.lib``, ``_ff.lib``, and a ``.latency`` file for each
      - ``make lane-views``
-     - The top's sign-off timing (run 19), and ``make flat-timing``, which times the top on the models beside the
+     - The top's sign-off timing (run 20), and ``make flat-timing``, which times the top on the models beside the
        flat netlists.
    * - Partition netlist
      - ``lttpr_lane/lttpr_lane.v``
      - ``make lane-final``
-     - ``make flat-timing`` and ``make idle-power`` (runs 18 and 19).
+     - ``make flat-timing`` and ``make idle-power`` (runs 18 and 20).
    * - Partition SPEF
      - ``lttpr_lane/lttpr_lane.spef``
      - ``make lane-final``
-     - ``make flat-timing`` (runs 18 and 19).
+     - ``make flat-timing`` (runs 18 and 20).
    * - Partition SDC
      - ``lttpr_lane/lttpr_lane_func.sdc``, ``lttpr_lane/lttpr_lane_shift.sdc``
      - ``make handoff``
@@ -398,7 +400,7 @@ to the partition pins so that those registers clock with the top's own.
 The models are written in mode ``func``, with ``scan_en`` and ``scan_mode`` at 0, so a session that times the top in
 mode ``shift`` on the models sees the partition's arcs as they are in ``func``. Shift across the partition pins is timed
 by the flat analysis (``make flat-timing``), which links the partition netlist in all eight places with both levels'
-SPEFs and adds the partition's own exceptions under the top's names. On the final netlists of runs 18 and 19 it gave
+SPEFs and adds the partition's own exceptions under the top's names. On the final netlists of runs 18 and 20 it gave
 the worst slacks below, in ps. The ``model`` rows time the same top with the partition's models in place of its
 netlist.
 
@@ -411,20 +413,20 @@ netlist.
      - Hold at FF
    * - ``func``
      - netlist
-     - +5.8
+     - +11.0
      - +8.2
    * - ``shift``
      - netlist
-     - +15.8
+     - +19.6
      - +8.2
    * - ``func``
      - model
-     - +7.6
-     - +9.8
+     - +14.9
+     - +11.8
    * - ``shift``
      - model
-     - +15.8
-     - +9.8
+     - +19.6
+     - +11.8
 
 Hold inside a partition reads up to 6 ps worse flat than alone, so the partition keeps its own hold margin (+8.2 ps at
 FF in run 18).
@@ -452,10 +454,10 @@ uses it directly, so every figure below is an estimate.
      - 19
    * - SRAM power in the windows of the idle-power ratio, idle and traffic, all 16 together
      - 2.06 mW, 28.75 mW (1.80 mW each while traffic flows)
-     - 18 and 19
+     - 18 and 20
    * - Static IR drop, partition and top
-     - 0.43%, 1.28%
-     - 18, 19
+     - 0.43%, 1.27%
+     - 18, 20
    * - Slack of the paths to and from the SRAMs, and the model arcs that pass through them
      - not reported apart from the partition's worst, +34.5 ps of setup at SS and +8.2 ps of hold at FF
      - 18
@@ -481,7 +483,7 @@ The design is not signed off. Each item below stands in ``signoff/pending`` with
        Mutant check's copy of the RTL).
    * - Top sign-off of the levels
      - open while the partition's own run is SIGNOFF OPEN
-     - 18, 19
+     - 18, 20
      - Follows the partition's mutants.
 
 Bringing up a link

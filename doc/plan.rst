@@ -262,7 +262,7 @@ chain is 171 or 172 cycles.
 The top testbench measures the latency end to end in every run that carries traffic. The workload run measured 199
 cycles (``bench_latency_cycles``) with 1,000 transmitted words per 1,000 cycles (``bench_tx_words_per_kcycle``, at least
 1,000 required). The highest figure is the ``ppm`` run's 209 cycles, with the rx clocks 300 ppm from the core and the
-compensation band at its widest, followed by ``cbcorrupt`` at 208 (sign-off bench logs of runs 17 and 19). This leaves
+compensation band at its widest, followed by ``cbcorrupt`` at 208 (sign-off bench logs of runs 17 and 20). This leaves
 11 cycles of margin, and these are the figures that the repository reproduces.
 
 Clocks and modes
@@ -864,10 +864,11 @@ even with frames back to back.
 Floorplan
 ---------
 
-The die is 179.28 x 429.30 um, an aspect of 1:2.39 (run 19). The eight partitions are stacked
+The die is 179.28 x 429.30 um, an aspect of 1:2.39 (run 20). The eight partitions are stacked
 north to south in one column along the west edge, lane 0 at the north, with plain channels of 7.02 um between them (at
-most 12 um is allowed). A column 3.024 um wide between the core edge and the partitions holds the RX port
-buffers in rows 1.944 um wide, and the partitions' 1.08 um halo takes the rest. The top logic is placed in a strip 33.05 um wide along the partitions' east side, the full height of the die.
+most 12 um is allowed). A column 3.024 um wide between the core edge and the partitions holds the RX port buffers in
+rows 1.944 um wide, and the partitions' 1.08 um halo takes the rest. The top logic is placed in a strip 33.05 um wide
+along the partitions' east side, the full height of the die.
 The core margin is 2.16 um on every side.
 
 Data flows west to east. The RX pins enter each partition on its west edge, and the TX pins leave the strip's east edge
@@ -975,7 +976,7 @@ gate, since the gate alone is too weak for the first 70 um segment, and carries 
 path. The shorter trunks are then delayed by BUFx2 stages between the gate and that first buffer, each worth about 16 ps
 at SS. Every trunk gets the whole number of stages nearest to its gap to one fixed target, the latest trunk or the
 arrival that the top's own tree already implies, so the trunks end within about one stage of each other. At the
-clock-tree stage of run 19 the eight trunks reached the partition pins at 193.9 to 206.1 ps at SS, against 153.8 to
+clock-tree stage of run 20 the eight trunks reached the partition pins at 193.9 to 206.1 ps at SS, against 153.8 to
 198.7 ps before the balance stages, an estimate at placement.
 Inside a partition the trunk runs on M6 west across it, with branches on M5, and the leaves use M2 to M4.
 
@@ -983,7 +984,7 @@ The top's registers are spread along the whole strip, so its tree has sparse lea
 cluster to 16 sinks and then hands the sinks left over to leaves with room, wherever those are. One leaf of the
 counters then ran on the signal layers from y = 287 to 409 um and reached 72.1 ps of clock slew at TT (run 12). After
 the tree is built, every leaf sink that lies more than the 25 um cluster diameter from its leaf buffer is moved to the
-nearest leaf buffer below the same tree net. Run 19 moved 45 sinks, and its worst clock slew was 25.0 ps at TT.
+nearest leaf buffer below the same tree net. Run 20 moved 45 sinks, and its worst clock slew was 29.6 ps at TT.
 
 Each ``rx_clk_N`` runs from its west-edge pin, through its port buffer in the RX column, straight into partition N. A
 gate beside the partition pin stops it while the lane is disabled.
@@ -1059,6 +1060,13 @@ The tool's own arrays put V6 cuts 34 nm apart against a 45 nm rule (21,460 marke
 so that the last one stays inside the core. A strap cut by the core edge got narrower stacks, whose M5 shapes broke
 M5.W.3 (533 markers in run 14).
 
+Two single straps are added to the M7 pattern. The pattern's last VDD strap lies 10 um inside the east core edge, so a
+VDD strap is added west of the last VSS strap, after the cells along that edge reached 2.26% of drop (run 16). The
+pattern's first VSS strap lies at the strip's west edge, beside the partition halos, where pdngen leaves 136 of its 788
+rail stacks out. Those rails reached VSS only at the next strap 10.8 um east, and a clock buffer at the west end of one
+of them saw 1.75% of drop (run 19). A second VSS strap beside the first VDD strap feeds
+them from 2.4 um away.
+
 IR drop
 ~~~~~~~
 
@@ -1127,7 +1135,7 @@ and the flow's layer settings, which are listed under Clock plan.
 
 The base library is LVT, with flops and clock buffers in LVT. SLVT would be allowed on critical paths up to 28% of the
 cells, and RVT on hold buffers, but the flow reads the LVT libraries only, in synthesis and in every OpenROAD stage.
-No stage can place an SLVT or RVT cell, which is why the measured SLVT share is 0% at both levels (runs 18 and 19).
+No stage can place an SLVT or RVT cell, which is why the measured SLVT share is 0% at both levels (runs 18 and 20).
 
 Flow
 ----
@@ -1169,11 +1177,11 @@ typical only.
    * - Latency
      - at most 220 cycles
      - 199 cycles in ``workload``, 209 in ``ppm``, the highest
-     - testbench, ``bench_latency_cycles`` and each run's ``FIGURE latency_cycles`` line, runs 18 and 19
+     - testbench, ``bench_latency_cycles`` and each run's ``FIGURE latency_cycles`` line, runs 18 and 20
    * - Throughput
      - at least 1,000 words per 1,000 cycles
      - 1,000
-     - testbench workload run, ``bench_tx_words_per_kcycle``, runs 18 and 19
+     - testbench workload run, ``bench_tx_words_per_kcycle``, runs 18 and 20
    * - Receive side, rx word to ``block_tick``
      -
      - 14 to 30 cycles at 0 and +/-300 ppm
@@ -1185,7 +1193,7 @@ typical only.
    * - Top standard cells at synthesis, partitions as black boxes
      - about 12,000
      - 16,817
-     - run 19
+     - run 20
    * - Partition outline and utilization
      - 53%
      - 137.808 x 46.980 um, 53.0%
@@ -1193,8 +1201,8 @@ typical only.
    * - Die
      - about 1:2.4, channels at most 12 um
      - 179.28 x 429.30 um (1:2.39), channels 7.02 um, strip 33.05 um
-     - run 19
+     - run 20
 
-Both levels are routed to GDS and judged by the sign-off command in runs 18 and 19. The sign-off figures of each, the
+Both levels are routed to GDS and judged by the sign-off command in runs 18 and 20. The sign-off figures of each, the
 trunk-layer share, the SLVT share, the idle-power ratio and the SRAM power are in the README's table of targets, with
 the run that gave each.

@@ -67,4 +67,34 @@ Each check was run once on a bad input, made from a good output by hand in the b
   names``
 * the GDS of the placed partition checked as the top: ``top cells are ['lttpr_lane'], not lttpr alone``
 
-Not run: ``make handoff`` on databases that passed the sign-off command, and from a clean checkout.
+Release rebuild (runs 18 and 20)
+--------------------------------
+
+A fresh reading found the hand-off figures of the rebuild of runs 15 and 17 apart from sign-off's: +4.38 ps of hold at
+FF in the partition against +8.22 ps. The session read the SPEF once with three corners defined. It now reads it once
+for each corner, and on run 15's partition it then gave +8.22 ps, with the insertion delays of sign-off.
+
+The check of a written SDC compared only the worst setup and hold slack at each corner, so an exception or budget lost
+away from the worst path passed. It now also compares the number of endpoints timed and the sum of every endpoint's
+worst slack, within the rounding of the written delays. On run 15's partition it failed on a written SDC without the
+hold exception from ``core_clk`` to ``rx_clk``, and on one with a single ``tx_data`` output budget lowered by 10 ps::
+
+    handoff: lane_func_bad.sdc times 5611 endpoints for ss hold, the project's SDC 5610
+    handoff: lane_func_bad2.sdc gives a slack sum of 3555297.233 for ss setup, the project's SDC 3555287.233
+
+``make handoff`` now ends by requiring that each level's last sign-off report reads PASS or OPEN and that every file it
+read is unchanged (``scripts/signed_inputs.py``). That failed on a report whose verdict was FAIL and whose databases had
+since been rebuilt.
+
+In the clone of runs 18 and 20, after ``make signoff``, ``make handoff`` built every view and passed every check, and
+``build/handoff`` came to 173 MB::
+
+    handoff: build/handoff/lttpr/lttpr_func.sdc gives the timing of the project's SDC at ss, tt, ff
+    handoff: build/handoff/lttpr/lttpr_shift.sdc gives the timing of the project's SDC at ss, tt, ff
+    handoff: build/handoff/lttpr_lane/lttpr_lane_func.sdc gives the timing of the project's SDC at ss, tt, ff
+    handoff: build/handoff/lttpr_lane/lttpr_lane_shift.sdc gives the timing of the project's SDC at ss, tt, ff
+    signed_inputs: build/signoff/lttpr_lane/report.json OPEN, 38 inputs
+    signed_inputs: build/signoff/lttpr/report.json OPEN, 46 inputs
+
+The sessions gave +8.22 ps of hold at FF in the partition and +11.77 ps at the top, as sign-off did. The top's setup at
+SS read +13.6 ps against sign-off's +15.5 ps, with the three corners loaded together.

@@ -222,3 +222,36 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - 0; sign-off 0
      - 16,817 cells at synthesis, 21,743 placed, die 179.28 x 429.30 um, static IR drop 1.28%
      - Closure route
+   * - 18
+     - 270f6ca
+     - ``lttpr_lane``
+     - GDS and whole sign-off from a clean clone
+     - +34.5
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0; sign-off 0
+     - 21,825 cells at synthesis, 22,038 placed, outline 137.808 x 46.980 um
+     - Release rebuild
+   * - 19
+     - 270f6ca
+     - ``lttpr``
+     - GDS, sign-off stopped after the IR check
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0; sign-off not run
+     - static IR drop 1.75% on VSS against 1.7%
+     - Release rebuild
+   * - 20
+     - bfc0048, judged at 5e11def
+     - ``lttpr``
+     - GDS and whole sign-off in the clone of run 18
+     - +15.5
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0; sign-off 0
+     - 16,817 cells at synthesis, 21,801 placed, die 179.28 x 429.30 um, static IR drop 1.27%
+     - Release rebuild

@@ -5,19 +5,19 @@ lttpr,bench_latency_cycles,199
 lttpr,bench_traffic_from_ns,1543
 lttpr,bench_traffic_to_ns,8583
 lttpr,bench_tx_words_per_kcycle,1000
-lttpr,cell_area_um2,2903.72
+lttpr,cell_area_um2,2909.88
 lttpr,core_area_um2,74354.5
 lttpr,die_area_um2,76964.9
 lttpr,excepted_endpoints,3164
 lttpr,exceptions,15
-lttpr,hold_slack_ns,0.009762
+lttpr,hold_slack_ns,0.011772
 lttpr,max_delays_ns,1
 lttpr,period_ns,1
-lttpr,power_mw,105.769
-lttpr,setup_slack_ns,0.008354
+lttpr,power_mw,105.77
+lttpr,setup_slack_ns,0.015466
 lttpr,synth_cells,16817
 lttpr,timed_endpoints,13258
-lttpr,wire_length_um,144066
+lttpr,wire_length_um,144717
 lttpr_lane,bench_idle_from_ns,123
 lttpr_lane,bench_idle_to_ns,5643
 lttpr_lane,bench_latency_cycles,199

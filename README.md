@@ -9,64 +9,67 @@ long-life technology set (5% aging derate on top of OCV, 120 ps data and 60 ps c
 
 ![routed top level](doc/images/lttpr_routed.png)
 
-The routed top (run 17), drawn from its GDS on the signal and trunk layers M2 to M7: the eight partitions stacked
+The routed top (run 20), drawn from its GDS on the signal and trunk layers M2 to M7: the eight partitions stacked
 north to south in the west column, lane 0 at the north, and the top strip along their east side with its M7 supply
 straps and trunks. The placed top and partition, with their units coloured, are in `doc/images/lttpr_placed.png` and
 `doc/images/lttpr_lane_placed.png`.
 
+## Release 1.0
+
+Release 1.0 is declared, and it is **not signed off**. The partition's mutant bar is missed by one mutant (25 of 30
+caught against 26), and with it the top's `levels` check. Three attempts were made on it, and the five survivors change
+no output of the partition (run record Mutant check's copy of the RTL). Every other sign-off check passes at both
+levels, and the project's own checks pass on the same databases. Release 1.0 is the commit that first carries this
+section. Its figures come from runs 18 and 20 of the run table: the partition (run 18) was rebuilt from a
+clean clone of commit 270f6ca by `make signoff`, and the top (run 20) in the same clone at commit 5e11def, whose top
+grid adds one VSS strap (run record Release rebuild). No file that a stage reads has changed since 5e11def.
+
 ## Targets and results
 
-**The design is not signed off.** The final `make signoff` (commit fc91783, runs 15 and 17 of the run table) gives
-SIGNOFF OPEN at the partition, where only the mutant bar is open (25 of 30 caught against 26, the five survivors
-argued in the run record Mutant check's copy of the RTL as changing no output), and SIGNOFF OPEN at the top, where
-28 checks pass and only `levels`, which follows the partition, is open. Every other sign-off check passes at both
-levels, and the project's own checks pass on the same databases. The two open items stand in `signoff/pending` with
-their figures and causes. Release 1.0 is not declared.
-
-RTL freeze was declared at commit b1fe23c. The RTL has changed since only for the rx gate of a disabled lane (commit
-c8a549a, design review rows 26 to 30), which the idle-power measurement required. Partition figures are from run 15
-and top figures from run 17, both built from a clean clone by `make signoff` and judged by its `signoff run`. Timing is
-at SS (0.63 V, 100 C) for setup and FF for hold, with propagated clocks, extracted parasitics, the 5% OCV and 5% aging
-derates and 30/8 ps of uncertainty. SRAM figures rest on the macros' typical-only Liberty and are estimates.
+`make signoff` gives SIGNOFF OPEN at the partition, where only the mutant bar is open, and SIGNOFF OPEN at the top, where
+28 checks pass and only `levels` is open. The two open items stand in `signoff/pending` with their figures and causes.
+Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with propagated clocks, extracted parasitics, the 5% OCV and
+5% aging derates and 30/8 ps of uncertainty. SRAM figures rest on the macros' typical-only Liberty and are estimates.
+RTL freeze was declared at commit b1fe23c, and the RTL has changed since only for the rx gate of a disabled lane
+(commit c8a549a, design review rows 26 to 30).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Function, twelve testbench runs on the RTL | all pass | 12 of 12 at both levels, and on both netlists from four starts each (`bench` and `gatesim`, runs 15 and 17) | met |
-| Latency, receive word to transmit word | at most 220 cycles | 199 cycles (`bench_latency_cycles`, runs 15 and 17) | met |
-| Throughput | 1000 words per 1000 cycles | 1000 (`bench_tx_words_per_kcycle`, runs 15 and 17) | met |
-| Core clock, partition, func and shift | 1.0 GHz at SS | setup +34.5 ps at SS, hold +8.2 ps at FF (run 15) | met |
-| Core clock, top, func and shift | 1.0 GHz at SS | setup +8.4 ps at SS (the pclk-to-core counter read bound), hold +9.8 ps at FF; shift +15.8 ps and +9.8 ps; on the partition's timing models (run 17) | met |
-| Clock slew | at most 60 ps | partition 25.4 ps (run 15); top 25.0 ps (run 17) | met |
-| Data slew and capacitance | at most 120 ps | none over at either level (`electrical`, runs 15 and 17) | met |
-| Partition size | about 22,000 cells | 21,825 standard cells at synthesis, `FEC_BYTES` = 6 (run 15) | met |
-| Top size | about 12,000 cells | 16,817 standard cells at synthesis (run 17) | 40% over, see the plan, Sizes |
-| Partition utilization and outline | 53% at the start, at most 6,474.3 um2 | 53.0%, 137.808 x 46.980 um, 6,474.2 um2 (run 15) | met |
-| Die aspect, area and channels | about 1:2.4, at most 76,965 um2, channels at most 12 um | 179.28 x 429.30 um (1:2.39), 76,965 um2, channels 7.02 um, strip 33.05 um (run 17) | met |
-| Static IR drop | 0.8% partition, 1.7% top | partition 0.43% (run 15); top 1.28% fed at the bump points (run 17) | met |
-| DRC, LVS, routing | no class beyond a stock block's | clean at both levels (runs 15 and 17) | met |
-| Trunk-layer share | at least 90% | partition 90.3% on M5 and M6 (run 15); top 94.1% on M6 and M7 (run 17) | met |
-| SLVT share | at most 28% of cells | 0% at both levels, the flow is LVT only (runs 15 and 17) | met |
-| Mutants | 26 of 30 and 14 of 20 caught | partition 25 of 30 and 18 of 20; top 27 of 30 and 20 of 20 (runs 15 and 17, the run record Mutant check's copy of the RTL) | partition open |
-| Coverage | 90% of lines and branches | partition 99.0% and 98.3% (run 15); top 99.0% and 98.2% (run 17) | met |
-| Scan shift through every chain | each chain shifts at its length | 4 of 4 partition chains, 35 of 35 top chains with the partition in all eight places (runs 15 and 17) | met |
-| Outputs after reset, four-state simulation | no control output X or Z | 0 of 119 unknown, in all three cases (`make reset-sim`, run 17) | met |
-| Gated rx clocks of a disabled link | no edges from 40 cycles after the disable | 0 edges over the eight lanes in the `idle` and `enable` runs (`make rx-gate-quiet`, run 17) | met |
-| Idle power ratio | idle within 15% of full load | 5.75%, 4.84 of 84.30 mW of standard-cell power at TT, on the routed netlists of runs 15 and 17 (`make idle-power`); of the idle 4.84 mW the top holds 3.27 mW, mostly its clock tree (1.25 mW) and the counters (0.96 mW), and the eight partitions 1.58 mW | met |
-| Flat timing of the hierarchy | own script at SS and FF | func: setup +5.8 ps at SS, hold +8.2 ps at FF; shift: +15.8 and +8.2 ps, on the routed netlists and SPEFs of runs 15 and 17 (`make flat-timing`) | met |
+| Function, twelve testbench runs on the RTL | all pass | 12 of 12 at both levels, and on both netlists from four starts each (`bench` and `gatesim`, runs 18 and 20) | met |
+| Latency, receive word to transmit word | at most 220 cycles | 199 cycles in the workload, 209 at most (`ppm`), runs 18 and 20 | met |
+| Throughput | 1000 words per 1000 cycles | 1000 (`bench_tx_words_per_kcycle`, runs 18 and 20) | met |
+| Core clock, partition, func and shift | 1.0 GHz at SS | setup +34.5 ps at SS, hold +8.2 ps at FF (run 18) | met |
+| Core clock, top, func and shift | 1.0 GHz at SS | setup +15.5 ps at SS on the `status_lane_lock[6]` output budget, +19.6 ps between registers; hold +11.8 ps at FF; shift +19.6 and +11.8 ps; on the partition's timing models (run 20) | met |
+| Clock slew | at most 60 ps | partition 25.4 ps (run 18); top 29.6 ps (run 20) | met |
+| Data slew and capacitance | at most 120 ps | none over at either level (`electrical`, runs 18 and 20) | met |
+| Partition size | about 22,000 cells | 21,825 standard cells at synthesis, `FEC_BYTES` = 6 (run 18) | met |
+| Top size | about 12,000 cells | 16,817 standard cells at synthesis (run 20) | 40% over, see the plan, Sizes |
+| Partition utilization and outline | 53% at the start, at most 6,474.3 um2 | 53.0%, 137.808 x 46.980 um, 6,474.2 um2 (run 18) | met |
+| Die aspect, area and channels | about 1:2.4, at most 76,965 um2, channels at most 12 um | 179.28 x 429.30 um (1:2.39), 76,965 um2, channels 7.02 um, strip 33.05 um (run 20) | met |
+| Static IR drop | 0.8% partition, 1.7% top | partition 0.43% (run 18); top 1.27% fed at the bump points (run 20) | met |
+| DRC, LVS, routing | no class beyond a stock block's | clean at both levels (runs 18 and 20) | met |
+| Trunk-layer share | at least 90% | partition 90.3% on M5 and M6 (run 18); top 92.7% on M6 and M7 (run 20) | met |
+| SLVT share | at most 28% of cells | 0% at both levels, the flow is LVT only (runs 18 and 20) | met |
+| Mutants | 26 of 30 and 14 of 20 caught | partition 25 of 30 and 18 of 20 (run 18); top 27 of 30 and 20 of 20 (run 20) | partition open |
+| Coverage | 90% of lines and branches | partition 99.0% and 98.3% (run 18); top 99.0% and 98.2% (run 20) | met |
+| Scan shift through every chain | each chain shifts at its length | 4 of 4 partition chains, 35 of 35 top chains with the partition in all eight places (runs 18 and 20) | met |
+| Outputs after reset, four-state simulation | no control output X or Z | 0 of 119 unknown, in all three cases (`make reset-sim`, runs 18 and 20) | met |
+| Gated rx clocks of a disabled link | no edges from 40 cycles after the disable | 0 edges over the eight lanes in the `idle` and `enable` runs (`make rx-gate-quiet`, runs 18 and 20) | met |
+| Idle power ratio | idle within 15% of full load | 5.74%, 4.84 of 84.31 mW of standard-cell power at TT on the routed netlists (`make idle-power`, runs 18 and 20); of the idle 4.84 mW the top holds 3.26 mW, mostly its clock tree (1.24 mW) and the counters, and the eight partitions 1.58 mW | met |
+| Flat timing of the hierarchy | own script at SS and FF | func: setup +11.0 ps at SS, hold +8.2 ps at FF; shift: +19.6 and +8.2 ps, on the routed netlists and SPEFs (`make flat-timing`, runs 18 and 20) | met |
 
 ## Open
 
 - The partition's mutant bar (25 of 30 against 26) and with it the top's `levels` check. Three attempts were made:
-  five bench checks at run 11, the SRAM models' per-access clock check and the `overflow` run in this build, and a
-  reading of each of the five survivors left, which change no output of the partition (run record Mutant check's copy
-  of the RTL). The item stays in `signoff/pending`.
-- Release 1.0 is not declared, since `signoff run --release` fails on an open item.
-- Found by the hand-off review and not yet changed, because each needs a new route of both levels or touches the
-  stage inputs: the flow SDCs bound `scan_en` and `scan_mode` at 10 ns, looser than the shift window; the partition's
-  `rx_data` budget counts from its registers' clock and the top's from the pin; the scan budgets of the two levels do
-  not add up; the detailed-route and finishing stages do not list every file they source among their inputs; the
-  top's floorplan check does not test the die aspect or the partitions' order; the top's clock-tree script reads
-  clock arrivals through an internal procedure of the sign-off SDC library.
+  five bench checks at run 11, the SRAM models' per-access clock check and the `overflow` run, and a reading of each of
+  the five survivors left, which change no output of the partition. The item stays in `signoff/pending`.
+- Known weaknesses that no check fails on:
+  - the worst setup paths of the top are link B's status outputs, whose registers sit in the south half of the strip
+    while the pins are on the north edge (+15.5 ps);
+  - the partition's clock tree is the tree builder's own on M5 and M6, and its trunk-layer share is 90.3% against 90%;
+  - the top's hand-off session reads 1.8 ps less setup at SS than sign-off (run record Release rebuild);
+  - the scan-flop swap is repeated in the two floorplan scripts, and many flow comments are longer than labels;
+  - `make exceptions` was not run on the final constraints, whose exception endpoints are those of commit d9e6baa.
 
 ## Build and test
 
@@ -79,11 +82,12 @@ partition's flow through placement with its floorplan and scan check, `signoff r
 rx-gate-quiet`, which runs the `idle` and `enable` runs inside a wrapper that counts the edges of every partition's
 gated rx clock while its link is disabled, a probe that the sign-off testbench may not make. They run side by side on
 `CI_CORES` cores (8 unless set). A clean clone of commit 72b4863 passed `.ci/run` with an empty `HOME` in 12.5 minutes
-of wall time on this machine.
+of wall time on this machine, and one of commit 9111fe6 passed it with `CI_CORES=4` in about 31 minutes beside a
+running build.
 `make lane` and `make top` carry each level to GDS; `make tech` writes the long-life technology set. `make signoff`
 rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each and then the project's own checks
-on the final databases, which took about three hours in the clean clone of runs 15 to 17. Each sign-off run records
-its figures in `runs/signoff.csv`. `make handoff`, run on the databases of runs 15 and 17, builds the hand-off views (GDS, LEF, Liberty
+on the final databases, which took about two hours for both levels in the clone of runs 18 to 20. Each sign-off run records
+its figures in `runs/signoff.csv`. `make handoff`, run on the databases of runs 18 and 20, builds the hand-off views (GDS, LEF, Liberty
 per corner, netlists, SPEF, SDC per mode and the technology set) in `build/handoff` from the final databases, and
 Integration, Hand-off views lists each with the check it was given. The project's own checks, outside CI,
 are `make lane-scan top-scan` (scan shift simulation), `make reset-sim reset-sim-netlist` (four-state simulation after
