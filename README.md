@@ -19,8 +19,7 @@ straps and trunks. The placed top and partition, with their units coloured, are 
 Release 1.0 is declared, and it is **not signed off**. The partition's mutant bar is missed by one mutant (25 of 30
 caught against 26), and with it the top's `levels` check. Three attempts were made on it, and the five survivors change
 no output of the partition (run record Mutant check's copy of the RTL). Every other sign-off check passes at both
-levels, and the project's own checks pass on the same databases. Release 1.0 is the commit that first carries this
-section. Its figures come from runs 18 and 20 of the run table: the partition (run 18) was rebuilt from a
+levels, and the project's own checks pass on the same databases. Release 1.0 is commit 484b698. Its figures come from runs 18 and 20 of the run table: the partition (run 18) was rebuilt from a
 clean clone of commit 270f6ca by `make signoff`, and the top (run 20) in the same clone at commit 5e11def, whose top
 grid adds one VSS strap (run record Release rebuild). No file that a stage reads has changed since 5e11def.
 
@@ -82,8 +81,7 @@ partition's flow through placement with its floorplan and scan check, `signoff r
 rx-gate-quiet`, which runs the `idle` and `enable` runs inside a wrapper that counts the edges of every partition's
 gated rx clock while its link is disabled, a probe that the sign-off testbench may not make. They run side by side on
 `CI_CORES` cores (8 unless set). A clean clone of commit 72b4863 passed `.ci/run` with an empty `HOME` in 12.5 minutes
-of wall time on this machine, and one of commit 9111fe6 passed it with `CI_CORES=4` in about 31 minutes beside a
-running build.
+of wall time on this machine, and one of the release commit 484b698 in 11.4 minutes.
 `make lane` and `make top` carry each level to GDS; `make tech` writes the long-life technology set. `make signoff`
 rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each and then the project's own checks
 on the final databases, which took about two hours for both levels in the clone of runs 18 to 20. Each sign-off run records
