@@ -19,9 +19,10 @@ straps and trunks. The placed top and partition, with their units coloured, are 
 Release 1.0 is declared, and it is **not signed off**. The partition's mutant bar is missed by one mutant (25 of 30
 caught against 26), and with it the top's `levels` check. Three attempts were made on it, and the five survivors change
 no output of the partition (run record Mutant check's copy of the RTL). Every other sign-off check passes at both
-levels, and the project's own checks pass on the same databases. Release 1.0 is commit 484b698. Its figures come from runs 18 and 20 of the run table: the partition (run 18) was rebuilt from a
-clean clone of commit 270f6ca by `make signoff`, and the top (run 20) in the same clone at commit 5e11def, whose top
-grid adds one VSS strap (run record Release rebuild). No file that a stage reads has changed since 5e11def.
+levels, and the project's own checks pass on the same databases. Release 1.0 is commit 484b698. Its figures come
+from runs 18 and 20 of the run table. The partition (run 18) was rebuilt from a clean clone of commit 270f6ca by `make
+signoff`, and the top (run 20) in the same clone at commit 5e11def, whose top grid adds one VSS strap (run record
+Release rebuild). No file that a stage reads has changed since 5e11def.
 
 ## Targets and results
 
