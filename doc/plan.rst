@@ -436,8 +436,8 @@ the top, where shift gives the pins 4 ns of the 10 ns period, and 5.5 ns in the 
 The table gives the endpoints that each exception covers when it is counted alone, with the case analysis of its mode
 set and no other exception applied. The two commands of a pair select the same paths, so one count serves both. A case
 analysis covers the endpoints of every path from its pin, which are the paths that its constant can remove. The counts
-are from ``make exceptions`` on commit d9e6baa, at SS on the synthesized netlists of commit 05c77b8, with the
-partition at the top read as the SS timing model of the partition routed from the same commit. The routed netlists
+are from ``make exceptions`` on the constraints of commit 5e11def, at SS on the synthesized netlists of runs 18 and 20,
+with the partition at the top read as the SS timing model of run 18. They equal those of commit d9e6baa. The routed netlists
 hold more endpoints, because every scan flop adds a scan input and a scan enable check. Mode ``flow`` is the flow's own
 repair SDC.
 

@@ -99,6 +99,6 @@ corner, gave the partition +8.22 ps of hold at FF and the top +11.77 ps, as sign
 At SS the top's setup read +13.6 ps, 1.8 ps below sign-off's +15.5 ps. That session loads the three corners together,
 and the difference was not traced further. The run record Hand-off views gives the checks.
 
-Not run: ``make exceptions`` on the new constraints (the endpoint counts in Plan, Timing exceptions are those of
-d9e6baa, and only the flow SDCs' bound values changed since), and the partition's ``make rx-gate-quiet-netlist`` and
-``make reset-sim-netlist``.
+``make exceptions`` on the final constraints gave the endpoint counts of commit d9e6baa for every exception (64 for the
+partition, 791 at the top and 1,295 flat). Not run: the partition's ``make rx-gate-quiet-netlist`` and ``make
+reset-sim-netlist``.

@@ -68,8 +68,7 @@ RTL freeze was declared at commit b1fe23c, and the RTL has changed since only fo
     while the pins are on the north edge (+15.5 ps);
   - the partition's clock tree is the tree builder's own on M5 and M6, and its trunk-layer share is 90.3% against 90%;
   - the top's hand-off session reads 1.8 ps less setup at SS than sign-off (run record Release rebuild);
-  - the scan-flop swap is repeated in the two floorplan scripts, and many flow comments are longer than labels;
-  - `make exceptions` was not run on the final constraints, whose exception endpoints are those of commit d9e6baa.
+  - the scan-flop swap is repeated in the two floorplan scripts, and many flow comments are longer than labels.
 
 ## Build and test
 
