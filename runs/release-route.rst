@@ -100,5 +100,5 @@ At SS the top's setup read +13.6 ps, 1.8 ps below sign-off's +15.5 ps. That sess
 and the difference was not traced further. The run record Hand-off views gives the checks.
 
 ``make exceptions`` on the final constraints gave the endpoint counts of commit d9e6baa for every exception (64 for the
-partition, 791 at the top and 1,295 flat). Not run: the partition's ``make rx-gate-quiet-netlist`` and ``make
-reset-sim-netlist``.
+partition, 791 at the top and 1,295 flat). With the synthesized partition of run 18 in place of its RTL, ``make
+reset-sim-netlist`` left 0 of 119 outputs unknown and ``make rx-gate-quiet-netlist`` counted 0 edges.
