@@ -150,7 +150,7 @@ ci:
 	$(MAKE) -j 6 --output-sync=target --no-print-directory THREADS=$(CI_FLOW_CORES) \
 	  BENCH_LANE_CORES=$(CI_LANE_CORES) BENCH_TOP_CORES=$(CI_TOP_CORES) ci-checks
 
-ci-checks: model-test bench-lane bench-eco lane-place lane-check early-lane early-eco rx-gate-quiet-eco
+ci-checks: model-test model-test-eco bench-lane bench-eco lane-place lane-check early-lane early-eco rx-gate-quiet-eco
 
 model-test:
 	python3 -m unittest discover -s model/tests

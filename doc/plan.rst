@@ -1240,8 +1240,8 @@ Release 1.1 ECO
 ~~~~~~~~~~~~~~~
 
 Release 1.1 is built as an ECO on the final top database of release 1.0 (``flow/lttpr_eco.mk``), and the partition is
-unchanged. The RTL change stands in ``eco/rtl.patch`` and the testbench change in ``eco/tb.patch``, and make applies
-them to copies under ``build/lttpr_eco``. The new RTL is synthesized by the 1.0 script with the 1.0 settings, with the
+unchanged. The RTL change stands in ``eco/rtl.patch``, the testbench change in ``eco/tb.patch`` and the reference
+model's change in ``eco/model.patch``, and make applies them to copies under ``build/lttpr_eco``. The new RTL is synthesized by the 1.0 script with the 1.0 settings, with the
 top's own modules read from the copy (``flow/lttpr_eco.tcl``).
 
 ``scripts/eco_patch.py`` computes the patch. It evaluates the old and the new synthesis and the routed 1.0 netlist

@@ -99,6 +99,27 @@ $(ECO_TB) &: $(ECO)/tb/inputs.md5
 	cd $(ECO)/tb.new && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/$(ECO_TB_PATCH)
 	cp $(ECO)/tb.new/tb/* $(ECO)/tb/ && rm -rf $(ECO)/tb.new
 
+# reference model of release 1.1, patched like the RTL, with the committed cases beside it for its case check
+ECO_MODEL_PATCH := eco/model.patch
+MODEL_FILES := $(wildcard model/*.py model/*.rst model/lttpr_model/*.py model/tests/*.py)
+ECO_MODEL := $(patsubst model/%,$(ECO)/model/%,$(MODEL_FILES))
+
+.PHONY: eco-model model-test-eco
+eco-model: $(ECO_MODEL)
+
+$(ECO)/model/inputs.md5: $(MODEL_FILES) $(ECO_MODEL_PATCH) FORCE
+	$(inputs)
+
+$(ECO_MODEL) &: $(ECO)/model/inputs.md5
+	rm -rf $(ECO)/model.new && mkdir -p $(ECO)/model.new && cp -r model $(ECO)/model.new/
+	cd $(ECO)/model.new && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/$(ECO_MODEL_PATCH)
+	find $(ECO)/model.new -name __pycache__ -prune -exec rm -rf {} +
+	cp -r $(ECO)/model.new/model/. $(ECO)/model/ && rm -rf $(ECO)/model.new
+	ln -sfn $(CURDIR)/tests $(ECO)/tests
+
+model-test-eco: $(ECO_MODEL)
+	python3 -m unittest discover -s $(ECO)/model/tests
+
 # cells that the ECO adds and removes, for the sign-off's [frozen] exceptions, which are committed and compared
 $(ECO)/final/frozen.toml: $(TOP)/final/lttpr.def $(ECO)/final/lttpr.def scripts/eco_frozen.py
 	python3 scripts/eco_frozen.py $(TOP)/final/lttpr.def $(ECO)/final/lttpr.def $@

@@ -102,7 +102,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage` on the partition and on
+It runs the reference model's tests of both releases, `signoff run --only lock,design,bench,mutants,coverage` on the partition and on
 release 1.1's top, the partition's flow through placement with its floorplan and scan check, `signoff run --early` on
 the partition and on the synthesis of release 1.1's top, and `make rx-gate-quiet-eco`, which runs the `idle` and `enable` runs inside a wrapper that counts the edges of every partition's
 gated rx clock while its link is disabled, a probe that the sign-off testbench may not make. They run side by side on
@@ -135,8 +135,8 @@ the ASAP7 platform of OpenROAD-flow-scripts (read in place from `$FLOW_HOME/plat
 | `doc/` | `plan.rst` (the specification, floorplan and clocking), `interface.rst` (ports, line format, registers), `design_review.rst`, `integration.rst` |
 | `rtl/` | the RTL of release 1.0, one module per file |
 | `tb/` | the top-level testbench of release 1.0, SRAM models and the clock-gate cell model for local simulation |
-| `eco/` | the RTL and testbench patches of release 1.1, which make applies to copies under `build/lttpr_eco` |
-| `model/` | the Python reference model and its tests |
+| `eco/` | the RTL, testbench and reference-model patches of release 1.1, which make applies to copies under `build/lttpr_eco` |
+| `model/` | the Python reference model of release 1.0 and its tests |
 | `tests/cases/` | reference cases written by `model/gen_cases.py` |
 | `constraints/` | SDC by level and mode (`func`, `shift`, and the flow's own) |
 | `flow/`, `scripts/` | one Yosys or OpenROAD script per stage, the ECO stages, the long-life technology set, the floorplan check, and the project's own checks |
