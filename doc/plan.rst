@@ -815,6 +815,9 @@ allowed.
 
 The lanes of a link lock in parallel, so the slowest lane sets the time. The ``overflow`` run measures the recovery at
 the nominal rate from the link going down, which is two cycles after the alarm leaves the lane, against 2,298 cycles.
+Its late lane is less than a block behind the others, so the deskew row is tested apart by ``make recovery-sweep``. It
+runs one recovery of link A, with the same check, for 12 bit offsets of the lanes, 0 to 121 in steps of 11, with each
+lane in turn late by 660, 1,386 and 1,452 bits (5, 10.5 and 11 blocks).
 
 Compensation
 ~~~~~~~~~~~~

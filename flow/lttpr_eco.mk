@@ -99,6 +99,27 @@ $(ECO_TB) &: $(ECO)/tb/inputs.md5
 	cd $(ECO)/tb.new && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/$(ECO_TB_PATCH)
 	cp $(ECO)/tb.new/tb/* $(ECO)/tb/ && rm -rf $(ECO)/tb.new
 
+# recovery sweep: the 1.1 testbench with one more run, a single recovery with the lanes' bit offset, the late lane
+# and its skew given as plusargs, run outside the sign-off bench over skews up to the accepted 11 blocks
+ECO_SWEEP_PATCH := eco/recovery_sweep.patch
+ECO_SWEEP_TB := $(patsubst tb/%,$(ECO)/sweep/tb/%,$(TB_FILES))
+
+.PHONY: recovery-sweep
+
+$(ECO)/sweep/tb/inputs.md5: $(ECO_TB) $(ECO_SWEEP_PATCH) FORCE
+	$(inputs)
+
+$(ECO_SWEEP_TB) &: $(ECO)/sweep/tb/inputs.md5
+	rm -rf $(ECO)/sweep/tb.new && mkdir -p $(ECO)/sweep/tb.new/tb && cp $(ECO_TB) $(ECO)/sweep/tb.new/tb/
+	cd $(ECO)/sweep/tb.new && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/$(ECO_SWEEP_PATCH)
+	cp $(ECO)/sweep/tb.new/tb/* $(ECO)/sweep/tb/ && rm -rf $(ECO)/sweep/tb.new
+
+SWEEP_DESIGN ?= designs/lttpr_eco.json
+
+recovery-sweep: $(ECO_RTL) $(ECO_SWEEP_TB)
+	DESIGN=$(SWEEP_DESIGN) TB_DIR=$(ECO)/sweep/tb OUT_DIR=$(ECO)/sweep/$(basename $(notdir $(SWEEP_DESIGN))) \
+	  THREADS=$(THREADS) python3 scripts/recovery_sweep.py
+
 # reference model of release 1.1, patched like the RTL, with the committed cases beside it for its case check
 ECO_MODEL_PATCH := eco/model.patch
 MODEL_FILES := $(wildcard model/*.py model/*.rst model/lttpr_model/*.py model/tests/*.py)

@@ -184,3 +184,26 @@ On release 1.0 the same test gave +15.47 ps with SS alone against +13.64 ps with
 script with the hand-off's reference registers forced gave +13.64 ps. One SDC can match sign-off at one corner only,
 so the hand-off SDC is kept as it is. It is pessimistic at SS and TT and within 0.5 ps of sign-off at FF (Integration,
 Hand-off views).
+
+Recovery sweep
+--------------
+
+The ``overflow`` run has its late lane 110 bits behind the others, so its recoveries never wait for a deskew
+time-out, although the recovery bound counts one. ``make recovery-sweep`` (commit of this section, on the RTL and
+testbench of commit 8953d22) built the 1.1 testbench with ``eco/recovery_sweep.patch`` and ran one recovery of link A
+at each of 12 bit offsets of the lanes, with each lane in turn late by 660, 1,386 and 1,452 bits. All 144 runs passed,
+with one fall and one rise of ``status_link_up`` each and the frames after the recovery compared::
+
+    skew 660 bits: 48 runs with a recovery, 1039 to 1250 cycles
+    skew 1386 bits: 48 runs with a recovery, 1092 to 1257 cycles
+    skew 1452 bits: 48 runs with a recovery, 1072 to 1283 cycles
+    FIGURE recovery_max_cycles 1283
+
+The worst recovery is 1,283 cycles against the 2,298 that the bench allows. The same sweep on the RTL of release 1.0
+failed in all 144 runs, as it should, with up to 14 falls of the link in one recovery and lanes sending data before
+the link was up::
+
+    ERROR at 11433.5 ns: after an overflow: link A went down 14 times and came up 14 times, expected once each
+
+The sweep holds the payload scrambled and the headers free of errors, as the bound assumes. It is not part of
+``make signoff`` and was run once, outside the clean rebuild.

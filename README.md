@@ -92,8 +92,9 @@ design review rows 26 to 30), and in release 1.1 for the restart after an overfl
     and has the top's worst clock slew, 34.4 ps against 60 ps (29.6 ps in release 1.0);
   - the top's hand-off SDC reads 1.9 ps less setup at SS than sign-off, because one SDC refers the port budgets to one
     register for all three corners, where sign-off picks one at each corner (Integration, Hand-off views);
-  - the recovery bound rests on a scrambled payload, error-free headers and frame starts, and one deskew time-out at
-    11 blocks of skew (Plan, Recovery after an overflow), and a sweep of the rx phase at that skew was not run;
+  - the recovery bound rests on a scrambled payload and error-free headers and frame starts (Plan, Recovery after an
+    overflow), and its deskew row at up to 11 blocks of skew is checked only at the 144 points of `make
+    recovery-sweep`, which came up within 1,283 cycles;
   - the scan-flop swap is repeated in the two floorplan scripts, and many flow comments are longer than labels.
 
 ## Build and test
@@ -119,8 +120,9 @@ databases, the top's from release 1.1, and Integration, Hand-off views lists eac
 are `make lane-scan top-scan` (scan shift simulation), `make reset-sim reset-sim-netlist` (four-state simulation after
 reset), `make rx-gate-quiet-netlist` (the rx gate check of CI with the synthesized partition), `make lane-vt top-vt`
 (SLVT share), `make lane-trunks top-trunks` (trunk-layer share on the routed DEF), `make idle-power` (idle against
-workload power on the routed netlists), `make flat-timing` (the whole hierarchy in one timing session) and `make
-exceptions` (the endpoints that each timing exception covers, in every mode and level).
+workload power on the routed netlists), `make flat-timing` (the whole hierarchy in one timing session), `make
+exceptions` (the endpoints that each timing exception covers, in every mode and level) and `make recovery-sweep`
+(release 1.1's recovery after an overflow at skews up to 11 blocks, which `make signoff` does not run).
 They take the database or netlist from `LANE_DB`, `TOP_DB` and `LANE_NETLIST`, print a `FIGURE` line, write their
 reports under `build/`, and exit nonzero on a miss. Each was seen to fail once on a bad input.
 
