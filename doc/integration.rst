@@ -30,8 +30,8 @@ views. The table below says which hand-off views changed.
    * - Top SDCs
      - The same constraints, written again on the new layout. The port budgets refer to registers of the new layout.
    * - Partition GDS, abstract, timing models, netlist, SPEF and SDCs
-     - Unchanged from release 1.0. ``make handoff`` in the clean rebuild of release 1.1 (runs 22 to 24) wrote the
-       same files as in release 1.0's, and the SPEF differs only in its date line.
+     - Unchanged from release 1.0. ``make handoff`` in the clean rebuilds of release 1.1 (runs 22 to 24 and
+       25 to 27) wrote the same files as in release 1.0's, and the SPEF differs only in its date line.
    * - Long-life technology set
      - Unchanged.
    * - Scan
@@ -256,7 +256,7 @@ The block has full scan with 35 chains, each within one clock domain. Every flop
 synchronizers. The chains are stitched by placement, so their order is found only in the final netlist, and the RTL
 drives ``scan_out`` with 0. The kit's scan flop has only an inverting output, so a chain with an odd number of flops
 inverts its data. The lengths and polarities below are those that ``make lane-scan top-scan`` shifted through the
-final netlists of runs 22 and 24, the latter release 1.1's. Every partition has the same four chains. Each register that
+final netlists of runs 25 and 27, the latter release 1.1's, and of runs 22 and 24 before them. Every partition has the same four chains. Each register that
 release 1.1 adds entered the chain of the nearest register on its clock, so chains 32 and 33 grew by five flops each
 and changed polarity.
 
@@ -402,7 +402,7 @@ empty, because the kit ships their abstracts only. The chip must merge the SRAM 
 layout, with the long-life fragment written out and each port budget referred to a named register clock pin by
 ``-reference_pin``, so it is read without the project's files. Because one SDC serves every corner, its budgets refer to the register whose clock
 arrival lies nearest the mean at SS, TT and FF together, while the sign-off command picks one at each corner alone. On
-release 1.1's layout (run 24) the hand-off SDC therefore reads setup at SS 1.9 ps below sign-off on the same path, the
+release 1.1's layout (runs 24 and 27) the hand-off SDC therefore reads setup at SS 1.9 ps below sign-off on the same path, the
 ``status_lane_lock[6]`` output (12.61 against 14.52 ps), and 0.9 ps below it at TT. At FF it reads setup 0.5 ps above
 sign-off, and hold is within 0.1 ps at every corner. A session with the SS corner alone refers the budgets to the
 registers that sign-off picks at SS (``u_remap_a/tx_data[59]`` for ``core_clk``, ``u_apb_regs/remap[8]`` for ``pclk``)

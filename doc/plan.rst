@@ -42,7 +42,7 @@ instances. ``make lane-synth top-synth`` on commit a1aae39, whose RTL and synthe
 ``synth_cells``), which ``make top-synth`` on that commit reports as 16,787 with the partition instances, and the
 partition had 21,811 (run 11). The rx gate change of c8a549a, the only RTL change since, added 38 cells at the top and
 14 in each partition. The top is about 40% above the estimate, mostly in the boundary registers to and from the
-partitions and in the 42 saturating counters. Release 1.1's RTL synthesizes to 16,862 standard cells at the top (run 24),
+partitions and in the 42 saturating counters. Release 1.1's RTL synthesizes to 16,862 standard cells at the top (runs 24 and 27),
 45 more, and the partition is unchanged.
 
 Data flow
@@ -1311,5 +1311,5 @@ typical only.
      - run 20
 
 Both levels of release 1.0 are routed to GDS and judged by the sign-off command in runs 18 and 20, and release 1.1's
-ECO on the top in run 24. The sign-off figures of each, the trunk-layer share, the SLVT share, the idle-power ratio
+ECO on the top in runs 24 and 27. The sign-off figures of each, the trunk-layer share, the SLVT share, the idle-power ratio
 and the SRAM power are in the README's table of targets, with the run that gave each.

@@ -155,6 +155,29 @@ their inputs unchanged::
 
 The partition's views and the top's abstract are the files of release 1.0, the partition's SPEF but for its date line.
 
+Rebuild at one commit (runs 25 to 27)
+-------------------------------------
+
+Runs 22 to 24 were built in a clone that was brought from one commit to another between the 1.0 stages and the ECO.
+A clean clone of commit 8953d22, which also moves the reference model's change into ``eco/model.patch``, was then
+built by one ``make -k -j3 signoff THREADS=8`` in 3 h 9 min, with an exit status of 0. Every stage was built in that
+clone from its committed files::
+
+    SIGNOFF OPEN lttpr_lane (not signed off): 26 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN lttpr_eco (not signed off): 29 passed; open: levels; not applicable: lock, antenna, faults, record
+
+The partition (run 25), the 1.0 top (run 26) and the ECO (run 27) gave the final netlists and DEFs of runs 22 to 24
+byte for byte, and so did the ECO's synthesis, its patch and its ``[frozen]`` exceptions. Every figure of both
+sign-off reports equals that of runs 22 and 24 but the RTL simulation time, and ``runs/signoff.csv`` came out
+unchanged. The own checks of the same run gave the figures of the table above: scan shift 4 of 4 and 35 of 35
+chains, 0 of 119 outputs unknown after reset, 0 gated rx clock edges, 0% SLVT, trunk-layer shares of 90.3% and 92.6%,
+flat timing of +9.7 and +8.2 ps in ``func`` and +19.6 and +8.2 ps in ``shift``, and an idle power ratio of 5.76%
+(4.86 of 84.33 mW).
+
+``make handoff`` then passed in the same clone in 6.5 minutes, with both reports OPEN and their 38 and 49 inputs
+unchanged. Its views equal those of the rebuild of runs 22 to 24, except for the dates in the two SPEF headers and in
+the top GDS's library and cell records (123 records, every other byte equal).
+
 Hand-off session
 ----------------
 
@@ -189,7 +212,7 @@ Recovery sweep
 --------------
 
 The ``overflow`` run has its late lane 110 bits behind the others, so its recoveries never wait for a deskew
-time-out, although the recovery bound counts one. ``make recovery-sweep`` (commit of this section, on the RTL and
+time-out, although the recovery bound counts one. ``make recovery-sweep`` (at commit eb7df97, with the RTL and
 testbench of commit 8953d22) built the 1.1 testbench with ``eco/recovery_sweep.patch`` and ran one recovery of link A
 at each of 12 bit offsets of the lanes, with each lane in turn late by 660, 1,386 and 1,452 bits. All 144 runs passed,
 with one fall and one rise of ``status_link_up`` each and the frames after the recovery compared::

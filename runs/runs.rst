@@ -300,3 +300,38 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - 16,862 cells at synthesis; 128 cells added and 46 removed by the ECO, 0 resized or moved, 367 nets routed
        again; final DEF equal to run 21's byte for byte; static IR drop 1.27%
      - Release 1.1 ECO
+   * - 25
+     - 8953d22
+     - ``lttpr_lane``
+     - GDS and whole sign-off from a clean clone, by one ``make signoff``
+     - +34.5
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0; sign-off 0
+     - every sign-off figure equal to run 22's but the simulation time; final netlist and DEF equal to run 22's byte
+       for byte
+     - Release 1.1 ECO
+   * - 26
+     - 8953d22
+     - ``lttpr``, release 1.0
+     - GDS in the clone of run 25, without sign-off
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - final netlist and DEF equal to run 23's byte for byte
+     - Release 1.1 ECO
+   * - 27
+     - 8953d22
+     - ``lttpr``, release 1.1
+     - ECO on run 26's final database, to GDS, and whole sign-off in the clone of run 25
+     - +14.5
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0; sign-off 0
+     - every sign-off figure equal to run 24's but the simulation time; patch, final netlist, DEF and ``[frozen]``
+       exceptions equal to run 24's byte for byte
+     - Release 1.1 ECO

@@ -9,7 +9,7 @@ long-life technology set (5% aging derate on top of OCV, 120 ps data and 60 ps c
 
 ![routed top level](doc/images/lttpr_routed.png)
 
-The routed top of release 1.1 (run 21, whose layout run 24 reproduced), drawn from its GDS on the signal and trunk
+The routed top of release 1.1 (run 21, whose layout runs 24 and 27 reproduced), drawn from its GDS on the signal and trunk
 layers M2 to M7: the eight partitions stacked north to south in the west column, lane 0 at the north, and the top
 strip along their east side with its M7 supply straps and trunks. The placed top and partition, with their units coloured, are in `doc/images/lttpr_placed.png` and
 `doc/images/lttpr_lane_placed.png`.
@@ -26,11 +26,12 @@ The change is an ECO on the routed top of release 1.0. The RTL and testbench cha
 builds release 1.0 unchanged and then the ECO stages on its final database (Plan, Release 1.1 ECO). The ECO adds 10
 registers, 86 logic cells and 32 repair buffers, removes 46 cells, and moves or resizes no cell of 1.0. Its sign-off
 configuration is `signoff/lttpr_eco.toml`, with the top's locked limits, a `[frozen]` table against the 1.0 database,
-and `equiv` against the synthesis of the new RTL. Release 1.1 is commit ae0c217, and the commits after it change
-documents and run records only. Its figures come from runs 22 to 24 of the run table. A clean clone made at d6122c1
-built the partition and release 1.0's top, and was then brought to ae0c217, whose changes reach no 1.0 stage, before
-`make signoff` built the ECO and judged both levels (run record Release 1.1 ECO). `make top` and `make
-signoff-top` still build and judge release 1.0.
+and `equiv` against the synthesis of the new RTL. Release 1.1 is commit 8953d22. Its figures come from runs 25 to 27
+of the run table, for which one `make signoff` in a clean clone of 8953d22 built the partition, release 1.0's top and
+the ECO on it, and judged both levels (run record Release 1.1 ECO, Rebuild at one commit). They equal those of runs 22
+to 24, and so do the final netlists and DEFs, byte for byte. The commits after 8953d22 add the recovery sweep and
+change documents and run records, and change no input of a `make signoff` stage. `make top` and `make signoff-top`
+still build and judge release 1.0.
 
 ## Release 1.0
 
@@ -44,7 +45,7 @@ Release rebuild). No file that a stage reads has changed since 5e11def.
 
 ## Targets and results
 
-The figures are those of release 1.1, from the clean rebuild of runs 22 to 24. `make signoff` gives SIGNOFF OPEN at the
+The figures are those of release 1.1, from the clean rebuild of runs 25 to 27 at commit 8953d22. `make signoff` gives SIGNOFF OPEN at the
 partition, where only the mutant bar is open, and SIGNOFF OPEN at release 1.1's top, where 29 checks pass, `frozen`
 and `equiv` among them, and only `levels` is open. The open items stand in `signoff/pending` with their figures and
 causes. The partition's figures equal release 1.0's (run 18), and the top of release 1.0 gave run 20's figures.
@@ -55,29 +56,29 @@ design review rows 26 to 30), and in release 1.1 for the restart after an overfl
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Function, twelve testbench runs on the RTL | all pass | 12 of 12 at both levels, and on both netlists from four starts each (`bench` and `gatesim`, runs 22 and 24) | met |
-| Recovery after an overflow | one link-down and one link-up, within 2,300 cycles, no register write | one of each in every recovery, up again 1,151 to 1,315 cycles after going down in three recoveries (`overflow`, run 24) | met |
-| Latency, receive word to transmit word | at most 220 cycles | 199 cycles in the workload, 209 at most (`ppm`), runs 22 and 24 | met |
-| Throughput | 1000 words per 1000 cycles | 1000 (`bench_tx_words_per_kcycle`, runs 22 and 24) | met |
-| Core clock, partition, func and shift | 1.0 GHz at SS | setup +34.5 ps at SS, hold +8.2 ps at FF (run 22) | met |
-| Core clock, top, func and shift | 1.0 GHz at SS | setup +14.5 ps at SS on the `status_lane_lock[6]` output budget (+15.5 ps in release 1.0), +19.6 ps between registers; hold +11.4 ps at FF (+11.8 ps); shift +19.6 and +11.4 ps; on the partition's timing models (run 24) | met |
-| Clock slew | at most 60 ps | partition 25.4 ps (run 22); top 34.4 ps (run 24) | met |
-| Data slew and capacitance | at most 120 ps | none over at either level (`electrical`, runs 22 and 24) | met |
-| Partition size | about 22,000 cells | 21,825 standard cells at synthesis, `FEC_BYTES` = 6 (run 22) | met |
-| Top size | about 12,000 cells | 16,862 standard cells at synthesis (run 24) | 41% over, see the plan, Design |
-| Partition utilization and outline | 53% at the start, at most 6,474.3 um2 | 53.0%, 137.808 x 46.980 um, 6,474.2 um2 (run 22) | met |
-| Die aspect, area and channels | about 1:2.4, at most 76,965 um2, channels at most 12 um | 179.28 x 429.30 um (1:2.39), 76,965 um2, channels 7.02 um, strip 33.05 um (run 24, kept by `frozen`) | met |
-| Static IR drop | 0.8% partition, 1.7% top | partition 0.43% (run 22); top 1.27% fed at the bump points (run 24) | met |
-| DRC, LVS, routing | no class beyond a stock block's | clean at both levels (runs 22 and 24) | met |
-| Trunk-layer share | at least 90% | partition 90.3% on M5 and M6 (run 22); top 92.6% on M6 and M7 (run 24) | met |
-| SLVT share | at most 28% of cells | 0% at both levels, the flow is LVT only (runs 22 and 24) | met |
-| Mutants | 26 of 30 and 14 of 20 caught | partition 25 of 30 and 18 of 20 (run 22); top 27 of 30 and 20 of 20 (run 24) | partition open |
-| Coverage | 90% of lines and branches | partition 99.0% and 98.3% (run 22); top 99.2% and 98.4% (run 24) | met |
-| Scan shift through every chain | each chain shifts at its length | 4 of 4 partition chains, 35 of 35 top chains with the partition in all eight places (runs 22 and 24) | met |
-| Outputs after reset, four-state simulation | no control output X or Z | 0 of 119 unknown, in all three cases (`make reset-sim`, run 24) | met |
-| Gated rx clocks of a disabled link | no edges from 40 cycles after the disable | 0 edges over the eight lanes in the `idle` and `enable` runs (`make rx-gate-quiet`, run 24) | met |
-| Idle power ratio | idle within 15% of full load | 5.76%, 4.86 of 84.33 mW of standard-cell power at TT on the routed netlists (`make idle-power`, runs 22 and 24); of the idle 4.86 mW the top holds 3.28 mW, mostly its clock tree (1.25 mW) and the counters, and the eight partitions 1.58 mW | met |
-| Flat timing of the hierarchy | own script at SS and FF | func: setup +9.7 ps at SS (+11.0 ps in release 1.0), hold +8.2 ps at FF; shift: +19.6 and +8.2 ps, on the routed netlists and SPEFs (`make flat-timing`, runs 22 and 24) | met |
+| Function, twelve testbench runs on the RTL | all pass | 12 of 12 at both levels, and on both netlists from four starts each (`bench` and `gatesim`, runs 25 and 27) | met |
+| Recovery after an overflow | one link-down and one link-up, within 2,300 cycles, no register write | one of each in every recovery, up again 1,151 to 1,315 cycles after going down in three recoveries (`overflow`, run 27), and 1,039 to 1,283 cycles in 144 recoveries at up to 11 blocks of skew (`make recovery-sweep`, commit eb7df97) | met |
+| Latency, receive word to transmit word | at most 220 cycles | 199 cycles in the workload, 209 at most (`ppm`), runs 25 and 27 | met |
+| Throughput | 1000 words per 1000 cycles | 1000 (`bench_tx_words_per_kcycle`, runs 25 and 27) | met |
+| Core clock, partition, func and shift | 1.0 GHz at SS | setup +34.5 ps at SS, hold +8.2 ps at FF (run 25) | met |
+| Core clock, top, func and shift | 1.0 GHz at SS | setup +14.5 ps at SS on the `status_lane_lock[6]` output budget (+15.5 ps in release 1.0), +19.6 ps between registers; hold +11.4 ps at FF (+11.8 ps); shift +19.6 and +11.4 ps; on the partition's timing models (run 27) | met |
+| Clock slew | at most 60 ps | partition 25.4 ps (run 25); top 34.4 ps (run 27) | met |
+| Data slew and capacitance | at most 120 ps | none over at either level (`electrical`, runs 25 and 27) | met |
+| Partition size | about 22,000 cells | 21,825 standard cells at synthesis, `FEC_BYTES` = 6 (run 25) | met |
+| Top size | about 12,000 cells | 16,862 standard cells at synthesis (run 27) | 41% over, see the plan, Design |
+| Partition utilization and outline | 53% at the start, at most 6,474.3 um2 | 53.0%, 137.808 x 46.980 um, 6,474.2 um2 (run 25) | met |
+| Die aspect, area and channels | about 1:2.4, at most 76,965 um2, channels at most 12 um | 179.28 x 429.30 um (1:2.39), 76,965 um2, channels 7.02 um, strip 33.05 um (run 27, kept by `frozen`) | met |
+| Static IR drop | 0.8% partition, 1.7% top | partition 0.43% (run 25); top 1.27% fed at the bump points (run 27) | met |
+| DRC, LVS, routing | no class beyond a stock block's | clean at both levels (runs 25 and 27) | met |
+| Trunk-layer share | at least 90% | partition 90.3% on M5 and M6 (run 25); top 92.6% on M6 and M7 (run 27) | met |
+| SLVT share | at most 28% of cells | 0% at both levels, the flow is LVT only (runs 25 and 27) | met |
+| Mutants | 26 of 30 and 14 of 20 caught | partition 25 of 30 and 18 of 20 (run 25); top 27 of 30 and 20 of 20 (run 27) | partition open |
+| Coverage | 90% of lines and branches | partition 99.0% and 98.3% (run 25); top 99.2% and 98.4% (run 27) | met |
+| Scan shift through every chain | each chain shifts at its length | 4 of 4 partition chains, 35 of 35 top chains with the partition in all eight places (runs 25 and 27) | met |
+| Outputs after reset, four-state simulation | no control output X or Z | 0 of 119 unknown, in all three cases (`make reset-sim`, run 27) | met |
+| Gated rx clocks of a disabled link | no edges from 40 cycles after the disable | 0 edges over the eight lanes in the `idle` and `enable` runs (`make rx-gate-quiet`, run 27) | met |
+| Idle power ratio | idle within 15% of full load | 5.76%, 4.86 of 84.33 mW of standard-cell power at TT on the routed netlists (`make idle-power`, runs 25 and 27); of the idle 4.86 mW the top holds 3.28 mW, mostly its clock tree (1.25 mW) and the counters, and the eight partitions 1.58 mW | met |
+| Flat timing of the hierarchy | own script at SS and FF | func: setup +9.7 ps at SS (+11.0 ps in release 1.0), hold +8.2 ps at FF; shift: +19.6 and +8.2 ps, on the routed netlists and SPEFs (`make flat-timing`, runs 25 and 27) | met |
 
 ## Open
 
@@ -109,7 +110,8 @@ the partition and on the synthesis of release 1.1's top, and `make rx-gate-quiet
 gated rx clock while its link is disabled, a probe that the sign-off testbench may not make. They run side by side on
 `CI_CORES` cores (8 unless set). A clean clone of commit 72b4863 passed `.ci/run` with an empty `HOME` in 12.5 minutes
 of wall time on this machine, one of the release commit 484b698 in 11.4 minutes, and one of commit 3db9ec8 of release
-1.1 in 23 minutes with `CI_CORES=4` while a full build ran beside it, as did one of 1f8e243.
+1.1 in 23 minutes with `CI_CORES=4` while a full build ran beside it, as did one of 1f8e243 and one of the
+release commit 8953d22 (24 minutes).
 `make lane` and `make top` carry each level of release 1.0 to GDS, `make eco` carries release 1.1's ECO on the 1.0 top
 to GDS, and `make tech` writes the long-life technology set. `make signoff` rebuilds everything from a clean checkout
 to GDS, the ECO included, runs the sign-off command on the partition and on release 1.1's top, and then the project's
