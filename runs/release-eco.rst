@@ -178,6 +178,25 @@ flat timing of +9.7 and +8.2 ps in ``func`` and +19.6 and +8.2 ps in ``shift``, 
 unchanged. Its views equal those of the rebuild of runs 22 to 24, except for the dates in the two SPEF headers and in
 the top GDS's library and cell records (123 records, every other byte equal).
 
+Rebuild on a replaced machine (runs 28 to 30)
+---------------------------------------------
+
+The machine of runs 25 to 27 was replaced by a new one of the same kind, with nothing kept under ``/var/cache``. A
+clean clone of commit 8aa5e27, whose stage inputs are those of 8953d22, was built there by one ``make -k -j3 signoff
+THREADS=8`` in 4 h 59 min, with an exit status of 0, while CI ran on a second clone for its first 30 minutes::
+
+    SIGNOFF OPEN lttpr_lane (not signed off): 26 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN lttpr_eco (not signed off): 29 passed; open: levels; not applicable: lock, antenna, faults, record
+
+The partition (run 28), the 1.0 top (run 29) and the ECO (run 30) wrote ``runs/signoff.csv`` unchanged, so each of
+its 57 sign-off figures equals that of runs 25 and 27, and the ECO's patch again added 128 cells (10 registers, 86
+logic cells and 32 repair buffers) and removed 46. The netlists and DEFs of runs
+25 to 27 were on the replaced machine and could not be compared byte for byte. The own checks gave the same figures:
+scan shift 4 of 4 and 35 of 35 chains, 0 of 119 outputs unknown after reset, 0 gated rx clock edges, 0% SLVT,
+trunk-layer shares of 90.3% and 92.6%, flat timing of +9.7 and +8.2 ps in ``func`` and +19.6 and +8.2 ps in
+``shift``, and an idle power ratio of 5.76% (4.86 of 84.33 mW). ``make handoff`` then passed in the same clone in 16 minutes, with both reports OPEN and their 38 and
+49 inputs unchanged, and the top's ``func`` hand-off session read setup at SS of +12.61 ps again (section below).
+
 Hand-off session
 ----------------
 

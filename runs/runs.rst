@@ -335,3 +335,36 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - every sign-off figure equal to run 24's but the simulation time; patch, final netlist, DEF and ``[frozen]``
        exceptions equal to run 24's byte for byte
      - Release 1.1 ECO
+   * - 28
+     - 8aa5e27
+     - ``lttpr_lane``
+     - GDS and whole sign-off from a clean clone on a replaced machine, by one ``make signoff``
+     - +34.5
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0; sign-off 0
+     - ``runs/signoff.csv`` unchanged from run 25
+     - Release 1.1 ECO
+   * - 29
+     - 8aa5e27
+     - ``lttpr``, release 1.0
+     - GDS in the clone of run 28, without sign-off
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not compared with run 26's files, which were on the replaced machine
+     - Release 1.1 ECO
+   * - 30
+     - 8aa5e27
+     - ``lttpr``, release 1.1
+     - ECO on run 29's final database, to GDS, and whole sign-off in the clone of run 28
+     - +14.5
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0; sign-off 0
+     - ``runs/signoff.csv`` unchanged from run 27; 128 cells added and 46 removed by the ECO, as in run 27
+     - Release 1.1 ECO

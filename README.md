@@ -29,7 +29,9 @@ configuration is `signoff/lttpr_eco.toml`, with the top's locked limits, a `[fro
 and `equiv` against the synthesis of the new RTL. Release 1.1 is commit 8953d22. Its figures come from runs 25 to 27
 of the run table, for which one `make signoff` in a clean clone of 8953d22 built the partition, release 1.0's top and
 the ECO on it, and judged both levels (run record Release 1.1 ECO, Rebuild at one commit). They equal those of runs 22
-to 24, and so do the final netlists and DEFs, byte for byte. The commits after 8953d22 add the recovery sweep and
+to 24, and so do the final netlists and DEFs, byte for byte. One `make signoff` in a clean clone of 8aa5e27 on a
+replaced machine gave them again, with `runs/signoff.csv` unchanged and the same own-check figures (runs 28 to 30,
+run record Release 1.1 ECO, Rebuild on a replaced machine). The commits after 8953d22 add the recovery sweep and
 change documents and run records, and change no input of a `make signoff` stage. `make top` and `make signoff-top`
 still build and judge release 1.0.
 
