@@ -113,7 +113,8 @@ gated rx clock while its link is disabled, a probe that the sign-off testbench m
 `CI_CORES` cores (8 unless set). A clean clone of commit 72b4863 passed `.ci/run` with an empty `HOME` in 12.5 minutes
 of wall time on this machine, one of the release commit 484b698 in 11.4 minutes, and one of commit 3db9ec8 of release
 1.1 in 23 minutes with `CI_CORES=4` while a full build ran beside it, as did one of 1f8e243, one of the
-release commit 8953d22 (24 minutes) and one of commit 8aa5e27 (30 minutes, on a replaced machine of the same kind).
+release commit 8953d22 (24 minutes), one of commit 8aa5e27 (30 minutes, on a replaced machine of the same kind), and one of commit 5696380 on that machine
+in 17 minutes with `CI_CORES=8` alone.
 `make lane` and `make top` carry each level of release 1.0 to GDS, `make eco` carries release 1.1's ECO on the 1.0 top
 to GDS, and `make tech` writes the long-life technology set. `make signoff` rebuilds everything from a clean checkout
 to GDS, the ECO included, runs the sign-off command on the partition and on release 1.1's top, and then the project's
