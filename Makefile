@@ -130,7 +130,6 @@ clean-lane:
 	rm -rf $(LANE)/synth $(LANE)/floorplan $(LANE)/pdn $(LANE)/place $(LANE)/cts $(LANE)/groute $(LANE)/droute $(LANE)/eco $(LANE)/final
 
 include flow/lttpr.mk
-include flow/lttpr_eco.mk
 
 # continuous integration: the functional sign-off checks, the model's tests, the partition placed, the early
 # constraint checks of both levels, and the quiet rx gates
@@ -144,13 +143,13 @@ CI_LANE_CORES := $(shell expr $(CI_CORES) - $(CI_FLOW_CORES) - $(CI_TOP_CORES) \
 BENCH_LANE_CORES ?= $(THREADS)
 BENCH_TOP_CORES ?= $(THREADS)
 
-.PHONY: ci ci-checks model-test bench-lane bench-top bench-eco early-lane early-top early-eco
+.PHONY: ci ci-checks model-test bench-lane bench-top early-lane early-top
 
 ci:
 	$(MAKE) -j 6 --output-sync=target --no-print-directory THREADS=$(CI_FLOW_CORES) \
 	  BENCH_LANE_CORES=$(CI_LANE_CORES) BENCH_TOP_CORES=$(CI_TOP_CORES) ci-checks
 
-ci-checks: model-test model-test-eco bench-lane bench-eco lane-place lane-check early-lane early-eco rx-gate-quiet-eco
+ci-checks: model-test bench-lane bench-top lane-place lane-check early-lane early-top rx-gate-quiet
 
 model-test:
 	python3 -m unittest discover -s model/tests
@@ -162,17 +161,12 @@ bench-lane:
 bench-top:
 	signoff run signoff/lttpr.toml --only $(SIGNOFF_CI_CHECKS) -j $(BENCH_TOP_CORES) --out build/signoff/lttpr.ci
 
-bench-eco: eco-rtl eco-tb
-	signoff run signoff/lttpr_eco.toml --only $(SIGNOFF_CI_CHECKS) -j $(BENCH_TOP_CORES) --out build/signoff/lttpr_eco.ci
-
 early-lane: $(LANE)/place/lttpr_lane.odb
 	signoff run signoff/lttpr_lane.toml -j $(THREADS) --early $(LANE)/place/lttpr_lane.odb --out build/signoff/lttpr_lane.early
 
 early-top: $(TOP)/synth/lttpr.v
 	signoff run signoff/lttpr.toml -j $(THREADS) --early $(TOP)/synth/lttpr.v --out build/signoff/lttpr.early
 
-early-eco: $(ECO)/synth/lttpr.v eco-tb
-	signoff run signoff/lttpr_eco.toml -j $(THREADS) --early $(ECO)/synth/lttpr.v --out build/signoff/lttpr_eco.early
 
 # own checks: scan shift through every chain, four-state reset simulation, SLVT share
 # Each takes its database or netlist from a variable, so that it runs on the final one as well.
@@ -197,15 +191,12 @@ reset-sim-netlist: $(LANE_NETLIST)
 	LANE_NETLIST=$(LANE_NETLIST) OUT_DIR=build/reset_sim/netlist python3 scripts/reset_sim.py
 
 # quiet rx gates of disabled links, probed inside the partitions, which the sign-off bench may not do
-.PHONY: rx-gate-quiet rx-gate-quiet-netlist rx-gate-quiet-eco
+.PHONY: rx-gate-quiet rx-gate-quiet-netlist
 
 DESIGN ?= designs/lttpr.json
 
 rx-gate-quiet:
 	DESIGN=$(DESIGN) OUT_DIR=build/rx_gate_quiet/rtl python3 scripts/rx_gate_quiet.py
-
-rx-gate-quiet-eco: eco-rtl eco-tb
-	$(MAKE) DESIGN=designs/lttpr_eco.json rx-gate-quiet
 
 rx-gate-quiet-netlist: $(LANE_NETLIST)
 	LANE_NETLIST=$(LANE_NETLIST) OUT_DIR=build/rx_gate_quiet/netlist python3 scripts/rx_gate_quiet.py
@@ -268,22 +259,16 @@ $(LANE)/place/lttpr_lane.png: $(LANE)/place/lttpr_lane.odb flow/lttpr_lane_image
 	DEF=$(LANE)/place/lttpr_lane.def PNG=$@ klayout -zz -r flow/lttpr_lane_image.py > $(@D)/image.log 2>&1 \
 	  || (tail -20 $(@D)/image.log; exit 1)
 
-# Whole sign-off of release 1.1: the partition and the 1.0 top to GDS, the ECO on the top, the sign-off command on the
-# partition and the ECO, which records its figures in runs/signoff.csv, and the project's own checks on the final
-# databases. The own checks run beside the sign-off runs under -j. Run it with -k to see every failure. Release 1.0's
-# top is signed off on its own by signoff-top and checked by own-checks-1.0.
+# Whole sign-off: both levels to GDS, the sign-off command on each, which records its figures in runs/signoff.csv,
+# and the project's own checks on the final databases, beside the sign-off runs under -j. Run it with -k to see
+# every failure.
 FINAL_CHECKS := lane-scan top-scan reset-sim rx-gate-quiet lane-vt top-vt lane-trunks top-trunks idle-power flat-timing
-ECO_SETTINGS := TOP_DB=$(ECO)/final/lttpr.odb TOP_DEF=$(ECO)/final/lttpr.def TOP_FINAL_NETLIST=$(ECO)/final/lttpr.v \
-  TOP_FINAL_SPEF=$(ECO)/final/lttpr.spef RTL_DIR=$(ECO)/rtl DESIGN=designs/lttpr_eco.json
 
-.PHONY: signoff signoff-lane signoff-top signoff-eco own-checks own-checks-1.0 handoff
+.PHONY: signoff signoff-lane signoff-top own-checks handoff
 
-signoff: signoff-lane signoff-eco own-checks
+signoff: signoff-lane signoff-top own-checks
 
-own-checks: lane-final lane-views eco-final eco-rtl eco-tb
-	$(MAKE) LANE_DB=$(LANE)/final/lttpr_lane.odb $(ECO_SETTINGS) $(FINAL_CHECKS)
-
-own-checks-1.0: lane-final lane-views top-final
+own-checks: lane-final lane-views top-final
 	$(MAKE) LANE_DB=$(LANE)/final/lttpr_lane.odb TOP_DB=$(TOP)/final/lttpr.odb $(FINAL_CHECKS)
 
 signoff-lane: lane-final lane-views
@@ -292,12 +277,10 @@ signoff-lane: lane-final lane-views
 signoff-top: top-final signoff-lane
 	signoff run signoff/lttpr.toml --record
 
-signoff-eco: eco-final $(ECO)/final/frozen.toml eco-rtl eco-tb signoff-lane
-	signoff run signoff/lttpr_eco.toml --record
 
 # hand-off views
 # Each view comes from the databases that make signoff judged, so run it after make signoff, when it rebuilds
-# nothing. The top's views are those of release 1.1, the ECO database. The SDCs are written from a session on the final layout and read back in a second one, which must give
+# nothing. The SDCs are written from a session on the final layout and read back in a second one, which must give
 # the same slack. One SPEF serves every corner, because the kit's extraction rules have one corner.
 HANDOFF := build/handoff
 HANDOFF_MODES := func shift
@@ -306,14 +289,13 @@ HANDOFF_TOP := $(addprefix $(HANDOFF)/lttpr/,lttpr.gds lttpr.lef lttpr.v lttpr_p
 HANDOFF_LANE := $(addprefix $(HANDOFF)/lttpr_lane/,lttpr_lane.lef lttpr_lane.v lttpr_lane.spef \
   $(VIEW_CORNERS:%=lttpr_lane_%.lib) $(VIEW_CORNERS:%=lttpr_lane_%.latency) $(HANDOFF_MODES:%=lttpr_lane_%.sdc))
 HANDOFF_TECH := $(HANDOFF)/tech/longlife.tcl $(HANDOFF)/tech/longlife.sdc
-TOP_FINAL := $(ECO)/final
+TOP_FINAL := $(TOP)/final
 
 # The views must come from the files that the last sign-off run of each level read, with a verdict of PASS or OPEN.
 handoff: $(HANDOFF_TOP) $(HANDOFF_LANE) $(HANDOFF_TECH)
-	python3 scripts/signed_inputs.py build/signoff/lttpr_lane/report.json build/signoff/lttpr_eco/report.json
+	python3 scripts/signed_inputs.py build/signoff/lttpr_lane/report.json build/signoff/lttpr/report.json
 
 $(TOP)/final/lttpr_power.v: $(TOP)/final/lttpr.odb ;
-$(ECO)/final/lttpr_power.v: $(ECO)/final/lttpr.odb ;
 $(LANE_VIEWS)/lttpr_lane_%.latency: $(LANE_VIEWS)/lttpr_lane_%.lib ;
 
 # top
@@ -369,3 +351,13 @@ $(HANDOFF)/tech/longlife.tcl: scripts/longlife.tcl
 $(HANDOFF)/tech/longlife.sdc: $(TECH)/longlife.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# recovery after an overflow, one run at a time over the lanes' bit offset, the late lane and its skew up to the
+# accepted 11 blocks, outside the sign-off bench
+.PHONY: recovery-sweep
+recovery-sweep:
+	DESIGN=designs/lttpr.json TB_DIR=tb OUT_DIR=build/recovery_sweep THREADS=$(THREADS) python3 scripts/recovery_sweep.py
+
+# picture of the routed top for the README
+doc/images/lttpr_routed.png: $(TOP)/final/lttpr.gds flow/lttpr_routed_image.py
+	GDS=$< PNG=$@ klayout -zz -r flow/lttpr_routed_image.py > $(TOP)/final/image.log 2>&1 || (tail -20 $(TOP)/final/image.log; exit 1)

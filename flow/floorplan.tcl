@@ -10,31 +10,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# scan flops
-# Each DFFHQN is replaced by the SDFH of the same drive and name, since swapMaster refuses a master with more
-# pins. SI stays open until the chains are stitched after placement.
-set scan_enable [$block findNet scan_en]
-set swapped 0
-foreach inst [$block getInsts] {
-  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} {
-    continue
-  }
-  set name [$inst getName]
-  set nets {}
-  foreach pin {CLK D QN} {
-    lappend nets $pin [[$inst findITerm $pin] getNet]
-  }
-  odb::dbInst_destroy $inst
-  set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
-  foreach {pin net} $nets {
-    if {$net ne "NULL"} {
-      [$scan findITerm $pin] connect $net
-    }
-  }
-  [$scan findITerm SE] connect $scan_enable
-  incr swapped
-}
-puts "floorplan: $swapped flops replaced by scan flops"
+replace_scan_flops
 
 # outline
 foreach lib [$db getLibs] {

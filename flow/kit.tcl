@@ -37,6 +37,36 @@ foreach corner $corners {
 # the platform's dont_use list, and DFFHQx4, which has no scan twin
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_L}
 
+# scan flops
+# Each DFFHQN becomes the SDFH of the same drive, name and nets, since swapMaster refuses a master with more pins.
+# SI stays open until the chains are stitched after placement.
+proc replace_scan_flops {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_enable [$block findNet scan_en]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} {
+      continue
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      lappend nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+    foreach {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan findITerm $pin] connect $net
+      }
+    }
+    [$scan findITerm SE] connect $scan_enable
+    incr swapped
+  }
+  puts "floorplan: $swapped flops replaced by scan flops"
+}
+
 # read_sdc only warns when a name matches nothing, and the flow stops on it instead
 proc read_constraints {file} {
   utl::teeStringBegin

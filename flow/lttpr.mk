@@ -4,7 +4,7 @@ TOP_RTL := rtl/lttpr.v $(filter-out rtl/lttpr.v rtl/lttpr_lane.v,$(wildcard rtl/
 LANE_VIEWS := $(LANE)/views
 VIEW_CORNERS := ss tt ff
 
-.PHONY: top-picture top top-synth top-floorplan top-pdn top-place top-timing top-image top-cts top-groute top-droute top-eco top-final \
+.PHONY: top top-synth top-floorplan top-pdn top-place top-timing top-image top-cts top-groute top-droute top-eco top-final \
   top-check lane-views clean-top
 
 top: top-final top-timing top-image top-check
@@ -128,4 +128,3 @@ $(TOP)/place/lttpr.png: $(TOP)/place/lttpr.odb flow/lttpr_image.py
 clean-top:
 	rm -rf $(TOP) $(LANE_VIEWS)
 
-top-picture: doc/images/lttpr_routed.png

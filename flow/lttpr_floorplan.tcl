@@ -9,30 +9,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# scan flops
-# Each DFFHQN becomes the SDFH of the same drive, name and nets, and SI stays open until the chains are stitched.
-set scan_enable [$block findNet scan_en]
-set swapped 0
-foreach inst [$block getInsts] {
-  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} {
-    continue
-  }
-  set name [$inst getName]
-  set nets {}
-  foreach pin {CLK D QN} {
-    lappend nets $pin [[$inst findITerm $pin] getNet]
-  }
-  odb::dbInst_destroy $inst
-  set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
-  foreach {pin net} $nets {
-    if {$net ne "NULL"} {
-      [$scan findITerm $pin] connect $net
-    }
-  }
-  [$scan findITerm SE] connect $scan_enable
-  incr swapped
-}
-puts "floorplan: $swapped flops replaced by scan flops"
+replace_scan_flops
 
 # partition outline and row grid
 set master [$db findMaster $partition]

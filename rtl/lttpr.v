@@ -369,6 +369,7 @@ module lttpr (
   wire [1:0] train_gen_enable;
   wire [1:0] train_check_enable;
   wire [15:0] remap_select;
+  wire [1:0] link_restart;
 
   lttpr_clock_control u_clock_control (
     .clk(core_clk),
@@ -378,6 +379,7 @@ module lttpr (
     .scan_en(scan_en),
     .config_write(config_write),
     .config_data(config_data),
+    .link_restart(link_restart),
     .lane_clk(lane_clk),
     .lane_rst_n(lane_rst_n),
     .lane_fec_enable(lane_fec_enable),
@@ -391,7 +393,7 @@ module lttpr (
 
   // link control
   // A lane whose skew buffer ran empty or overflowed is no longer in step with the other three, so its fill alarm
-  // makes the link deskew again, as a lock loss does.
+  // makes the link deskew again, as a lock loss does. An overflow also restarts the link through its enable sequence.
   wire [7:0] deskew_timeout;
   wire [7:0] status_block_lock;
   wire [7:0] lane_out_of_step = lane_event_lock_loss | lane_event_fill_alarm;
@@ -406,13 +408,15 @@ module lttpr (
     .lane_block_lock(lane_block_lock[3:0]),
     .lane_frame_lock(lane_frame_lock[3:0]),
     .lane_lock_loss(lane_out_of_step[3:0]),
+    .lane_fill_alarm(lane_event_fill_alarm[3:0]),
     .deskew_release(lane_deskew_release[3:0]),
     .deskew_skip(lane_deskew_skip[3:0]),
     .comp_command(lane_comp_command[7:0]),
     .deskew_timeout(deskew_timeout[3:0]),
     .status_block_lock(status_block_lock[3:0]),
     .status_frame_lock(status_lane_lock[3:0]),
-    .status_link_up(status_link_up[0])
+    .status_link_up(status_link_up[0]),
+    .restart(link_restart[0])
   );
 
   lttpr_link_control u_link_control_b (
@@ -425,13 +429,15 @@ module lttpr (
     .lane_block_lock(lane_block_lock[7:4]),
     .lane_frame_lock(lane_frame_lock[7:4]),
     .lane_lock_loss(lane_out_of_step[7:4]),
+    .lane_fill_alarm(lane_event_fill_alarm[7:4]),
     .deskew_release(lane_deskew_release[7:4]),
     .deskew_skip(lane_deskew_skip[7:4]),
     .comp_command(lane_comp_command[15:8]),
     .deskew_timeout(deskew_timeout[7:4]),
     .status_block_lock(status_block_lock[7:4]),
     .status_frame_lock(status_lane_lock[7:4]),
-    .status_link_up(status_link_up[1])
+    .status_link_up(status_link_up[1]),
+    .restart(link_restart[1])
   );
 
   // remap, training pattern and checker per link

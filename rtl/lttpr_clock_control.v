@@ -8,6 +8,7 @@ module lttpr_clock_control (
   input wire scan_en,
   input wire config_write,
   input wire [23:0] config_data,
+  input wire [1:0] link_restart,
   output wire [7:0] lane_clk,
   output wire [7:0] lane_rst_n,
   output reg [7:0] lane_fec_enable,
@@ -74,6 +75,9 @@ module lttpr_clock_control (
               if (!link_enable[link]) begin
                 state <= DISABLING;
                 count <= 4'd0;
+              end else if (link_restart[link]) begin
+                state <= ENABLING;
+                count <= 4'd0;
               end
             end
             default: begin
@@ -88,6 +92,7 @@ module lttpr_clock_control (
       wire starting = (state == DISABLED) & link_enable[link];
       wire stopping = ((state == RUNNING) | (state == ENABLING)) & ~link_enable[link];
       wire opening = (state == ENABLING) & sequence_done & link_enable[link];
+      wire restarting = (state == RUNNING) & link_enable[link] & link_restart[link];
       wire closing = (state == DISABLING) & sequence_done;
       wire rx_closing = (state == DISABLING) & (count == 4'd7);
 
@@ -103,7 +108,7 @@ module lttpr_clock_control (
           if (opening) begin
             link_reset_held[link] <= 1'b0;
             lane_release[4*link+3:4*link] <= 4'b1111;
-          end else if (stopping) begin
+          end else if (stopping | restarting) begin
             link_reset_held[link] <= 1'b1;
             lane_release[4*link+3:4*link] <= 4'b0000;
           end

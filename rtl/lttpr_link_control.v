@@ -3,7 +3,8 @@
 module lttpr_link_control #(
   parameter MIN_FILL = 1,
   parameter HOLD_LIMIT = 73,
-  parameter SETTLE_CYCLES = 8
+  parameter SETTLE_CYCLES = 8,
+  parameter OVERFLOW_FILL = 16
 ) (
   input wire clk,
   input wire reset,
@@ -14,13 +15,15 @@ module lttpr_link_control #(
   input wire [3:0] lane_block_lock,
   input wire [3:0] lane_frame_lock,
   input wire [3:0] lane_lock_loss,
+  input wire [3:0] lane_fill_alarm,
   output reg [3:0] deskew_release,
   output reg [3:0] deskew_skip,
   output reg [7:0] comp_command,
   output reg [3:0] deskew_timeout,
   output reg [3:0] status_block_lock,
   output reg [3:0] status_frame_lock,
-  output reg status_link_up
+  output reg status_link_up,
+  output reg restart
 );
 
   localparam [1:0] PASS = 2'd0;
@@ -34,6 +37,7 @@ module lttpr_link_control #(
   reg [3:0] slot_cb;
   reg [23:0] fill;
   reg [3:0] lock_loss;
+  reg [3:0] fill_alarm;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -42,6 +46,7 @@ module lttpr_link_control #(
       slot_cb <= 4'b0000;
       fill <= 24'd0;
       lock_loss <= 4'b0000;
+      fill_alarm <= 4'b0000;
       status_block_lock <= 4'b0000;
       status_frame_lock <= 4'b0000;
     end else begin
@@ -50,6 +55,7 @@ module lttpr_link_control #(
       slot_cb <= lane_comp_slot_cb;
       fill <= lane_fill_level;
       lock_loss <= lane_lock_loss;
+      fill_alarm <= lane_fill_alarm;
       status_block_lock <= lane_block_lock;
       status_frame_lock <= lane_frame_lock;
     end
@@ -64,6 +70,11 @@ module lttpr_link_control #(
   wire relock = status_link_up & ((|lock_loss) | out_of_step);
   wire [3:0] timed_out;
 
+  // A fill alarm from a lane that reports more than OVERFLOW_FILL blocks is an overflow. The buffers then hold a
+  // stream with blocks missing, so the link is restarted with its lanes reset rather than deskewed again, also
+  // while it is down for another cause.
+  wire [3:0] overflowed;
+
   genvar lane;
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
@@ -71,6 +82,7 @@ module lttpr_link_control #(
       reg [6:0] hold_time;
 
       assign settled[lane] = (settle == 4'd0);
+      assign overflowed[lane] = fill_alarm[lane] & (fill[6*lane+:6] > OVERFLOW_FILL);
       assign timed_out[lane] = ~status_link_up & ~release_link & held_settled[lane] & (hold_time == HOLD_LIMIT);
 
       always @(posedge clk) begin
@@ -99,6 +111,7 @@ module lttpr_link_control #(
       deskew_release <= 4'b0000;
       deskew_skip <= 4'b0000;
       deskew_timeout <= 4'b0000;
+      restart <= 1'b0;
     end else begin
       if (release_link)
         status_link_up <= 1'b1;
@@ -107,6 +120,7 @@ module lttpr_link_control #(
       deskew_release <= {4{release_link}};
       deskew_skip <= timed_out | {4{relock}};
       deskew_timeout <= timed_out;
+      restart <= |overflowed;
     end
   end
 

@@ -12,7 +12,7 @@ threads = int(os.environ.get("THREADS", "2"))
 out_dir = Path(os.environ["OUT_DIR"])
 out_dir.mkdir(parents=True, exist_ok=True)
 tb_dir = Path(os.environ["TB_DIR"])
-design_file = os.environ.get("DESIGN", "designs/lttpr_eco.json")
+design_file = os.environ.get("DESIGN", "designs/lttpr.json")
 limit_cycles = 2300
 
 # the lanes' bit offset within a block, the late lane of link A, and its skew in bits up to the accepted 11 blocks

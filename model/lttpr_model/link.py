@@ -9,11 +9,17 @@ DESKEW_HOLD_LIMIT = 73
 MINIMUM_FILL = 1
 MAXIMUM_ADDS_IN_A_ROW = 16
 REMAP_RESET = 0xE4E4
+OVERFLOW_FILL = 16
+RESTART_DELAY = 3
 
 PASS = "pass"
 PASS_CB = "pass_cb"
 DROP = "drop"
 ADD = "add"
+
+KEEP = "keep"
+DESKEW = "deskew"
+RESTART = "restart"
 
 
 # compensation
@@ -141,6 +147,46 @@ def deskew(held_cycles, limit=DESKEW_HOLD_LIMIT):
         timeouts.append(lane)
         index[lane] += 1
     return None
+
+
+# recovery after a lock loss, an underflow or an overflow
+
+def link_reaction(fill_levels, fill_alarms, lock_losses, link_up, out_of_step=False, running=True):
+    """What the link does with the four lanes' fill_level, event_fill_alarm and event_lock_loss of one cycle.
+
+    An overflow, which is a fill alarm from a lane that reports more than OVERFLOW_FILL blocks, restarts the link
+    through its enable sequence, whether the link is up or already down after a lock loss or an underflow. Otherwise
+    a link that is up deskews again after a lock loss, an underflow or lanes out of step, and a link that is down goes
+    on with its deskew. running is false while the link is disabled or in its enable, disable or restart sequence,
+    and the sequencer then takes no restart.
+    """
+    if any(alarm and fill > OVERFLOW_FILL for fill, alarm in zip(fill_levels, fill_alarms)):
+        return RESTART if running else KEEP
+    if link_up and (any(fill_alarms) or any(lock_losses) or out_of_step):
+        return DESKEW
+    return KEEP
+
+
+@dataclass
+class RecoveryEvents:
+    link_down: int
+    link_up: int
+    fill_alarm_bit: bool
+    fill_alarms: list
+    lock_losses: list
+
+
+def recovery_events(alarm_cycles, link_up=True):
+    """Events of a recovery, from the cycles in which each lane raises event_fill_alarm.
+
+    alarm_cycles[lane] lists the lane's alarm cycles, the first overflow among them. The lanes are reset
+    RESTART_DELAY cycles after the first alarm, so a lane counts one alarm if it raises one in that cycle or the
+    RESTART_DELAY after it, and none later. The link goes down once, unless it was already down at the overflow, and
+    comes up once. The reset itself counts no lock loss.
+    """
+    first = min(cycle for cycles in alarm_cycles for cycle in cycles)
+    counted = [int(any(first <= cycle <= first + RESTART_DELAY for cycle in cycles)) for cycles in alarm_cycles]
+    return RecoveryEvents(int(link_up), 1, True, counted, [0] * len(alarm_cycles))
 
 
 # crossbar

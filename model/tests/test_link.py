@@ -148,6 +148,56 @@ class DeskewTest(unittest.TestCase):
                 self.assertEqual(len(frames), 1, (skew, first_frame))
 
 
+class RecoveryTest(unittest.TestCase):
+    def test_overflow_restarts_a_link_that_is_up(self):
+        self.assertEqual(link.link_reaction([31, 5, 5, 5], [1, 0, 0, 0], [0] * 4, True), link.RESTART)
+        self.assertEqual(link.link_reaction([17, 16, 16, 16], [1, 1, 1, 1], [0] * 4, True), link.RESTART)
+
+    def test_alarm_at_the_threshold_is_not_an_overflow(self):
+        self.assertEqual(link.link_reaction([16, 16, 16, 16], [1, 0, 0, 0], [0] * 4, True), link.DESKEW)
+
+    def test_underflow_deskews_as_before(self):
+        self.assertEqual(link.link_reaction([0, 3, 2, 4], [1, 0, 0, 0], [0] * 4, True), link.DESKEW)
+        self.assertEqual(link.link_reaction([0, 0, 0, 0], [1, 1, 1, 1], [0] * 4, True), link.DESKEW)
+
+    def test_lock_loss_and_out_of_step_deskew(self):
+        self.assertEqual(link.link_reaction([5] * 4, [0] * 4, [0, 0, 1, 0], True), link.DESKEW)
+        self.assertEqual(link.link_reaction([5] * 4, [0] * 4, [0] * 4, True, out_of_step=True), link.DESKEW)
+        self.assertEqual(link.link_reaction([5] * 4, [0] * 4, [0] * 4, True), link.KEEP)
+
+    def test_lock_loss_and_overflow_in_one_cycle_restart_once(self):
+        self.assertEqual(link.link_reaction([32, 5, 5, 5], [1, 0, 0, 0], [1, 0, 0, 0], True), link.RESTART)
+
+    def test_link_not_up_restarts_on_an_overflow_alone(self):
+        self.assertEqual(link.link_reaction([32, 32, 32, 32], [1, 1, 1, 1], [0] * 4, False), link.RESTART)
+        self.assertEqual(link.link_reaction([31, 0, 0, 0], [1, 0, 0, 0], [0] * 4, False), link.RESTART)
+        self.assertEqual(link.link_reaction([16, 5, 5, 5], [1, 0, 0, 0], [0] * 4, False), link.KEEP)
+        self.assertEqual(link.link_reaction([0, 5, 5, 5], [1, 0, 0, 0], [1, 0, 0, 0], False), link.KEEP)
+        self.assertEqual(link.link_reaction([5] * 4, [0] * 4, [0] * 4, False, out_of_step=True), link.KEEP)
+
+    def test_overflow_and_lock_loss_of_a_link_down_restart_once(self):
+        self.assertEqual(link.link_reaction([32, 5, 5, 5], [1, 0, 0, 0], [0, 1, 0, 0], False), link.RESTART)
+
+    def test_restart_only_from_a_running_link(self):
+        self.assertEqual(link.link_reaction([32, 32, 5, 5], [1, 1, 0, 0], [0] * 4, False, running=False), link.KEEP)
+        self.assertEqual(link.link_reaction([5, 32, 5, 5], [0, 1, 0, 0], [0] * 4, False, running=False), link.KEEP)
+
+    def test_events_of_a_recovery(self):
+        events = link.recovery_events([[100], [100], [101], [106]])
+        self.assertEqual((events.link_down, events.link_up, events.fill_alarm_bit), (1, 1, True))
+        self.assertEqual(events.fill_alarms, [1, 1, 1, 0])
+        self.assertEqual(events.lock_losses, [0, 0, 0, 0])
+
+    def test_overflow_while_down_sets_no_second_link_down_bit(self):
+        events = link.recovery_events([[40], [], [42], []], link_up=False)
+        self.assertEqual((events.link_down, events.link_up, events.fill_alarm_bit), (0, 1, True))
+        self.assertEqual(events.fill_alarms, [1, 0, 1, 0])
+
+    def test_alarms_counted_up_to_the_reset(self):
+        self.assertEqual(link.recovery_events([[50], [53], [54], []]).fill_alarms, [1, 1, 0, 0])
+        self.assertEqual(link.recovery_events([[50, 56], [], [], []]).fill_alarms, [1, 0, 0, 0])
+
+
 class CrossbarTest(unittest.TestCase):
     def test_reset_value_is_identity(self):
         self.assertEqual(link.remap_select(link.REMAP_RESET, 0), [0, 1, 2, 3])

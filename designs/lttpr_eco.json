@@ -1,135 +1,0 @@
-{
-  "top": "lttpr",
-  "files": [
-    "build/lttpr_eco/rtl/lttpr.v",
-    "build/lttpr_eco/rtl/lttpr_link_control.v",
-    "build/lttpr_eco/rtl/lttpr_remap.v",
-    "build/lttpr_eco/rtl/lttpr_train_gen.v",
-    "build/lttpr_eco/rtl/lttpr_train_check.v",
-    "build/lttpr_eco/rtl/lttpr_counters.v",
-    "build/lttpr_eco/rtl/lttpr_apb_regs.v",
-    "build/lttpr_eco/rtl/lttpr_clock_control.v",
-    "rtl/cdc_handshake.v",
-    "rtl/cdc_pulse.v",
-    "rtl/cdc_reset.v",
-    "rtl/lttpr_lane.v",
-    "rtl/lane_*.v",
-    "rtl/gf256_*.v",
-    "rtl/clock_gate.v",
-    "rtl/cdc_sync.v",
-    "rtl/reset_sync.v"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "rx_clk_0",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "rx_clk_1",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "rx_clk_2",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "rx_clk_3",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "rx_clk_4",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "rx_clk_5",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "rx_clk_6",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "rx_clk_7",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "pclk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "presetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "lttpr_tb",
-    "files": [
-      "build/lttpr_eco/tb/lttpr_tb.sv"
-    ],
-    "inc": [
-      "build/lttpr_eco/tb"
-    ],
-    "data": [
-      "tests/cases"
-    ],
-    "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=ppm",
-      "+test=errors",
-      "+test=skew",
-      "+test=train",
-      "+test=enable",
-      "+test=resets",
-      "+test=apb",
-      "+test=cbcorrupt",
-      "+test=overflow",
-      "+test=rxstart"
-    ]
-  },
-  "macros": [
-    "lttpr_lane",
-    "fakeregfile_64x64",
-    "fakeregfile_128x64"
-  ],
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/lttpr_func.sdc"
-    ]
-  },
-  "spec": "doc/plan.rst",
-  "model": "model/lttpr_model/__init__.py",
-  "platform": "asap7",
-  "goal": {
-    "figure": "bench_latency_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
