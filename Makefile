@@ -19,7 +19,7 @@ define inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: tech lane lane-synth lane-floorplan lane-pdn lane-place lane-timing lane-check lane-cts lane-groute lane-droute lane-eco lane-final \
+.PHONY: tech lane lane-synth lane-floorplan lane-pdn lane-place lane-timing lane-check lane-spares-stage lane-cts lane-groute lane-droute lane-eco lane-final \
   clean-lane FORCE
 
 lane: lane-final lane-timing lane-check
@@ -28,6 +28,7 @@ lane-synth: $(LANE)/synth/lttpr_lane.v
 lane-floorplan: $(LANE)/floorplan/lttpr_lane.odb
 lane-pdn: $(LANE)/pdn/lttpr_lane.odb
 lane-place: $(LANE)/place/lttpr_lane.odb
+lane-spares-stage: $(LANE)/spares/lttpr_lane.odb
 lane-timing: $(LANE)/place/timing.rpt
 
 # long-life technology set
@@ -67,12 +68,19 @@ $(LANE)/place/lttpr_lane.odb: $(LANE)/place/inputs.md5
 	LEVEL=lttpr_lane OUT_DIR=$(@D) TECH_DIR=$(TECH) IN_DB=$(LANE)/pdn/lttpr_lane.odb \
 	  $(OPENROAD) flow/place.tcl > $(@D)/log 2>&1 || (tail -20 $(@D)/log; exit 1)
 
-$(LANE)/cts/inputs.md5: $(LANE)/place/lttpr_lane.odb flow/cts.tcl flow/kit.tcl flow/lttpr_lane.tcl \
+$(LANE)/spares/inputs.md5: $(LANE)/place/lttpr_lane.odb flow/spares.tcl flow/kit.tcl flow/lttpr_lane.tcl FORCE
+	$(inputs)
+
+$(LANE)/spares/lttpr_lane.odb: $(LANE)/spares/inputs.md5
+	LEVEL=lttpr_lane OUT_DIR=$(@D) IN_DB=$(LANE)/place/lttpr_lane.odb \
+	  $(OPENROAD) flow/spares.tcl > $(@D)/log 2>&1 || (tail -20 $(@D)/log; exit 1)
+
+$(LANE)/cts/inputs.md5: $(LANE)/spares/lttpr_lane.odb flow/cts.tcl flow/kit.tcl flow/lttpr_lane.tcl \
     constraints/lttpr_lane_flow.sdc $(TECH)/longlife.sdc $(TECH)/layers.tcl FORCE
 	$(inputs)
 
 $(LANE)/cts/lttpr_lane.odb: $(LANE)/cts/inputs.md5
-	LEVEL=lttpr_lane OUT_DIR=$(@D) TECH_DIR=$(TECH) IN_DB=$(LANE)/place/lttpr_lane.odb CORNERS="SS FF" \
+	LEVEL=lttpr_lane OUT_DIR=$(@D) TECH_DIR=$(TECH) IN_DB=$(LANE)/spares/lttpr_lane.odb CORNERS="SS FF" \
 	  $(OPENROAD) flow/cts.tcl > $(@D)/log 2>&1 || (tail -20 $(@D)/log; exit 1)
 
 $(LANE)/groute/inputs.md5: $(LANE)/cts/lttpr_lane.odb flow/groute.tcl flow/kit.tcl flow/lttpr_lane.tcl \
@@ -127,7 +135,7 @@ lane-check: $(LANE)/place/lttpr_lane.odb
 	LEVEL=lttpr_lane TECH_DIR=$(TECH) IN_DB=$(LANE)/place/lttpr_lane.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 clean-lane:
-	rm -rf $(LANE)/synth $(LANE)/floorplan $(LANE)/pdn $(LANE)/place $(LANE)/cts $(LANE)/groute $(LANE)/droute $(LANE)/eco $(LANE)/final
+	rm -rf $(LANE)/synth $(LANE)/floorplan $(LANE)/pdn $(LANE)/place $(LANE)/spares $(LANE)/cts $(LANE)/groute $(LANE)/droute $(LANE)/eco $(LANE)/final
 
 include flow/lttpr.mk
 
@@ -220,6 +228,30 @@ lane-vt: $(LANE_DB)
 top-vt: $(TOP_DB)
 	IN_DB=$(TOP_DB) OUT_DIR=$(TOP)/vt $(OPENROAD) scripts/vt_share.tcl
 
+# spare cells: the reach of a spare x1 gate at the slow corner, and the groups inserted at each level against it
+SPARES := build/spares
+LANE_DEF ?= $(LANE)/final/lttpr_lane.def
+$(LANE)/final/lttpr_lane.def: $(LANE)/final/lttpr_lane.odb ;
+
+.PHONY: spare-reach lane-spares top-spares
+spare-reach: $(SPARES)/reach.txt
+
+$(SPARES)/reach.txt: scripts/spare_reach.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	OUT=$@ sta -no_init -no_splash -exit scripts/spare_reach.tcl > $(@D)/reach.log 2>&1 || (tail -20 $(@D)/reach.log; exit 1)
+	@grep -e '^spare_reach:' -e '^FIGURE' $(@D)/reach.log
+
+lane-spares: $(LANE_DEF) $(SPARES)/reach.txt
+	@mkdir -p $(LANE)/spare_check
+	python3 scripts/spare_check.py $(LANE_DEF) $(SPARES)/reach.txt > $(LANE)/spare_check/spare_check.rpt; \
+	  status=$$?; cat $(LANE)/spare_check/spare_check.rpt; exit $$status
+
+top-spares: $(TOP_DEF) $(SPARES)/reach.txt
+	@mkdir -p $(TOP)/spare_check
+	python3 scripts/spare_check.py $(TOP_DEF) $(SPARES)/reach.txt > $(TOP)/spare_check/spare_check.rpt; \
+	  status=$$?; cat $(TOP)/spare_check/spare_check.rpt; exit $$status
+
 # own checks on the routed levels: idle-power ratio and flat timing of the hierarchy
 # Both read the final netlists and SPEFs that the finishing stage writes beside each database.
 TOP_FINAL_NETLIST ?= $(TOP)/final/lttpr.v
@@ -262,7 +294,8 @@ $(LANE)/place/lttpr_lane.png: $(LANE)/place/lttpr_lane.odb flow/lttpr_lane_image
 # Whole sign-off: both levels to GDS, the sign-off command on each, which records its figures in runs/signoff.csv,
 # and the project's own checks on the final databases, beside the sign-off runs under -j. Run it with -k to see
 # every failure.
-FINAL_CHECKS := lane-scan top-scan reset-sim rx-gate-quiet lane-vt top-vt lane-trunks top-trunks idle-power flat-timing
+FINAL_CHECKS := lane-scan top-scan reset-sim rx-gate-quiet lane-vt top-vt lane-trunks top-trunks idle-power flat-timing \
+  lane-spares top-spares
 
 .PHONY: signoff signoff-lane signoff-top own-checks handoff
 

@@ -77,6 +77,22 @@ proc read_constraints {file} {
   }
 }
 
+# spare cells, per unit of an area's weight
+# Every group holds each kind, so that any cell has one of each within the reach of an x1 gate at the slew limit.
+set spare_mix {
+  inv INVx1 2
+  nand2 NAND2x1 2
+  nor2 NOR2x1 2
+  aoi21 AOI21x1 1
+  oai21 OAI21x1 1
+  ao22 AO22x1 1
+  xor2 XOR2x1 1
+  buf BUFx2 2
+  sdfh SDFHx1 2
+  dffasr DFFASRHQNx1 1
+}
+set spare_tie_fanout 16
+
 # fill, largest first
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

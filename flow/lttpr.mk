@@ -4,7 +4,7 @@ TOP_RTL := rtl/lttpr.v $(filter-out rtl/lttpr.v rtl/lttpr_lane.v,$(wildcard rtl/
 LANE_VIEWS := $(LANE)/views
 VIEW_CORNERS := ss tt ff
 
-.PHONY: top top-synth top-floorplan top-pdn top-place top-timing top-image top-cts top-groute top-droute top-eco top-final \
+.PHONY: top top-synth top-floorplan top-pdn top-place top-timing top-image top-spares-stage top-cts top-groute top-droute top-eco top-final \
   top-check lane-views clean-top
 
 top: top-final top-timing top-image top-check
@@ -12,6 +12,7 @@ top-synth: $(TOP)/synth/lttpr.v
 top-floorplan: $(TOP)/floorplan/lttpr.odb
 top-pdn: $(TOP)/pdn/lttpr.odb
 top-place: $(TOP)/place/lttpr.odb
+top-spares-stage: $(TOP)/spares/lttpr.odb
 top-timing: $(TOP)/place/timing.rpt
 top-image: $(TOP)/place/lttpr.png
 top-cts: $(TOP)/cts/lttpr.odb
@@ -68,12 +69,19 @@ $(TOP)/place/lttpr.odb: $(TOP)/place/inputs.md5
 	OUT_DIR=$(@D) TECH_DIR=$(TECH) IN_DB=$(TOP)/pdn/lttpr.odb PARTITION_VIEWS=$(LANE_VIEWS) \
 	  $(OPENROAD) flow/lttpr_place.tcl > $(@D)/log 2>&1 || (tail -20 $(@D)/log; exit 1)
 
-$(TOP)/cts/inputs.md5: $(TOP)/place/lttpr.odb $(LANE_VIEW_FILES) flow/lttpr_cts.tcl flow/kit.tcl flow/lttpr.tcl \
+$(TOP)/spares/inputs.md5: $(TOP)/place/lttpr.odb flow/spares.tcl flow/kit.tcl flow/lttpr.tcl FORCE
+	$(inputs)
+
+$(TOP)/spares/lttpr.odb: $(TOP)/spares/inputs.md5
+	LEVEL=lttpr OUT_DIR=$(@D) IN_DB=$(TOP)/place/lttpr.odb \
+	  $(OPENROAD) flow/spares.tcl > $(@D)/log 2>&1 || (tail -20 $(@D)/log; exit 1)
+
+$(TOP)/cts/inputs.md5: $(TOP)/spares/lttpr.odb $(LANE_VIEW_FILES) flow/lttpr_cts.tcl flow/kit.tcl flow/lttpr.tcl \
     constraints/lttpr_flow.sdc $(TECH)/longlife.sdc $(TECH)/layers.tcl FORCE
 	$(inputs)
 
 $(TOP)/cts/lttpr.odb: $(TOP)/cts/inputs.md5
-	LEVEL=lttpr OUT_DIR=$(@D) TECH_DIR=$(TECH) IN_DB=$(TOP)/place/lttpr.odb PARTITION_VIEWS=$(LANE_VIEWS) CORNERS="SS FF" \
+	LEVEL=lttpr OUT_DIR=$(@D) TECH_DIR=$(TECH) IN_DB=$(TOP)/spares/lttpr.odb PARTITION_VIEWS=$(LANE_VIEWS) CORNERS="SS FF" \
 	  $(OPENROAD) flow/lttpr_cts.tcl > $(@D)/log 2>&1 || (tail -20 $(@D)/log; exit 1)
 
 $(TOP)/groute/inputs.md5: $(TOP)/cts/lttpr.odb flow/groute.tcl flow/kit.tcl flow/lttpr.tcl \

@@ -65,6 +65,11 @@ set place_density 0.6
 set place_overflow 0.2
 set scan_chains {core_clk 2 pclk 1}
 
+# spare cells
+# Thirteen groups along the strip and seven in the RX column keep every cell within about 33 um of a group,
+# inside the 36 um reach.
+set spare_areas {strip 1 13 1 rx 1 7 1}
+
 # clock tree
 # The gate bank's eight partition trunks are built here, each with the same number of buffers, since the tree
 # builder would not balance them. The trunks that share the strip northward or southward run 1.08 um apart, so that

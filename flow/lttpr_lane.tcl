@@ -46,6 +46,11 @@ set strap_pitch 5.4
 set place_density 0.62
 set scan_chains {core_clk 3 rx_clk 1}
 
+# spare cells
+# Eight groups in one row at mid-height keep every cell within about 32 um of a group, inside the 36 um reach.
+# A second row would hide a lost group from the spare check.
+set spare_areas {core 8 1 2}
+
 # clock tree
 # Leaf clusters stay small enough for the 60 ps clock slew limit with LVT buffers.
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
