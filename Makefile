@@ -317,9 +317,9 @@ signoff-top: top-final signoff-lane
 # the same slack. One SPEF serves every corner, because the kit's extraction rules have one corner.
 HANDOFF := build/handoff
 HANDOFF_MODES := func shift
-HANDOFF_TOP := $(addprefix $(HANDOFF)/lttpr/,lttpr.gds lttpr.lef lttpr.v lttpr_power.v lttpr.spef \
+HANDOFF_TOP := $(addprefix $(HANDOFF)/lttpr/,lttpr.gds lttpr.lef lttpr.v lttpr_power.v lttpr.spef lttpr_spares.csv \
   $(HANDOFF_MODES:%=lttpr_%.sdc))
-HANDOFF_LANE := $(addprefix $(HANDOFF)/lttpr_lane/,lttpr_lane.lef lttpr_lane.v lttpr_lane.spef \
+HANDOFF_LANE := $(addprefix $(HANDOFF)/lttpr_lane/,lttpr_lane.lef lttpr_lane.v lttpr_lane.spef lttpr_lane_spares.csv \
   $(VIEW_CORNERS:%=lttpr_lane_%.lib) $(VIEW_CORNERS:%=lttpr_lane_%.latency) $(HANDOFF_MODES:%=lttpr_lane_%.sdc))
 HANDOFF_TECH := $(HANDOFF)/tech/longlife.tcl $(HANDOFF)/tech/longlife.sdc
 TOP_FINAL := $(TOP)/final
@@ -355,6 +355,15 @@ $(HANDOFF)/lttpr/lttpr_%.sdc: constraints/lttpr_%.sdc $(TOP_FINAL)/lttpr.odb $(T
 	LEVEL=lttpr IN_DB=$(TOP_FINAL)/lttpr.odb SPEF=$(TOP_FINAL)/lttpr.spef PARTITION_VIEWS=$(LANE_VIEWS) SDC=$@ \
 	  EXPECT=$(TOP_FINAL)/handoff/$*.slack $(OPENROAD) flow/handoff.tcl > $(TOP_FINAL)/handoff/$*.check.log 2>&1 \
 	  || (rm -f $@; tail -20 $(TOP_FINAL)/handoff/$*.check.log; exit 1)
+
+# spare cells and their tie cells, listed by the spare check
+$(HANDOFF)/lttpr/lttpr_spares.csv: $(TOP)/final/lttpr.def $(SPARES)/reach.txt scripts/spare_check.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_check.py $< $(SPARES)/reach.txt --list $@ > $(TOP)/final/spare_list.log || (rm -f $@; tail -5 $(TOP)/final/spare_list.log; exit 1)
+
+$(HANDOFF)/lttpr_lane/lttpr_lane_spares.csv: $(LANE)/final/lttpr_lane.def $(SPARES)/reach.txt scripts/spare_check.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_check.py $< $(SPARES)/reach.txt --list $@ > $(LANE)/final/spare_list.log || (rm -f $@; tail -5 $(LANE)/final/spare_list.log; exit 1)
 
 # partition
 $(addprefix $(HANDOFF)/lttpr_lane/,lttpr_lane.v lttpr_lane.spef): $(HANDOFF)/lttpr_lane/%: $(LANE)/final/%

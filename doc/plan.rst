@@ -1125,6 +1125,99 @@ RTL of c8a549a). The CI placement of commit 30bd650, before the rx gate change, 
 three ``core_clk`` chains and 568 on the ``rx_clk`` chain (``make lane-check``). The chains of the current RTL have
 not been counted.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a later logic fix can be made in metal and vias alone, with every
+mask below them kept. The spares stage inserts them after placement (``flow/spares.tcl``), before the clock tree, so
+that the tree, repair and routing are built around them. Each group holds every kind below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Partition group
+     - Top group
+     - Use
+   * - inverter
+     - ``INVx1``
+     - 4
+     - 2
+     - polarity, and the second gate of a decode term
+   * - NAND, NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - 4 each
+     - 2 each
+     - a term added to or taken out of an enable or decode
+   * - AOI, OAI
+     - ``AOI21x1``, ``OAI21x1``
+     - 2 each
+     - 1 each
+     - a qualified term in one stage
+   * - mux, XOR
+     - ``AO22x1``, ``XOR2x1``
+     - 2 each
+     - 1 each
+     - a select between two values, a parity or compare bit
+   * - buffer
+     - ``BUFx2``
+     - 4
+     - 2
+     - a repeater on a long fix, or a hold delay
+   * - scan flop
+     - ``SDFHx1``
+     - 4
+     - 2
+     - a register like the levels' own, for a missed state or a retimed bit
+   * - flop with reset
+     - ``DFFASRHQNx1``
+     - 2
+     - 1
+     - a register that must take the asynchronous reset, like the reset synchronizers
+
+A group has 30 spares in the partition and 15 at the top. No MUX2 cell is in the kit's library, so the AO22 serves as
+the mux.
+
+Reach and spacing
+~~~~~~~~~~~~~~~~~
+
+The spacing follows from how far an x1 spare can drive. ``scripts/spare_reach.tcl`` loads each kind's output at SS
+with a wire at the platform's signal estimate of 0.173 fF/um and one 1.47 fF input (the largest spare input), with a
+120 ps edge at its own input, and finds the longest wire that keeps the output edge within the 120 ps limit. NAND2x1 is
+the weakest at 36 um (BUFx2 reaches 106 um, the flops 44 and 46 um). The load leaves out the wire's resistance. Every
+cell of a level must therefore lie within 36 um, in Manhattan distance, of a spare of each kind.
+
+In the partition the groups stand in one row at mid-height, eight across, each at the centre of a 17.2 x 46.4 um
+tile. The farthest cell of a tile is 8.6 + 23.2 = 31.8 um from its group. A centre that falls inside an SRAM's
+keep-out moves in x to its nearer edge, by 1.0 um for the skew RAM and 1.8 um for the frame RAM. One row is used
+rather than two, because with two rows the cells of a lost group would still lie within reach of the group above or
+below it, and the spare check could not see the loss.
+
+At the top, thirteen groups stand along the middle of the 33.05 um strip at a pitch of 32.7 um, which puts the
+farthest cell at 16.5 + 16.4 = 32.9 um. The RX column west of the partitions holds the rx port buffers and their
+repeaters, 140 um from the strip, so it has seven groups of its own at a pitch of 60.7 um, 30.4 um from the farthest
+cell along the column.
+
+That is 240 spares in the partition, about 1.1% of its cells, and 300 at the top, about 1.4%.
+
+Ties and clock pins
+~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied through a tie cell of its own group, with at most 16 inputs per tie cell. The flops' set
+and reset inputs are tied high, and every other input low, so that a spare's state is fixed and its leakage is that of
+one input state. Outputs are left open. A spare flop's ``CLK`` is tied low, so it is not a sink of the clock tree and
+no timing check counts it. ``SE`` and ``SI`` are tied low as well, and no spare is on a scan chain. A fix that uses a
+spare flop takes ``CLK`` off the tie net and onto the nearest leaf net of the tree, which then has one more sink. The
+spares, their tie cells and the tie nets are ``dont_touch``, so that repair neither uses, sizes nor buffers them.
+
+The spares leak, and their leakage counts in the idle figure. ``make idle-power`` lists it as the unit ``spare cells``
+at each level. ``make lane-spares top-spares`` measures what the stage built on the final layout: the count against the
+level's own cells (1% to 2%), the mix of every group, the ties, the clock pin state, and for each kind the largest
+distance from any of the level's own cells to the nearest spare of that kind, against the reach. It prints a
+``FIGURE spare_max_distance_um`` line. With ``--drop-group`` it leaves one group out, and the placed 1.1 partition with
+spares then failed at 42.3 um against the 36 um reach (33.5 um with every group).
+
 Power
 -----
 
@@ -1220,7 +1313,7 @@ Flow
 
 Each level is built by one script per stage, and every stage starts from the database that the previous one wrote.
 Post-route repair (``flow/eco.tcl``) runs between detailed routing and finishing. It is not an ECO in the sense of the
-requirements, because it changes no frozen database, applies no patch from ``eco/`` and has no sign-off configuration of
+requirements, because it changes no frozen database, applies no patch and has no sign-off configuration of
 its own. It is an ordinary stage of every build. It extracts the routed layout and reads the parasitics into both timing
 corners under the flow constraints, as the earlier stages read them. The fillers are then removed, and slew,
 capacitance, setup and hold are repaired where the extracted routes violate their limits, with no margin. Cells that
@@ -1239,34 +1332,14 @@ tx nets from link B's output registers to the east-edge port buffers ran 76 um f
 estimate passed. The extracted routes put the port buffers' inputs at up to 147.6 ps of slew at SS on 24 pins in
 run 12, and at up to 150.5 ps on 66 pins in run 14. Neither run had the limit.
 
-Release 1.1 ECO
-~~~~~~~~~~~~~~~
+Releases
+~~~~~~~~
 
-Release 1.1 is built as an ECO on the final top database of release 1.0 (``flow/lttpr_eco.mk``), and the partition is
-unchanged. The RTL change stands in ``eco/rtl.patch``, the testbench change in ``eco/tb.patch`` and the reference
-model's change in ``eco/model.patch``, and make applies them to copies under ``build/lttpr_eco``. The new RTL is synthesized by the 1.0 script with the 1.0 settings, with the
-top's own modules read from the copy (``flow/lttpr_eco.tcl``).
-
-``scripts/eco_patch.py`` computes the patch. It evaluates the old and the new synthesis and the routed 1.0 netlist
-over the same 4,096 random values of every register output, partition output and input port, so that nets of one
-function carry one vector, whatever cells make them. A register input, partition input or output port whose vector
-differs between the two syntheses is a changed endpoint, and the routed netlist must differ from the new synthesis at
-exactly those endpoints. The changed endpoints' fan-in cones are copied from the new synthesis, cut at registers,
-ports and at routed nets of the same unit that carry the same vector, which are reused. Nets whose vector is almost
-constant are never reused. Registers that only the new synthesis holds are added with their cones. Random vectors
-can take two different functions as one only if they agree on every value, and the sign-off ``equiv`` check proves
-the final netlist against the new synthesis, so such a case would fail there.
-
-``flow/lttpr_eco_apply.tcl`` applies the patch to the 1.0 final database. It removes the fillers, adds the new
-registers as scan flops and the new cells, reconnects the changed endpoints and sweeps every cell left without a load.
-A new cell starts at the mean of the pins it connects to, and new cells are legalized with every 1.0 cell locked. A
-new register takes the clock leaf and scan enable of the nearest register on the same clock and enters that
-register's chain just ahead of it. Repair then works only on the nets that the patch made or changed. Every other
-net, and every 1.0 cell that none of them loads, is dont_touch, and the stage stops if a 1.0 cell is resized. A first
-pass buffers long and slow nets on estimated parasitics, and only the changed nets are routed again, globally and in
-detail, with every other wire in place. A second pass repairs slew, setup and hold on the extracted layout with no
-margin and routes what it changed in the same way. The 1.0 post-route repair and finishing stages follow unchanged,
-and ``scripts/eco_frozen.py`` lists the cells that the ECO added and removed for the sign-off's ``[frozen]`` table.
+Release 1.0 is commit 484b698 and release 1.1 commit 8953d22, and each is built by ``make signoff`` in a checkout of
+its own commit. Release 1.1 was an ECO on the routed top of release 1.0: its RTL, testbench and reference-model
+changes were patches that make applied to copies, and its stages placed and routed the changed logic in the free
+sites of the 1.0 top with every 1.0 cell kept. Release 1.2 holds those changes in ``rtl/``, ``tb/`` and ``model/``
+and lays out both levels afresh, with spare cells, from one set of stages. Its function is that of release 1.1.
 
 Figures from runs
 -----------------

@@ -181,7 +181,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 
 # power by unit, from the first part of each cell's name at either level
-# Cells that belong to no unit are the clock tree, and the port, repair and hold buffers.
+# Cells that belong to no unit are the spare cells, the clock tree, and the port, repair and hold buffers.
 set units {}
 foreach cell [get_cells -hierarchical *] {
   if {[get_property $cell is_hierarchical]} continue
@@ -192,6 +192,8 @@ foreach cell [get_cells -hierarchical *] {
   }
   if {[regexp {^(u_[^/]+)/} $name -> unit]} {
     regsub {_[ab]$} $unit {} unit
+  } elseif {[string match spare_* $name]} {
+    set unit "spare cells"
   } elseif {[regexp {^(clkbuf|clkload|clock_|u_lane_[0-7]_trunk)} $name]} {
     set unit "clock tree"
   } else {

@@ -161,6 +161,13 @@ def farthest(cells, spares):
 def main():
     arguments = sys.argv[1:]
     drop = None
+    listing = None
+    if "--list" in arguments:
+        index = arguments.index("--list")
+        if index + 1 >= len(arguments):
+            fail("--list needs a file name")
+        listing = arguments[index + 1]
+        del arguments[index:index + 2]
     if "--drop-group" in arguments:
         index = arguments.index("--drop-group")
         if index + 1 >= len(arguments) or not arguments[index + 1].isdigit():
@@ -168,7 +175,7 @@ def main():
         drop = int(arguments[index + 1])
         del arguments[index:index + 2]
     if len(arguments) != 2:
-        fail("usage: spare_check.py DEF REACH_FILE [--drop-group N]")
+        fail("usage: spare_check.py DEF REACH_FILE [--drop-group N] [--list CSV]")
     def_path, reach_path = arguments
 
     try:
@@ -237,6 +244,19 @@ def main():
             nets[name] = [pin for pin in pins if pin[0] not in gone]
         groups.discard(drop)
         print("spare_check: group %d dropped, %d cells" % (drop, len(gone)))
+
+    # hand-off list: each spare and tie cell with its lower-left corner in um
+    if listing:
+        rows = ["name,cell,group,kind,x_um,y_um,orientation"]
+        for name in sorted(set(spares) | set(ties), key=lambda name: (int(SPARE.match(name).group(1)), name)):
+            master, location = components[name]
+            if location is None:
+                fail("spare %s is not placed" % name)
+            kind = spares[name][1] if name in spares else "tie"
+            rows.append("%s,%s,%d,%s,%.3f,%.3f,%s" % (name, master, int(SPARE.match(name).group(1)), kind,
+                                                      location[0] / dbu, location[1] / dbu, location[2]))
+        Path(listing).write_text("\n".join(rows) + "\n")
+        print("spare_check: %d spares and ties listed in %s" % (len(rows) - 1, listing))
 
     for label in sorted(excluded):
         print("spare_check: excluded %d %s" % (excluded[label], label))
