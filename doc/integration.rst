@@ -391,6 +391,10 @@ abstract and models from ``make lane-views``, and the top's abstract and the SDC
      - ``lttpr_lane/lttpr_lane_func.sdc``, ``lttpr_lane/lttpr_lane_shift.sdc``
      - ``make handoff``
      - As the top's SDC.
+   * - Spare cells
+     - ``lttpr/lttpr_spares.csv``, ``lttpr_lane/lttpr_lane_spares.csv``
+     - ``make handoff``
+     - Written by ``scripts/spare_check.py`` from the final DEF, which must pass the spare check first.
    * - Long-life technology set
      - ``tech/longlife.tcl`` and the fragment it writes, ``tech/longlife.sdc``
      - ``make tech``
@@ -415,6 +419,23 @@ The long-life fragment applies a late cell derate of 1.1025 and an early one of 
 0.90 on the SRAMs, and maximum transitions of 120 ps on data and 60 ps on clock paths. The SS corner is 0.63 V and
 100 C, and FF is 0.77 V. Setup is timed at SS and hold at SS and FF. A chip-level analysis must read the same fragment
 to reproduce the block's timing.
+
+Spare cells and metal fixes
+---------------------------
+
+Both levels hold groups of spare cells for fixes made in metal and vias alone (Plan, Spare cells). Each spare list
+gives every spare and tie cell with its name, cell, group, kind, lower-left corner in um and orientation. A spare's
+inputs are tied through its group's tie cells, its output is open, and a spare flop's ``CLK`` is tied low, so no spare
+is timed, simulated as live logic or on a scan chain.
+
+A fix that uses them takes the spares nearest the logic it changes. An x1 spare drives at most 36 um of wire within the
+120 ps slew limit at SS, and ``BUFx2`` 106 um. The used inputs are taken off the tie net and connected, and the other
+inputs stay tied. A tie cell whose loads are all taken stays in place. A spare flop's ``CLK`` goes to the nearest leaf
+net of its clock, which then drives one more register, and hold at FF and the clock slew of that leaf must be checked.
+Its ``SE`` and ``SI`` stay tied, so it stays off the chains and the scan test does not cover it. The fix changes only
+the routing layers (M1 to M6 in the partition, M1 to M7 at the top), and is proved by equivalence against the
+synthesis of the changed RTL. The partition is placed eight times, so a fix to its spares changes all eight lanes, its
+abstract and its timing models, and suits only a change that every lane needs.
 
 Partition timing models
 -----------------------

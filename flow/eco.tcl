@@ -118,9 +118,8 @@ puts "eco: $added cells added, $resized resized, $moved moved, $removed removed,
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 
 # detailed routing
-# In a new session the router assigns tracks to every net from its guide, even to a net that still holds its
-# wires, and the two copies short. Every signal wire is therefore removed, and all nets are routed again from the
-# guides, which are new only for the changed nets.
+# A new session's router gives every net new tracks from its guide, which short against the net's old wires, so
+# every signal net is routed again.
 set changed [expr {$added + $resized + $moved + $removed + [dict size $touched]}]
 set drc "not run, nothing changed"
 if {$changed > 0} {
@@ -141,8 +140,7 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-# The database is written before the second extraction, because extract_parasitics drops the router's patches.
-# The first extraction has already dropped those of this session, so an unchanged block passes on its input.
+# Written before the second extraction, which drops the router's patches. An unchanged block passes on its input.
 if {$changed > 0} {
   write_db $out_dir/$top.odb
 } else {

@@ -159,10 +159,8 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $cts_buffers -roo
 set_propagated_clock [all_clocks]
 
 # straggling leaf sinks
-# The clusterer fills each leaf to its size and then hands the sinks left over to leaves with room, wherever those
-# are: one leaf in the counters reached 120 um, routed on the signal layers. A sink that lies farther than the
-# cluster diameter from its leaf buffer moves to the nearest leaf buffer below the same tree net. Moving the
-# stragglers of the upper levels as well overloaded their buffers.
+# The clusterer hands leftover sinks to any leaf with room, however far away. A sink farther than the cluster
+# diameter from its leaf buffer moves to the nearest leaf buffer below the same tree net.
 proc tree_root {net} {
   global tree_nets
   while {[$net getName] ni $tree_nets} {

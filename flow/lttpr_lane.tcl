@@ -13,10 +13,8 @@ set abc_driver BUFx2_ASAP7_75t_L
 set abc_load 3.9
 
 # floorplan
-# 174 rows (46.98 um) stack eight partitions, seven 6.75 um channels and the core margins into a die of about
-# 1:2.4 with a 30 um strip, at the partition area that 53% gives. The core stops one row short of the top and
-# bottom edges, so that the edge rails keep their vias. The width was taken from the area at RTL freeze, in
-# steps of 0.432 um (a whole number of sites and of M5 tracks), and is fixed since then.
+# 174 rows stack eight partitions and seven channels into a die of about 1:2.4. The core stops a row short of the
+# top and bottom edges so that the edge rails keep their vias. The width is fixed since RTL freeze.
 set site_name asap7sc7p5t
 set outline_rows 174
 set outline_width 137.808

@@ -11,18 +11,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# Rails reach the M7 straps through via stacks. The M8 and M9 mesh is the chip's supply layer, and its M9 straps are
-# the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
-# The pattern's last VDD strap lies 10 um inside the east core edge, and the cells along that edge reached 2.26% of
-# drop through their rails, so the edge gets one more VDD strap west of the last VSS one.
+# The pattern's last VDD strap lies 10 um inside the east core edge, so the edge gets one more.
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_edge_pitch -offset $m7_edge_offset -nets VDD
-# The VSS strap at the strip's west edge, next to the partition halos, gets no via stack on 136 of its rails, which
-# then reach VSS only at the next strap 10.8 um east (1.75% of drop). A second VSS strap beside the first VDD strap
-# feeds them from 2.4 um away.
+# The VSS strap beside the partition halos gets no via stack on 136 rails, so a second one feeds them.
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_edge_pitch -offset $m7_west_offset -nets VSS
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
