@@ -66,9 +66,10 @@ set place_overflow 0.2
 set scan_chains {core_clk 2 pclk 1}
 
 # spare cells
-# Thirteen groups along the strip and seven in the RX column keep every cell within about 33 um of a group,
-# inside the 36 um reach.
-set spare_areas {strip 1 13 1 rx 1 7 1}
+# Eighteen groups along the strip and eight in the RX column keep every cell within about 29 um of a group, inside the
+# 31 um reach. The RX column has no register, and a flop there could not be clocked within the slew limit, so its
+# groups hold no flops.
+set spare_areas {strip 1 18 1 1 rx 1 8 1 0}
 
 # clock tree
 # The gate bank's eight partition trunks are built here, each with the same number of buffers, since the tree

@@ -45,9 +45,9 @@ set place_density 0.62
 set scan_chains {core_clk 3 rx_clk 1}
 
 # spare cells
-# Eight groups in one row at mid-height keep every cell within about 32 um of a group, inside the 36 um reach.
-# A second row would hide a lost group from the spare check.
-set spare_areas {core 8 1 2}
+# Two rows of five groups keep every cell within about 27 um of a group, inside the 31 um reach, and a lost group
+# leaves cells beyond it.
+set spare_areas {core 5 2 2 1}
 
 # clock tree
 # Leaf clusters stay small enough for the 60 ps clock slew limit with LVT buffers.

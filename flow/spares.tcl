@@ -33,9 +33,9 @@ foreach blockage [$block getBlockages] {
 
 # group centres
 # Each area is cut into columns x rows tiles with a group at each centre. A centre that falls in a keep-out moves
-# to the nearer side of it in x.
+# to the nearer side of it in x. An area without flops holds no clock leaf within their reach.
 set centres {}
-foreach {area columns rows weight} $spare_areas {
+foreach {area columns rows weight flops} $spare_areas {
   lassign [dict get $areas $area] x0 y0 x1 y1
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
@@ -47,7 +47,7 @@ foreach {area columns rows weight} $spare_areas {
           set x [expr {$x - $kx0 < $kx1 - $x ? $kx0 : $kx1}]
         }
       }
-      lappend centres [list [expr {round($x)}] [expr {round($y)}] $weight]
+      lappend centres [list [expr {round($x)}] [expr {round($y)}] $weight $flops]
     }
   }
 }
@@ -63,8 +63,8 @@ proc tie_net {group value} {
     set inst [odb::dbInst_create $block [$db findMaster $master] spare_${group}_tie_$index]
     set net [odb::dbNet_create $block spare_${group}_tie_$index]
     [$inst findITerm [expr {$value ? "H" : "L"}]] connect $net
-    set ::tie_inst($key) $inst
     set ::tie_net($key) $net
+    lappend ::tie_nets $net
     set tie_load($key) 0
     lappend ::group_insts($group) $inst
   }
@@ -76,12 +76,14 @@ proc tie_net {group value} {
 # Inputs are tied low, except the flops' asynchronous set and reset, which are tied high so that the flops stay
 # inactive. Clock pins are tied low. Outputs stay open.
 set high_pins {SETN RESETN}
+set tie_nets {}
 set group 0
 set created 0
 foreach centre $centres {
-  lassign $centre x y weight
+  lassign $centre x y weight flops
   set group_insts($group) {}
   foreach {kind master count} $spare_mix {
+    if {!$flops && [regexp {^(SDF|DFF)} $master]} continue
     for {set index 0} {$index < $count * $weight} {incr index} {
       set inst [odb::dbInst_create $block [$db findMaster ${master}_ASAP7_75t_L] spare_${group}_${kind}_$index]
       foreach term [$inst getITerms] {
@@ -111,8 +113,8 @@ foreach group [array names group_insts] {
     $inst setDoNotTouch 1
   }
 }
-foreach key [array names tie_net] {
-  $tie_net($key) setDoNotTouch 1
+foreach net $tie_nets {
+  $net setDoNotTouch 1
 }
 
 # legal placement

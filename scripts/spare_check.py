@@ -158,6 +158,11 @@ def farthest(cells, spares):
     return worst
 
 
+def near_point(cell, points, reach):
+    """Whether a cell lies within the reach of any of the points, Manhattan."""
+    return any(abs(cell[1] - x) + abs(cell[2] - y) <= reach for x, y in points)
+
+
 def main():
     arguments = sys.argv[1:]
     drop = None
@@ -272,7 +277,18 @@ def main():
     if not LOW_PCT <= share <= HIGH_PCT:
         failures.append("spares are %.2f%% of own cells, outside %g%% to %g%%" % (share, LOW_PCT, HIGH_PCT))
 
+    # places
+    unsized = sorted({components[name][0] for name in own + list(spares) if components[name][0] not in sizes})
+    if unsized:
+        fail("no LEF size for %s" % " ".join(unsized[:5]))
+    unplaced = [name for name in own + list(spares) if components[name][1] is None]
+    if unplaced:
+        fail("%d cells unplaced, such as %s" % (len(unplaced), unplaced[0]))
+    points = {name: centre(components[name][1], sizes[components[name][0]], dbu) for name in own + list(spares)}
+
     # mix
+    # A group may hold no flops where no register of the level lies within the reach, since a spare flop there
+    # could not be clocked from a leaf of the tree.
     classes = list(LOGIC_CLASSES)
     registers = sorted({components[name][0] for name in own if REGISTER.match(components[name][0])})
     for master in registers:
@@ -282,6 +298,12 @@ def main():
         elif found[0] not in classes:
             classes.append(found[0])
     print("spare_check: own registers %s" % " ".join(registers))
+    register_points = [points[name] for name in own if REGISTER.match(components[name][0])]
+
+    def near_register(group):
+        members = [points[name] for name, (owner, _) in spares.items() if owner == group]
+        return any(abs(x - rx) + abs(y - ry) <= reach for x, y in members for rx, ry in register_points)
+
     mix = defaultdict(lambda: defaultdict(int))
     for group, kind in spares.values():
         mix[group][kind] += 1
@@ -291,20 +313,19 @@ def main():
         print("spare_check: %-6s %s" % (group, " ".join("%6d" % mix[group][kind] for kind in KIND_ORDER)))
         if group == "total":
             continue
-        short = ["/".join(kinds) for kinds in classes if not any(mix[group][kind] for kind in kinds)]
+        flop_classes = [kinds for kinds in classes if kinds not in LOGIC_CLASSES]
+        short = ["/".join(kinds) for kinds in LOGIC_CLASSES if not any(mix[group][kind] for kind in kinds)]
+        has_flops = any(mix[group][kind] for kinds in flop_classes for kind in kinds)
+        if has_flops or near_register(group):
+            short += ["/".join(kinds) for kinds in flop_classes if not any(mix[group][kind] for kind in kinds)]
+        else:
+            print("spare_check: group %d holds no flops and has no register within the reach" % group)
         if short:
             failures.append("group %d lacks %s" % (group, " ".join(short)))
     if not groups:
         failures.append("no spare groups")
 
     # distance
-    unsized = sorted({components[name][0] for name in own + list(spares) if components[name][0] not in sizes})
-    if unsized:
-        fail("no LEF size for %s" % " ".join(unsized[:5]))
-    unplaced = [name for name in own + list(spares) if components[name][1] is None]
-    if unplaced:
-        fail("%d cells unplaced, such as %s" % (len(unplaced), unplaced[0]))
-    points = {name: centre(components[name][1], sizes[components[name][0]], dbu) for name in own + list(spares)}
     cells = [(name,) + points[name] for name in own]
     measured = classes + [(kind,) for kind in KIND_ORDER
                           if mix["total"][kind] and not any(kind in kinds for kinds in classes)]
@@ -316,7 +337,12 @@ def main():
         if not targets:
             failures.append("no %s spare" % label)
             continue
-        distance, cell, spare = farthest(cells, targets)
+        population = cells
+        if kinds not in LOGIC_CLASSES:
+            population = [cell for cell in cells if near_point(cell, register_points, reach)]
+            print("spare_check: %s measured over %d of %d cells, those within the reach of a register"
+                  % ("/".join(kinds), len(population), len(cells)))
+        distance, cell, spare = farthest(population, targets)
         required = kinds in classes
         print("spare_check: %-10s %5.1f um from %s at (%.2f, %.2f) to %s%s"
               % (label, distance, cell[0], cell[1], cell[2], spare[0], "" if required else ", not required"))
