@@ -354,3 +354,68 @@ registered restart request from each link control to the sequencer, runs on the 
        disable sequences.
      - ``overflow`` (``presetn`` during a recovery)
      - passes (14cb65c); fails with ``IRQ_STATUS`` kept through ``presetn``
+
+Release 1.2
+-----------
+
+Release 1.2 lays out release 1.1's RTL afresh at both levels and adds groups of spare cells, a planned trunk in the
+partition's clock tree and a change to the top's status output paths. The spare-cell plan and the changes to the
+stages were reviewed before layout in the same way, by a reviewer who had no part in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 28 6 28 22 13
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 37
+     - The reach of 36 um took the wire as a lumped capacitance. With the wire's resistance and the edge taken at the
+       load, NAND2x1 reaches 34 um at the platform's mean signal estimate and 31 um on M2, and the placed partition
+       already had cells 31.6 and 33.5 um from their nearest NAND2 and OAI21.
+     - serious
+     - The reach is taken on M2 as a ladder of 20 segments, at the load pin (31 um). The partition's groups stand
+       in two rows of five and the top's strip holds 18 groups, so that the farthest cell lies about 27 to 29 um
+       from its group after legalization.
+     - ``make spare-reach``; ``make lane-spares top-spares`` on the final DEFs
+     - reach 31 um (73031f2); spacing passes on the placed 1.1 databases at 26.8 and 28.8 um
+   * - 38
+     - A spare flop in the top's RX column could only be clocked from a leaf in the strip about 140 um away, where a
+       BUFx12f stub gives 179.5 ps of slew at the flop's clock pin against 60 ps.
+     - minor
+     - The RX column's groups hold no flops. The spare check measures the flop kinds over the cells within the reach
+       of a register, and lets a group with no register within reach hold no flops.
+     - ``make top-spares``
+     - passes on the placed 1.1 top with spares (73031f2)
+   * - 39
+     - Only the last tie net of each group and value was marked ``dont_touch`` (16 of 48 in the partition), so
+       repair could buffer the others; and a fix cannot take an input off a tie net while the spare is
+       ``dont_touch`` (ODB-0370).
+     - minor
+     - Every tie net is marked. A fix clears the mark on the spares and nets it uses (Integration, Spare cells
+       and metal fixes).
+     - the spares stage; the metal-only ECO trial
+     - stage fixed (73031f2); the trial is listed in Runs
+   * - 40
+     - A spare flop used by a fix with ``SE`` and ``SI`` left tied would be a register off every chain, against
+       full scan.
+     - minor
+     - A fix stitches a used spare flop into the nearest chain of its clock, with ``SE`` on ``scan_en``.
+     - the metal-only ECO trial, scan shift on its database
+     - see Runs
+   * - 41
+     - The README and the integration notes still described release 1.1's build (``make eco``,
+       ``make own-checks-1.0``, ``eco/``) and said that the partition keeps its 1.0 views.
+     - minor
+     - Both describe release 1.2 and say that releases 1.0 and 1.1 are built from checkouts of 484b698 and 8953d22.
+     - none (text)
+     - see README
+   * - 42
+     - The plan's Releases section said nothing of how a later fix is made on release 1.2.
+     - minor
+     - Releases names the metal-only ECO stage, its start database, its ``[frozen]`` table and its trial.
+     - the metal-only ECO trial's sign-off run
+     - see Runs

@@ -428,12 +428,13 @@ gives every spare and tie cell with its name, cell, group, kind, lower-left corn
 inputs are tied through its group's tie cells, its output is open, and a spare flop's ``CLK`` is tied low, so no spare
 is timed, simulated as live logic or on a scan chain.
 
-A fix that uses them takes the spares nearest the logic it changes. An x1 spare drives at most 36 um of wire within the
-120 ps slew limit at SS, and ``BUFx2`` 106 um. The used inputs are taken off the tie net and connected, and the other
-inputs stay tied. A tie cell whose loads are all taken stays in place. A spare flop's ``CLK`` goes to the nearest leaf
-net of its clock, which then drives one more register, and hold at FF and the clock slew of that leaf must be checked.
-Its ``SE`` and ``SI`` stay tied, so it stays off the chains and the scan test does not cover it. The fix changes only
-the routing layers (M1 to M6 in the partition, M1 to M7 at the top), and is proved by equivalence against the
+A fix that uses them takes the spares nearest the logic it changes. An x1 spare drives at most 31 um of M2 to a
+1.47 fF input within the 120 ps slew limit at SS, and ``BUFx2`` 70 um. The spares and nets used are cleared of their
+``dont_touch`` mark, the used inputs are taken off the tie net and connected, and the other inputs stay tied. A tie
+cell whose loads are all taken stays in place. A spare flop's ``CLK`` goes to the nearest leaf net of its clock, which
+then drives one more register, and hold at FF and the clock slew of that leaf must be checked. The flop is stitched
+into the nearest chain of its clock, with ``SE`` on ``scan_en``, so that the block stays full scan. The fix changes
+only the routing layers (M1 to M6 in the partition, M1 to M7 at the top), and is proved by equivalence against the
 synthesis of the changed RTL. The partition is placed eight times, so a fix to its spares changes all eight lanes, its
 abstract and its timing models, and suits only a change that every lane needs.
 

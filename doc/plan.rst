@@ -1176,30 +1176,35 @@ that the tree, repair and routing are built around them. Each group holds every 
      - 1
      - a register that must take the asynchronous reset, like the reset synchronizers
 
-A group has 30 spares in the partition and 15 at the top. No MUX2 cell is in the kit's library, so the AO22 serves as
-the mux.
+A group has 30 spares in the partition and 15 at the top. The groups of the top's RX column hold no flops (see below).
+No MUX2 cell is in the kit's library, so the AO22 serves as the mux.
 
 Reach and spacing
 ~~~~~~~~~~~~~~~~~
 
 The spacing follows from how far an x1 spare can drive. ``scripts/spare_reach.tcl`` loads each kind's output at SS
-with a wire at the platform's signal estimate of 0.173 fF/um and one 1.47 fF input (the largest spare input), with a
-120 ps edge at its own input, and finds the longest wire that keeps the output edge within the 120 ps limit. NAND2x1 is
-the weakest at 36 um (BUFx2 reaches 106 um, the flops 44 and 46 um). The load leaves out the wire's resistance. Every
-cell of a level must therefore lie within 36 um, in Manhattan distance, of a spare of each kind.
+with a wire on M2, the signal layer of highest resistance and capacitance (0.0462 kohm and 0.185 fF per um in the
+platform's estimate), modelled as a ladder of 20 segments, ending at one 1.47 fF input (the largest spare input). With
+a 120 ps edge at the spare's own input, it finds the longest wire that keeps the edge at the load within the 120 ps
+limit. NAND2x1 is the weakest at 31 um. BUFx2 reaches 70 um and the flops 37 and 38 um. A load larger than 1.47 fF,
+such as the input of a strong cell, takes a BUFx2 spare ahead of it. Every cell of a level must therefore lie within
+31 um, in Manhattan distance between cell centres, of a spare of each kind.
 
-In the partition the groups stand in one row at mid-height, eight across, each at the centre of a 17.2 x 46.4 um
-tile. The farthest cell of a tile is 8.6 + 23.2 = 31.8 um from its group. A centre that falls inside an SRAM's
-keep-out moves in x to its nearer edge, by 1.0 um for the skew RAM and 1.8 um for the frame RAM. One row is used
-rather than two, because with two rows the cells of a lost group would still lie within reach of the group above or
-below it, and the spare check could not see the loss.
+In the partition the groups stand in two rows of five, each at the centre of a 27.6 x 23.2 um tile, so the farthest
+cell of a tile is 13.8 + 11.6 = 25.4 um from its group before legalization spreads the group by a few microns. A centre
+that falls inside an SRAM's keep-out moves in x to its nearer edge, by 2.0 um for the frame RAM. The spacing is also
+coarse enough that a lost group leaves cells beyond the reach: the cells at the outer edge of its tile lie 23.2 +
+11.6 = 34.8 um from the group above or below and 27.6 um plus their height from the groups beside it.
 
-At the top, thirteen groups stand along the middle of the 33.05 um strip at a pitch of 32.7 um, which puts the
-farthest cell at 16.5 + 16.4 = 32.9 um. The RX column west of the partitions holds the rx port buffers and their
-repeaters, 140 um from the strip, so it has seven groups of its own at a pitch of 60.7 um, 30.4 um from the farthest
-cell along the column.
+At the top, eighteen groups stand along the middle of the 33.05 um strip at a pitch of 23.7 um, which puts the
+farthest cell at 16.5 + 11.9 = 28.4 um. The RX column west of the partitions holds the rx port buffers and their
+repeaters, 140 um from the strip, so it has eight groups of its own at a pitch of 53.4 um, about 27.7 um from the
+farthest cell along the column. The RX column has no register, and a spare flop there could only be clocked from a
+leaf in the strip, about 140 um away, far beyond the 60 ps clock slew limit. Its groups therefore hold no flops, and
+the distance to the spare flops is measured over the cells within the reach of a register.
 
-That is 240 spares in the partition, about 1.1% of its cells, and 300 at the top, about 1.4%.
+That is 300 spares in the partition, about 1.4% of its cells, and 366 at the top (18 groups of 15 and 8 of 12),
+about 1.7% of the cells of the routed top.
 
 Ties and clock pins
 ~~~~~~~~~~~~~~~~~~~
@@ -1208,15 +1213,16 @@ Every spare input is tied through a tie cell of its own group, with at most 16 i
 and reset inputs are tied high, and every other input low, so that a spare's state is fixed and its leakage is that of
 one input state. Outputs are left open. A spare flop's ``CLK`` is tied low, so it is not a sink of the clock tree and
 no timing check counts it. ``SE`` and ``SI`` are tied low as well, and no spare is on a scan chain. A fix that uses a
-spare flop takes ``CLK`` off the tie net and onto the nearest leaf net of the tree, which then has one more sink. The
-spares, their tie cells and the tie nets are ``dont_touch``, so that repair neither uses, sizes nor buffers them.
+spare flop takes ``CLK`` off the tie net and onto the nearest leaf net of the tree, which then has one more sink, and
+stitches the flop into the nearest chain of its clock with ``SE`` on ``scan_en``, so that the design stays full scan.
+The spares, their tie cells and the tie nets are ``dont_touch``, so that repair neither uses, sizes nor buffers them. A
+fix clears the mark on the spares and nets it uses.
 
 The spares leak, and their leakage counts in the idle figure. ``make idle-power`` lists it as the unit ``spare cells``
 at each level. ``make lane-spares top-spares`` measures what the stage built on the final layout: the count against the
 level's own cells (1% to 2%), the mix of every group, the ties, the clock pin state, and for each kind the largest
 distance from any of the level's own cells to the nearest spare of that kind, against the reach. It prints a
-``FIGURE spare_max_distance_um`` line. With ``--drop-group`` it leaves one group out, and the placed 1.1 partition with
-spares then failed at 42.3 um against the 36 um reach (33.5 um with every group).
+``FIGURE spare_max_distance_um`` line. With ``--drop-group`` it leaves one group out, and the check then fails.
 
 Power
 -----
