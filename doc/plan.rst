@@ -952,8 +952,13 @@ The core margin is 2.16 um on every side.
 Data flows west to east. The RX pins enter each partition on its west edge, and the TX pins leave the strip's east edge
 at the height of their lane. Each link's crossbar, link control and training units are placed in a region centred on
 the channel in the middle of its four partitions, so that no lane bus crosses more than two partitions' height. The
-APB register file is placed in a region at the north end of the strip, under the APB pins, and the clock-gate bank in
-one beside ``core_clk`` at mid-height on the east edge. The regions guide global placement only and are removed before
+APB register file is placed in a region at the north end of the strip, under the APB pins. The registers of
+``status_link_up`` and ``status_lane_lock`` are placed in a small region below it, under their own pins, because those
+outputs have half a cycle outside the block and link B's region lies 300 um away. The port ``status_link_up`` is
+driven by a copy of the link control's link-up state, so that the state itself stays beside the deskew logic, training
+generator and counters that read it. The clock-gate bank is placed in a region beside ``core_clk`` at mid-height on
+the east edge, together with the core reset synchronizer, because the bank passes the core reset on to every link
+unit. The regions guide global placement only and are removed before
 legalization, so that port and repair buffers can be placed freely. The north pins are kept over the strip, because
 no rows lie along the north edge of partition 0 for their buffers.
 

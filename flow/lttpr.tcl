@@ -34,8 +34,9 @@ set pin_layer_north M5
 set pin_edges {rx_* west tx_data* east core_* east * north}
 set pin_layers {west M4 east M4 north M5}
 set link_units {u_link_control u_remap u_train_gen u_train_check}
-set apb_units {u_apb_regs/* u_apb_reset_sync/*}
-set gate_units {u_clock_control/*}
+set apb_units {u_apb_regs/* u_apb_reset_sync/* u_core_reset_pclk/u_hold_sync/* u_core_reset_pclk/applied*
+  u_apb_reset_core/hold* u_apb_reset_core/u_applied_sync/*}
+set gate_units {u_clock_control/* u_core_reset_sync/* u_core_reset_pclk/*}
 set region_density 0.45
 set region_minimum 8.0
 

@@ -141,14 +141,59 @@ foreach link {a b} first {0 4} {
   strip_region link_$link $cells $strip_x [expr {$middle - $height / 2}] $strip_x1 [expr {$middle + $height / 2}]
 }
 
-# The register file sits at the north end of the strip, under the APB pins.
+# The register file sits at the north end of the strip, under the APB pins, with the pclk registers of the reset
+# crossings.
 set cells [unit_cells $apb_units]
 set height [expr {max([unit_area $cells] / $region_density / $strip_width, $region_minimum)}]
 set strip_y1 [expr {$die_height - $core_margin}]
 strip_region apb $cells $strip_x [expr {$strip_y1 - $height}] $strip_x1 $strip_y1
+set apb_y0 [expr {$strip_y1 - $height}]
 
-# The clock-gate bank sits beside core_clk, at mid-height on the east edge.
-set cells [unit_cells $gate_units]
+# status registers under the north pins
+# The status outputs have half a cycle outside the block, and link B's region lies 300 um from their pins. Their
+# registers, with the inverter or buffer before each port, leave their link's region for one below the register file,
+# so that the flight falls on the full-cycle paths into them.
+set cells {}
+foreach port [get_ports status_*] {
+  set net [[$block findBTerm [get_name $port]] getNet]
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "floorplan: no register drives [get_name $port]"
+    }
+    set inst [$driver getInst]
+    lappend cells $inst
+    if {[$inst findITerm CLK] ne "NULL"} {
+      break
+    }
+    if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+      error "floorplan: [get_name $port] is driven through [$inst getName], not a register"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+set cells [lsort -unique $cells]
+foreach inst $cells {
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] removeInst $inst
+  }
+}
+set side [expr {max(sqrt([unit_area $cells] / $region_density), $region_minimum)}]
+strip_region status $cells $strip_x [expr {$apb_y0 - $side}] [expr {$strip_x + $side}] $apb_y0
+
+# The clock-gate bank sits beside core_clk, at mid-height on the east edge. The core reset synchronizer and the core
+# end of its crossing to pclk sit with it, because the bank passes the core reset on to every link unit. Left free,
+# they went to the north edge beside the register file, 200 um from the bank. The crossing's pclk registers join the
+# register file instead, because the pclk tree has no other sinks at mid-height, and there they had 148 ps of clock
+# slew.
+set pclk_net [[$block findBTerm pclk] getNet]
+set cells {}
+foreach inst [unit_cells $gate_units] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] ne $pclk_net} {
+    lappend cells $inst
+  }
+}
 set side [expr {max(sqrt([unit_area $cells] / $region_density), $region_minimum)}]
 set middle [expr {$die_height / 2}]
 strip_region gates $cells [expr {$strip_x1 - $side}] [expr {$middle - $side / 2}] $strip_x1 [expr {$middle + $side / 2}]

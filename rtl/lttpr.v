@@ -396,6 +396,7 @@ module lttpr (
   // makes the link deskew again, as a lock loss does. An overflow also restarts the link through its enable sequence.
   wire [7:0] deskew_timeout;
   wire [7:0] status_block_lock;
+  wire [1:0] link_up;
   wire [7:0] lane_out_of_step = lane_event_lock_loss | lane_event_fill_alarm;
 
   lttpr_link_control u_link_control_a (
@@ -415,6 +416,7 @@ module lttpr (
     .deskew_timeout(deskew_timeout[3:0]),
     .status_block_lock(status_block_lock[3:0]),
     .status_frame_lock(status_lane_lock[3:0]),
+    .link_up(link_up[0]),
     .status_link_up(status_link_up[0]),
     .restart(link_restart[0])
   );
@@ -436,6 +438,7 @@ module lttpr (
     .deskew_timeout(deskew_timeout[7:4]),
     .status_block_lock(status_block_lock[7:4]),
     .status_frame_lock(status_lane_lock[7:4]),
+    .link_up(link_up[1]),
     .status_link_up(status_link_up[1]),
     .restart(link_restart[1])
   );
@@ -453,7 +456,7 @@ module lttpr (
     .clk(link_clk[0]),
     .reset(link_reset[0]),
     .enable(train_gen_enable[0]),
-    .link_up(status_link_up[0]),
+    .link_up(link_up[0]),
     .lane_block_start(lane_block_start[0]),
     .lane_block_offset(lane_block_offset[2:0]),
     .lane_block_kind(lane_block_kind[1:0]),
@@ -490,7 +493,7 @@ module lttpr (
     .clk(link_clk[1]),
     .reset(link_reset[1]),
     .enable(train_gen_enable[1]),
-    .link_up(status_link_up[1]),
+    .link_up(link_up[1]),
     .lane_block_start(lane_block_start[4]),
     .lane_block_offset(lane_block_offset[14:12]),
     .lane_block_kind(lane_block_kind[9:8]),
@@ -553,7 +556,7 @@ module lttpr (
     .lane_event_fill_alarm(lane_event_fill_alarm),
     .pattern_error(pattern_error),
     .deskew_timeout(deskew_timeout),
-    .link_up(status_link_up),
+    .link_up(link_up),
     .clear(command_clear),
     .read(command_read),
     .read_index(command_data[6:0]),

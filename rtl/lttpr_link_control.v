@@ -22,6 +22,7 @@ module lttpr_link_control #(
   output reg [3:0] deskew_timeout,
   output reg [3:0] status_block_lock,
   output reg [3:0] status_frame_lock,
+  output reg link_up,
   output reg status_link_up,
   output reg restart
 );
@@ -64,10 +65,10 @@ module lttpr_link_control #(
   // a lane just pulsed counts as not held until its answer has come back
   wire [3:0] settled;
   wire [3:0] held_settled = held & settled;
-  wire release_link = ~status_link_up & (&held_settled) & ~(|lock_loss);
+  wire release_link = ~link_up & (&held_settled) & ~(|lock_loss);
   // Lanes in step raise comp_slot together. A lane whose slot block came too late for a pass stays at the slot alone.
   wire out_of_step = (|slot) & ~(&slot);
-  wire relock = status_link_up & ((|lock_loss) | out_of_step);
+  wire relock = link_up & ((|lock_loss) | out_of_step);
   wire [3:0] timed_out;
 
   // A fill alarm from a lane that reports more than OVERFLOW_FILL blocks is an overflow. The buffers then hold a
@@ -83,7 +84,7 @@ module lttpr_link_control #(
 
       assign settled[lane] = (settle == 4'd0);
       assign overflowed[lane] = fill_alarm[lane] & (fill[6*lane+:6] > OVERFLOW_FILL);
-      assign timed_out[lane] = ~status_link_up & ~release_link & held_settled[lane] & (hold_time == HOLD_LIMIT);
+      assign timed_out[lane] = ~link_up & ~release_link & held_settled[lane] & (hold_time == HOLD_LIMIT);
 
       always @(posedge clk) begin
         if (reset) begin
@@ -95,7 +96,7 @@ module lttpr_link_control #(
           else if (!settled[lane])
             settle <= settle - 4'd1;
 
-          if (status_link_up | release_link | timed_out[lane] | ~held_settled[lane])
+          if (link_up | release_link | timed_out[lane] | ~held_settled[lane])
             hold_time <= 7'd0;
           else
             hold_time <= hold_time + 7'd1;
@@ -107,16 +108,16 @@ module lttpr_link_control #(
   // deskew
   always @(posedge clk) begin
     if (reset) begin
-      status_link_up <= 1'b0;
+      link_up <= 1'b0;
       deskew_release <= 4'b0000;
       deskew_skip <= 4'b0000;
       deskew_timeout <= 4'b0000;
       restart <= 1'b0;
     end else begin
       if (release_link)
-        status_link_up <= 1'b1;
+        link_up <= 1'b1;
       else if (relock)
-        status_link_up <= 1'b0;
+        link_up <= 1'b0;
       deskew_release <= {4{release_link}};
       deskew_skip <= timed_out | {4{relock}};
       deskew_timeout <= timed_out;
@@ -124,10 +125,20 @@ module lttpr_link_control #(
     end
   end
 
+  // port copy of link_up
+  // The floorplan places it nearer the status pins, while link_up stays beside the logic that reads it. It takes
+  // link_up's next value from link_up rather than from itself, so that synthesis keeps it as a register of its own.
+  always @(posedge clk) begin
+    if (reset)
+      status_link_up <= 1'b0;
+    else
+      status_link_up <= release_link | (link_up & ~relock);
+  end
+
   // compensation
   reg slot_seen;
   wire slot_active = |slot;
-  wire slot_start = slot_active & ~slot_seen & status_link_up;
+  wire slot_start = slot_active & ~slot_seen & link_up;
   wire slot_is_cb = (slot_cb[0] & slot_cb[1]) | (slot_cb[0] & slot_cb[2]) | (slot_cb[0] & slot_cb[3])
                   | (slot_cb[1] & slot_cb[2]) | (slot_cb[1] & slot_cb[3]) | (slot_cb[2] & slot_cb[3]);
   wire [5:0] fill_low_01 = (fill[11:6] < fill[5:0]) ? fill[11:6] : fill[5:0];
