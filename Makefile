@@ -273,6 +273,18 @@ idle-power: $(FINAL_INPUTS) $(TECH)/longlife.sdc
 flat-timing: $(FINAL_INPUTS) $(TECH)/longlife.sdc
 	$(FINAL_SETTINGS) LANE_VIEWS=$(LANE_VIEWS) OUT_DIR=$(TOP)/flat_timing python3 scripts/flat_timing.py
 
+# slew at every pin of the clock network, the tree's own buffers included, at SS against the 60 ps clock limit
+.PHONY: lane-clock-slew top-clock-slew
+lane-clock-slew: $(LANE_FINAL_NETLIST) $(LANE_FINAL_SPEF) $(TECH)/longlife.sdc
+	LEVEL=lttpr_lane CORNER=SS OUT_DIR=$(LANE)/clock_slew IN_DB=$(LANE)/final/lttpr_lane.odb SPEF=$(LANE_FINAL_SPEF) \
+	  $(OPENROAD) scripts/clock_net_slew.tcl > $(LANE)/clock_slew.log 2>&1; status=$$?; \
+	  grep -e '^clock_net_slew' -e '^FIGURE' -e '^Error' $(LANE)/clock_slew.log; exit $$status
+
+top-clock-slew: $(TOP_FINAL_NETLIST) $(TOP_FINAL_SPEF) $(LANE_VIEW_FILES) $(TECH)/longlife.sdc
+	LEVEL=lttpr CORNER=SS OUT_DIR=$(TOP)/clock_slew IN_DB=$(TOP_DB) SPEF=$(TOP_FINAL_SPEF) PARTITION_VIEWS=$(LANE_VIEWS) \
+	  $(OPENROAD) scripts/clock_net_slew.tcl > $(TOP)/clock_slew.log 2>&1; status=$$?; \
+	  grep -e '^clock_net_slew' -e '^FIGURE' -e '^Error' $(TOP)/clock_slew.log; exit $$status
+
 # timing exceptions and the endpoints each covers, at both levels and flat, on the synthesized netlists and the
 # partition's slow timing model
 TOP_NETLIST ?= $(TOP)/synth/lttpr.v
@@ -295,7 +307,7 @@ $(LANE)/place/lttpr_lane.png: $(LANE)/place/lttpr_lane.odb flow/lttpr_lane_image
 # and the project's own checks on the final databases, beside the sign-off runs under -j. Run it with -k to see
 # every failure.
 FINAL_CHECKS := lane-scan top-scan reset-sim rx-gate-quiet lane-vt top-vt lane-trunks top-trunks idle-power flat-timing \
-  lane-spares top-spares
+  lane-spares top-spares lane-clock-slew top-clock-slew
 
 .PHONY: signoff signoff-lane signoff-top own-checks handoff
 

@@ -1,0 +1,138 @@
+Release 1.2
+===========
+
+Release 1.2 lays out release 1.1's RTL afresh at both levels, with spare cells, so that later fixes can be made in
+metal alone (Plan, Spare cells and Releases). Three pieces were tried on copies of release 1.1's databases before the
+rebuild: the spare groups on the placed partition and top of runs 28 and 29, the partition's clock trunks on the
+placed partition (run 31), and the top's status outputs to the clock-tree stage (run 32).
+
+Spare cells
+-----------
+
+The first reach took the wire as a lumped capacitance and gave 36 um for NAND2x1. The plan's review showed that the
+wire's resistance shortens it, and the reach is now taken on M2 as a ladder of 20 segments, with the edge at the load
+pin (``make spare-reach``)::
+
+    spare_reach: M2 at 0.0462 kohm and 0.1845 fF per um, load XOR2x1_ASAP7_75t_L/A of 1.473 fF, 120 ps input edge
+    spare_reach: nand2  NAND2x1        31 um, 118.5 ps at the load
+    spare_reach: buf    BUFx2          70 um, 119.4 ps at the load
+    FIGURE spare_reach_um 31
+
+With one row of eight groups in the partition, the stage on the placed 1.1 partition gave 33.5 um to the farthest
+cell, within the first reach and beyond the second. Two rows of five gave 26.8 um, and the top's layout of 18 groups in
+the strip and 8 in the RX column gave 28.8 um on the placed 1.1 top. Each group left out in turn failed the check, in
+the partition at 37.2 to 48.2 um and at the top, for groups 0, 9 and 20, at 38.3 to 54.1 um. The count at the
+top's placement was 366 spares, 1.98% of 18,490 cells, with 20 strip groups 2.14%, which failed the check's 2% bar.
+The flops of the top's RX groups were left out after the review showed that no clock leaf lies within their reach.
+
+A clock-tree run on the partition with spares (tied-low ``CLK``, flops and gates ``dont_touch``) gave the same worst
+clock slew as release 1.1, 35.0 ps at the frame RAM's read clock, and setup +26.9 ps against +26.0 ps, so the tree
+builder takes no notice of the spare flops. ``signoff run --early`` on that database passed its ``constrained``
+check, so the tied clock pins leave no register unclocked in sign-off's view.
+
+Partition trunk share (run 31)
+------------------------------
+
+Release 1.1 had 90.3% of the partition's trunk length on M5 and M6. Of the 167 um off those layers, 84 um were M4
+runs longer than 1 um on six trunk nets, the worst ``clknet_4_11__leaf_core_clk_regs`` with 31.1 um, and the rest pin
+access. These nets are clock nets to the global router, and the M5 to M6 range applied to them. On the partition, M6
+carries the supply straps, and a VDD and VSS pair spans 0.672 um, wider than a 0.57 um gcell, so some gcell rows have
+no free M6 track::
+
+    M6 y39: 8.0/8.0
+
+A trunk edge along such a row found no room on M5 or M6, and the router then lowered the net's minimum layer, after
+which its other horizontal edges fell to M4 as well (``clknet_4_11__leaf_core_clk_regs`` had guides on M4 and M5 and
+none on M6). Of the 36 cells on trunk nets that lay under a strap pair, 29 were leaf cluster buffers. The clock-tree
+stage now moves every cell on a trunk net that lies under a pair to the nearest clear row, before the tree's timing is
+repaired. Run 31 took the placed 1.1 partition through the new clock-tree, global-route and detailed-route stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Run 31
+   * - Trunk share, routed DEF
+     - 90.3% (167 um off)
+     - 95.0% (86.7 um off, 73.1 um of it in pieces of 1 um or less)
+   * - Trunk guides on M5 and M6 after global routing
+     - 93.7%
+     - 100%
+   * - Setup and hold at the end of the clock tree (SS, FF)
+     - +26.03, +10.02 ps
+     - +26.78, +10.02 ps
+   * - Worst clock slew at the end of the clock tree
+     - 35.0 ps
+     - 35.0 ps
+   * - Setup and hold on the extracted detailed routes
+     - +34.49, +8.22 ps
+     - +37.08, +8.29 ps
+   * - Detailed-route DRC, antennas
+     - 0, 0
+     - 0, 0
+
+Run 31 had 36 cells moved, by at most 0.8 um more in the legalization that followed, and left no trunk cell under the
+straps. It was not taken through post-route repair, finishing or sign-off, and the partition of the rebuild below
+was.
+
+Top status outputs (run 32)
+---------------------------
+
+In the fresh layout at the clock-tree stage, the worst status output was ``status_link_up[1]``, with
+``status_lane_lock[6]`` next. Both registers lie in link B's region, at y = 118 to 132 um, and their pins at the north
+edge, y = 429 um. Of the 470 ps budget, about 340 ps went on the buffered flight to the output buffer::
+
+    u_link_control_b/status_link_up$_SDFFE_PP0P_/CLK   385.7
+    u_link_control_b/_446_/Y (INVx4)                   483.9
+    output2821/Y -> status_link_up[1]                  857.6   required 877.1   slack 19.4
+
+The ten status registers and their output inverters now sit in a region under their pins, below the register file.
+Moving them alone moved the miss onto their synchronous reset, whose synchronizer the placer had put at the north
+edge, 200 um from the gate bank that passes the reset on to every link unit (+18.0 ps). The core reset synchronizer
+and the core end of its crossing to ``pclk`` now sit in the gate bank's region, and the crossings' ``pclk``
+registers in the register file's. Left at mid-height, those ``pclk`` registers read 148 to 152 ps of clock slew in the
+flow's timing. The link-up state cannot move north, because it feeds itself through the release and relock terms and
+has 11 loads in link B's control, training generator and counters, one path with 203 ps of slack. The port
+``status_link_up`` is therefore driven by a copy register whose next value is computed from the state. A plain
+duplicate was merged with the state by synthesis. Yosys ``equiv_induct`` proved the copy equal to the state at every
+port, on the link control (163 of 163 signal pairs) and on the whole top with the partitions cut out (9,405 of
+9,405), and each proof failed on a deliberately broken copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, clock-tree stage, func, SS unless named
+     - Before
+     - Run 32
+   * - Worst status output setup
+     - +19.4 ps (``status_link_up[1]``)
+     - +309.0 ps (``status_link_up[1]``)
+   * - ``status_lane_lock[6]`` setup
+     - +41.9 ps
+     - +323.2 ps
+   * - Top worst setup
+     - +7.96 ps (``scan_out[31]``)
+     - +6.88 ps (same path)
+   * - Worst core_clk register-to-register setup
+     - +55.2 ps
+     - +69.6 ps
+   * - Worst hold, SS and FF
+     - +32.5, +14.97 ps
+     - +35.3, +15.00 ps
+   * - Link B ``restart`` clock slew, SS and FF
+     - 20.5, 12.4 ps
+     - 19.1, 11.2 ps
+   * - Worst register clock slew, SS and FF
+     - 28.5, 22.3 ps
+     - 31.9, 24.1 ps
+
+Every register, link B's ``restart`` included, hangs on a buffer that the tree builder placed (2,467 of 2,467). Run 32
+used the partition views of release 1.1 and stopped after the clock tree, with estimated parasitics. The
+``scan_out[31]`` budget in the table is the flow's estimate before routing.
+
+Both trial runs also showed clock pins over 60 ps that the flow's own slew report does not list: the input of
+``delaybuf_0_rx_clk`` behind the partition's rx clock gate at 70.1 ps on the extracted routes (70.8 ps in 1.1), and
+leaf buffer inputs on upper tree nets of the top, up to 105.7 ps at SS before the change and 96.9 ps after, at the
+clock-tree stage. Sign-off's clock slew figure covers register and macro clock pins, and this was not examined
+further.
