@@ -95,7 +95,7 @@ proc trunk_cells {} {
 
 set occupied {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+  if {[$inst getPlacementStatus] eq "LOCKED" || [string match spare_* [$inst getName]]} {
     lappend occupied [$inst getBBox]
   }
 }

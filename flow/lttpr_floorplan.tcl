@@ -183,16 +183,30 @@ strip_region status $cells $strip_x [expr {$apb_y0 - $side}] [expr {$strip_x + $
 
 # The clock-gate bank sits beside core_clk, at mid-height on the east edge. The core reset synchronizer and the core
 # end of its crossing to pclk sit with it, because the bank passes the core reset on to every link unit. Left free,
-# they went to the north edge beside the register file, 200 um from the bank. The crossing's pclk registers join the
-# register file instead, because the pclk tree has no other sinks at mid-height, and there they had 148 ps of clock
-# slew.
+# they went to the north edge beside the register file, 200 um from the bank. The crossing's pclk registers, and the
+# gates that share a net with one or with the register file's cells, stay with the register file, because the pclk
+# tree has no other sinks at mid-height.
 set pclk_net [[$block findBTerm pclk] getNet]
+proc on_pclk {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term getNet] eq "NULL" || [[$term getMTerm] getSigType] ne "SIGNAL"} continue
+    foreach other [[$term getNet] getITerms] {
+      if {$other eq $term} continue
+      set clock [[$other getInst] findITerm CLK]
+      set group [[$other getInst] getGroup]
+      if {($clock ne "NULL" && [$clock getNet] eq $::pclk_net) || ($group ne "NULL" && [$group getName] eq "apb")} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 set cells {}
 foreach inst [unit_cells $gate_units] {
   set clock [$inst findITerm CLK]
-  if {$clock eq "NULL" || [$clock getNet] ne $pclk_net} {
-    lappend cells $inst
-  }
+  if {[$inst getGroup] ne "NULL"} continue
+  if {$clock ne "NULL" ? [$clock getNet] eq $pclk_net : [on_pclk $inst]} continue
+  lappend cells $inst
 }
 set side [expr {max(sqrt([unit_area $cells] / $region_density), $region_minimum)}]
 set middle [expr {$die_height / 2}]
