@@ -360,7 +360,8 @@ Release 1.2
 
 Release 1.2 lays out release 1.1's RTL afresh at both levels and adds groups of spare cells, a planned trunk in the
 partition's clock tree and a change to the top's status output paths. The spare-cell plan and the changes to the
-stages were reviewed before layout in the same way, by a reviewer who had no part in them.
+stages were reviewed before layout in the same way, by a reviewer who had no part in them (rows 37 to 42), and the
+trunk and status changes once more by a second one (rows 43 to 45).
 
 .. list-table::
    :header-rows: 1
@@ -418,4 +419,28 @@ stages were reviewed before layout in the same way, by a reviewer who had no par
      - minor
      - Releases names the metal-only ECO stage, its start database, its ``[frozen]`` table and its trial.
      - the metal-only ECO trial's sign-off run
+     - see Runs
+   * - 43
+     - The gate bank's region took every cell matching ``u_core_reset_pclk/*``, so the synchronizer and the gates of
+       the crossing's pclk end were split 200 um apart: on the placed top, 11 repair buffers stood between
+       ``u_hold_sync``'s two stages, whose path took 426 ps at SS against 182 ps in the other crossing.
+     - minor
+     - The gate bank's region takes no cell that shares a net with a pclk register or a cell of the register file's
+       region, and no cell already in a region.
+     - ``make top-place``; the synchronizer spacing on the placed top
+     - fixed after the rebuild of runs 33 and 34 (3c82762); not yet built
+   * - 44
+     - The trunk move in the partition's clock-tree stage kept clear of locked cells and other trunk cells only, and
+       put two rx clock buffers onto spare group 0, whose legalization moved five spares by up to 0.54 um.
+     - minor
+     - The move treats the spares as occupied.
+     - ``make lane-spares``
+     - fixed after the rebuild (3c82762); not yet built
+   * - 45
+     - The plan's port budgets still took the farthest partition pin to lie about 81 um from its link's units, while
+       link B's ``status_frame_lock`` registers now sit under the north pins, 427.6 ps of flight at SS from partition
+       7's pin, against the 700 ps budget (+292.9 ps at the clock-tree stage).
+     - minor
+     - The derivation in Port budgets names the status region.
+     - sign-off timing of the top
      - see Runs

@@ -342,7 +342,9 @@ strip at the middle of its four partitions, so the farthest partition pin is abo
 south and half the strip across, or about 100 um of buffered wire and 100 ps at SS. With its own setup or
 clock-to-output and 30 ps of skew against the partition model, the top needs about 200 ps each way. It keeps 650 ps in
 and 700 ps out, because the strip carries the riskier paths, and the partition has 320 ps in and 270 ps out at its
-edge.
+edge. The exception is the lane lock status. Its registers sit under the north status pins (Floorplan), so the path
+from partition 7's ``status_frame_lock`` pin runs about 390 um north, 427.6 ps of flight at SS, and met its 700 ps
+with 292.9 ps to spare at the clock-tree stage of the top's first 1.2 layout (estimate).
 
 The partition's ``rx_data`` budget is the top's 400 ps and about 30 ps of port buffer in the RX column. Because it
 counts from the partition's rx registers' clock, which arrives 211.8 ps (SS) and 123.8 ps (FF) after its ``rx_clk`` pin
