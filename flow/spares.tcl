@@ -53,7 +53,8 @@ foreach {area columns rows weight flops} $spare_areas {
 }
 
 # tie nets
-# A tie cell drives at most spare_tie_fanout inputs, to stay inside its capacitance limit.
+# A tie cell drives at most spare_tie_fanout inputs, to stay inside its capacitance limit. Its net takes another name
+# than the cell, since a Verilog netlist cannot hold a wire and a cell of one name.
 proc tie_net {group value} {
   global db block spare_tie_fanout tie_load tie_count
   set key $group,$value
@@ -61,7 +62,7 @@ proc tie_net {group value} {
     set index [incr tie_count($group)]
     set master [expr {$value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
     set inst [odb::dbInst_create $block [$db findMaster $master] spare_${group}_tie_$index]
-    set net [odb::dbNet_create $block spare_${group}_tie_$index]
+    set net [odb::dbNet_create $block spare_${group}_tie_net_$index]
     [$inst findITerm [expr {$value ? "H" : "L"}]] connect $net
     set ::tie_net($key) $net
     lappend ::tie_nets $net
