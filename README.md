@@ -14,28 +14,39 @@ layers M2 to M7: the eight partitions stacked north to south in the west column,
 strip along their east side with its M7 supply straps and trunks. The placed top and partition, with their units coloured, are in `doc/images/lttpr_placed.png` and
 `doc/images/lttpr_lane_placed.png`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the default build, and it is **not signed off**, for the same single reason as release 1.0. After a skew
-buffer overflow a link is now restarted through its enable sequence, with no register write, so that it goes down once
-and comes up once, within 2,300 cycles (Interface, Recovery after an overflow). Release 1.0 deskewed such a link again
-on full buffers, and at the nominal rate it went down nine more times before it stayed up. The change lies in the top's
-link control and sequencer, so the partition keeps its 1.0 netlist, layout and views.
+Release 1.2 is the default build and is **in progress, not signed off**. It has release 1.1's function and lays both
+levels out afresh from one set of stages, with groups of spare cells for later fixes in metal alone (Plan, Spare
+cells). Release 1.1's RTL, testbench and model changes are ordinary files in `rtl/`, `tb/` and `model/`, and the
+ECO-on-1.0 stages have left the build. Besides the spares, release 1.2 keeps the partition's clock trunks clear of the
+M6 strap pairs, so that the global router keeps them on M5 and M6 (run 31), and places the top's status registers
+under their north pins, with `status_link_up` driven by a copy of the link-up state (run 32). The RTL change is equal
+at the ports, by Yosys `equiv_induct`, and the top's testbench, coverage and mutant checks pass on it in CI. Two
+reviews of the changes are rows 37 to 45 of the design review.
 
-The change is an ECO on the routed top of release 1.0. The RTL and testbench changes are patches in `eco/`, and `make`
-builds release 1.0 unchanged and then the ECO stages on its final database (Plan, Release 1.1 ECO). The ECO adds 10
-registers, 86 logic cells and 32 repair buffers, removes 46 cells, and moves or resizes no cell of 1.0. Its sign-off
-configuration is `signoff/lttpr_eco.toml`, with the top's locked limits, a `[frozen]` table against the 1.0 database,
-and `equiv` against the synthesis of the new RTL. Release 1.1 is commit 8953d22. Its figures come from runs 25 to 27
-of the run table, for which one `make signoff` in a clean clone of 8953d22 built the partition, release 1.0's top and
-the ECO on it, and judged both levels (run record Release 1.1 ECO, Rebuild at one commit). They equal those of runs 22
-to 24, and so do the final netlists and DEFs, byte for byte. One `make signoff` in a clean clone of 8aa5e27 on a
-replaced machine gave them again, with `runs/signoff.csv` unchanged and the same own-check figures (runs 28 to 30,
-run record Release 1.1 ECO, Rebuild on a replaced machine). The commits after 8953d22 add the recovery sweep and
-change documents and run records, and change no input of a `make signoff` stage. `make top` and `make signoff-top`
-still build and judge release 1.0.
+The first rebuild (runs 33 and 34, a clean clone of f3abcdd) routed the partition, but its sign-off stopped on a tie
+net and a tie cell of one name, which a Verilog netlist cannot hold. Commit 4748ab6 names them apart. A full `make
+signoff` of release 1.2 from one commit has not been run yet, so the figures in the table below are release 1.1's,
+and what release 1.2 has measured so far is in the run record Release 1.2.
 
-## Release 1.0
+| Release 1.2 figure | Target | Measured so far |
+|---|---|---|
+| Spare cells, partition | 1% to 2% of cells, every cell within the 31 um reach of each kind | 300 spares, 1.37%, farthest cell 26.8 um (run 33) |
+| Spare cells, top | as above | 366 spares, 1.98% at placement, farthest cell 28.8 um (on the placed 1.1 top) |
+| Partition trunk-layer share | at least 90%, aim 92% | 95.2% (run 33), 90.3% in release 1.1 |
+| Top status outputs | met, fixed at the cause | +309 ps at the clock-tree stage (run 32), +14.5 ps in release 1.1 at sign-off |
+| Clock slew at every pin of the clock network | at most 60 ps | release 1.1 reads 70.8 ps (partition) and 102.0 ps (top) at SS, see Open |
+
+## Releases 1.1 and 1.0
+
+Each earlier release is built from a checkout of its own commit, with `make signoff` there. Release 1.1 is commit
+8953d22. It was an ECO on the routed top of release 1.0: its RTL and testbench changes were patches in `eco/`, and its
+stages placed and routed the changed logic in free sites of the 1.0 top (Plan, Releases). After a skew buffer
+overflow a link is restarted through its enable sequence, with no register write, so that it goes down once and comes
+up once within 2,300 cycles (Interface, Recovery after an overflow). Its figures come from runs 25 to 27, one `make
+signoff` in a clean clone of 8953d22, and runs 28 to 30 gave them again on a replaced machine (run record Release 1.1
+ECO).
 
 Release 1.0 is declared, and it is **not signed off**. The partition's mutant bar is missed by one mutant (25 of 30
 caught against 26), and with it the top's `levels` check. Three attempts were made on it, and the five survivors change
@@ -54,7 +65,8 @@ causes. The partition's figures equal release 1.0's (run 18), and the top of rel
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with propagated clocks, extracted parasitics, the 5% OCV and
 5% aging derates and 30/8 ps of uncertainty. SRAM figures rest on the macros' typical-only Liberty and are estimates.
 RTL freeze was declared at commit b1fe23c. The RTL has changed since for the rx gate of a disabled lane (commit c8a549a,
-design review rows 26 to 30), and in release 1.1 for the restart after an overflow (rows 31 to 36).
+design review rows 26 to 30), in release 1.1 for the restart after an overflow (rows 31 to 36), and in release 1.2 for
+the copy of the link-up state that drives `status_link_up` (rows 43 to 45).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -64,7 +76,8 @@ design review rows 26 to 30), and in release 1.1 for the restart after an overfl
 | Throughput | 1000 words per 1000 cycles | 1000 (`bench_tx_words_per_kcycle`, runs 25 and 27) | met |
 | Core clock, partition, func and shift | 1.0 GHz at SS | setup +34.5 ps at SS, hold +8.2 ps at FF (run 25) | met |
 | Core clock, top, func and shift | 1.0 GHz at SS | setup +14.5 ps at SS on the `status_lane_lock[6]` output budget (+15.5 ps in release 1.0), +19.6 ps between registers; hold +11.4 ps at FF (+11.8 ps); shift +19.6 and +11.4 ps; on the partition's timing models (run 27) | met |
-| Clock slew | at most 60 ps | partition 25.4 ps (run 25); top 34.4 ps (run 27) | met |
+| Clock slew at register and macro clock pins | at most 60 ps | partition 25.4 ps (run 25); top 34.4 ps (run 27) | met |
+| Clock slew at every pin of the clock network, SS | at most 60 ps | partition 70.8 ps on 9 pins of the gated rx clock, top 102.0 ps on 35 leaf-buffer inputs (`make lane-clock-slew top-clock-slew` on the final layouts of runs 25 and 27); within 60 ps at FF | missed, see Open |
 | Data slew and capacitance | at most 120 ps | none over at either level (`electrical`, runs 25 and 27) | met |
 | Partition size | about 22,000 cells | 21,825 standard cells at synthesis, `FEC_BYTES` = 6 (run 25) | met |
 | Top size | about 12,000 cells | 16,862 standard cells at synthesis (run 27) | 41% over, see the plan, Design |
@@ -84,21 +97,26 @@ design review rows 26 to 30), and in release 1.1 for the restart after an overfl
 
 ## Open
 
+- Release 1.2 has not yet been built and judged by one `make signoff` from one commit, nor its views by `make
+  handoff`. The metal-only ECO stage and its trial are not in the repository yet.
+- Clock slew inside the clock network. The long-life set limits clock nets to 60 ps. Sign-off's `electrical` check
+  takes the SDC's clock-path limit at register and macro clock pins only, as OpenSTA does, and judges the tree's own
+  buffer and gate pins against the 120 ps data limit, so it passed release 1.1. The project's own
+  `scripts/clock_net_slew.tcl` stands in: on release 1.1's final layouts it reads 70.8 ps at SS on the partition's
+  gated rx clock (the rx clock gate's output net and the leaf buffers after it) and 102.0 ps at the inputs of leaf
+  buffers on two upper nets of the top's delayed branch, and under 60 ps at FF. The flow does not repair these pins
+  yet. The item stands in `signoff/pending` as a `tool:` row.
 - The partition's mutant bar (25 of 30 against 26) and with it the top's `levels` check. Three attempts were made:
   five bench checks at run 11, the SRAM models' per-access clock check and the `overflow` run, and a reading of each of
-  the five survivors left, which change no output of the partition. The item stays in `signoff/pending`.
+  the five survivors left, which change no output of the partition. The partition's RTL is unchanged in release 1.2,
+  so the row stands as listed, with the same draw. The item stays in `signoff/pending`.
 - Known weaknesses that no check fails on:
-  - the worst setup paths of the top are link B's status outputs, whose registers sit in the south half of the strip
-    while the pins are on the north edge (+14.5 ps in release 1.1);
-  - the partition's clock tree is the tree builder's own on M5 and M6, and its trunk-layer share is 90.3% against 90%;
-  - link B's new `restart` register of release 1.1 takes its clock from the nearest register on its clock, 47 um away,
-    and has the top's worst clock slew, 34.4 ps against 60 ps (29.6 ps in release 1.0);
   - the top's hand-off SDC reads 1.9 ps less setup at SS than sign-off, because one SDC refers the port budgets to one
     register for all three corners, where sign-off picks one at each corner (Integration, Hand-off views);
   - the recovery bound rests on a scrambled payload and error-free headers and frame starts (Plan, Recovery after an
     overflow), and its deskew row at up to 11 blocks of skew is checked only at the 144 points of `make
     recovery-sweep`, which came up within 1,283 cycles;
-  - the scan-flop swap is repeated in the two floorplan scripts, and many flow comments are longer than labels.
+  - a spare flop used by a later fix must be stitched into a chain by hand, since no stage does it yet.
 
 ## Build and test
 
@@ -106,30 +124,30 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests of both releases, `signoff run --only lock,design,bench,mutants,coverage` on the partition and on
-release 1.1's top, the partition's flow through placement with its floorplan and scan check, `signoff run --early` on
-the partition and on the synthesis of release 1.1's top, and `make rx-gate-quiet-eco`, which runs the `idle` and `enable` runs inside a wrapper that counts the edges of every partition's
-gated rx clock while its link is disabled, a probe that the sign-off testbench may not make. They run side by side on
-`CI_CORES` cores (8 unless set). A clean clone of commit 72b4863 passed `.ci/run` with an empty `HOME` in 12.5 minutes
-of wall time on this machine, one of the release commit 484b698 in 11.4 minutes, and one of commit 3db9ec8 of release
-1.1 in 23 minutes with `CI_CORES=4` while a full build ran beside it, as did one of 1f8e243, one of the
-release commit 8953d22 (24 minutes), one of commit 8aa5e27 (30 minutes, on a replaced machine of the same kind), and one of commit 5696380 on that machine
-in 17 minutes with `CI_CORES=8` alone.
-`make lane` and `make top` carry each level of release 1.0 to GDS, `make eco` carries release 1.1's ECO on the 1.0 top
-to GDS, and `make tech` writes the long-life technology set. `make signoff` rebuilds everything from a clean checkout
-to GDS, the ECO included, runs the sign-off command on the partition and on release 1.1's top, and then the project's
-own checks on their final databases. `make signoff-top` and `make own-checks-1.0` judge release 1.0's top. Each sign-off
-run records its figures in `runs/signoff.csv`. `make handoff`, run after `make signoff`, builds the hand-off views
-(GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode and the technology set) in `build/handoff` from the final
-databases, the top's from release 1.1, and Integration, Hand-off views lists each with the check it was given. The project's own checks, outside CI,
-are `make lane-scan top-scan` (scan shift simulation), `make reset-sim reset-sim-netlist` (four-state simulation after
-reset), `make rx-gate-quiet-netlist` (the rx gate check of CI with the synthesized partition), `make lane-vt top-vt`
-(SLVT share), `make lane-trunks top-trunks` (trunk-layer share on the routed DEF), `make idle-power` (idle against
-workload power on the routed netlists), `make flat-timing` (the whole hierarchy in one timing session), `make
-exceptions` (the endpoints that each timing exception covers, in every mode and level) and `make recovery-sweep`
-(release 1.1's recovery after an overflow at skews up to 11 blocks, which `make signoff` does not run).
-They take the database or netlist from `LANE_DB`, `TOP_DB` and `LANE_NETLIST`, print a `FIGURE` line, write their
-reports under `build/`, and exit nonzero on a miss. Each was seen to fail once on a bad input.
+It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage` on the partition and on
+the top, the partition's flow through placement with its floorplan and scan check, `signoff run --early` on the
+partition and on the top's synthesis, and `make rx-gate-quiet`, which runs the `idle` and `enable` runs inside a
+wrapper that counts the edges of every partition's gated rx clock while its link is disabled, a probe that the
+sign-off testbench may not make. They run side by side on `CI_CORES` cores (8 unless set). A clean clone of commit
+5696380 of release 1.1 passed `.ci/run` with an empty `HOME` in 17 minutes with `CI_CORES=8` alone on this machine.
+
+`make lane` and `make top` carry each level to GDS, and `make tech` writes the long-life technology set. The stages
+are synthesis, floorplan, power grid, placement, spares, clock tree, global and detailed routing, post-route repair and
+finishing. `make signoff` rebuilds everything from a clean checkout to GDS, runs the sign-off command on both levels,
+and then the project's own checks on their final databases. Each sign-off run records its figures in
+`runs/signoff.csv`. `make handoff`, run after `make signoff`, builds the hand-off views (GDS, LEF, Liberty per corner,
+netlists, SPEF, SDC per mode, spare lists and the technology set) in `build/handoff`, and Integration, Hand-off views
+lists each with the check it was given. The project's own checks, outside CI, are `make lane-scan top-scan` (scan
+shift simulation), `make reset-sim reset-sim-netlist` (four-state simulation after reset), `make
+rx-gate-quiet-netlist` (the rx gate check of CI with the synthesized partition), `make lane-vt top-vt` (SLVT share),
+`make lane-trunks top-trunks` (trunk-layer share on the routed DEF), `make lane-spares top-spares` (spare count, mix,
+ties and distance against the reach from `make spare-reach`), `make lane-clock-slew top-clock-slew` (slew at every
+pin of the clock network), `make idle-power` (idle against workload power on the routed netlists), `make
+flat-timing` (the whole hierarchy in one timing session), `make exceptions` (the endpoints that each timing exception
+covers, in every mode and level) and `make recovery-sweep` (recovery after an overflow at skews up to 11 blocks, which
+`make signoff` does not run). They take the database or netlist from `LANE_DB`, `TOP_DB` and `LANE_NETLIST`, print a
+`FIGURE` line, write their reports under `build/`, and exit nonzero on a miss. Each was seen to fail once on a bad
+input.
 
 Tools the project needs, all used where they are installed: the `signoff` command (sign-off of every check it makes;
 only SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and
@@ -140,12 +158,11 @@ the ASAP7 platform of OpenROAD-flow-scripts (read in place from `$FLOW_HOME/plat
 | Path | Contents |
 |---|---|
 | `doc/` | `plan.rst` (the specification, floorplan and clocking), `interface.rst` (ports, line format, registers), `design_review.rst`, `integration.rst` |
-| `rtl/` | the RTL of release 1.0, one module per file |
-| `tb/` | the top-level testbench of release 1.0, SRAM models and the clock-gate cell model for local simulation |
-| `eco/` | the RTL, testbench and reference-model patches of release 1.1, which make applies to copies under `build/lttpr_eco` |
-| `model/` | the Python reference model of release 1.0 and its tests |
+| `rtl/` | the RTL, one module per file |
+| `tb/` | the top-level testbench, SRAM models and the clock-gate cell model for local simulation |
+| `model/` | the Python reference model and its tests |
 | `tests/cases/` | reference cases written by `model/gen_cases.py` |
 | `constraints/` | SDC by level and mode (`func`, `shift`, and the flow's own) |
-| `flow/`, `scripts/` | one Yosys or OpenROAD script per stage, the ECO stages, the long-life technology set, the floorplan check, and the project's own checks |
+| `flow/`, `scripts/` | one Yosys or OpenROAD script per stage, the long-life technology set, the floorplan check, and the project's own checks |
 | `signoff/` | sign-off configurations, the locked limits, and `pending` |
 | `runs/` | the table of runs and a record of each run that decided something |
