@@ -13,17 +13,14 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer [lindex $trunk_layers($top) 0]
 set_routing_layers -signal [join $signal_layers($top) -] -clock [join $trunk_layers($top) -]
 
-# clock gates of the SRAMs
-# Each gate drives its macro's clock pin alone, which the tree builder leaves as it is, so the gate is sized up
-# for the clock slew limit.
+# clock gates
+# A gate drives either its macro's clock pin alone, which the tree builder leaves as it is, or the root of a gated
+# tree, and the kit's smallest gate gave the rx tree's root 74 ps of slew. Every gate is sized up for the clock
+# slew limit.
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[[[$term getInst] getMaster] isBlock]} {
-      $inst swapMaster [[ord::get_db] findMaster $macro_clock_gate]
-      puts "cts: [$inst getName] drives [[$term getInst] getName] and becomes $macro_clock_gate"
-      break
-    }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+    puts "cts: [$inst getName] becomes $clock_gate_cell"
   }
 }
 detailed_placement
@@ -33,7 +30,7 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clu
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -sink_clustering_buffer $cts_sink_buffer
 set_propagated_clock [all_clocks]
-repair_clock_nets
+repair_clock_nets -max_wire_length $clock_wire_length
 detailed_placement
 
 # trunk cells clear of the M6 straps

@@ -76,18 +76,21 @@ set spare_areas {strip 1 18 1 1 rx 1 8 1 0}
 # The gate bank's eight partition trunks are built here, each with the same number of buffers, since the tree
 # builder would not balance them. The trunks that share the strip northward or southward run 1.08 um apart, so that
 # each keeps a free M7 track. The top's own registers hang on a delayed branch of the root, so that they
-# clock with the partitions' registers.
+# clock with the partitions' registers. The top's trees use BUFx16f above the leaf buffers, and each net there is
+# split to at most five leaves per buffer for the 60 ps clock slew limit.
 set root_buffer BUFx16f_ASAP7_75t_L
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_segment 90.0
 set trunk_spacing 1.08
 set trunk_step 16
 set delay_buffer BUFx2_ASAP7_75t_L
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_cluster_size 16
 set cts_cluster_diameter 25
 set cts_sink_buffer BUFx12f_ASAP7_75t_L
+set upper_loads 5
+set upper_buffer BUFx16f_ASAP7_75t_L
 set slew_margin 15
 set hold_margin 15
 set setup_margin 5

@@ -208,6 +208,57 @@ foreach entry $leaves {
   }
 }
 puts "cts: $moved leaf sinks moved to a nearer leaf buffer"
+
+# upper tree nets
+# The strip is tall and narrow, so a net above the leaf buffers can spread its leaves over 130 um, which gave them up
+# to 102 ps of slew. Each such net gets one buffer per group of at most upper_loads leaves along its longer side,
+# halfway between the driver and the group. Every net is split, so that every leaf keeps the same depth.
+set upper_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]} continue
+  set net [[$inst findITerm Y] getNet]
+  foreach term [sinks $net] {
+    if {[string match clkbuf_leaf_* [[$term getInst] getName]]} {
+      lappend upper_nets $net
+      break
+    }
+  }
+}
+set added 0
+foreach net $upper_nets {
+  set ordered {}
+  set xs {}
+  set ys {}
+  foreach term [sinks $net] {
+    lassign [center [$term getInst]] x y
+    lappend ordered [list $term $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set ordered [lsort -real -index [expr {$span_x > $span_y ? 1 : 2}] $ordered]
+  set groups [expr {int(ceil([llength $ordered] / double($upper_loads)))}]
+  set size [expr {int(ceil([llength $ordered] / double($groups)))}]
+  lassign [center [[$net getFirstOutput] getInst]] driver_x driver_y
+  for {set index 0} {$index < $groups} {incr index} {
+    set terms {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry [lrange $ordered [expr {$index * $size}] [expr {($index + 1) * $size - 1}]] {
+      lassign $entry term x y
+      lappend terms $term
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {($driver_x + $sum_x / [llength $terms]) / 2}]
+    set y [expr {($driver_y + $sum_y / [llength $terms]) / 2}]
+    insert_clock_buffer $net $terms $upper_buffer $x $y [$net getName]_split_$index
+    incr added
+  }
+}
+puts "cts: [llength $upper_nets] upper tree nets split by $added buffers"
 detailed_placement
 estimate_parasitics -placement
 
@@ -252,14 +303,17 @@ if {$inserted_now} {
 }
 
 # top branch delay, to the trunk arrival plus the partition's own insertion delay
+# Each delay buffer goes beside the branch head where legalization left it. The row at the port is full, and a chain
+# placed there drove the branch buffer 37 um away at 72 ps of slew.
 set target [expr {$latest + $partition_insertion}]
 proc delay_top_branch {count} {
-  global branch pin_x pin_y delay_buffer inserted
+  global branch delay_buffer inserted
   for {set index 0} {$index < $count} {incr index} {
     incr inserted
     set first [$branch findITerm A]
-    set branch [insert_clock_buffer [$first getNet] [list $first] $delay_buffer \
-      [expr {$pin_x - 8.0 - $inserted * 0.5}] $pin_y clock_top_delay_$inserted]
+    lassign [center $branch] x y
+    set branch [insert_clock_buffer [$first getNet] [list $first] $delay_buffer [expr {$x - 0.5}] $y \
+      clock_top_delay_$inserted]
   }
   detailed_placement
   estimate_parasitics -placement

@@ -368,3 +368,38 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - 0; sign-off 0
      - ``runs/signoff.csv`` unchanged from run 27; 128 cells added and 46 removed by the ECO, as in run 27
      - Release 1.1 ECO
+   * - 31
+     - f3abcdd tree
+     - ``lttpr_lane``
+     - clock tree to detailed routing on the placed partition of run 25, with the trunk cells moved clear of the M6
+       straps; no sign-off
+     - +37.1 (flow's extraction)
+     - 0
+     - +8.3 (flow's extraction)
+     - 0
+     - 0
+     - trunk share 95.0% against 90.3%
+     - Release 1.2
+   * - 32
+     - f3abcdd tree
+     - ``lttpr``
+     - clock tree, on release 1.1's partition views, with the status region and the port copy of the link-up state
+     - +6.9 (estimate)
+     - 0
+     - +15.0 (FF, estimate)
+     - not run
+     - not run
+     - status outputs +309.0 ps against +19.4 ps
+     - Release 1.2
+   * - 33
+     - f3abcdd
+     - ``lttpr_lane``
+     - GDS and whole sign-off from a clean clone, by one ``make -k signoff``; sign-off fails on a tie cell and net of
+       one name
+     - +37.8
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 22,386 placed cells with 300 spares; trunk share 95.2%
+     - Release 1.2

@@ -104,8 +104,11 @@ the copy of the link-up state that drives `status_link_up` (rows 43 to 45).
   buffer and gate pins against the 120 ps data limit, so it passed release 1.1. The project's own
   `scripts/clock_net_slew.tcl` stands in: on release 1.1's final layouts it reads 70.8 ps at SS on the partition's
   gated rx clock (the rx clock gate's output net and the leaf buffers after it) and 102.0 ps at the inputs of leaf
-  buffers on two upper nets of the top's delayed branch, and under 60 ps at FF. The flow does not repair these pins
-  yet. The item stands in `signoff/pending` as a `tool:` row.
+  buffers on two upper nets of the top's delayed branch, and under 60 ps at FF. The clock-tree stages now size every
+  clock gate up, buffer clock wires longer than 40 um in the partition and split the top's upper tree nets to five
+  leaves a buffer. In a trial on the first rebuild's databases (run 35), the partition then read 47.5 ps on its
+  extracted layout and the top 51.0 ps at global route, with the partition's hold at FF down from +8.35 to +5.85 ps.
+  A full rebuild has not confirmed it, and the item stands in `signoff/pending` as a `tool:` row.
 - The partition's mutant bar (25 of 30 against 26) and with it the top's `levels` check. Three attempts were made:
   five bench checks at run 11, the SRAM models' per-access clock check and the `overflow` run, and a reading of each of
   the five survivors left, which change no output of the partition. The partition's RTL is unchanged in release 1.2,
