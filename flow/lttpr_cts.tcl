@@ -209,6 +209,19 @@ foreach entry $leaves {
 }
 puts "cts: $moved leaf sinks moved to a nearer leaf buffer"
 
+# A leaf buffer whose sinks have all moved would drive an empty net, so it is removed.
+set emptied 0
+foreach entry $leaves {
+  set buffer [lindex $entry 0]
+  set net [[$buffer findITerm Y] getNet]
+  if {[llength [sinks $net]] == 0} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+puts "cts: $emptied leaf buffers left without sinks removed"
+
 # upper tree nets
 # The strip is tall and narrow, so a net above the leaf buffers can spread its leaves over 130 um, which gave them up
 # to 102 ps of slew. Each such net gets one buffer per group of at most upper_loads leaves along its longer side,

@@ -136,3 +136,67 @@ Both trial runs also showed clock pins over 60 ps that the flow's own slew repor
 leaf buffer inputs on upper tree nets of the top, up to 105.7 ps at SS before the change and 96.9 ps after, at the
 clock-tree stage. Sign-off's clock slew figure covers register and macro clock pins, and this was not examined
 further.
+
+Clock-network slew (run 35)
+---------------------------
+
+The long-life set limits clock nets to 60 ps. Sign-off's ``electrical`` check and the flow's repair take the SDC's
+``set_max_transition -clock_path`` at register and macro clock pins only, as OpenSTA does, so the clock tree's own
+buffer and gate pins were held to the 120 ps data limit. ``scripts/clock_net_slew.tcl`` walks the clock network from
+the clock ports through buffers, inverters and gates and reads every pin. On release 1.1's final layouts at SS::
+
+    clock_net_slew: 229 clock nets, 3189 pins at SS, 9 over 60.0 ps
+    clock_net_slew: 70.8 ps at delaybuf_0_rx_clk/A on rx_gated_clk
+    FIGURE clock_net_slew_ps 70.8
+
+and at the top 102.0 ps on 35 leaf-buffer inputs of ``clknet_3_7_0_clock_top_delay_0_clk_regs`` and its neighbour.
+At FF the partition read 55.2 ps.
+
+In the partition, the clock-tree stage sized up only the gates that drive a macro, so the rx clock gate stayed an
+``ICGx1`` driving the rx tree's two roots (73.9 ps on the stage's estimate), and the tree builder put the rx tree's
+second-level buffer above the skew RAM, from where it drove eight leaf buffers round it (63 to 66 ps). At the top, the
+tree builder stops splitting a region below 15 sinks, so each last net above the leaves drove 9 to 14 leaf buffers
+over up to 130 um of a strip 230 um tall::
+
+    clknet_3_7_0_clock_top_delay_0_clk_regs  Wire capacitance: 31.953 ... Total capacitance: 55.243-63.717
+
+Every clock gate is now an ``ICGx8DC``, the trees' upper levels use ``BUFx16f``, the partition's clock wires longer
+than 40 um are buffered (five buffers), and at the top every net above the leaf buffers gets one ``BUFx16f`` for each
+group of at most five leaves (39 buffers on 16 nets), and the delay chain of the top's branch is placed at the branch
+buffer, which legalization had moved 37 um from the port. ``repair_clock_nets`` is not used at the top, because it
+would also buffer the hand-built partition trunks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (run 33)
+     - Run 35
+   * - Partition clock-network slew, extracted, SS
+     - 70.2 ps, 3 pins over 60 ps
+     - 47.5 ps
+   * - Partition register clock slew, extracted
+     - 33.5 ps
+     - 33.2 ps
+   * - Partition skew, core_clk and rx_clk, extracted
+     - 105.7, 237.3 ps
+     - 126.8, 209.4 ps
+   * - Partition mean insertion delay, core_clk
+     - 166.5 ps
+     - 187.5 ps
+   * - Partition setup and hold, extracted
+     - +37.80, +8.35 ps
+     - +41.62, +5.85 ps
+   * - Partition trunk share
+     - 95.2%
+     - 95.3%
+   * - Top clock-network slew, SS
+     - 101.4 ps at the clock tree, 47 pins over 60 ps
+     - 46.2 ps at the clock tree, 51.0 ps at global route
+   * - Top setup and hold at global route
+     - +17.31, +15.01 ps
+     - +16.66, +15.00 ps
+
+Hold in the partition fell by 2.5 ps at FF, and the path was not traced. The top was judged on run 33's partition
+views; with the new partition its trunk target rises with the partition's insertion delay. The top was not routed in
+detail with this change, and neither level was judged by the sign-off command with it.

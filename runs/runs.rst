@@ -403,3 +403,27 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - 0
      - 22,386 placed cells with 300 spares; trunk share 95.2%
      - Release 1.2
+   * - 34
+     - 4748ab6
+     - ``lttpr_lane``
+     - spares stage to GDS and whole sign-off, from run 33's placement, with the tie nets named apart from their
+       cells
+     - see record
+     - see record
+     - see record
+     - 0
+     - 0
+     - 300 spares, 26.8 um to the farthest cell; trunk share 95.2%
+     - Release 1.2
+   * - 35
+     - 34d24fc tree
+     - ``lttpr_lane``, ``lttpr``
+     - clock tree with the clock-network slew changes on run 33's spares databases: the partition to GDS, the top to
+       global route on run 33's partition views
+     - partition +41.6 (flow's extraction); top +16.7 (global route)
+     - 0
+     - partition +5.9 (FF, flow's extraction); top +15.0
+     - 0
+     - partition 0
+     - clock-network slew 47.5 ps (partition, extracted) and 51.0 ps (top, global route), against 70.2 and 101.4 ps
+     - Release 1.2
