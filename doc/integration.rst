@@ -12,30 +12,35 @@ Figures in this document name the run in the table of runs that gave them. Run 1
 commit 270f6ca from a clean clone by ``make signoff``. Run 20 (top) is the same clone at commit 5e11def, whose top grid
 adds one VSS strap. The hand-off views of release 1.0 are built from their databases.
 
-Release 1.1 changes the top alone. After a skew buffer overflow the link is restarted through its enable sequence,
-so that it goes down once and comes up once without a register write (Interface, Recovery after an overflow). The
-change was made as an ECO on the routed top of release 1.0, and the partition keeps its 1.0 netlist, layout and
-views. The table below says which hand-off views changed.
+Release 1.2 has the function of release 1.1 and lays both levels out afresh, with spare cells for later fixes in
+metal alone (Spare cells and metal fixes). It is being built, and no hand-off views of it have been written yet. The
+table below says what its views will change against release 1.1's.
 
 .. list-table::
    :header-rows: 1
 
    * - Views
-     - Release 1.1
-   * - Top GDS, netlists and SPEF
-     - Changed. The ECO adds 128 cells (10 registers, 86 logic cells and 32 repair buffers) and removes 46 in the
-       strip. Pins, pin order, outline, the partitions' places and every other cell's place are those of 1.0.
-   * - Top abstract
-     - Unchanged, the same file as release 1.0's.
-   * - Top SDCs
-     - The same constraints, written again on the new layout. The port budgets refer to registers of the new layout.
-   * - Partition GDS, abstract, timing models, netlist, SPEF and SDCs
-     - Unchanged from release 1.0. ``make handoff`` in the clean rebuilds of release 1.1 (runs 22 to 24 and
-       25 to 27) wrote the same files as in release 1.0's, and the SPEF differs only in its date line.
+     - Release 1.2 against release 1.1
+   * - Top and partition GDS, netlists and SPEF
+     - New layouts. Each level holds groups of spare cells and their tie cells (300 spares in the partition, 366 at
+       the top). The port ``status_link_up`` is driven by a copy of each link's link-up state, placed under the north
+       pins with the other status registers.
+   * - Top and partition abstracts
+     - The die, the partition outline, the pins, their layers and their order are those of release 1.1.
+   * - Partition timing models
+     - New, from the new layout. The partition's clock insertion delay changes with its tree, and the top is balanced
+       to the new value.
+   * - SDCs
+     - The same constraints, written again on the new layouts.
+   * - Spare lists
+     - New (``lttpr_spares.csv``, ``lttpr_lane_spares.csv``).
+   * - Scan
+     - Chains are stitched again by location on the new placements, so their lengths change. Spares are on no chain.
    * - Long-life technology set
      - Unchanged.
-   * - Scan
-     - Chains 32 and 33 each hold five more flops, and both now invert their data (see Resets and scan by mode).
+
+Release 1.1 changed the top alone, as an ECO on the routed top of release 1.0, and its views are built from commit
+8953d22. The figures in the rest of this document are release 1.1's, from the runs they name.
 
 Pins
 ----

@@ -200,3 +200,59 @@ would also buffer the hand-built partition trunks.
 Hold in the partition fell by 2.5 ps at FF, and the path was not traced. The top was judged on run 33's partition
 views; with the new partition its trunk target rises with the partition's insertion delay. The top was not routed in
 detail with this change, and neither level was judged by the sign-off command with it.
+
+First rebuild (runs 33 and 34)
+------------------------------
+
+Run 33 was one ``make -k -j3 signoff THREADS=10`` in a clean clone of f3abcdd. It routed the partition with 0 DRC
+markers, but the partition's sign-off failed eight checks before they judged anything, because the spares stage had
+given each tie cell and its net one name::
+
+    ERROR: Cannot add cell `\spare_0_tie_1' because a signal with the same name was already created
+
+and the same clash left 60 tie nets without parasitics. Commit 4748ab6 names the nets ``spare_<group>_tie_net_<i>``.
+Run 34 took run 33's placed partition through the spares stage to GDS again at that commit, and judged it::
+
+    SIGNOFF OPEN lttpr_lane (not signed off): 27 passed; open: mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition figure
+     - Release 1.1 (run 25)
+     - Run 34
+   * - Setup at SS, hold at FF
+     - +34.5, +8.2 ps
+     - +40.6, +8.1 ps
+   * - Clock slew at register pins (TT)
+     - 25.4 ps
+     - 19.4 ps
+   * - IR drop
+     - 0.43%
+     - 0.41%
+   * - DRC, LVS, routing
+     - clean
+     - clean
+   * - Mutants, control mutants
+     - 25 of 30, 18 of 20
+     - 25 of 30, 18 of 20 (the same draw)
+   * - Placed cells (sign-off's count)
+     - 22,038
+     - 22,387, with 300 spares and their tie cells
+   * - Trunk-layer share
+     - 90.3%
+     - 95.2%
+   * - Spares: count, farthest cell
+     -
+     - 300 (1.37%), 26.8 um against the 31 um reach
+
+The pins, their layers and the die of both levels equal release 1.1's in the final DEFs of run 33's top and run 34's
+partition. Run 33's top reached GDS with the first tie names. Its own checks found a leaf clock buffer that the
+straggler move had left without a sink, driving an empty net, which the trunk-share check refuses::
+
+    trunk_share: FAIL trunk net clknet_leaf_44_clock_top_delay_0_clk_regs has no routed wires
+
+The top's clock-tree stage now removes such a buffer (commit e220d38; one removed when the stage was run again on run
+33's placement). The top of run 33 was judged by the sign-off command only as a probe, with the tie names of f3abcdd,
+and its figures are not release figures. Runs 33 and 34 were made before the clock-network slew changes of run 35,
+and neither level has yet been built and judged with them.

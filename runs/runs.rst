@@ -407,12 +407,12 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - 4748ab6
      - ``lttpr_lane``
      - spares stage to GDS and whole sign-off, from run 33's placement, with the tie nets named apart from their
-       cells
-     - see record
-     - see record
-     - see record
+       cells; SIGNOFF OPEN, 27 passed, only mutants open
+     - +40.6
      - 0
+     - +8.1 (FF)
      - 0
+     - 0; sign-off 0
      - 300 spares, 26.8 um to the farthest cell; trunk share 95.2%
      - Release 1.2
    * - 35
