@@ -25,18 +25,21 @@ under their north pins, with `status_link_up` driven by a copy of the link-up st
 at the ports, by Yosys `equiv_induct`, and the top's testbench, coverage and mutant checks pass on it in CI. Two
 reviews of the changes are rows 37 to 45 of the design review.
 
-The first rebuild (runs 33 and 34, a clean clone of f3abcdd) routed the partition, but its sign-off stopped on a tie
-net and a tie cell of one name, which a Verilog netlist cannot hold. Commit 4748ab6 names them apart. A full `make
-signoff` of release 1.2 from one commit has not been run yet, so the figures in the table below are release 1.1's,
-and what release 1.2 has measured so far is in the run record Release 1.2.
+The first rebuild (run 33, a clean clone of f3abcdd) routed both levels, but the partition's sign-off stopped on a
+tie net and a tie cell of one name, which a Verilog netlist cannot hold. Commit 4748ab6 names them apart, and the
+partition built again from run 33's placement at that commit (run 34) gives SIGNOFF OPEN with only the mutant bar
+open, as in release 1.1. The clock-tree changes made after it (run 35) have not been through a full build. A full `make
+signoff` of release 1.2 from one commit has not been run yet, so the figures in the table of targets are release
+1.1's, and what release 1.2 has measured so far is below and in the run record Release 1.2.
 
 | Release 1.2 figure | Target | Measured so far |
 |---|---|---|
-| Spare cells, partition | 1% to 2% of cells, every cell within the 31 um reach of each kind | 300 spares, 1.37%, farthest cell 26.8 um (run 33) |
+| Partition sign-off | SIGNOFF PASS | OPEN, 27 checks pass, only the mutant bar open (25 of 30 against 26, the same draw); setup +40.6 ps at SS, hold +8.1 ps at FF, clock slew 19.4 ps, IR 0.41% (run 34) |
+| Spare cells, partition | 1% to 2% of cells, every cell within the 31 um reach of each kind | 300 spares, 1.37%, farthest cell 26.8 um (run 34) |
 | Spare cells, top | as above | 366 spares, 1.98% at placement, farthest cell 28.8 um (on the placed 1.1 top) |
-| Partition trunk-layer share | at least 90%, aim 92% | 95.2% (run 33), 90.3% in release 1.1 |
+| Partition trunk-layer share | at least 90%, aim 92% | 95.2% (run 34), 90.3% in release 1.1 |
 | Top status outputs | met, fixed at the cause | +309 ps at the clock-tree stage (run 32), +14.5 ps in release 1.1 at sign-off |
-| Clock slew at every pin of the clock network | at most 60 ps | release 1.1 reads 70.8 ps (partition) and 102.0 ps (top) at SS, see Open |
+| Clock slew at every pin of the clock network | at most 60 ps | release 1.1 reads 70.8 ps (partition) and 102.0 ps (top) at SS; 47.5 ps (partition, extracted) and 51.0 ps (top, global route) in the trial of run 35, see Open |
 
 ## Releases 1.1 and 1.0
 
