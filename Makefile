@@ -138,6 +138,7 @@ clean-lane:
 	rm -rf $(LANE)/synth $(LANE)/floorplan $(LANE)/pdn $(LANE)/place $(LANE)/spares $(LANE)/cts $(LANE)/groute $(LANE)/droute $(LANE)/eco $(LANE)/final
 
 include flow/lttpr.mk
+include flow/lttpr_trial.mk
 
 # continuous integration: the functional sign-off checks, the model's tests, the partition placed, the early
 # constraint checks of both levels, and the quiet rx gates

@@ -1354,6 +1354,14 @@ changes were patches that make applied to copies, and its stages placed and rout
 sites of the 1.0 top with every 1.0 cell kept. Release 1.2 holds those changes in ``rtl/``, ``tb/`` and ``model/``
 and lays out both levels afresh, with spare cells, from one set of stages. Its function is that of release 1.1.
 
+A later fix to release 1.2 is made in metal alone, on a copy of the level's final database. The changed RTL is a patch
+that make applies to a copy of ``rtl/`` and synthesizes with the level's own script. ``scripts/spare_patch.py``
+expresses the changed logic in the spare kinds, and ``flow/metal_eco.tcl`` connects the nearest spares, stitches a
+used spare flop into the nearest chain of its clock and routes only the nets it touched, with every other wire held.
+The fix has its own sign-off configuration with the level's limits and a ``[frozen]`` table that starts from the final
+database and keeps ports, pins, pin order, outline, placement and every cell in place, so that only the routing layers
+may change. ``trial/`` holds a trial of the stage on the top, which is no release (``make trial-eco trial-signoff``).
+
 Figures from runs
 -----------------
 

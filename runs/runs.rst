@@ -427,3 +427,26 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - partition 0
      - clock-network slew 47.5 ps (partition, extracted) and 51.0 ps (top, global route), against 70.2 and 101.4 ps
      - Release 1.2
+   * - 36
+     - 34d24fc tree
+     - ``lttpr_lane``
+     - metal-only ECO stage on an early 1.2 partition with spares, with a scratch change that was not kept
+     - +40.8 (flow's extraction)
+     - 0
+     - +7.6 (FF, flow's extraction)
+     - not run
+     - 0
+     - 4 gates and 1 flop of the spares, 19 nets routed again
+     - Metal-only ECO trial
+   * - 37
+     - 34d24fc tree
+     - ``lttpr``, trial
+     - metal-only ECO trial of ``trial/rtl.patch`` on run 33's final top, to GDS; ``frozen`` and ``equiv`` on copies
+       with the tie nets renamed
+     - +59.3 (flow's extraction)
+     - 0
+     - +11.8 (FF, flow's extraction)
+     - not run
+     - 0; 18 slew misses, worst -2.42 ps
+     - 10 gates and 1 flop of the spares, 28 nets routed again
+     - Metal-only ECO trial

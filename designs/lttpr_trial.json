@@ -1,0 +1,135 @@
+{
+  "top": "lttpr",
+  "files": [
+    "build/lttpr_trial/rtl/lttpr.v",
+    "build/lttpr_trial/rtl/lttpr_link_control.v",
+    "build/lttpr_trial/rtl/lttpr_remap.v",
+    "build/lttpr_trial/rtl/lttpr_train_gen.v",
+    "build/lttpr_trial/rtl/lttpr_train_check.v",
+    "build/lttpr_trial/rtl/lttpr_counters.v",
+    "build/lttpr_trial/rtl/lttpr_apb_regs.v",
+    "build/lttpr_trial/rtl/lttpr_clock_control.v",
+    "build/lttpr_trial/rtl/cdc_handshake.v",
+    "build/lttpr_trial/rtl/cdc_pulse.v",
+    "build/lttpr_trial/rtl/cdc_reset.v",
+    "build/lttpr_trial/rtl/lttpr_lane.v",
+    "build/lttpr_trial/rtl/lane_*.v",
+    "build/lttpr_trial/rtl/gf256_*.v",
+    "build/lttpr_trial/rtl/clock_gate.v",
+    "build/lttpr_trial/rtl/cdc_sync.v",
+    "build/lttpr_trial/rtl/reset_sync.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_0",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_1",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_2",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_3",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_4",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_5",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_6",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_7",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lttpr_tb",
+    "files": [
+      "tb/lttpr_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=ppm",
+      "+test=errors",
+      "+test=skew",
+      "+test=train",
+      "+test=enable",
+      "+test=resets",
+      "+test=apb",
+      "+test=cbcorrupt",
+      "+test=overflow",
+      "+test=rxstart"
+    ]
+  },
+  "macros": [
+    "lttpr_lane",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lttpr_func.sdc"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/lttpr_model/__init__.py",
+  "platform": "asap7",
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
