@@ -101,7 +101,11 @@ the copy of the link-up state that drives `status_link_up` (rows 43 to 45).
 ## Open
 
 - Release 1.2 has not yet been built and judged by one `make signoff` from one commit, nor its views by `make
-  handoff`. The metal-only ECO stage and its trial are not in the repository yet.
+  handoff`, and its top has not been judged by the sign-off command.
+- The metal-only ECO trial (`make trial-eco trial-signoff`, run record Metal-only ECO trial) ran on run 33's top,
+  whose tie nets still had their cells' names, so `frozen` and `equiv` passed only on copies with the nets renamed,
+  and the trial's whole sign-off was not run. Its patch left 18 slew misses (worst -2.42 ps) on one reused net that
+  took four spare inputs, which should get a spare `BUFx2` of its own.
 - Clock slew inside the clock network. The long-life set limits clock nets to 60 ps. Sign-off's `electrical` check
   takes the SDC's clock-path limit at register and macro clock pins only, as OpenSTA does, and judges the tree's own
   buffer and gate pins against the 120 ps data limit, so it passed release 1.1. The project's own
@@ -122,7 +126,8 @@ the copy of the link-up state that drives `status_link_up` (rows 43 to 45).
   - the recovery bound rests on a scrambled payload and error-free headers and frame starts (Plan, Recovery after an
     overflow), and its deskew row at up to 11 blocks of skew is checked only at the 144 points of `make
     recovery-sweep`, which came up within 1,283 cycles;
-  - a spare flop used by a later fix must be stitched into a chain by hand, since no stage does it yet.
+  - partition hold at FF fell from +8.35 to +5.85 ps with the clock-network changes of run 35, and the path was not
+    traced; flat timing of the hierarchy has not been run on release 1.2.
 
 ## Build and test
 
@@ -172,4 +177,5 @@ the ASAP7 platform of OpenROAD-flow-scripts (read in place from `$FLOW_HOME/plat
 | `constraints/` | SDC by level and mode (`func`, `shift`, and the flow's own) |
 | `flow/`, `scripts/` | one Yosys or OpenROAD script per stage, the long-life technology set, the floorplan check, and the project's own checks |
 | `signoff/` | sign-off configurations, the locked limits, and `pending` |
+| `trial/` | the RTL change of the metal-only ECO trial, which is no release |
 | `runs/` | the table of runs and a record of each run that decided something |
