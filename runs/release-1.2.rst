@@ -251,7 +251,7 @@ the same names, which Icarus and OpenSTA also refuse::
 
     FAIL func_ss_netlist: Warning 1652: build/lttpr/final/lttpr.spef line 112274, pin spare_0_tie_1:44 not found.
 
-The others passed: four-state reset simulation (0 of 119 outputs unknown), rx gate 0 edges, SLVT 0% at both levels,
+The others passed: four-state reset simulation (0 outputs unknown in all three cases), rx gate 0 edges, SLVT 0% at both levels,
 the partition's trunk share 95.2% and spare check at 26.8 um. The pins, their layers and the die of both levels equal
 release 1.1's in the final DEFs of run 33's top and run 34's partition. Run 33's top reached GDS with the first tie names. Its own checks found a leaf clock buffer that the
 straggler move had left without a sink, driving an empty net, which the trunk-share check refuses::
