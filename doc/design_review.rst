@@ -399,27 +399,28 @@ trunk and status changes once more by a second one (rows 43 to 45).
      - Every tie net is marked. A fix clears the mark on the spares and nets it uses (Integration, Spare cells
        and metal fixes).
      - the spares stage; the metal-only ECO trial
-     - stage fixed (73031f2); the trial is listed in Runs
+     - stage fixed (73031f2); the trial clears the mark on what it uses (run 37)
    * - 40
      - A spare flop used by a fix with ``SE`` and ``SI`` left tied would be a register off every chain, against
        full scan.
      - minor
      - A fix stitches a used spare flop into the nearest chain of its clock, with ``SE`` on ``scan_en``.
      - the metal-only ECO trial, scan shift on its database
-     - see Runs
+     - the trial's flop entered chain 34, and 35 of 35 chains shifted on a copy with the tie nets renamed (run 37)
    * - 41
      - The README and the integration notes still described release 1.1's build (``make eco``,
        ``make own-checks-1.0``, ``eco/``) and said that the partition keeps its 1.0 views.
      - minor
      - Both describe release 1.2 and say that releases 1.0 and 1.1 are built from checkouts of 484b698 and 8953d22.
      - none (text)
-     - see README
+     - done
    * - 42
      - The plan's Releases section said nothing of how a later fix is made on release 1.2.
      - minor
      - Releases names the metal-only ECO stage, its start database, its ``[frozen]`` table and its trial.
      - the metal-only ECO trial's sign-off run
-     - see Runs
+     - text done; ``frozen`` and ``equiv`` of the trial passed only on copies with the tie nets renamed (run 37),
+       and its whole sign-off was not run
    * - 43
      - The gate bank's region took every cell matching ``u_core_reset_pclk/*``, so the synchronizer and the gates of
        the crossing's pclk end were split 200 um apart: on the placed top, 11 repair buffers stood between
@@ -443,4 +444,4 @@ trunk and status changes once more by a second one (rows 43 to 45).
      - minor
      - The derivation in Port budgets names the status region.
      - sign-off timing of the top
-     - see Runs
+     - text done; the top of release 1.2 has not been judged by the sign-off command
