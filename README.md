@@ -141,7 +141,8 @@ partition and on the top's synthesis, and `make rx-gate-quiet`, which runs the `
 wrapper that counts the edges of every partition's gated rx clock while its link is disabled, a probe that the
 sign-off testbench may not make. They run side by side on `CI_CORES` cores (8 unless set). A clean clone of commit
 5696380 of release 1.1 passed `.ci/run` with an empty `HOME` in 17 minutes with `CI_CORES=8` alone on this machine,
-and one of commit b33eb98 of release 1.2 in 28 minutes with `CI_CORES=6` beside sign-off runs.
+one of commit b33eb98 of release 1.2 in 28 minutes with `CI_CORES=6` beside sign-off runs, and one of 46fcf0b in 15
+minutes with `CI_CORES=8`.
 
 `make lane` and `make top` carry each level to GDS, and `make tech` writes the long-life technology set. The stages
 are synthesis, floorplan, power grid, placement, spares, clock tree, global and detailed routing, post-route repair and
