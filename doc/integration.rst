@@ -145,9 +145,9 @@ the AUX controller's APB clock.
 The three groups are asynchronous to each other, and the block synchronizes every crossing itself. The compensation
 assumes at most 600 ppm between a lane and the core, which is the sum of the two 300 ppm tolerances.
 
-A link's ``rx_clk_N`` must run cleanly whenever the link is enabled. The enable sequence resets the lanes with
-``rx_clk`` running and releases them through synchronizers on ``rx_clk``, so a lane whose clock is stopped stays in
-reset and never locks. While a link is disabled its rx clocks are gated at the partition pins and may run or stop.
+A lane whose ``rx_clk`` is stopped shows no lock and sends zeros until the clock runs again, and then hunts and locks
+(Interface, Resets and link enable). While a link is disabled its rx clocks are gated at the partition pins and may run
+or stop.
 
 Port budgets and exceptions
 ---------------------------
@@ -565,9 +565,9 @@ Interface, Registers.
    each lane's block and frame lock while the link comes up.
 
 A write of ``LINK_CONTROL``, ``REMAP`` or ``COUNTER_CLEAR`` and a counter read wait up to 8 ``pclk`` cycles for the
-core. Configuration written while the link is enabled reads back at once but takes effect only at the next enable. To
-change it, clear ``ENABLE_A``, write the new configuration and set ``ENABLE_A`` again. A link's counters and
-configuration survive its disable.
+core. ``REMAP`` written while the link is enabled takes effect at the next enable. ``FEC_ENABLE_A``, ``TRAIN_GEN_A``
+and ``TRAIN_CHECK_A`` take effect while it is enabled (Interface, Registers). A link's counters and configuration
+survive its disable.
 
 For training, ``TRAIN_GEN_A`` sends the framed PRBS-31 pattern on all four lanes of the link. ``TRAIN_CHECK_A`` with
 ``FEC_ENABLE_A`` at 0 counts pattern errors per lane in ``COUNT_N_4``. The CDR and equalization patterns are the

@@ -135,7 +135,8 @@ While the link is not up, the generator frames its stream itself as above. While
 framing of the forwarded stream. Every FS and CB of the forwarded stream is sent as a clean FS or CB in the same block
 time, and the payload of every data block is replaced by the next 128 bits of the pattern, so that the CB rate and the
 compensation of the forwarded stream carry over unchanged. At link-up the generator changes from its own framing to the
-forwarded one at the first forwarded FS, and the downstream receiver may then lose frame lock once.
+forwarded one at the first forwarded FS, and the downstream receiver may then lose frame lock once. When the link goes
+down, the generator's next own CB follows the 16th frame after the last CB that it sent, forwarded frames included.
 
 ``TRAIN_GEN_x`` can be changed while the link is up. The transmitted stream then changes between the forwarded data and
 the pattern at the next FS block time of the forwarded stream, in all four lanes together, so that frame boundaries
@@ -143,8 +144,10 @@ and the CB positions of the transmitted stream are kept. A change while the link
 
 The checker is
 self-synchronizing. It predicts each data block's 128 payload bits from the last 31 payload bits of the data block
-before it and counts one pattern error for each data block that differs from the prediction. The first data block after
-lock or after an FS, CB or idle block that followed a disable is not checked.
+before it and counts one pattern error for each data block that differs from the prediction. A pattern error is counted
+in ``COUNT_N_4`` within 10 cycles after its block has left ``tx_data``. The first data block after lock or after an FS,
+CB or idle block that followed a disable is not checked. A block with an invalid header is not checked, and neither is
+the data block after it.
 
 Retimed stream
 ~~~~~~~~~~~~~~
@@ -329,7 +332,7 @@ and is driven to or from the link control in the top.
      - out
      - 2
      - with ``event_block_start``: the block that starts is 0 a zero block time, 1 a CB, 2 any other block of a frame,
-       3 a frame start
+       3 a frame start. The zero blocks that complete a short frame are reported as 2.
    * - ``deskew_held``
      - out
      - 1
@@ -345,7 +348,8 @@ and is driven to or from the link control in the top.
    * - ``status_block_lock``, ``status_frame_lock``
      - out
      - 1, 1
-     - lock state, synchronized into core
+     - lock state, synchronized into core. At a loss of block lock, ``status_frame_lock`` can fall one cycle after
+       ``status_block_lock``.
    * - ``event_corrected``
      - out
      - 3
@@ -542,11 +546,14 @@ After either reset, once the ``pclk`` domain is out of reset and sees the core o
 ``LINK_CONTROL`` and ``REMAP`` to the core again. Every access waits while that transfer runs (see Requests that
 meet).
 
+A crossing access that finds the core in reset, as the ``pclk`` domain sees it, waits up to four ``pclk`` cycles, and
+then completes normally if the core has left reset, otherwise with ``apb_pslverr``.
+
 ``apb_pslverr`` is asserted, with ``apb_prdata`` 0 and no register changed, for an access to an unlisted address, a
-write to a read-only register, a read of ``COUNTER_CLEAR``, and an access that crosses to the core while the core is in
-reset or whose handshake is pending when either reset reaches the ``pclk`` domain. A ``core_rst_n`` reaches it through a
-two-stage synchronizer, two to three ``pclk`` cycles after it asserts, so an access whose acknowledge is already on its
-way in that time can still complete normally.
+write to a read-only register, a read of ``COUNTER_CLEAR``, a crossing access that still finds the core in reset after
+that wait, and an access whose handshake is pending when either reset reaches the ``pclk`` domain. A ``core_rst_n``
+reaches it through a two-stage synchronizer, two to three ``pclk`` cycles after it asserts, so an access whose
+acknowledge is already on its way in that time can still complete normally.
 
 Interrupts
 ~~~~~~~~~~
@@ -574,7 +581,8 @@ clock.
      - Every lane returns to hunting, the counters clear, link control returns to idle, ``tx_data_N`` is 0 from the
        cycle after the reset asserts until frames are sent again, and received words are discarded. Registers in the
        ``pclk`` domain keep their values. Once the core is out of reset, the links are enabled again from
-       ``LINK_CONTROL``. Accesses that cross to the core complete with ``apb_pslverr`` while it is in reset.
+       ``LINK_CONTROL``. Interrupt events that have not reached ``IRQ_STATUS`` when the reset asserts are lost. An
+       access that crosses to the core while it is in reset completes as given under Access timing.
    * - ``presetn`` alone
      - Every register returns to its default, which disables both links through their disable sequence. Counters keep
        their values. ``apb_pready`` is low while the ``pclk`` domain is in reset.
@@ -635,10 +643,9 @@ Registers and counters
      - The access waits while the ``pclk`` domain is in reset and while the configuration is sent, and then completes
        normally, with at most 8 wait states.
    * - access in the first ``pclk`` cycle after ``core_rst_n`` rises
-     - A crossing access waits up to four cycles while the ``pclk`` domain still sees the core in reset. It then
-       completes normally, or with ``apb_pslverr`` if the core is still in reset. After a ``core_rst_n`` pulse of at
-       least four ``pclk`` cycles it completes normally, with at most 12 wait states. A local access is answered as
-       at any other time.
+     - A crossing access waits and completes as given under Access timing. After a ``core_rst_n`` pulse of at least
+       four ``pclk`` cycles it completes normally, with at most 12 wait states. A local access is answered as at any
+       other time.
    * - handshake pending when ``core_rst_n`` or ``presetn`` asserts
      - Both ends of every handshake return to idle. The pending access completes with ``apb_pslverr`` once ``pclk``
        runs out of reset, within 12 ``pclk`` cycles of the reset's release, and a write has no effect. The 12 cycles
@@ -704,7 +711,8 @@ Partition ports and lane events
      - Outcome
    * - CB command and deskew release in one cycle
      - Cannot occur, because a held lane raises no ``comp_slot``. A ``deskew_skip`` while ``comp_slot`` is high takes
-       effect after the slot.
+       effect after the slot. A ``deskew_skip`` in the three cycles before ``comp_slot`` rises takes effect at that
+       slot or after it.
    * - ``deskew_release`` and ``deskew_skip`` to a lane in one cycle
      - Cannot occur. The link control releases only a link that is not up, and sends ``deskew_skip`` to all four
        lanes only while the link is up, or to a lane that timed out in a cycle without a release.
