@@ -184,14 +184,15 @@ strip_region status $cells $strip_x [expr {$apb_y0 - $side}] [expr {$strip_x + $
 # The clock-gate bank sits beside core_clk, at mid-height on the east edge. The core reset synchronizer and the core
 # end of its crossing to pclk sit with it, because the bank passes the core reset on to every link unit. Left free,
 # they went to the north edge beside the register file, 200 um from the bank. The crossing's pclk registers, and the
-# gates that share a net with one or with the register file's cells, stay with the register file, because the pclk
-# tree has no other sinks at mid-height.
+# gates fed by one of them or by the register file, stay with the register file, because the pclk tree has no other
+# sinks at mid-height. A gate whose inputs only share a net with such a register stays here. The core end's held
+# reset is one: its hold input also feeds the pclk synchronizer, and placed north it added 400 um to the core reset.
 set pclk_net [[$block findBTerm pclk] getNet]
 proc on_pclk {inst} {
   foreach term [$inst getITerms] {
-    if {[$term getNet] eq "NULL" || [[$term getMTerm] getSigType] ne "SIGNAL"} continue
+    if {[$term getNet] eq "NULL" || [[$term getMTerm] getSigType] ne "SIGNAL" || ![$term isInputSignal]} continue
     foreach other [[$term getNet] getITerms] {
-      if {$other eq $term} continue
+      if {![$other isOutputSignal]} continue
       set clock [[$other getInst] findITerm CLK]
       set group [[$other getInst] getGroup]
       if {($clock ne "NULL" && [$clock getNet] eq $::pclk_net) || ($group ne "NULL" && [$group getName] eq "apb")} {
