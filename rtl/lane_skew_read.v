@@ -31,8 +31,8 @@ module lane_skew_read (
   output reg fill_alarm
 );
 
-  // fill is sampled at each block time after that block time's read
-  localparam [5:0] MIN_FILL = 6'd1;
+  // hold at the frame start once the block behind it has arrived
+  localparam [5:0] HOLD_FILL = 6'd2;
 
   localparam [1:0] HUNT = 2'd0;
   localparam [1:0] HOLD = 2'd1;
@@ -148,7 +148,7 @@ module lane_skew_read (
           pop_count = 2'd1;
           held_next = 1'b0;
           state_next = HUNT;
-        end else if (tick && (fill >= MIN_FILL))
+        end else if (tick && (fill >= HOLD_FILL))
           held_next = 1'b1;
       end
 

@@ -1,7 +1,7 @@
 `default_nettype none
 
 module lttpr_link_control #(
-  parameter MIN_FILL = 1,
+  parameter MIN_FILL = 2,
   parameter HOLD_LIMIT = 73,
   parameter SETTLE_CYCLES = 8,
   parameter OVERFLOW_FILL = 16
@@ -66,9 +66,10 @@ module lttpr_link_control #(
   wire [3:0] settled;
   wire [3:0] held_settled = held & settled;
   wire release_link = ~link_up & (&held_settled) & ~(|lock_loss);
-  // Lanes in step raise comp_slot together. A lane whose slot block came too late for a pass stays at the slot alone.
+  // Lanes in step raise comp_slot together. A lane whose slot block is not a boundary block stays at the slot alone.
   wire out_of_step = (|slot) & ~(&slot);
-  wire relock = link_up & ((|lock_loss) | out_of_step);
+  wire slot_empty;
+  wire relock = link_up & ((|lock_loss) | out_of_step | slot_empty);
   wire [3:0] timed_out;
 
   // A fill alarm from a lane that reports more than OVERFLOW_FILL blocks is an overflow. The buffers then hold a
@@ -147,10 +148,14 @@ module lttpr_link_control #(
   reg [1:0] decision;
   reg cb_before;
 
+  // A lane reports fill 0 when its slot block had not arrived as it announced the slot, so the slot's content is
+  // unknown there. The link deskews again rather than act on it.
+  assign slot_empty = slot_start & (fill_lowest == 6'd0);
+
   always @(*) begin
     if (slot_is_cb && fill_lowest > MIN_FILL + 1)
       decision = DROP;
-    else if (!slot_is_cb && !cb_before && fill_lowest < MIN_FILL)
+    else if (!slot_is_cb && !cb_before && fill_lowest < MIN_FILL && fill_lowest != 6'd0)
       decision = ADD;
     else if (slot_is_cb)
       decision = PASS_CB;

@@ -6,7 +6,7 @@ from . import framing
 
 LANES_PER_LINK = 4
 DESKEW_HOLD_LIMIT = 73
-MINIMUM_FILL = 1
+MINIMUM_FILL = 2
 MAXIMUM_ADDS_IN_A_ROW = 16
 REMAP_RESET = 0xE4E4
 OVERFLOW_FILL = 16
@@ -34,8 +34,12 @@ def compensation_command(cb_bits, fill_levels, minimum_fill, after_cb=False):
 
     An add is made only at a frame start that does not follow a CB, so that the retimed stream never holds two CBs
     in a row. A low fill at a CB slot passes the CB, and the add waits for the next slot that allows it.
+    A lane that reports fill 0 had not received its slot block when it announced the slot, so the slot's content is
+    not known. DESKEW is returned then, and the link deskews again with no add.
     """
     lowest = min(fill_levels)
+    if lowest == 0:
+        return DESKEW
     cb = slot_is_cb(cb_bits)
     if cb and lowest > minimum_fill + 1:
         return DROP
@@ -56,7 +60,8 @@ def compensate(lanes, commands=(), lowest_fills=None, minimum_fill=MINIMUM_FILL)
     own copy.
 
     With lowest_fills, the link control chooses each command instead, from the lowest fill at each slot in turn
-    (the last one holds once they run out) and from whether the lanes sent a CB just before the slot.
+    (the last one holds once they run out) and from whether the lanes sent a CB just before the slot. A slot with
+    a lowest fill of 0 ends the output there, since the link deskews again.
     """
     heads = [0] * len(lanes)
     sent = [[] for _ in lanes]
@@ -85,6 +90,8 @@ def compensate(lanes, commands=(), lowest_fills=None, minimum_fill=MINIMUM_FILL)
         if fills is not None:
             lowest = fills[min(slot_number, len(fills) - 1)]
             command = compensation_command(cb_bits, [lowest], minimum_fill, after_cb)
+            if command == DESKEW:
+                break
         else:
             command = next(commands, PASS_CB if slot_is_cb(cb_bits) else PASS)
         slot_number += 1

@@ -87,6 +87,31 @@ class CompensateTest(unittest.TestCase):
             self.assertEqual(sent[number][50:74], self.data_of(number, 2))
             self.assertEqual(len(sent[number]), 74)
 
+    def test_band_is_two_to_three_blocks(self):
+        self.assertEqual(link.MINIMUM_FILL, 2)
+        cases = [
+            ([0, 0, 0, 0], [1, 5, 5, 5], False, link.ADD),
+            ([0, 0, 0, 0], [2, 5, 5, 5], False, link.PASS),
+            ([1, 1, 1, 1], [3, 5, 5, 5], False, link.PASS_CB),
+            ([1, 1, 1, 1], [4, 5, 5, 5], False, link.DROP),
+            ([0, 0, 0, 0], [1, 5, 5, 5], True, link.PASS),
+        ]
+        for bits, fills, after_cb, command in cases:
+            self.assertEqual(link.compensation_command(bits, fills, link.MINIMUM_FILL, after_cb), command,
+                             (bits, fills))
+
+    def test_slot_block_not_arrived_deskews_without_an_add(self):
+        for bits in ([0, 0, 0, 0], [1, 1, 1, 1], [0, 1, 1, 1]):
+            for after_cb in (False, True):
+                self.assertEqual(link.compensation_command(bits, [0, 3, 4, 4], link.MINIMUM_FILL, after_cb),
+                                 link.DESKEW)
+
+    def test_empty_buffer_ends_the_output(self):
+        # a link whose rx clocks stopped reports fill 0 at every slot and must not send CBs and zero blocks in turn
+        sent = link.compensate(self.lanes, lowest_fills=[2, 0])
+        for number in range(4):
+            self.assertEqual(sent[number], self.data_of(number, 0))
+
     def test_never_two_cbs_in_a_row(self):
         generator = random.Random(5)
         for trial in range(40):
