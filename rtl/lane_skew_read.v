@@ -64,6 +64,8 @@ module lane_skew_read (
   reg skip_armed;
   reg skip_deferred;
 
+  wire hold_ready = (fill >= HOLD_FILL);
+
   wire head_available = (fill != 6'd0);
   wire next_available = (fill > 6'd1);
   wire head_data = head_available && !head_frame_start && !head_comp;
@@ -120,9 +122,10 @@ module lane_skew_read (
         skip_armed_next = 1'b0;
         skip_deferred_next = 1'b0;
         if (head_available) begin
-          if (head_frame_start)
+          if (head_frame_start) begin
             state_next = HOLD;
-          else
+            held_next = hold_ready;
+          end else
             pop_count = 2'd1;
         end
       end
@@ -148,7 +151,7 @@ module lane_skew_read (
           pop_count = 2'd1;
           held_next = 1'b0;
           state_next = HUNT;
-        end else if (tick && (fill >= HOLD_FILL))
+        end else if (hold_ready)
           held_next = 1'b1;
       end
 
@@ -186,8 +189,14 @@ module lane_skew_read (
             issue_offset = drop;
             issue_header = candidate_header;
             position_next = 5'd1;
+          end else if (candidate_boundary && skip_armed && !drop && head_frame_start) begin
+            // stop at the slot's frame start after a skip, sending a zero block time
+            state_next = HOLD;
+            held_next = hold_ready;
+            skip_armed_next = 1'b0;
+            skip_deferred_next = 1'b0;
           end else begin
-            // idle block time, or stop at the next frame start after a skip
+            // idle block time, or hunt for the next frame start after a skip
             pop_count = {1'b0, drop_first};
             if (skip_armed) begin
               state_next = HUNT;
