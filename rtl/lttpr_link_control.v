@@ -2,7 +2,7 @@
 
 module lttpr_link_control #(
   parameter MIN_FILL = 2,
-  parameter HOLD_LIMIT = 73,
+  parameter HOLD_LIMIT = 75,
   parameter SETTLE_CYCLES = 8,
   parameter OVERFLOW_FILL = 16
 ) (

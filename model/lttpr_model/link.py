@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 from . import framing
 
 LANES_PER_LINK = 4
-DESKEW_HOLD_LIMIT = 73
+DESKEW_HOLD_LIMIT = 75
 MINIMUM_FILL = 2
 MAXIMUM_ADDS_IN_A_ROW = 16
 REMAP_RESET = 0xE4E4

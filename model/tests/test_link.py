@@ -1,3 +1,4 @@
+import math
 import random
 import sys
 import unittest
@@ -156,8 +157,14 @@ class DeskewTest(unittest.TestCase):
         self.assertEqual(result.release_cycle, 309)
 
     def test_fixed_skew_beyond_the_window_never_releases(self):
-        self.assertIsNone(link.deskew([self.frame_starts(100), self.frame_starts(174),
+        self.assertIsNone(link.deskew([self.frame_starts(100), self.frame_starts(176),
                                        self.frame_starts(120), self.frame_starts(100)]))
+
+    def test_hold_starts_75_cycles_apart_are_released(self):
+        # 11 blocks of skew (72.6 cycles), the rx word boundary, the rx phase and the pointer synchronizer
+        result = link.deskew([self.frame_starts(100), self.frame_starts(175),
+                              self.frame_starts(140), self.frame_starts(160)])
+        self.assertEqual((result.release_cycle, result.frame_index, result.timeouts), (176, [0, 0, 0, 0], []))
 
     def test_same_frame_at_the_skew_limit(self):
         # every lock phase over a whole frame, lane 3 up to 11 blocks behind lane 0
@@ -171,6 +178,26 @@ class DeskewTest(unittest.TestCase):
                 result = link.deskew(starts)
                 frames = {start + index for start, index in zip(first_frame, result.frame_index)}
                 self.assertEqual(len(frames), 1, (skew, first_frame))
+
+    def test_same_frame_with_jitter_at_the_skew_limit(self):
+        # Up to 11 blocks (72.6 cycles) of skew. Each hold start adds up to a cycle of rx word boundary and rx phase,
+        # and a cycle of synchronizer, so hold starts of one frame are up to 75 cycles apart.
+        generator = random.Random(7)
+        period = framing.BLOCKS_PER_FRAME * 6.6
+        for trial in range(2000):
+            skew = generator.choice([0.0, 30.0, 60.0, 72.6, 72.6, 72.6])
+            offsets = [0.0, generator.uniform(0.0, skew), generator.uniform(0.0, skew), skew]
+            generator.shuffle(offsets)
+            first_frame = [generator.randrange(2) for _ in range(4)]
+            starts = []
+            for offset, start in zip(offsets, first_frame):
+                phase = generator.random()
+                starts.append([math.ceil(offset + phase + period * frame) + generator.randrange(2)
+                               for frame in range(start, 5)])
+            result = link.deskew(starts)
+            self.assertIsNotNone(result, (offsets, first_frame))
+            frames = {start + index for start, index in zip(first_frame, result.frame_index)}
+            self.assertEqual(len(frames), 1, (offsets, first_frame))
 
 
 class RecoveryTest(unittest.TestCase):
