@@ -28,6 +28,7 @@ module lane_control (
   input wire [1:0] failed_count,
   output reg status_block_lock,
   output reg status_frame_lock,
+  output wire core_frame_lock,
   output reg event_lock_loss,
   output reg event_fill_alarm,
   output reg [2:0] event_corrected,
@@ -124,6 +125,11 @@ module lane_control (
     .data_in({rx_overflow_toggle, rx_lock_loss_toggle, rx_frame_lock, rx_block_lock}),
     .data_out(rx_status)
   );
+
+  // The read side takes frame lock straight from the synchronizer, one register ahead of the write pointer's
+  // decode register. A frame start committed as lock returns then never reaches the read side before the lock does,
+  // even when the two synchronizers resolve a cycle apart.
+  assign core_frame_lock = rx_status[1];
 
   reg lock_loss_seen;
   reg overflow_seen;

@@ -14,6 +14,7 @@ module lane_skew_buffer (
   input wire commit_comp,
   output reg overflow_toggle,
   input wire [1:0] pop_count,
+  input wire flush,
   input wire read_enable,
   input wire [5:0] read_address,
   output wire [63:0] read_data,
@@ -138,7 +139,7 @@ module lane_skew_buffer (
   assign fill = write_pointer_core - read_pointer;
   assign head_index = read_pointer[4:0];
 
-  // a drop pops two blocks in one cycle, so the pointer shown to the writer
+  // a drop pops two blocks in one cycle and a flush any number, so the pointer shown to the writer
   // steps one at a time behind it to keep the Gray code single-bit
   wire [5:0] read_pointer_shown_next = read_pointer_shown + {5'd0, (read_pointer_shown != read_pointer)};
 
@@ -148,7 +149,10 @@ module lane_skew_buffer (
       read_pointer_shown <= 6'd0;
       read_pointer_gray <= 6'd0;
     end else begin
-      read_pointer <= read_pointer + {4'd0, pop_count};
+      if (flush)
+        read_pointer <= write_pointer_core;
+      else
+        read_pointer <= read_pointer + {4'd0, pop_count};
       read_pointer_shown <= read_pointer_shown_next;
       read_pointer_gray <= read_pointer_shown_next ^ {1'b0, read_pointer_shown_next[5:1]};
     end

@@ -6,6 +6,7 @@ module lane_skew_read (
   input wire deskew_release,
   input wire deskew_skip,
   input wire [1:0] comp_command,
+  input wire frame_lock,
   input wire [5:0] fill,
   input wire [4:0] head_index,
   input wire head_frame_start,
@@ -17,6 +18,7 @@ module lane_skew_read (
   input wire third_comp,
   input wire [63:0] read_data,
   output reg [1:0] pop_count,
+  output wire flush,
   output wire read_enable,
   output wire [5:0] read_address,
   output reg block_tick,
@@ -64,10 +66,14 @@ module lane_skew_read (
   reg skip_armed;
   reg skip_deferred;
 
-  wire hold_ready = (fill >= HOLD_FILL);
+  // Without frame lock every block that the read side can see was written before the lock was lost, so all of
+  // them are discarded.
+  assign flush = !frame_lock;
+  wire [5:0] fill_seen = frame_lock ? fill : 6'd0;
+  wire hold_ready = (fill_seen >= HOLD_FILL);
 
-  wire head_available = (fill != 6'd0);
-  wire next_available = (fill > 6'd1);
+  wire head_available = (fill_seen != 6'd0);
+  wire next_available = (fill_seen > 6'd1);
   wire head_data = head_available && !head_frame_start && !head_comp;
   wire boundary = (position == 5'd0);
   wire drop = (comp_command == COMMAND_DROP);
@@ -131,7 +137,11 @@ module lane_skew_read (
       end
 
       HOLD: begin
-        if (release_taken) begin
+        if (!frame_lock) begin
+          held_next = 1'b0;
+          released_next = 1'b0;
+          state_next = HUNT;
+        end else if (release_taken) begin
           held_next = 1'b0;
           if (deskew_skip)
             skip_armed_next = 1'b1;
@@ -161,6 +171,7 @@ module lane_skew_read (
           skip_deferred_next = 1'b0;
           if (!boundary) begin
             // frame body
+            // A frame start or CB at the head here came early, so it is discarded with the rest of the frame.
             issue_valid = 1'b1;
             if (!short_frame && head_data) begin
               pop_count = 2'd1;
@@ -168,6 +179,7 @@ module lane_skew_read (
             end else begin
               alarm = !short_frame;
               short_next = 1'b1;
+              pop_count = {1'b0, head_available};
             end
             if (position == 5'd23) begin
               position_next = 5'd0;
@@ -211,8 +223,8 @@ module lane_skew_read (
             else
               skip_armed_next = 1'b1;
           end
-          // late or stray data blocks are discarded between block times
-          if ((boundary || short_frame) && head_data)
+          // late or stray data blocks, and every block of a short frame, are discarded between block times
+          if ((boundary && head_data) || (short_frame && head_available))
             pop_count = 2'd1;
         end
       end
@@ -225,7 +237,7 @@ module lane_skew_read (
 
   // slot announcement for the link control
   // comp_slot is low in the slot's own block time, so back-to-back slots show the link control a falling edge
-  wire [5:0] fill_after = fill - {4'd0, pop_count};
+  wire [5:0] fill_after = fill_seen - {4'd0, pop_count};
   wire slot_next = (state_next == SEND) && (position_next == 5'd0) && !tick_ahead;
   reg slot_comp_next;
 

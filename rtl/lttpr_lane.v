@@ -48,6 +48,7 @@ module lttpr_lane #(
   wire rx_frame_lock;
   wire rx_lock_loss_toggle;
   wire rx_overflow_toggle;
+  wire core_frame_lock;
   wire underflow;
 
   // decoder chain nets
@@ -118,6 +119,7 @@ module lttpr_lane #(
     .failed_count(fec_failed_count),
     .status_block_lock(status_block_lock),
     .status_frame_lock(status_frame_lock),
+    .core_frame_lock(core_frame_lock),
     .event_lock_loss(event_lock_loss),
     .event_fill_alarm(event_fill_alarm),
     .event_corrected(event_corrected),
@@ -147,6 +149,7 @@ module lttpr_lane #(
 
   // skew and rate buffer
   wire [1:0] pop_count;
+  wire flush;
   wire skew_read_enable;
   wire [5:0] skew_read_address;
   wire [63:0] skew_read_data;
@@ -174,6 +177,7 @@ module lttpr_lane #(
     .commit_comp(commit_comp),
     .overflow_toggle(rx_overflow_toggle),
     .pop_count(pop_count),
+    .flush(flush),
     .read_enable(skew_read_enable),
     .read_address(skew_read_address),
     .read_data(skew_read_data),
@@ -201,6 +205,7 @@ module lttpr_lane #(
     .deskew_release(release_pulse),
     .deskew_skip(skip_pulse),
     .comp_command(command),
+    .frame_lock(core_frame_lock),
     .fill(fill),
     .head_index(head_index),
     .head_frame_start(head_frame_start),
@@ -212,6 +217,7 @@ module lttpr_lane #(
     .third_comp(third_comp),
     .read_data(skew_read_data),
     .pop_count(pop_count),
+    .flush(flush),
     .read_enable(skew_read_enable),
     .read_address(skew_read_address),
     .block_tick(block_tick),

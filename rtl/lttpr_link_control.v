@@ -65,7 +65,7 @@ module lttpr_link_control #(
   // a lane just pulsed counts as not held until its answer has come back
   wire [3:0] settled;
   wire [3:0] held_settled = held & settled;
-  wire release_link = ~link_up & (&held_settled) & ~(|lock_loss);
+  wire release_link = ~link_up & (&held_settled) & (&status_frame_lock) & ~(|lock_loss);
   // Lanes in step raise comp_slot together. A lane whose slot block is not a boundary block stays at the slot alone.
   wire out_of_step = (|slot) & ~(&slot);
   wire slot_empty;
