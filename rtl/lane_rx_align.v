@@ -181,16 +181,20 @@ module lane_rx_align (
   wire miss = (distance >= 8'd33) && (distance <= 8'd95);
   wire acquire = !frame_lock && distance_control && (distance <= 8'd8);
 
-  // a CB corrupted past the nearer-code rule is taken for a weak frame start, so a recognized frame start
-  // right behind it takes over and the link's majority sends the first one as a CB
+  // A CB corrupted past the nearer-code rule is taken for a weak frame start. A recognized frame start or any
+  // control block right behind it is then a boundary block, and the link's majority sends the weak one as a CB.
   reg weak_start;
-  wire restart = frame_lock && (position == 5'd1) && weak_start && (distance <= 8'd32);
-  wire miss_limit = frame_lock && boundary && miss && (miss_count == 3'd3);
+  wire after_weak = frame_lock && (position == 5'd1) && weak_start;
+  wire restart = after_weak && (distance <= 8'd32);
+  wire late_boundary = after_weak && !restart && distance_control;
+
+  wire classify = boundary || late_boundary;
+  wire miss_limit = frame_lock && classify && miss && (miss_count == 3'd3);
   wire keep_frame = distance_valid && distance_locked && (acquire || (frame_lock && !miss_limit));
 
   assign commit = keep_frame;
-  assign commit_frame_start = acquire || restart || (boundary && nearer_fs);
-  assign commit_comp = !acquire && boundary && !nearer_fs;
+  assign commit_frame_start = acquire || restart || (classify && nearer_fs);
+  assign commit_comp = !acquire && classify && !nearer_fs;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -199,7 +203,7 @@ module lane_rx_align (
       miss_count <= 3'd0;
       weak_start <= 1'b0;
     end else if (distance_valid) begin
-      weak_start <= keep_frame && boundary && nearer_fs && miss && !acquire;
+      weak_start <= keep_frame && classify && nearer_fs && miss && !acquire;
       if (!keep_frame) begin
         frame_lock <= 1'b0;
         position <= 5'd0;
@@ -208,7 +212,7 @@ module lane_rx_align (
         frame_lock <= 1'b1;
         if (acquire || restart)
           position <= 5'd1;
-        else if (boundary) begin
+        else if (classify) begin
           position <= nearer_fs ? 5'd1 : 5'd0;
           miss_count <= miss ? miss_count + 3'd1 : 3'd0;
         end else

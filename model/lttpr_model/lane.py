@@ -92,6 +92,9 @@ def frame_lock(blocks):
     Kinds: hunt (no frame lock), fs and cb (boundary blocks), data (blocks 1 to 23 of a frame).
     A block that ends frame lock with its fourth miss is still classified, and hunting resumes
     with the block after it.
+
+    Right after a frame start that was a miss, a control block is a boundary block, so that a CB corrupted into a
+    weak frame start and followed by another CB keeps the lane's frame in step.
     """
     result = []
     locked = False
@@ -101,10 +104,10 @@ def frame_lock(blocks):
     weak_start = False
     for block in blocks:
         distance = framing.fs_distance(block)
+        header = framing.block_header(block)
 
         # acquisition
         if not locked:
-            header = framing.block_header(block)
             if header == framing.CONTROL_HEADER and distance <= ACQUIRE_DISTANCE:
                 locked = True
                 weak_start = False
@@ -117,14 +120,14 @@ def frame_lock(blocks):
             continue
 
         # a recognized frame start right after a frame start that was a miss takes over from it
-        takes_over = weak_start and distance <= RECOGNIZED_DISTANCE
+        after_weak = weak_start and not slot and position == 1
         weak_start = False
-        if not slot and position == 1 and takes_over:
+        if after_weak and distance <= RECOGNIZED_DISTANCE:
             result.append(Classified(block, "fs", distance))
             continue
 
         # data blocks
-        if not slot:
+        if not slot and not (after_weak and header == framing.CONTROL_HEADER):
             result.append(Classified(block, "data", distance))
             position += 1
             slot = position == framing.BLOCKS_PER_FRAME
@@ -141,6 +144,8 @@ def frame_lock(blocks):
             slot = False
             position = 1
             weak_start = miss
+        else:
+            slot = True
     return result
 
 

@@ -122,6 +122,35 @@ class FrameLockTest(unittest.TestCase):
         self.assertEqual(kinds[47:51], ["data", "fs", "fs", "data"])
         self.assertEqual(kinds[73], "fs")
 
+    def test_cb_after_a_weak_start_is_a_boundary_block(self):
+        # a CB of a run of two corrupted into a weak frame start, then the second CB and the frame start
+        weak = framing.make_block(framing.CONTROL_HEADER, with_distance(framing.CB_PAYLOAD, 70, self.generator))
+        self.assertEqual(framing.fs_distance(weak), 58)
+        blocks = self.blocks[:48] + [weak, framing.CB_BLOCK] + self.blocks[48:]
+        kinds = self.kinds(blocks)
+        self.assertEqual(kinds[47:52], ["data", "fs", "cb", "fs", "data"])
+        self.assertEqual(kinds[74], "fs")
+
+    def test_weak_start_after_a_weak_start(self):
+        blocks = self.blocks[:48] + [control_block(50, self.generator), control_block(40, self.generator)]
+        blocks += self.blocks[48:]
+        kinds = self.kinds(blocks)
+        self.assertEqual(kinds[47:51], ["data", "fs", "fs", "fs"])
+        self.assertEqual(kinds[51], "data")
+
+    def test_frame_start_with_a_data_header_after_a_cb(self):
+        # a correctable symbol error in byte 0 can turn the frame start's sync header into a data header
+        fs = framing.make_block(framing.DATA_HEADER, with_distance(framing.FS_PAYLOAD, 4, self.generator))
+        blocks = self.blocks[:48] + [framing.CB_BLOCK, fs] + self.blocks[49:]
+        kinds = self.kinds(blocks)
+        self.assertEqual(kinds[47:51], ["data", "cb", "fs", "data"])
+        self.assertEqual(kinds[73], "fs")
+
+    def test_control_block_after_a_cb_is_still_classified(self):
+        blocks = self.blocks[:48] + [framing.CB_BLOCK] + self.blocks[48:]
+        kinds = self.kinds(blocks)
+        self.assertEqual(kinds[47:51], ["data", "cb", "fs", "data"])
+
     def test_only_a_missed_frame_start_is_taken_over(self):
         blocks = list(self.blocks)
         blocks[49] = control_block(32, self.generator)
