@@ -140,6 +140,7 @@ module lane_rx_align (
   reg distance_valid;
   reg distance_locked;
   reg distance_control;
+  reg distance_data;
   wire [127:0] fs_difference = block_data[131:4] ^ FS_CODE;
   reg [63:0] byte_counts;
   reg [39:0] eighth_counts;
@@ -161,11 +162,13 @@ module lane_rx_align (
       distance_valid <= 1'b0;
       distance_locked <= 1'b0;
       distance_control <= 1'b0;
+      distance_data <= 1'b0;
     end else begin
       quarter_counts <= quarter_sums;
       distance_valid <= block_valid;
       distance_locked <= block_lock && !block_lock_lost;
       distance_control <= (block_data[3:0] == CONTROL_HEADER);
+      distance_data <= (block_data[3:0] == DATA_HEADER);
     end
   end
 
@@ -188,7 +191,13 @@ module lane_rx_align (
   wire restart = after_weak && (distance <= 8'd32);
   wire late_boundary = after_weak && !restart && distance_control;
 
-  wire classify = boundary || late_boundary;
+  // A frame start corrupted past the nearer-code rule is taken for a CB. A data block in the slot behind it is then
+  // block 1 of the frame. Its payload is at a miss distance from both codes, while a frame start or CB whose header
+  // took a symbol error keeps its own distance, so it is still classified.
+  reg after_cb;
+  wire late_start = frame_lock && boundary && after_cb && distance_data && miss;
+
+  wire classify = (boundary && !late_start) || late_boundary;
   wire miss_limit = frame_lock && classify && miss && (miss_count == 3'd3);
   wire keep_frame = distance_valid && distance_locked && (acquire || (frame_lock && !miss_limit));
 
@@ -202,8 +211,10 @@ module lane_rx_align (
       position <= 5'd0;
       miss_count <= 3'd0;
       weak_start <= 1'b0;
+      after_cb <= 1'b0;
     end else if (distance_valid) begin
       weak_start <= keep_frame && classify && nearer_fs && miss && !acquire;
+      after_cb <= keep_frame && classify && !nearer_fs && !acquire;
       if (!keep_frame) begin
         frame_lock <= 1'b0;
         position <= 5'd0;
@@ -212,6 +223,8 @@ module lane_rx_align (
         frame_lock <= 1'b1;
         if (acquire || restart)
           position <= 5'd1;
+        else if (late_start)
+          position <= 5'd2;
         else if (classify) begin
           position <= nearer_fs ? 5'd1 : 5'd0;
           miss_count <= miss ? miss_count + 3'd1 : 3'd0;
