@@ -24,6 +24,7 @@ module lttpr_tb;
   real pclk_stretch = 0.0;
   real rx_period [0:1];
   real rx_phase [0:1];
+  real rx_lane_phase [0:7] = '{default: 0.0};
   bit rx_hold [0:1];
   logic [7:0] rx_absent = 8'd0;
   real watchdog_ns = 20000.0;
@@ -174,19 +175,20 @@ module lttpr_tb;
     end
   end
 
-  // The four lanes of a link share one recovered clock, which a run can stop. A run can also leave one lane's
-  // clock absent, as from a SerDes without signal. The line keeps its own clock then, so that lane's words are lost.
-  for (genvar link = 0; link < 2; link++) begin : g_rx_clock
+  // The four lanes of a link share one recovered clock frequency, which a run can stop, and each lane can run at its
+  // own phase. A run can also leave one lane's clock absent, as from a SerDes without signal. The line keeps its own
+  // clock then, so that lane's words are lost.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_rx_clock
     initial begin
       wait (clocks_go);
-      #(rx_phase[link]);
+      #(rx_phase[lane / 4] + rx_lane_phase[lane]);
       forever begin
-        line_clk[4 * link +: 4] = rx_hold[link] ? 4'h0 : 4'hF;
-        rx_clk[4 * link +: 4] = line_clk[4 * link +: 4] & ~rx_absent[4 * link +: 4];
-        #(rx_period[link] / 2.0);
-        line_clk[4 * link +: 4] = 4'h0;
-        rx_clk[4 * link +: 4] = 4'h0;
-        #(rx_period[link] / 2.0);
+        line_clk[lane] = !rx_hold[lane / 4];
+        rx_clk[lane] = line_clk[lane] && !rx_absent[lane];
+        #(rx_period[lane / 4] / 2.0);
+        line_clk[lane] = 1'b0;
+        rx_clk[lane] = 1'b0;
+        #(rx_period[lane / 4] / 2.0);
       end
     end
   end

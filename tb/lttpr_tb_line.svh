@@ -121,11 +121,12 @@ function automatic void tx_start_frame(input int lane);
   sent_case[lane][slot] = line;
 endfunction
 
-function automatic logic [131:0] tx_next_block(input int lane, output bit frame_start);
+function automatic logic [131:0] tx_next_block(input int lane, output bit frame_start, output int frame_end);
   logic [131:0] block;
   int link;
   link = lane / 4;
   frame_start = 1'b0;
+  frame_end = -1;
   if (tx_block[lane] < 24) begin
     if (tx_block[lane] == 0) begin
       tx_start_frame(lane);
@@ -134,6 +135,7 @@ function automatic logic [131:0] tx_next_block(input int lane, output bit frame_
     block = tx_frame_bits[lane][132 * tx_block[lane] +: 132];
     tx_block[lane]++;
     if (tx_block[lane] == 24) begin
+      frame_end = tx_frame[lane];
       tx_cb_left[lane] = cb_count(link, tx_frame[lane]);
       tx_cb_number[lane] = 0;
       if (tx_cb_left[lane] == 0) begin
@@ -155,35 +157,63 @@ function automatic logic [131:0] tx_next_block(input int lane, output bit frame_
   return block;
 endfunction
 
+// words sent on each line, the word that holds the last bit of the latest frame, and a slip to apply
+longint line_words [0:7] = '{default: 0};
+longint frame_end_word [0:7] = '{default: -1};
+int frame_end_index [0:7] = '{default: -1};
+int slip_bits [0:7] = '{default: 0};
+
+function automatic void tx_append_block(input int lane);
+  logic [131:0] block;
+  bit frame_start;
+  int frame_end;
+  int slot;
+  block = tx_next_block(lane, frame_start, frame_end);
+  if (frame_end >= 0) begin
+    frame_end_word[lane] = line_words[lane] + longint'((tx_reservoir_bits[lane] + 131) / 20);
+    frame_end_index[lane] = frame_end;
+  end
+  // the block's first bit is in this word, which the receiver captures at the next edge
+  if (frame_start) begin
+    if (rx_absent[lane])
+      lost_frame[lane] = tx_frame[lane];
+    else
+      fs_sent[lane] = 1'b1;
+    slot = tx_frame[lane] % RING;
+    arrival_time[lane][slot] = $realtime + rx_period[lane / 4];
+    arrival_index[lane][slot] = tx_frame[lane];
+  end
+  tx_reservoir[lane] = tx_reservoir[lane] | (264'(block) << tx_reservoir_bits[lane]);
+  tx_reservoir_bits[lane] += 132;
+endfunction
+
 for (genvar lane = 0; lane < 8; lane++) begin : g_transmitter
   always @(posedge line_clk[lane]) begin
-    logic [131:0] block;
-    bit frame_start;
-    int slot;
     rx_words_received[lane] = rx_absent[lane] ? 0 : rx_words_received[lane] + 1;
     if (tx_lead_words[lane] > 0) begin
       tx_lead_words[lane]--;
       rx_word[lane] <= 20'd0;
     end else begin
-      while (tx_reservoir_bits[lane] < 20) begin
-        block = tx_next_block(lane, frame_start);
-        // the block's first bit is in this word, which the receiver captures at the next edge
-        if (frame_start) begin
-          if (rx_absent[lane])
-            lost_frame[lane] = tx_frame[lane];
-          else
-            fs_sent[lane] = 1'b1;
-          slot = tx_frame[lane] % RING;
-          arrival_time[lane][slot] = $realtime + rx_period[lane / 4];
-          arrival_index[lane][slot] = tx_frame[lane];
-        end
-        tx_reservoir[lane] = tx_reservoir[lane] | (264'(block) << tx_reservoir_bits[lane]);
-        tx_reservoir_bits[lane] += 132;
+      // A slip repeats the line's next bit that many times, or drops that many bits, so the rest of the stream
+      // arrives later or earlier.
+      if (slip_bits[lane] > 0) begin
+        tx_reservoir[lane] = (tx_reservoir[lane] << slip_bits[lane]) |
+                             ({264{tx_reservoir[lane][0]}} >> (264 - slip_bits[lane]));
+        tx_reservoir_bits[lane] += slip_bits[lane];
+      end else if (slip_bits[lane] < 0) begin
+        while (tx_reservoir_bits[lane] < -slip_bits[lane])
+          tx_append_block(lane);
+        tx_reservoir[lane] = tx_reservoir[lane] >> -slip_bits[lane];
+        tx_reservoir_bits[lane] += slip_bits[lane];
       end
+      slip_bits[lane] = 0;
+      while (tx_reservoir_bits[lane] < 20)
+        tx_append_block(lane);
       rx_word[lane] <= tx_reservoir[lane][19:0];
       tx_reservoir[lane] = tx_reservoir[lane] >> 20;
       tx_reservoir_bits[lane] -= 20;
     end
+    line_words[lane]++;
   end
 end
 
@@ -273,8 +303,12 @@ function automatic int expected_source(input int lane);
   return 4 * link + int'(run_remap[link][2 * output_lane +: 2]);
 endfunction
 
+// a lane left unjudged carries blocks that no receiver can frame, and only its frames' timing is checked
+bit ck_unjudged [0:7] = '{default: 1'b0};
+
 function automatic void ck_error(input int lane, input string message);
-  report_error($sformatf("tx lane %0d: %s", lane, message));
+  if (!ck_unjudged[lane])
+    report_error($sformatf("tx lane %0d: %s", lane, message));
 endfunction
 
 function automatic void ck_lose_tracking(input int lane, input string why);
@@ -490,6 +524,25 @@ function automatic void ck_pattern_frame(input int lane);
   ck_frames[lane]++;
 endfunction
 
+// The lanes of a link send the same frame in every block time. Each named frame is compared with the latest frame
+// of the other lanes that started at the same bit.
+bit same_frame_checked [0:1] = '{default: 1'b0};
+longint same_frame_bit [0:7] = '{default: -1};
+int same_frame_index [0:7] = '{default: -1};
+
+function automatic void check_same_frame(input int lane, input int index);
+  int link;
+  link = lane / 4;
+  same_frame_bit[lane] = ck_frame_bit[lane];
+  same_frame_index[lane] = index;
+  for (int other = 4 * link; other < 4 * link + 4; other++)
+    if (other != lane && same_frame_bit[other] == ck_frame_bit[lane] && same_frame_index[other] != index) begin
+      report_error($sformatf("tx lanes %0d and %0d send frames %0d and %0d in one block time", other, lane,
+                             same_frame_index[other], index));
+      break;
+    end
+endfunction
+
 function automatic void ck_frame_done(input int lane);
   int link;
   int level;
@@ -565,6 +618,8 @@ function automatic void ck_frame_done(input int lane);
     source = found_source;
     matched = 1'b1;
   end
+  if (matched && same_frame_checked[link])
+    check_same_frame(lane, index);
   if (!matched) begin
     if (ck_tracking[lane] && known) begin
       difference = line_code::first_difference(ck_frame[lane], expected);
