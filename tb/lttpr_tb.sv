@@ -105,6 +105,7 @@ module lttpr_tb;
   `include "lttpr_tb_apb.svh"
   `include "lttpr_tb_runs.svh"
   `include "lttpr_tb_meet.svh"
+  `include "lttpr_tb_deskew.svh"
 
   lttpr dut (
     .core_clk(core_clk),

@@ -271,8 +271,13 @@ int sweep_phase;
 int sweep_late;
 int sweep_skew;
 
+// a variant of the deskew runs' phases and slip amounts, for sweeps
+int variant;
+
 function automatic void configure_run();
   int base;
+  if (!$value$plusargs("variant=%d", variant))
+    variant = 0;
   case (test_name)
     "workload": begin
       random_skew(0, 6);
@@ -379,6 +384,18 @@ function automatic void configure_run();
       judged[absent_lane / 4] = 1'b0;
       watchdog_ns = 30000.0;
     end
+    "cbslot": configure_cbslot();
+    "rxstop": begin
+      for (int lane = 0; lane < 4; lane++)
+        set_skew(lane, 57);
+      random_skew(1, 4);
+      watchdog_ns = 40000.0;
+    end
+    "skiphold": configure_skiphold();
+    "skewlimit": configure_skewlimit();
+    "slip": configure_slip();
+    "cbweak": configure_cbweak();
+    "fsweak": configure_fsweak();
     default: begin
       report_error($sformatf("no run named %s", test_name));
       $display("BENCH FAIL");
@@ -407,6 +424,13 @@ task automatic perform_run();
     "overflow": run_overflow();
     "recovery": run_recovery();
     "rxstart": run_rxstart();
+    "cbslot": run_cbslot();
+    "rxstop": run_rxstop();
+    "skiphold": run_skiphold();
+    "skewlimit": run_skewlimit();
+    "slip": run_slip();
+    "cbweak": run_cbweak();
+    "fsweak": run_fsweak();
     default: ;
   endcase
 endtask
