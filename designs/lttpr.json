@@ -107,7 +107,14 @@
       "+test=apb",
       "+test=cbcorrupt",
       "+test=overflow",
-      "+test=rxstart"
+      "+test=rxstart",
+      "+test=cbslot",
+      "+test=rxstop",
+      "+test=skiphold",
+      "+test=skewlimit",
+      "+test=slip",
+      "+test=cbweak",
+      "+test=fsweak"
     ]
   },
   "macros": [
