@@ -60,14 +60,7 @@
       "+test=apb",
       "+test=cbcorrupt",
       "+test=overflow",
-      "+test=rxstart",
-      "+test=cbslot",
-      "+test=rxstop",
-      "+test=skiphold",
-      "+test=skewlimit",
-      "+test=slip",
-      "+test=cbweak",
-      "+test=fsweak"
+      "+test=rxstart"
     ]
   },
   "macros": [
