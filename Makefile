@@ -158,7 +158,7 @@ ci:
 	$(MAKE) -j 6 --output-sync=target --no-print-directory THREADS=$(CI_FLOW_CORES) \
 	  BENCH_LANE_CORES=$(CI_LANE_CORES) BENCH_TOP_CORES=$(CI_TOP_CORES) ci-checks
 
-ci-checks: model-test bench-lane bench-top lane-place lane-check early-lane early-top rx-gate-quiet
+ci-checks: model-test bench-lane bench-top protocol-runs lane-place lane-check early-lane early-top rx-gate-quiet
 
 model-test:
 	python3 -m unittest discover -s model/tests
@@ -412,6 +412,11 @@ $(HANDOFF)/tech/longlife.sdc: $(TECH)/longlife.sdc
 .PHONY: recovery-sweep
 recovery-sweep:
 	DESIGN=designs/lttpr.json TB_DIR=tb OUT_DIR=build/recovery_sweep THREADS=$(THREADS) python3 scripts/recovery_sweep.py
+
+# deskew and compensation runs beyond the sign-off bench's twelve, one of them reading partition ports
+.PHONY: protocol-runs
+protocol-runs:
+	DESIGN=designs/lttpr.json OUT_DIR=build/protocol_runs THREADS=$(THREADS) python3 scripts/protocol_runs.py
 
 # picture of the routed top for the README
 doc/images/lttpr_routed.png: $(TOP)/final/lttpr.gds flow/lttpr_routed_image.py

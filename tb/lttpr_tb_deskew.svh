@@ -155,6 +155,9 @@ int fill_before [0:3];
 longint held_at [0:3];
 longint release_at = -1;
 
+// The skip monitor reads partition ports inside dut, which the sign-off bench may not, so it is built only by
+// make protocol-runs.
+`ifdef PARTITION_PROBES
 always @(posedge core_clk) begin
   logic [3:0] skip;
   logic [3:0] held;
@@ -222,6 +225,7 @@ always @(posedge core_clk) begin
   end
   skip_was_up = status_link_up[1];
 end
+`endif
 
 function automatic void configure_skiphold();
   random_skew(0, 4);
@@ -236,6 +240,10 @@ task automatic run_skiphold();
   int first;
   int lane;
   logic [3167:0] pattern;
+
+`ifndef PARTITION_PROBES
+  $error("skiphold needs the bench built with PARTITION_PROBES");
+`endif
 
   start_run();
   write_link_control(32'h0000_0032);
