@@ -206,12 +206,12 @@ task automatic check_counters(input int first_lane, input int last_lane, input l
       end
 endtask
 
-// irq is registered, so it is compared one pclk cycle after the read
+// irq and the read data are registered at the same edge from the same IRQ_STATUS, so they are compared in the cycle
+// that returns the data. A cycle later, an event that set a bit at that edge would show in irq alone.
 task automatic read_irq_status(output logic [31:0] data);
   reg_read(12'h010, data);
   if (apb_waits != 0)
     report_error("IRQ_STATUS read has wait states");
-  @(posedge pclk);
   if (irq != ((data & model_irq_enable) != 32'd0))
     report_error($sformatf("irq is %0b with IRQ_STATUS %08h and IRQ_ENABLE %08h", irq, data, model_irq_enable));
 endtask

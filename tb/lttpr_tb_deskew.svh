@@ -236,25 +236,21 @@ function automatic void configure_skiphold();
   watchdog_ns = 30000.0;
 endfunction
 
-task automatic run_skiphold();
+// each of link B's lanes in turn misses four frame starts and loses frame lock while the link sends
+task automatic lose_frame_lock_in_turn();
   int first;
   int lane;
   logic [3167:0] pattern;
 
-`ifndef PARTITION_PROBES
-  $error("skiphold needs the bench built with PARTITION_PROBES");
-`endif
-
-  start_run();
-  write_link_control(32'h0000_0032);
-  bring_up(2'b10);
-  send_and_check(1, 2);
   skip_watch = 1'b1;
   for (int round = 0; round < 4; round++) begin
     lane = 4 + (2 + round) % 4;
     skip_cause = lane;
     skip_count = 0;
     first = next_free_frame(1);
+    // a CB between the missed frame starts would end the run of misses
+    for (int index = first; index < first + 5; index++)
+      cb_override[frame_key(1, index)] = 0;
     for (int index = first; index < first + 4; index++) begin
       pattern = '0;
       pattern[131:0] = distance_pattern(FS_BLOCK, 40);
@@ -265,11 +261,25 @@ task automatic run_skiphold();
     forget_link(1);
     bring_up(2'b10);
     send_and_check(1, 2);
+`ifdef PARTITION_PROBES
     if (skip_count == 0)
       report_error($sformatf("no lane of link B told to skip while sending after lane %0d lost frame lock", lane));
+`endif
     note($sformatf("link B deskewed again after lane %0d lost frame lock", lane));
   end
   skip_watch = 1'b0;
+endtask
+
+task automatic run_skiphold();
+`ifndef PARTITION_PROBES
+  $error("skiphold needs the bench built with PARTITION_PROBES");
+`endif
+
+  start_run();
+  write_link_control(32'h0000_0032);
+  bring_up(2'b10);
+  send_and_check(1, 2);
+  lose_frame_lock_in_turn();
 endtask
 
 // Link B with lane 5 received 1,452 bits after lane 7, lanes 4 and 6 between, and each lane at its own rx clock

@@ -421,6 +421,18 @@ function automatic bit identify_frame(input int lane, output int index, output i
           source = s;
           return 1'b1;
         end
+
+  // A failed codeword keeps the bytes changed at roots found before the failure, the marker's among them, so a frame
+  // sent with injected errors is also looked for by its corrected content.
+  if (run_fec[link])
+    for (int s = 4 * link; s < 4 * link + 4; s++)
+      for (int slot = 0; slot < slot_count; slot++)
+        if (sent_index[s][slot] >= 0 && frame_error.exists(frame_key(s, sent_index[s][slot])) &&
+            expected_frame(s, sent_index[s][slot], 1'b1, expected) && expected == ck_frame[lane]) begin
+          index = sent_index[s][slot];
+          source = s;
+          return 1'b1;
+        end
   return 1'b0;
 endfunction
 

@@ -755,6 +755,10 @@ task automatic run_errors();
   if (status[3:0] != 4'b1010)
     report_error($sformatf("IRQ_STATUS is %08h after link B went down and up again", status));
   note("link B recovered after its buffers ran empty");
+
+  // new deskews of link B while it sends
+  send_and_check(1, 2);
+  lose_frame_lock_in_turn();
 endtask
 
 // skew at the limit, with the enable swept over a whole frame
