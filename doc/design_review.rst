@@ -20,10 +20,11 @@ on which commit or on which run of the table in Runs.
      - With 16 blocks of accepted skew and frame starts every 24 blocks, hunting that starts between two copies of a
        frame start leaves one lane holding frame k and another frame k+1, and the link is released a frame apart.
      - serious
-     - Skew capped at 11 blocks (73 cycles). A lane held longer without release is told to skip to its next frame
-       start.
-     - ``skew``: skew at the limit with the lock phase swept over a whole frame
-     - passes (a6e6598)
+     - Skew capped at 11 blocks (72.6 cycles). A lane held for more than 75 cycles without release is told to skip to
+       its next frame start.
+     - ``skew``: skew at the limit with the lock phase swept over a whole frame; ``skewlimit`` of
+       ``make protocol-runs`` (11 blocks with each lane on its own rx phase, enables spread over a frame)
+     - ``skew`` passes (a6e6598); ``skewlimit`` passes (f2f2e31)
    * - 2
      - Frame starts and CBs recognized on uncorrected data: an error in a frame-start block or a CB loses the frame
        or leaves one lane a block behind for good.
@@ -202,9 +203,13 @@ found by the sign-off gate simulation, which repeats each run with other seeds.
      - A CB added at a slot that already holds the source's CB sends two CBs in a row, which a following retimer of
        this design takes as a missed frame start.
      - serious
-     - An add is made only at a slot that holds a frame start with no CB before it.
-     - ``ppm``: source CBs placed where an add falls due; every run fails on two CBs in a row
-     - passes (4f774b1)
+     - An add is made only at a slot that holds a frame start with no CB before it, and only while every lane has
+       the slot's block in its buffer as the slot is announced. A lowest fill of 0 at a slot deskews the link, and
+       the band of 2 to 3 blocks keeps normal service above it.
+     - ``ppm``: source CBs placed where an add falls due; every run fails on two CBs in a row. ``cbslot`` and
+       ``rxstop`` of ``make protocol-runs``: the far end's CB arriving as its slot is announced, at 600 ppm, and a
+       link's rx clocks stopped after a frame
+     - ``ppm`` passes (4f774b1); ``cbslot`` and ``rxstop`` pass (f2f2e31)
    * - 24
      - Row segments beside the partitions in the 3 um RX column were said to get no well taps.
      - serious
@@ -327,11 +332,12 @@ registered restart request from each link control to the sequencer, runs on the 
    * - 33
      - The bound's deskew row assumes that one time-out brings the lanes together. At exactly 11 blocks of skew the
        hold starts of the first and last lane can lie up to 75 cycles apart, against a 73-cycle window.
-     - minor
-     - No change, as in release 1.0. The plan states the assumption, and the measured recovery is compared with
-       the bound.
-     - ``skew`` (11 blocks at a random bit offset for each seed), ``overflow``
-     - passes in release 1.0; a sweep of the rx phase at 11 blocks was not run
+     - serious
+     - A lane asserts ``deskew_held`` in the cycle in which its hold fill is reached, not at a block tick, and the
+       hold limit is 75 cycles. The plan derives both the limit and the window from the spread of hold starts.
+     - ``skew`` (11 blocks at a random bit offset for each seed), ``overflow``, ``skewlimit`` of
+       ``make protocol-runs`` (each lane on its own rx phase), ``make recovery-sweep``
+     - ``skewlimit`` passes (f2f2e31)
    * - 34
      - The bound was stated without its conditions, and the documents counted it from three different cycles.
      - minor

@@ -119,9 +119,14 @@ without frame lock takes the first control block with d of 8 or less as a frame 
 With frame lock, block 24 after a frame start is a boundary slot. A boundary block is a frame start if d is below 64 and
 a CB otherwise, so a tie at 64 counts as a CB. A CB is followed by another boundary slot. A boundary block with d
 from 33 to 95 is a miss, but is still classified by the nearer code. When a boundary block taken as a frame start was a
-miss, a block with d of 32 or less right after it is taken as the frame start instead, so that a CB
-corrupted past the nearer-code rule does not shift the lane's frame by one block. The link's majority then sends the first of the two as a CB. Four misses in a row, or loss of block lock, end
-frame lock. No block outside a boundary slot is classified.
+miss, the block right after it is classified too, so that a CB corrupted past the nearer-code rule does not shift
+the lane's frame by one block. A block with d of 32 or less there is taken as the frame start instead, and the link's
+majority sends the first of the two as a CB. Any other control block there is a boundary block and is classified as
+above, so a CB makes the block after it a boundary slot again. When a boundary block taken as a CB is followed by a
+data block with d from 33 to 95, that data block is block 1 of a frame, because the CB was a frame start corrupted
+past the nearer-code rule. A frame start or CB whose header alone took an error keeps its own distance, so it is
+still classified. Four misses in a row, or loss of block lock, end frame lock. No other block outside a boundary slot
+is classified.
 
 Training pattern
 ~~~~~~~~~~~~~~~~
@@ -315,7 +320,7 @@ and is driven to or from the link control in the top.
      - 1
      - one-cycle pulse: the lane moves to its next frame start and holds there. A held lane discards its held frame and
        every block up to the next frame start. A sending lane sends on up to the end of the current frame (and any CBs)
-       and holds at the next frame start.
+       and holds at the next frame start, sending that slot's block time as a zero block time.
    * - ``comp_command``
      - in
      - 2
@@ -336,7 +341,8 @@ and is driven to or from the link control in the top.
    * - ``deskew_held``
      - out
      - 1
-     - the lane has a frame start at its read head, enough fill to send, and is waiting for release
+     - the lane has frame lock, a frame start at its read head and the block behind it in the buffer, and is waiting
+       for release; asserted in the cycle in which this first holds
    * - ``comp_slot``, ``comp_slot_cb``
      - out
      - 1, 1
@@ -379,10 +385,13 @@ Deskew and compensation protocol
 --------------------------------
 
 A lane with frame lock writes every block into its skew buffer. Its read side discards blocks up to a frame start and
-holds there. It asserts ``deskew_held`` once the frame start and at least the minimum fill are in the buffer.
+holds there. It asserts ``deskew_held`` in the cycle in which the frame start and the block behind it are both in the
+buffer (a fill of 2 blocks). While a lane has no frame lock, its read side discards every block in the buffer and
+asserts no hold, so no block written before a lock loss is sent. A held lane that loses frame lock drops
+``deskew_held`` and hunts again.
 
-The link control releases the link in the cycle after all four lanes assert ``deskew_held``, with one pulse of
-``deskew_release`` to all four. If a lane has asserted ``deskew_held`` for more than 73 cycles (11 block times) and
+The link control releases the link in the cycle after all four lanes assert ``deskew_held`` and ``status_frame_lock``,
+with one pulse of ``deskew_release`` to all four. If a lane has asserted ``deskew_held`` for more than 75 cycles and
 the link is not released, the link control pulses ``deskew_skip`` to that lane alone and counts one deskew time-out.
 
 After release, the four lanes read in the same cycles. A lane raises ``comp_slot`` in the cycle after the block time
@@ -391,8 +400,8 @@ the majority of the four ``comp_slot_cb`` bits (two of four is a CB), and the lo
 ``comp_command`` within 4 cycles of ``comp_slot`` rising and holds it until ``comp_slot`` falls:
 
 * drop, when the slot holds a CB and the lowest fill is above the band (minimum fill + 1);
-* add, when the lowest fill is below the minimum fill, the slot holds a frame start, and the lanes did not send a CB
-  in the block time before the slot;
+* add, when the lowest fill is below the minimum fill but not 0, the slot holds a frame start, and the lanes did not
+  send a CB in the block time before the slot;
 * pass as a CB, when the slot holds a CB otherwise;
 * pass as a frame start otherwise.
 
@@ -405,9 +414,16 @@ The retimed stream therefore never holds two CBs in a row. When the slot holds a
 passed, and the add waits for the next boundary slot that holds a frame start with no CB sent before it, one frame
 later.
 
+A lane's ``comp_slot_cb`` shows the slot's block only if that block is in the buffer when ``comp_slot`` rises, and the
+lane then reports a ``fill_level`` of 1 or more. A lowest fill of 0 at a slot means that some lane's slot block had not
+arrived, so the slot's content is unknown. The link control then makes no add, lowers ``status_link_up``, pulses
+``deskew_skip`` to all four lanes and deskews again.
+
 When a lane of a sending link loses frame lock or pulses ``event_fill_alarm``, the link control pulses ``deskew_skip``
 to all four lanes, lowers ``status_link_up`` and deskews again. A frame that a lane cannot complete because its buffer
-runs empty is completed with zero blocks, and ``event_fill_alarm`` pulses. A buffer overflows only when it is full (see
+runs empty is completed with zero blocks, and ``event_fill_alarm`` pulses. A frame start or CB that reaches the read
+head where a block of the frame body is due is treated in the same way, and every block that reaches the head up to
+the end of that frame is discarded, so the lane holds next at a frame start that arrives at a boundary. A buffer overflows only when it is full (see
 the plan, Skew buffer capacity), and every block that arrives while it is full is discarded with one pulse of
 ``event_fill_alarm``. The blocks that arrive after an underflow or an overflow keep the lane's own skew, so without a
 new deskew the lanes would take their next frame starts up to the skew apart. For the same reason the link deskews again

@@ -733,22 +733,48 @@ Deskew and compensation
 -----------------------
 
 A lane with frame lock writes each block into its skew buffer. The read side discards blocks up to a frame start and
-holds there. Once the frame start and at least the minimum fill are in the buffer, the lane asserts ``deskew_held``.
-The link control releases the link in the cycle after all four lanes hold. After release the four lanes read in the
-same cycles. The signal protocol is given in Interface, Deskew and compensation protocol.
+holds there. In the cycle in which the frame start and the block behind it are both in the buffer (the hold fill of
+2 blocks), the lane asserts ``deskew_held``. The link control releases the link in the cycle after all four lanes hold
+and report frame lock. After release the four lanes read in the same cycles. The signal protocol is given in
+Interface, Deskew and compensation protocol.
 
-Fill is counted as the lane reports it on ``fill_level``, in blocks left in the buffer after the block time's read. The
-minimum fill is 1 block, so at each read the block being read and one block behind it are visible to the core side.
-The second block covers the phase between the rx and core block times and the pointer synchronization. The decoded
+Fill is counted as the lane reports it on ``fill_level``, in blocks left in the buffer after the block time's read.
+The minimum fill is 2 blocks. The first block behind the one being read covers the phase between the rx and core
+block times and the pointer synchronization, and the second keeps the slot's block in the buffer when a slot is
+announced, so that the compensation command acts on a block that every lane has seen (see Compensation). The decoded
 write pointer is registered on the read side to keep the Gray decode out of the read decision (run record Skew buffer
-pointer path). A block then becomes visible one cycle later, but still at least two cycles before it is read, so the
-minimum fill is unchanged.
+pointer path). A block then becomes visible one cycle later, but still at least two cycles before it is read.
 
-The accepted skew is 11 blocks (73 cycles). A lane that has held for more than 73 cycles without a release is told to
-skip to its next frame start, and a deskew time-out is counted. The window follows from the frame length. Frame k
-reaches the last lane at most 11 blocks after the first, and a lane that holds frame k times out at most 11 blocks after
-it began to hold. No lane can still hold frame k after 22 blocks, while frame k + 1 reaches the first lane 24 blocks
-after frame k did. The link therefore cannot be released with its lanes a frame apart.
+The release reaches a lane at least 4 cycles after its hold. Block 24 after the held frame start becomes visible at
+most 152 cycles (23 blocks on the rx word grid) plus one synchronizer cycle after block 1, while block 23 is read at
+least 4 + 151 cycles after block 1. Every lane therefore reports at least 1 block at the first slot after a release,
+at any rx phase, and the compensation brings the lowest fill up to the band.
+
+A lane without frame lock discards every block in its buffer in every cycle and asserts no hold, because the blocks
+were written under a framing that it no longer has. The lock reaches the read side through a two-register
+synchronizer, while a block written with it passes the two-register pointer synchronizer and the decode register, so
+the frame start written as lock returns is never discarded.
+
+The accepted skew is 11 blocks (1,452 bits, 72.6 cycles). A lane that has held for more than 75 cycles without a
+release is told to skip to its next frame start, and a deskew time-out is counted. The limit follows from the spread of
+hold starts at that skew:
+
+* the lanes see the last bit of the held frame's second block less than 72.6 + 1 cycles apart, at edges of their own
+  rx clocks;
+* the first core edge after each adds less than a cycle, which gives at most 74 cycles;
+* a synchronizer that resolves a cycle late adds one, which gives at most 75 cycles.
+
+A release and a time-out in the same cycle give the release, so every skew up to 11 blocks is released. The window
+follows from the frame length. The link control counts a lane as held from the cycle in which its hold arrives up to
+its time-out, at most 76 cycles, and its settle count hides the lane after a skip until the dropped hold has come back.
+Frame k is therefore seen held on any lane at most 75 + 76 = 151 cycles after the first lane's hold of it began, while
+that lane holds frame k + 1 no earlier than 158.4 - 2.4 = 156 cycles after (the word grid and a late synchronizer).
+The link therefore cannot be released with its lanes a frame apart.
+
+A sending lane that is told to skip holds at the frame start of its next boundary slot and sends that block time as a
+zero block time. It asserts ``deskew_held`` in that block time if the hold fill is there, and is released one block time
+later at the earliest. A new deskew of a sending link therefore leaves up to one block more in every lane than the
+band, until drops at CBs take it back.
 
 Recovery after an overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -804,7 +830,7 @@ allowed.
    * - Frame lock: the next frame start, after at most a frame and a CB
      - 25
      - 165
-   * - Deskew: the frame start held with the minimum fill, a time-out and the next frame start, and the skew to the
+   * - Deskew: the frame start held with the hold fill, a time-out and the next frame start, and the skew to the
        last lane
      - 2 + 24 + 11
      - 245
@@ -827,8 +853,8 @@ Compensation
 At each boundary slot the link control issues one command to all four lanes. It takes the slot's content as the
 majority of the four lanes (two of four count as a CB) and compares the lowest lane fill with the band:
 
-* Drop, when the slot holds a CB and the lowest fill is above 2 blocks (minimum fill + 1).
-* Add, when the lowest fill is below 1 block, the slot holds a frame start, and the lanes sent no CB in the block time
+* Drop, when the slot holds a CB and the lowest fill is above 3 blocks (minimum fill + 1).
+* Add, when the lowest fill is 1 block, the slot holds a frame start, and the lanes sent no CB in the block time
   before the slot.
 * Pass as a CB, when the slot holds a CB otherwise.
 * Pass as a frame start otherwise.
@@ -841,14 +867,14 @@ before a slot when the slot follows the previous one at once, which shows as a s
 the previous command was not a pass as a frame start. A CB slot with a low fill is therefore passed, and the add is
 made at the next frame start that does not follow a CB.
 
-Because of the add rule, a pass can be given while the lowest fill is 0, after a CB. A lane whose slot block has not
-arrived by the slot's block time then sends a zero block and stays at the slot, while the other lanes send the frame
-start and go on. The lanes' ``comp_slot`` then disagree, which never happens while they are in step, and the link
-control deskews the link again as after a lock loss. A buffer that ran empty (the ``rx_clk`` of a link stopped for
-longer than the fill) ends this way, because the rule does not allow the repeated adds that would hold every lane at
-the slot until the last lane's frame start has arrived.
+A lane shows the slot's content on ``comp_slot_cb`` only if the slot's block is in its buffer when ``comp_slot``
+rises, which it reports as a fill of at least 1 block. A lowest fill of 0 at a slot therefore means that the content
+is unknown, and the link control deskews the link again as after a lock loss, with no add. The band keeps the lowest
+fill at 2 blocks or more in normal service, so that with the rx clocks 300 ppm slow the far end's CB is in every
+buffer when its slot is announced. A buffer that runs empty (the ``rx_clk`` of a link stopped for longer than the
+fill) ends in a new deskew at the first slot.
 
-The lowest fill is steered into the band of 1 to 2 blocks. The earlier lanes carry their skew as extra fill, which is
+The lowest fill is steered into the band of 2 to 3 blocks. The earlier lanes carry their skew as extra fill, which is
 the deskew wait and is not part of the latency. The highest fill serves only as an overflow alarm. Steering by the
 highest fill instead would let every lane's fill climb toward the drop threshold at +300 ppm and add about 112 cycles
 of latency.
@@ -905,24 +931,27 @@ operation is built up as follows.
    * - Block being read
      - 1
    * - Minimum fill
-     - 1
+     - 2
    * - Compensation band
      - 1
    * - Growth while a drop waits for a CB (16 frames x 0.095 cycles = 1.5 cycles, within one block)
+     - 1
+   * - Block left by a new deskew of a sending link, until drops take it back
      - 1
    * - Lane skew
      - 11
    * - Block in write and pointer synchronization
      - 1
    * - Highest occupancy in normal operation
-     - 16
+     - 18
    * - Margin
-     - 16
+     - 14
    * - Capacity
      - 32
 
-Without the lane skew the items come to 5 blocks, which is the most that a lane holds when it arrives together with the
-latest lane of its link.
+Without the lane skew the items come to 7 blocks, which is the most that a lane holds when it arrives together with the
+latest lane of its link. The block being read and the block in write are not counted in ``fill_level``, so no lane
+reports more than 16 blocks in normal operation.
 
 The overflow alarm is raised at the capacity. A block that arrives while the write side sees 32 blocks is discarded and
 ``event_fill_alarm`` pulses. The write side sees the read pointer at most one block late, so its fill is never lower

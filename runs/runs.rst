@@ -450,3 +450,17 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - 0; 18 slew misses, worst -2.42 ps
      - 10 gates and 1 flop of the spares, 28 nets routed again
      - Metal-only ECO trial
+   * - 38
+     - 157149b tree
+     - ``lttpr_lane``, ``lttpr``
+     - GDS and whole sign-off of both levels from a clean clone by one ``make -k signoff``, RTL before the deskew
+       mends, with the top floorplan change of 8bfcd50; partition SIGNOFF OPEN (26 passed, only mutants open, lock
+       not applicable outside the project folder), top SIGNOFF OPEN (28 passed, only levels open); logs not kept
+     - partition +31.8
+     - 0
+     - partition +7.6 (FF)
+     - 0
+     - 0
+     - partition 22,331 cells with 300 spares; clock-network slew 47.1 ps (partition) and 48.7 ps (top); trunk share
+       94.6% and 93.5%; idle power 5.87%
+     - Release 1.2
