@@ -40,7 +40,7 @@ on which commit or on which run of the table in Runs.
      - Add and drop steer the lowest fill into a band one block above the minimum. The highest fill only raises an
        alarm.
      - ``ppm`` (latency at +300 and -300 ppm, with and without skew), ``workload``
-     - passes, 199 cycles in workload and 209 in ``ppm``, the highest (runs 17 and 20)
+     - passes, 206 cycles in workload, 214 in ``ppm`` and 215 in ``cbcorrupt``, the highest (run 39)
    * - 4
      - The core end of the counter handshake sat behind a link gate, so with both links idle a counter read never
        completes and the bus hangs.
@@ -435,14 +435,15 @@ trunk and status changes once more by a second one (rows 43 to 45).
      - The gate bank's region takes no cell that shares a net with a pclk register or a cell of the register file's
        region, and no cell already in a region.
      - ``make top-place``; the synchronizer spacing on the placed top
-     - fixed after the rebuild of runs 33 and 34 (3c82762); not yet built
+     - fixed after the rebuild of runs 33 and 34 (3c82762), and the gate that 3c82762 moved north by mistake put
+       back by 8bfcd50; built in runs 38 to 40
    * - 44
      - The trunk move in the partition's clock-tree stage kept clear of locked cells and other trunk cells only, and
        put two rx clock buffers onto spare group 0, whose legalization moved five spares by up to 0.54 um.
      - minor
      - The move treats the spares as occupied.
      - ``make lane-spares``
-     - fixed after the rebuild (3c82762); not yet built
+     - fixed after the rebuild (3c82762); built in runs 38 to 40, and the spare check passes on them
    * - 45
      - The plan's port budgets still took the farthest partition pin to lie about 81 um from its link's units, while
        link B's ``status_frame_lock`` registers now sit under the north pins, 427.6 ps of flight at SS from partition
@@ -450,4 +451,4 @@ trunk and status changes once more by a second one (rows 43 to 45).
      - minor
      - The derivation in Port budgets names the status region.
      - sign-off timing of the top
-     - text done; the top of release 1.2 has not been judged by the sign-off command
+     - text done; the top of release 1.2 meets its timing at sign-off (run 40)

@@ -119,22 +119,20 @@ clock at the pin.
    * - ``core_clk``
      - east, mid-height
      - 1.0 GHz, within 300 ppm
-     - 336.7, 248.5 and 198.5 ps to the top's registers. The partitions' registers clock at the trunk's arrival at
-       the partition pin plus the partition's own 144.4 ps at SS (run 18). The clock-tree stage of run 20 put the
-       trunk arrivals at 193.9 to 206.1 ps and the partitions' registers 7.3 ps before the top's, an estimate at
-       placement.
+     - 351.0, 262.4 and 212.3 ps to the top's port registers. The partitions' port registers clock 191.9, 144.2
+       and 117.6 ps after the partition's ``core_clk`` pin (run 39).
    * - ``rx_clk_N``
      - west, at partition N
      - 1.0 GHz, within 300 ppm
-     - No register at the top. Behind the port buffer in the RX column, the partition's rx registers clock 211.8,
-       154.9 and 123.8 ps after its ``rx_clk`` pin.
+     - No register at the top. Behind the port buffer in the RX column, the partition's rx port registers clock
+       189.9, 142.0 and 115.4 ps after its ``rx_clk`` pin (run 39).
    * - ``pclk``
      - north
      - 100 MHz
-     - 76.2, 56.4 and 45.4 ps
+     - 76.6, 57.3 and 46.6 ps
 
-The delays are the mean register arrivals at SS, TT and FF that the sign-off runs of runs 18 and 20 report, with the
-SDC's ``BUFx4_ASAP7_75t_L`` driving each pin.
+The delays are the mean arrivals at SS, TT and FF of the registers that take or drive the level's ports, as the
+sign-off runs 39 (partition) and 40 (top) report them, with the SDC's ``BUFx4_ASAP7_75t_L`` driving each pin.
 
 ``core_clk`` is the chip's transmit clock. The TX SerDes must take ``tx_data_N`` on this clock, balanced to the block's
 registers, because the output budget is referred to ``core_clk`` at those registers. ``rx_clk_N`` is the recovered clock
@@ -326,10 +324,10 @@ The static IR-drop limit of 2.5% per rail is used up inside the block, counted f
      - Measured
    * - Partition, from its M6 pins
      - 0.8%
-     - 0.43% (run 18, estimate)
+     - 0.40% (run 39, estimate)
    * - Top, from the bumps to the partition pins and its own cells
      - 1.7%
-     - 1.27% (run 20, estimate)
+     - 1.28% (run 40, estimate)
    * - Chip, bumps and package
      - none of the 2.5%
      -
@@ -356,7 +354,7 @@ abstract and models from ``make lane-views``, and the top's abstract and the SDC
    * - Top GDS
      - ``lttpr/lttpr.gds``
      - ``make top-final``
-     - The sign-off ``drc`` and ``lvs`` checks on the same file (run 20: both clean). ``make handoff``
+     - The sign-off ``drc`` and ``lvs`` checks on the same file (run 40: both clean). ``make handoff``
        counts eight ``lttpr_lane`` in ``lttpr`` and one of each SRAM in ``lttpr_lane`` (``flow/handoff_gds.py``).
    * - Top abstract
      - ``lttpr/lttpr.lef``
@@ -365,11 +363,11 @@ abstract and models from ``make lane-views``, and the top's abstract and the SDC
    * - Top netlist
      - ``lttpr/lttpr.v``, and ``lttpr/lttpr_power.v`` with supply pins
      - ``make top-final``
-     - ``make flat-timing`` and ``make idle-power`` read it (runs 18 and 20).
+     - ``make flat-timing`` and ``make idle-power`` read it (runs 39 and 40).
    * - Top SPEF
      - ``lttpr/lttpr.spef``
      - ``make top-final``
-     - ``make flat-timing``, which fails on an unread line or a loaded driver without parasitics (runs 18 and 20).
+     - ``make flat-timing``, which fails on an unread line or a loaded driver without parasitics (runs 39 and 40).
    * - Top SDC
      - ``lttpr/lttpr_func.sdc``, ``lttpr/lttpr_shift.sdc``
      - ``make handoff``
@@ -378,20 +376,20 @@ abstract and models from ``make lane-views``, and the top's abstract and the SDC
    * - Partition abstract
      - ``lttpr_lane/lttpr_lane.lef``
      - ``make lane-views``
-     - The top is built and signed off on it (``macros``, run 20).
+     - The top is built and signed off on it (``macros``, run 40).
    * - Partition timing models
      - ``lttpr_lane/lttpr_lane_ss.lib``, ``_tt.lib``, ``_ff.lib``, and a ``.latency`` file for each
      - ``make lane-views``
-     - The top's sign-off timing (run 20), and ``make flat-timing``, which times the top on the models beside the
+     - The top's sign-off timing (run 40), and ``make flat-timing``, which times the top on the models beside the
        flat netlists.
    * - Partition netlist
      - ``lttpr_lane/lttpr_lane.v``
      - ``make lane-final``
-     - ``make flat-timing`` and ``make idle-power`` (runs 18 and 20).
+     - ``make flat-timing`` and ``make idle-power`` (runs 39 and 40).
    * - Partition SPEF
      - ``lttpr_lane/lttpr_lane.spef``
      - ``make lane-final``
-     - ``make flat-timing`` (runs 18 and 20).
+     - ``make flat-timing`` (runs 39 and 40).
    * - Partition SDC
      - ``lttpr_lane/lttpr_lane_func.sdc``, ``lttpr_lane/lttpr_lane_shift.sdc``
      - ``make handoff``
@@ -411,14 +409,13 @@ empty, because the kit ships their abstracts only. The chip must merge the SRAM 
 layout, with the long-life fragment written out and each port budget referred to a named register clock pin by
 ``-reference_pin``, so it is read without the project's files. Because one SDC serves every corner, its budgets refer to the register whose clock
 arrival lies nearest the mean at SS, TT and FF together, while the sign-off command picks one at each corner alone. On
-release 1.1's layout (runs 24 and 27) the hand-off SDC therefore reads setup at SS 1.9 ps below sign-off on the same path, the
-``status_lane_lock[6]`` output (12.61 against 14.52 ps), and 0.9 ps below it at TT. At FF it reads setup 0.5 ps above
-sign-off, and hold is within 0.1 ps at every corner. A session with the SS corner alone refers the budgets to the
-registers that sign-off picks at SS (``u_remap_a/tx_data[59]`` for ``core_clk``, ``u_apb_regs/remap[8]`` for ``pclk``)
-and gives sign-off's 14.52 ps. The project's own SDCs in ``constraints/`` give the
+release 1.1's layout (runs 24 and 27) the hand-off SDC therefore read setup at SS 1.9 ps below sign-off on the
+``status_lane_lock[6]`` output. On release 1.2's layout (run 40) the worst path lies between registers, and the
+hand-off SDC of mode ``func`` reads setup at SS +4.02 ps, as sign-off does, and hold at FF +12.42 ps against
+sign-off's +12.73 ps. The project's own SDCs in ``constraints/`` give the
 reason for each exception. ``make handoff`` requires that each level's last sign-off report reads PASS or OPEN and
 that every file it read is unchanged, so the views come from the judged databases. It was run on the databases of runs
-18 and 19 after their sign-off, and every check above passed.
+39 and 40 after their sign-off, and every check above passed.
 
 The long-life fragment applies a late cell derate of 1.1025 and an early one of 0.95, 5% each way on nets, 1.155 and
 0.90 on the SRAMs, and maximum transitions of 120 ps on data and 60 ps on clock paths. The SS corner is 0.63 V and
@@ -460,7 +457,7 @@ to the partition pins so that those registers clock with the top's own.
 The models are written in mode ``func``, with ``scan_en`` and ``scan_mode`` at 0, so a session that times the top in
 mode ``shift`` on the models sees the partition's arcs as they are in ``func``. Shift across the partition pins is timed
 by the flat analysis (``make flat-timing``), which links the partition netlist in all eight places with both levels'
-SPEFs and adds the partition's own exceptions under the top's names. On the final netlists of runs 18 and 20 it gave
+SPEFs and adds the partition's own exceptions under the top's names. On the final netlists of runs 39 and 40 it gave
 the worst slacks below, in ps. The ``model`` rows time the same top with the partition's models in place of its
 netlist.
 
@@ -473,23 +470,23 @@ netlist.
      - Hold at FF
    * - ``func``
      - netlist
-     - +11.0
-     - +8.2
+     - +4.0
+     - +7.6
    * - ``shift``
      - netlist
-     - +19.6
-     - +8.2
+     - +183.6
+     - +7.6
    * - ``func``
      - model
-     - +14.9
-     - +11.8
+     - +4.0
+     - +12.7
    * - ``shift``
      - model
-     - +19.6
-     - +11.8
+     - +183.6
+     - +12.7
 
-Hold inside a partition reads up to 6 ps worse flat than alone, so the partition keeps its own hold margin (+8.2 ps at
-FF in run 18).
+Hold inside a partition reads up to 6 ps worse flat than alone, so the partition keeps its own hold margin (+7.6 ps at
+FF in run 39).
 
 Estimates from the SRAM model
 -----------------------------

@@ -243,7 +243,7 @@ decoder chain from that read to the partition output ``tx_data``, and the top's 
      - 4
    * - Pointer synchronization and decode, read at minimum fill, compensation band
      - ``lane_skew_buffer``, ``lane_skew_read``
-     - 10 to 26 (not reproducible from the repository)
+     - 17 to 33 (estimate)
    * - Decoder chain at P = 6, from ``block_tick`` to ``tx_data``
      - ``lane_fec_syndrome``, ``lane_fec_solve``, ``lane_fec_correct``, ``lane_fec_parity``, ``lane_tx_pack``
      - 170
@@ -252,20 +252,25 @@ decoder chain from that read to the partition output ``tx_data``, and the top's 
      - 3
    * - Total
      -
-     - 187 to 203 (not reproducible from the repository)
+     - 194 to 210 (estimate)
 
 The receive side was measured at 14 to 30 cycles from the rx word to ``block_tick`` at 0 and +/-300 ppm, in a
-receive-side unit bench on commit 3c3d409. That bench is not kept in the repository, so the second row and the total
-cannot be reproduced from the repository. The compensation band accounts for about 14 cycles of the spread, twice the
-7 cycles first estimated. The decoder chain is fixed by the RTL. A frame's first block is held until the frame has
-arrived and its locator is solved, because correction needs it, and frame arrival alone is 159 cycles. At P = 4 the
-chain is 171 or 172 cycles.
+receive-side unit bench on commit 3c3d409, with a minimum fill of 1 block. That bench is not kept in the repository.
+The minimum fill of 2 blocks adds one block time (6.6 cycles), which gives the second row and the total as estimates.
+The compensation band accounts for about 14 cycles of the spread. The decoder chain is fixed by the RTL. A frame's
+first block is held until the frame has arrived and its locator is solved, because correction needs it, and frame
+arrival alone is 159 cycles. At P = 4 the chain is 171 or 172 cycles.
 
-The top testbench measures the latency end to end in every run that carries traffic. The workload run measured 199
+The top testbench measures the latency end to end in every run that carries traffic. The workload run measured 206
 cycles (``bench_latency_cycles``) with 1,000 transmitted words per 1,000 cycles (``bench_tx_words_per_kcycle``, at least
-1,000 required). The highest figure is the ``ppm`` run's 209 cycles, with the rx clocks 300 ppm from the core and the
-compensation band at its widest, followed by ``cbcorrupt`` at 208 (sign-off bench logs of runs 17 and 20). This leaves
-11 cycles of margin, and these are the figures that the repository reproduces.
+1,000 required). The highest figures are the ``ppm`` run's 214 cycles, with the rx clocks 300 ppm from the core and the
+compensation band at its widest, and ``cbcorrupt`` at 215 (sign-off bench logs of run 39 at 686ae0c). This leaves
+5 cycles of margin, and these are the figures that the repository reproduces.
+
+The bound applies to a link in service. A new deskew of a sending link (after a lock loss, a fill alarm or lanes out
+of step) leaves up to one block more in every lane than the band, until drops at CBs take it back (see Deskew and
+compensation). That block is part of the deskew wait, like the extra fill of the earlier lanes, and is not counted in
+the latency.
 
 Clocks and modes
 ----------------
@@ -1381,7 +1386,8 @@ Release 1.0 is commit 484b698 and release 1.1 commit 8953d22, and each is built 
 its own commit. Release 1.1 was an ECO on the routed top of release 1.0: its RTL, testbench and reference-model
 changes were patches that make applied to copies, and its stages placed and routed the changed logic in the free
 sites of the 1.0 top with every 1.0 cell kept. Release 1.2 holds those changes in ``rtl/``, ``tb/`` and ``model/``
-and lays out both levels afresh, with spare cells, from one set of stages. Its function is that of release 1.1.
+and lays out both levels afresh, with spare cells, from one set of stages. Its function is that of release 1.1 with
+the deskew and compensation rules of this plan.
 
 A later fix to release 1.2 is made in metal alone, on a copy of the level's final database. The changed RTL is a patch
 that make applies to a copy of ``rtl/`` and synthesizes with the level's own script. ``scripts/spare_patch.py``
@@ -1406,24 +1412,24 @@ typical only.
      - Source
    * - Latency
      - at most 220 cycles
-     - 199 cycles in ``workload``, 209 in ``ppm``, the highest
-     - testbench, ``bench_latency_cycles`` and each run's ``FIGURE latency_cycles`` line, runs 18 and 20
+     - 206 cycles in ``workload``, 214 in ``ppm``, 215 in ``cbcorrupt``, the highest
+     - testbench, ``bench_latency_cycles`` and each run's ``FIGURE latency_cycles`` line, run 39
    * - Throughput
      - at least 1,000 words per 1,000 cycles
      - 1,000
-     - testbench workload run, ``bench_tx_words_per_kcycle``, runs 18 and 20
+     - testbench workload run, ``bench_tx_words_per_kcycle``, runs 39 and 40
    * - Receive side, rx word to ``block_tick``
      -
      - 14 to 30 cycles at 0 and +/-300 ppm
      - receive-side unit bench on commit 3c3d409, not kept in the repository, so not reproducible from it
    * - Partition standard cells at synthesis
      - about 22,000
-     - 21,825 (P = 6)
-     - run 18
+     - 21,875 (P = 6)
+     - run 39
    * - Top standard cells at synthesis, partitions as black boxes
      - about 12,000
-     - 16,817 in release 1.0, 16,862 in release 1.1
-     - runs 20 and 24
+     - 16,817 in release 1.0, 16,862 in release 1.1, 16,878 in release 1.2
+     - runs 20, 24 and 40
    * - Partition outline and utilization
      - 53%
      - 137.808 x 46.980 um, 53.0%
@@ -1433,6 +1439,6 @@ typical only.
      - 179.28 x 429.30 um (1:2.39), channels 7.02 um, strip 33.05 um
      - run 20
 
-Both levels of release 1.0 are routed to GDS and judged by the sign-off command in runs 18 and 20, and release 1.1's
-ECO on the top in runs 24 and 27. The sign-off figures of each, the trunk-layer share, the SLVT share, the idle-power ratio
+Both levels of release 1.0 are routed to GDS and judged by the sign-off command in runs 18 and 20, release 1.1's
+ECO on the top in runs 24 and 27, and both levels of release 1.2 in runs 39 and 40. The sign-off figures of each, the trunk-layer share, the SLVT share, the idle-power ratio
 and the SRAM power are in the README's table of targets, with the run that gave each.

@@ -37,10 +37,11 @@ Seven runs of the top-level testbench cover the cases (``cbslot``, ``rxstop``, `
 ``cbweak``, ``fsweak``, in ``tb/lttpr_tb_deskew.svh``). The sign-off bench takes at most twelve runs and may not read
 inside the design, while ``skiphold`` watches the partitions' ports. ``make protocol-runs`` therefore builds the
 testbench with ``PARTITION_PROBES`` and runs the seven, and CI runs it. Each run was built once with the RTL of
-157149b (before the mends) and the testbench of f2f2e31, and once at f2f2e31 (Verilator, ``make protocol-runs``)::
+157149b (before the mends) and the testbench of 149341e, and once at f2f2e31 and at 149341e (Verilator, ``make
+protocol-runs``)::
 
     cbslot     ERROR at 11966.5 ns: tx lane 0: sends 2 CBs in a row before frame 72, where the source sent 1
-    rxstop     ERROR at 6706.5 ns: link A still up 1000 cycles after its rx clocks stopped 3 words after frame 22
+    rxstop     ERROR at 6686.5 ns: link A still up 1000 cycles after its rx clocks stopped 3 words after frame 22
     skiphold   ERROR at 2889.5 ns: lane 4 told to skip holds 166 cycles after its last slot, after its stop slot (160)
     skewlimit  ERROR at 18473.5 ns: link B enabled at block 14 not up after 2300 cycles, lane lock 1111 for 1149 cycles
     slip       ERROR at 5789.5 ns: tx lanes 4 and 6 send frames 34 and 33 in one block time
@@ -52,7 +53,7 @@ testbench with ``PARTITION_PROBES`` and runs the seven, and CI runs it. Each run
 
    * - Figure
      - 157149b
-     - f2f2e31
+     - f2f2e31 and later
    * - protocol runs
      - 0 of 7 pass
      - 7 of 7 pass

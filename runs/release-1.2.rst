@@ -262,3 +262,80 @@ The top's clock-tree stage now removes such a buffer (commit e220d38; one remove
 33's placement). The top of run 33 was judged by the sign-off command only as a probe, with the tie names of f3abcdd,
 and its figures are not release figures. Runs 33 and 34 were made before the clock-network slew changes of run 35,
 and neither level has yet been built and judged with them.
+
+Rebuild before the deskew mends (run 38)
+----------------------------------------
+
+Run 38 was one ``make -k -j3 signoff THREADS=8`` in a clean clone of 157149b with the top floorplan change of
+8bfcd50, the first full build with the clock-network changes of run 35. The partition gave SIGNOFF OPEN with only the
+mutant bar open and the top SIGNOFF OPEN with only ``levels`` open, and every own check passed (figures in the run
+table). Its logs were on a machine that has since been replaced, so only the figures noted at the time remain.
+
+Release build with the deskew mends (runs 39 and 40)
+----------------------------------------------------
+
+The RTL mends of the run record Deskew and compensation protocol runs change both levels, so both were laid out again.
+The flow ran by ``make -k -j3 signoff THREADS=12`` in a clean clone of f2f2e31 and reached GDS at both levels. The
+partition's sign-off then failed in the gate simulation of the ``overflow`` run from random start 3, on both netlists
+and on the RTL alike::
+
+    ERROR at 126773.3 ns: irq is 1 with IRQ_STATUS 00000000 and IRQ_ENABLE 00000024
+
+The testbench compared ``irq`` one ``pclk`` cycle after the read of ``IRQ_STATUS``. Both are registered at the edge
+that ends the setup phase, so a status bit set at that edge showed in ``irq`` and not in the data. The comparison is
+now made in the cycle that returns the data (149341e), and it still fails with ``irq`` taken from ``IRQ_STATUS``
+alone. The same commit ends the ``errors`` run with four new deskews of link B while it sends, so that the sign-off
+bench and the gate simulation see that path. At seeds 6 and 7 these first failed with ``frame not recognised as one
+that was sent``: a frame with a corrupted frame start left the decoder with its marker bytes changed by the failed
+codeword, after ``forget_link`` had stopped the tracking that would have named it. The checker now also names a frame
+sent with injected errors by its corrected content, and the run passes at seeds 1 to 9.
+
+The clone was then brought to 686ae0c, whose changes touch only the testbench and the documents, so ``make -k
+signoff`` rebuilt no stage and judged the same layouts (runs 39 and 40), then ran the own checks on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 38 (before the mends)
+     - Runs 39 and 40
+   * - Partition sign-off
+     - OPEN, 26 passed, mutants open
+     - OPEN, 27 passed, mutants open (24 of 30 against 26)
+   * - Top sign-off
+     - OPEN, 28 passed, levels open
+     - OPEN, 29 passed, levels open
+   * - Partition setup at SS, hold at FF
+     - +31.8, +7.6 ps
+     - +36.1, +7.6 ps
+   * - Top setup at SS, hold at FF
+     - not kept
+     - +4.0, +12.7 ps
+   * - Flat timing, func setup and hold
+     - +31.8, +7.6 ps
+     - +4.0, +7.6 ps
+   * - Clock-network slew at SS (own check)
+     - 47.1 and 48.7 ps
+     - 50.8 and 48.1 ps
+   * - Trunk-layer share
+     - 94.6% and 93.5%
+     - 95.5% and 94.2%
+   * - Spares, count and farthest cell
+     - 300 and 366
+     - 300 (1.38%, 26.6 um) and 366 (1.70%, 28.6 um)
+   * - Idle power ratio
+     - 5.87%
+     - 5.78% (4.92 of 85.17 mW)
+   * - Latency, workload, ppm, cbcorrupt
+     - 201, 209, 208 cycles (Verilator)
+     - 206, 214, 215 cycles (sign-off bench)
+
+The top's worst setup path now runs from ``u_link_control_b/status_frame_lock[2]`` to ``status_link_up``, the release
+term that the mends added (a release needs all four lanes' frame lock). It meets at SS with 4.0 ps, in sign-off and in
+flat timing alike, and was not traced further.
+
+The partition's mutant check caught 24 of 30, one fewer than before. Five survivors are those of earlier releases.
+The sixth (survivor 22) holds at 0 the ``boundary`` term of the read side's discard of a data block between block
+times. All nineteen runs pass with it, the seven protocol runs included. A data block reaches the read head of a
+boundary slot only after an underflow or a framing fault, and both now end in a new deskew whose hunt discards the
+same blocks, so no port difference is expected, but this was not proven.

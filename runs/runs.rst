@@ -464,3 +464,27 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - partition 22,331 cells with 300 spares; clock-network slew 47.1 ps (partition) and 48.7 ps (top); trunk share
        94.6% and 93.5%; idle power 5.87%
      - Release 1.2
+   * - 39
+     - 686ae0c
+     - ``lttpr_lane``
+     - GDS from a clean clone of f2f2e31 by ``make -k signoff`` and whole sign-off after the clone was brought to
+       686ae0c (testbench and documents only, no stage rebuilt); SIGNOFF OPEN, 27 passed, only mutants open (24 of 30)
+     - +36.1
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0; sign-off 0
+     - 21,875 cells at synthesis, 300 spares (26.6 um); trunk share 95.5%; clock-network slew 50.8 ps; IR 0.40%
+     - Release 1.2
+   * - 40
+     - 686ae0c
+     - ``lttpr``
+     - as run 39, on run 39's partition views; SIGNOFF OPEN, 29 passed, only levels open
+     - +4.0
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0; sign-off 0
+     - 16,878 cells at synthesis, 366 spares (28.6 um); trunk share 94.2%; clock-network slew 48.1 ps; IR 1.28%;
+       flat timing +4.0 / +7.6 ps; idle power 5.78%
+     - Release 1.2

@@ -1,23 +1,23 @@
 name,figure,value
 lttpr,bench_idle_from_ns,123
 lttpr,bench_idle_to_ns,5643
-lttpr,bench_latency_cycles,199
-lttpr,bench_traffic_from_ns,1543
+lttpr,bench_latency_cycles,206
+lttpr,bench_traffic_from_ns,1553
 lttpr,bench_traffic_to_ns,8583
 lttpr,bench_tx_words_per_kcycle,1000
-lttpr,cell_area_um2,2909.88
+lttpr,cell_area_um2,2923.77
 lttpr,core_area_um2,74354.5
 lttpr,die_area_um2,76964.9
 lttpr,excepted_endpoints,3164
 lttpr,exceptions,15
-lttpr,hold_slack_ns,0.011772
+lttpr,hold_slack_ns,0.012732
 lttpr,max_delays_ns,1
 lttpr,period_ns,1
-lttpr,power_mw,105.77
-lttpr,setup_slack_ns,0.015466
-lttpr,synth_cells,16817
-lttpr,timed_endpoints,13258
-lttpr,wire_length_um,144717
+lttpr,power_mw,106.361
+lttpr,setup_slack_ns,0.004023
+lttpr,synth_cells,16878
+lttpr,timed_endpoints,13318
+lttpr,wire_length_um,148370
 lttpr_eco,bench_idle_from_ns,123
 lttpr_eco,bench_idle_to_ns,5643
 lttpr_eco,bench_latency_cycles,199
@@ -39,20 +39,20 @@ lttpr_eco,timed_endpoints,13308
 lttpr_eco,wire_length_um,146616
 lttpr_lane,bench_idle_from_ns,123
 lttpr_lane,bench_idle_to_ns,5643
-lttpr_lane,bench_latency_cycles,199
-lttpr_lane,bench_traffic_from_ns,1543
+lttpr_lane,bench_latency_cycles,206
+lttpr_lane,bench_traffic_from_ns,1553
 lttpr_lane,bench_traffic_to_ns,8583
 lttpr_lane,bench_tx_words_per_kcycle,1000
-lttpr_lane,cell_area_um2,2996.98
+lttpr_lane,cell_area_um2,3014.44
 lttpr_lane,core_area_um2,6399.8
 lttpr_lane,die_area_um2,6474.22
-lttpr_lane,excepted_endpoints,252
+lttpr_lane,excepted_endpoints,256
 lttpr_lane,exceptions,15
-lttpr_lane,hold_slack_ns,0.008221
+lttpr_lane,hold_slack_ns,0.007572
 lttpr_lane,max_delays_ns,1
 lttpr_lane,period_ns,1
-lttpr_lane,power_mw,12.0412
-lttpr_lane,setup_slack_ns,0.034494
-lttpr_lane,synth_cells,21825
-lttpr_lane,timed_endpoints,13932
-lttpr_lane,wire_length_um,104578
+lttpr_lane,power_mw,12.0914
+lttpr_lane,setup_slack_ns,0.036104
+lttpr_lane,synth_cells,21875
+lttpr_lane,timed_endpoints,13942
+lttpr_lane,wire_length_um,102333
