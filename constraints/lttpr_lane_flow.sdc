@@ -17,7 +17,7 @@ set_load 3 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {scan_en scan_mode config_* deskew_release deskew_skip comp_command[*] scan_in[0] scan_in[1] scan_in[2]}]
-set core_outputs [get_ports {tx_data[*] event_* deskew_held comp_slot comp_slot_cb fill_level[*] status_* scan_out[0] scan_out[1] scan_out[2]}]
+set core_outputs [get_ports {tx_data[*] event_* deskew_held comp_slot comp_slot_cb comp_next_cb fill_level[*] status_* scan_out[0] scan_out[1] scan_out[2]}]
 set_input_delay {*}$core_outside -max 650 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 700 $core_outputs

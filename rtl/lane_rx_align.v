@@ -185,7 +185,8 @@ module lane_rx_align (
   wire acquire = !frame_lock && distance_control && (distance <= 8'd8);
 
   // A CB corrupted past the nearer-code rule is taken for a weak frame start. A recognized frame start or any
-  // control block right behind it is then a boundary block, and the link's majority sends the weak one as a CB.
+  // control block right behind it is then a boundary block. Both blocks keep their frame start tags, and the read
+  // side takes a frame start followed by another one for a CB.
   reg weak_start;
   wire after_weak = frame_lock && (position == 5'd1) && weak_start;
   wire restart = after_weak && (distance <= 8'd32);
@@ -221,9 +222,10 @@ module lane_rx_align (
         miss_count <= 3'd0;
       end else begin
         frame_lock <= 1'b1;
-        if (acquire || restart)
+        if (acquire || restart) begin
           position <= 5'd1;
-        else if (late_start)
+          miss_count <= 3'd0;
+        end else if (late_start)
           position <= 5'd2;
         else if (classify) begin
           position <= nearer_fs ? 5'd1 : 5'd0;

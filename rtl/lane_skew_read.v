@@ -29,6 +29,7 @@ module lane_skew_read (
   output reg deskew_held,
   output reg comp_slot,
   output reg comp_slot_cb,
+  output reg comp_next_cb,
   output reg [5:0] fill_level,
   output reg fill_alarm
 );
@@ -70,10 +71,13 @@ module lane_skew_read (
   // them are discarded.
   assign flush = !frame_lock;
   wire [5:0] fill_seen = frame_lock ? fill : 6'd0;
-  wire hold_ready = (fill_seen >= HOLD_FILL);
-
   wire head_available = (fill_seen != 6'd0);
   wire next_available = (fill_seen > 6'd1);
+
+  // Frame lock tags a CB corrupted into a weak frame start as a frame start, and the clean frame start right behind
+  // it too. Such a head is taken for the CB that it is, so the lane neither hunts nor holds at it.
+  wire head_weak = next_available && next_frame_start;
+  wire hold_ready = (fill_seen >= HOLD_FILL) && !head_weak;
   wire head_data = head_available && !head_frame_start && !head_comp;
   wire boundary = (position == 5'd0);
   wire drop = (comp_command == COMMAND_DROP);
@@ -87,8 +91,9 @@ module lane_skew_read (
   wire candidate_comp = drop ? next_comp : head_comp;
   wire candidate_boundary = candidate_available && (candidate_frame_start || candidate_comp);
 
-  // a pass takes the slot's kind from the link's majority, and only the block after a drop from the own copy
-  wire treat_comp = drop ? candidate_comp : (comp_command == COMMAND_PASS_CB);
+  // the link's majority gives the kind of the slot's block, and a drop is made only where the block after it is a
+  // frame start
+  wire treat_comp = (comp_command == COMMAND_PASS_CB);
   wire [3:0] candidate_header = drop ? next_header : head_header;
 
   reg [1:0] state_next;
@@ -128,7 +133,7 @@ module lane_skew_read (
         skip_armed_next = 1'b0;
         skip_deferred_next = 1'b0;
         if (head_available) begin
-          if (head_frame_start) begin
+          if (head_frame_start && !head_weak) begin
             state_next = HOLD;
             held_next = hold_ready;
           end else
@@ -156,8 +161,8 @@ module lane_skew_read (
             released_next = 1'b0;
           end else
             released_next = 1'b1;
-        end else if (deskew_skip) begin
-          // discard the held frame start and hunt for the next one
+        end else if (deskew_skip || head_weak) begin
+          // discard the held frame start, or a weak one, and hunt for the next one
           pop_count = 2'd1;
           held_next = 1'b0;
           state_next = HUNT;
@@ -239,15 +244,9 @@ module lane_skew_read (
   // comp_slot is low in the slot's own block time, so back-to-back slots show the link control a falling edge
   wire [5:0] fill_after = fill_seen - {4'd0, pop_count};
   wire slot_next = (state_next == SEND) && (position_next == 5'd0) && !tick_ahead;
-  reg slot_comp_next;
-
-  always @(*) begin
-    case (pop_count)
-      2'd0: slot_comp_next = head_comp;
-      2'd1: slot_comp_next = next_comp;
-      default: slot_comp_next = third_comp;
-    endcase
-  end
+  // A tick that pops two blocks makes a drop, which starts a frame, so a slot follows no more than one pop.
+  wire slot_comp_next = pop_count[0] ? next_comp : head_comp;
+  wire after_comp_next = pop_count[0] ? third_comp : next_comp;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -260,6 +259,7 @@ module lane_skew_read (
       deskew_held <= 1'b0;
       comp_slot <= 1'b0;
       comp_slot_cb <= 1'b0;
+      comp_next_cb <= 1'b0;
       fill_level <= 6'd0;
       fill_alarm <= 1'b0;
     end else begin
@@ -272,6 +272,7 @@ module lane_skew_read (
       deskew_held <= held_next;
       comp_slot <= slot_next;
       comp_slot_cb <= slot_next && (fill_after != 6'd0) && slot_comp_next;
+      comp_next_cb <= slot_next && (fill_after > 6'd1) && after_comp_next;
       fill_alarm <= alarm;
       if (tick)
         fill_level <= fill_after;

@@ -110,6 +110,7 @@ module lttpr (
   wire [7:0] lane_deskew_held;
   wire [7:0] lane_comp_slot;
   wire [7:0] lane_comp_slot_cb;
+  wire [7:0] lane_comp_next_cb;
   wire [47:0] lane_fill_level;
   wire [7:0] lane_block_lock;
   wire [7:0] lane_frame_lock;
@@ -135,6 +136,7 @@ module lttpr (
     .deskew_held(lane_deskew_held[0]),
     .comp_slot(lane_comp_slot[0]),
     .comp_slot_cb(lane_comp_slot_cb[0]),
+    .comp_next_cb(lane_comp_next_cb[0]),
     .fill_level(lane_fill_level[5:0]),
     .status_block_lock(lane_block_lock[0]),
     .status_frame_lock(lane_frame_lock[0]),
@@ -165,6 +167,7 @@ module lttpr (
     .deskew_held(lane_deskew_held[1]),
     .comp_slot(lane_comp_slot[1]),
     .comp_slot_cb(lane_comp_slot_cb[1]),
+    .comp_next_cb(lane_comp_next_cb[1]),
     .fill_level(lane_fill_level[11:6]),
     .status_block_lock(lane_block_lock[1]),
     .status_frame_lock(lane_frame_lock[1]),
@@ -195,6 +198,7 @@ module lttpr (
     .deskew_held(lane_deskew_held[2]),
     .comp_slot(lane_comp_slot[2]),
     .comp_slot_cb(lane_comp_slot_cb[2]),
+    .comp_next_cb(lane_comp_next_cb[2]),
     .fill_level(lane_fill_level[17:12]),
     .status_block_lock(lane_block_lock[2]),
     .status_frame_lock(lane_frame_lock[2]),
@@ -225,6 +229,7 @@ module lttpr (
     .deskew_held(lane_deskew_held[3]),
     .comp_slot(lane_comp_slot[3]),
     .comp_slot_cb(lane_comp_slot_cb[3]),
+    .comp_next_cb(lane_comp_next_cb[3]),
     .fill_level(lane_fill_level[23:18]),
     .status_block_lock(lane_block_lock[3]),
     .status_frame_lock(lane_frame_lock[3]),
@@ -255,6 +260,7 @@ module lttpr (
     .deskew_held(lane_deskew_held[4]),
     .comp_slot(lane_comp_slot[4]),
     .comp_slot_cb(lane_comp_slot_cb[4]),
+    .comp_next_cb(lane_comp_next_cb[4]),
     .fill_level(lane_fill_level[29:24]),
     .status_block_lock(lane_block_lock[4]),
     .status_frame_lock(lane_frame_lock[4]),
@@ -285,6 +291,7 @@ module lttpr (
     .deskew_held(lane_deskew_held[5]),
     .comp_slot(lane_comp_slot[5]),
     .comp_slot_cb(lane_comp_slot_cb[5]),
+    .comp_next_cb(lane_comp_next_cb[5]),
     .fill_level(lane_fill_level[35:30]),
     .status_block_lock(lane_block_lock[5]),
     .status_frame_lock(lane_frame_lock[5]),
@@ -315,6 +322,7 @@ module lttpr (
     .deskew_held(lane_deskew_held[6]),
     .comp_slot(lane_comp_slot[6]),
     .comp_slot_cb(lane_comp_slot_cb[6]),
+    .comp_next_cb(lane_comp_next_cb[6]),
     .fill_level(lane_fill_level[41:36]),
     .status_block_lock(lane_block_lock[6]),
     .status_frame_lock(lane_frame_lock[6]),
@@ -345,6 +353,7 @@ module lttpr (
     .deskew_held(lane_deskew_held[7]),
     .comp_slot(lane_comp_slot[7]),
     .comp_slot_cb(lane_comp_slot_cb[7]),
+    .comp_next_cb(lane_comp_next_cb[7]),
     .fill_level(lane_fill_level[47:42]),
     .status_block_lock(lane_block_lock[7]),
     .status_frame_lock(lane_frame_lock[7]),
@@ -405,6 +414,7 @@ module lttpr (
     .lane_deskew_held(lane_deskew_held[3:0]),
     .lane_comp_slot(lane_comp_slot[3:0]),
     .lane_comp_slot_cb(lane_comp_slot_cb[3:0]),
+    .lane_comp_next_cb(lane_comp_next_cb[3:0]),
     .lane_fill_level(lane_fill_level[23:0]),
     .lane_block_lock(lane_block_lock[3:0]),
     .lane_frame_lock(lane_frame_lock[3:0]),
@@ -427,6 +437,7 @@ module lttpr (
     .lane_deskew_held(lane_deskew_held[7:4]),
     .lane_comp_slot(lane_comp_slot[7:4]),
     .lane_comp_slot_cb(lane_comp_slot_cb[7:4]),
+    .lane_comp_next_cb(lane_comp_next_cb[7:4]),
     .lane_fill_level(lane_fill_level[47:24]),
     .lane_block_lock(lane_block_lock[7:4]),
     .lane_frame_lock(lane_frame_lock[7:4]),

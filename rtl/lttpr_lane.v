@@ -19,6 +19,7 @@ module lttpr_lane #(
   output wire deskew_held,
   output wire comp_slot,
   output wire comp_slot_cb,
+  output wire comp_next_cb,
   output wire [5:0] fill_level,
   output wire status_block_lock,
   output wire status_frame_lock,
@@ -228,6 +229,7 @@ module lttpr_lane #(
     .deskew_held(deskew_held),
     .comp_slot(comp_slot),
     .comp_slot_cb(comp_slot_cb),
+    .comp_next_cb(comp_next_cb),
     .fill_level(fill_level),
     .fill_alarm(underflow)
   );

@@ -11,6 +11,7 @@ module lttpr_link_control #(
   input wire [3:0] lane_deskew_held,
   input wire [3:0] lane_comp_slot,
   input wire [3:0] lane_comp_slot_cb,
+  input wire [3:0] lane_comp_next_cb,
   input wire [23:0] lane_fill_level,
   input wire [3:0] lane_block_lock,
   input wire [3:0] lane_frame_lock,
@@ -36,6 +37,7 @@ module lttpr_link_control #(
   reg [3:0] held;
   reg [3:0] slot;
   reg [3:0] slot_cb;
+  reg [3:0] next_cb;
   reg [23:0] fill;
   reg [3:0] lock_loss;
   reg [3:0] fill_alarm;
@@ -45,6 +47,7 @@ module lttpr_link_control #(
       held <= 4'b0000;
       slot <= 4'b0000;
       slot_cb <= 4'b0000;
+      next_cb <= 4'b0000;
       fill <= 24'd0;
       lock_loss <= 4'b0000;
       fill_alarm <= 4'b0000;
@@ -54,6 +57,7 @@ module lttpr_link_control #(
       held <= lane_deskew_held;
       slot <= lane_comp_slot;
       slot_cb <= lane_comp_slot_cb;
+      next_cb <= lane_comp_next_cb;
       fill <= lane_fill_level;
       lock_loss <= lane_lock_loss;
       fill_alarm <= lane_fill_alarm;
@@ -142,6 +146,8 @@ module lttpr_link_control #(
   wire slot_start = slot_active & ~slot_seen & link_up;
   wire slot_is_cb = (slot_cb[0] & slot_cb[1]) | (slot_cb[0] & slot_cb[2]) | (slot_cb[0] & slot_cb[3])
                   | (slot_cb[1] & slot_cb[2]) | (slot_cb[1] & slot_cb[3]) | (slot_cb[2] & slot_cb[3]);
+  wire next_is_cb = (next_cb[0] & next_cb[1]) | (next_cb[0] & next_cb[2]) | (next_cb[0] & next_cb[3])
+                  | (next_cb[1] & next_cb[2]) | (next_cb[1] & next_cb[3]) | (next_cb[2] & next_cb[3]);
   wire [5:0] fill_low_01 = (fill[11:6] < fill[5:0]) ? fill[11:6] : fill[5:0];
   wire [5:0] fill_low_23 = (fill[23:18] < fill[17:12]) ? fill[23:18] : fill[17:12];
   wire [5:0] fill_lowest = (fill_low_23 < fill_low_01) ? fill_low_23 : fill_low_01;
@@ -152,8 +158,10 @@ module lttpr_link_control #(
   // unknown there. The link deskews again rather than act on it.
   assign slot_empty = slot_start & (fill_lowest == 6'd0);
 
+  // Only the last CB of a run is dropped. Every lane then sends the block behind it as a frame start, so that no
+  // lane's own copy decides the kind of a block time.
   always @(*) begin
-    if (slot_is_cb && fill_lowest > MIN_FILL + 1)
+    if (slot_is_cb && !next_is_cb && fill_lowest > MIN_FILL + 1)
       decision = DROP;
     else if (!slot_is_cb && !cb_before && fill_lowest < MIN_FILL && fill_lowest != 6'd0)
       decision = ADD;
@@ -176,13 +184,13 @@ module lttpr_link_control #(
     end
   end
 
-  // A slot that repeats at once shows comp_slot low for a single cycle. Every command but a pass as a frame start
-  // has then sent a CB in the block time before it (after a drop, the lanes' own copy), so no add is made there.
+  // A slot that repeats at once shows comp_slot low for a single cycle. A pass as a CB or an add has then sent a CB
+  // in the block time before it, so no add is made there.
   always @(posedge clk) begin
     if (reset)
       cb_before <= 1'b0;
     else if (slot_seen & ~slot_active)
-      cb_before <= (comp_command[1:0] != PASS);
+      cb_before <= comp_command[1];
     else if (~slot_active)
       cb_before <= 1'b0;
   end

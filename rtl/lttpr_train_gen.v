@@ -90,7 +90,8 @@ module lttpr_train_gen (
   reg [3:0] frame_index;
   reg in_cb;
   wire last_block = (block_index == 5'd23);
-  wire [1:0] own_kind = in_cb ? KIND_COMP : (block_index == 5'd0) ? KIND_START : KIND_DATA;
+  // in_cb stays set through forwarded frames, so the own CB waits for the end of the frame in flight
+  wire [1:0] own_kind = (block_index != 5'd0) ? KIND_DATA : in_cb ? KIND_COMP : KIND_START;
   wire [1:0] kind = follow ? event_kind : own_kind;
   reg [131:0] block;
 

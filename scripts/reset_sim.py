@@ -46,7 +46,7 @@ if lane_netlist:
     sources += [out_dir / "lane_netlist.v", out_dir / "cells.v"]
 
 # outputs that must be known
-lane_outputs = ["tx_data", "deskew_held", "comp_slot", "comp_slot_cb", "fill_level", "event_block_start",
+lane_outputs = ["tx_data", "deskew_held", "comp_slot", "comp_slot_cb", "comp_next_cb", "fill_level", "event_block_start",
                 "event_block_offset", "event_corrected", "event_failed", "event_lock_loss", "event_fill_alarm",
                 "status_block_lock", "status_frame_lock"]
 watched = ["apb_pready", "apb_pslverr", "apb_prdata", "irq", "status_link_up", "status_lane_lock", "scan_out"]

@@ -75,6 +75,7 @@ class Classified:
     kind: str
     distance: int = 0
     miss: bool = False
+    lock_loss: bool = False
 
 
 def boundary_kind(distance):
@@ -90,8 +91,8 @@ def frame_lock(blocks):
     """Classify the blocks of one block-lock segment.
 
     Kinds: hunt (no frame lock), fs and cb (boundary blocks), data (blocks 1 to 23 of a frame).
-    A block that ends frame lock with its fourth miss is still classified, and hunting resumes
-    with the block after it.
+    A block that ends frame lock with its fourth miss is still classified, with lock_loss set, and hunting
+    resumes with the block after it.
 
     Right after a frame start that was a miss, a control block is a boundary block, so that a CB corrupted into a
     weak frame start and followed by another CB keeps the lane's frame in step.
@@ -124,6 +125,7 @@ def frame_lock(blocks):
         weak_start = False
         if after_weak and distance <= RECOGNIZED_DISTANCE:
             result.append(Classified(block, "fs", distance))
+            misses = 0
             continue
 
         # data blocks
@@ -136,8 +138,8 @@ def frame_lock(blocks):
         # boundary slot
         kind = boundary_kind(distance)
         miss = is_miss(distance)
-        result.append(Classified(block, kind, distance, miss))
         misses = misses + 1 if miss else 0
+        result.append(Classified(block, kind, distance, miss, misses == MISS_LIMIT))
         if misses == MISS_LIMIT:
             locked = False
         elif kind == "fs":

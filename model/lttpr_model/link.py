@@ -29,9 +29,11 @@ def slot_is_cb(cb_bits):
     return sum(1 for bit in cb_bits if bit) >= 2
 
 
-def compensation_command(cb_bits, fill_levels, minimum_fill, after_cb=False):
-    """Command for one boundary slot. after_cb is true when the lanes sent a CB in the block time before the slot.
+def compensation_command(cb_bits, fill_levels, minimum_fill, after_cb=False, next_cb_bits=(0, 0, 0, 0)):
+    """Command for one boundary slot. after_cb is true when the lanes sent a CB in the block time before the slot,
+    and next_cb_bits are the lanes' comp_next_cb bits, which tell whether the block after the slot's block is a CB.
 
+    Only the last CB of a run is dropped, so the block sent in its place is a frame start on every lane.
     An add is made only at a frame start that does not follow a CB, so that the retimed stream never holds two CBs
     in a row. A low fill at a CB slot passes the CB, and the add waits for the next slot that allows it.
     A lane that reports fill 0 had not received its slot block when it announced the slot, so the slot's content is
@@ -41,7 +43,7 @@ def compensation_command(cb_bits, fill_levels, minimum_fill, after_cb=False):
     if lowest == 0:
         return DESKEW
     cb = slot_is_cb(cb_bits)
-    if cb and lowest > minimum_fill + 1:
+    if cb and not slot_is_cb(next_cb_bits) and lowest > minimum_fill + 1:
         return DROP
     if not cb and not after_cb and lowest < minimum_fill:
         return ADD
@@ -56,8 +58,8 @@ def compensate(lanes, commands=(), lowest_fills=None, minimum_fill=MINIMUM_FILL)
     lanes holds each lane's classified blocks (lane.Classified) from its held frame start, and
     commands the command for each boundary slot in turn (a pass by the majority once they run out). A pass sends
     the slot block as the command says (PASS as a frame start, PASS_CB as a clean CB). A block dropped
-    at a slot is replaced in the same block time by the lane's next block, classified by the lane's
-    own copy.
+    at a slot is replaced in the same block time by the lane's next block, sent as a frame start whatever the
+    lane's own copy holds.
 
     With lowest_fills, the link control chooses each command instead, from the lowest fill at each slot in turn
     (the last one holds once they run out) and from whether the lanes sent a CB just before the slot. A slot with
@@ -87,9 +89,10 @@ def compensate(lanes, commands=(), lowest_fills=None, minimum_fill=MINIMUM_FILL)
 
         # command for the slot, a pass by the majority past the given ones
         cb_bits = [blocks[head].kind == "cb" for head, blocks in zip(heads, lanes)]
+        next_cb_bits = [head + 1 < len(blocks) and blocks[head + 1].kind == "cb" for head, blocks in zip(heads, lanes)]
         if fills is not None:
             lowest = fills[min(slot_number, len(fills) - 1)]
-            command = compensation_command(cb_bits, [lowest], minimum_fill, after_cb)
+            command = compensation_command(cb_bits, [lowest], minimum_fill, after_cb, next_cb_bits)
             if command == DESKEW:
                 break
         else:
@@ -108,10 +111,7 @@ def compensate(lanes, commands=(), lowest_fills=None, minimum_fill=MINIMUM_FILL)
             if not available(2):
                 break
             heads = [head + 1 for head in heads]
-            kinds = {blocks[head].kind == "cb" for head, blocks in zip(heads, lanes)}
-            if len(kinds) != 1:
-                raise ValueError("the lanes' own copies disagree after a drop")
-            cb = kinds.pop()
+            cb = False
         else:
             cb = command == PASS_CB
 
@@ -127,6 +127,20 @@ def compensate(lanes, commands=(), lowest_fills=None, minimum_fill=MINIMUM_FILL)
 
 
 # deskew
+
+def hold_points(classified):
+    """Indexes of the frame starts at which a lane holds. A frame start followed directly by another one is a CB
+    corrupted into a weak frame start, with the true frame start behind it, so the lane does not hold there.
+    """
+    points = []
+    for index, item in enumerate(classified):
+        if item.kind != "fs":
+            continue
+        if index + 1 < len(classified) and classified[index + 1].kind == "fs":
+            continue
+        points.append(index)
+    return points
+
 
 @dataclass
 class DeskewResult:

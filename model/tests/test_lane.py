@@ -171,10 +171,26 @@ class FrameLockTest(unittest.TestCase):
             blocks = list(self.blocks)
             for frame in range(1, 1 + misses):
                 blocks[24 * frame] = control_block(40, self.generator)
-            kinds = self.kinds(blocks)
+            classified = lane.frame_lock(blocks)
+            kinds = [item.kind for item in classified]
             after = 24 * (1 + misses)
             self.assertEqual(kinds[after - 23], "data" if kept else "hunt")
             self.assertEqual(kinds[after], "fs")
+            self.assertEqual([index for index, item in enumerate(classified) if item.lock_loss],
+                             [] if kept else [24 * misses])
+
+    def test_weak_cbs_before_clean_frame_starts_keep_frame_lock(self):
+        # each weak CB is a miss, and the clean frame start taken behind it is not
+        blocks = list(self.blocks[:24])
+        for frame in range(1, 12):
+            weak = framing.make_block(framing.CONTROL_HEADER,
+                                      with_distance(framing.CB_PAYLOAD, 95 - 2 * frame, self.generator))
+            blocks += [weak] + self.blocks[24 * frame:24 * frame + 24]
+        classified = lane.frame_lock(blocks)
+        self.assertFalse(any(item.lock_loss for item in classified))
+        kinds = [item.kind for item in classified]
+        self.assertNotIn("hunt", kinds)
+        self.assertEqual([kinds[25 * frame - 1:25 * frame + 1] for frame in range(1, 12)], [["fs", "fs"]] * 11)
 
     def test_miss_count_restarts_on_a_clean_slot(self):
         blocks = list(self.blocks)

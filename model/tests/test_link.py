@@ -42,6 +42,17 @@ class CommandTest(unittest.TestCase):
         for bits, fills, command in cases:
             self.assertEqual(link.compensation_command(bits, fills, minimum), command, (bits, fills))
 
+    def test_only_the_last_cb_of_a_run_is_dropped(self):
+        cases = [
+            ([1, 1, 1, 1], [1, 1, 1, 1], link.PASS_CB),
+            ([1, 1, 1, 1], [0, 0, 1, 1], link.PASS_CB),
+            ([1, 1, 1, 1], [1, 0, 0, 0], link.DROP),
+            ([1, 1, 0, 1], [0, 0, 0, 0], link.DROP),
+        ]
+        for bits, next_bits, command in cases:
+            self.assertEqual(link.compensation_command(bits, [4, 6, 6, 6], link.MINIMUM_FILL, False, next_bits),
+                             command, (bits, next_bits))
+
     def test_no_add_after_a_cb(self):
         minimum = 6
         self.assertEqual(link.compensation_command([0, 0, 0, 0], [5, 9, 9, 9], minimum, after_cb=True), link.PASS)
@@ -137,6 +148,36 @@ class CompensateTest(unittest.TestCase):
         lanes[3][24] = lane.Classified(framing.FS_BLOCK, "fs")
         sent = link.compensate(lanes, [link.PASS, link.DROP])
         self.assertEqual(sent[3][24], lanes[3][25].value)
+
+    def test_run_of_two_cbs_with_a_weak_copy(self):
+        # lane 2's copy of the second CB reads as a weak frame start, with the true frame start tagged behind it
+        generator = random.Random(7)
+        lanes = [classified_stream(random.Random(11), 3, cb_after=(0,)) for _ in range(4)]
+        for number, blocks in enumerate(lanes):
+            kind = "fs" if number == 2 else "cb"
+            blocks.insert(25, lane.Classified(framing.CB_BLOCK ^ generator.getrandbits(128) << 4, kind))
+        sent = link.compensate(lanes, lowest_fills=[2, 4])
+        for number, blocks in enumerate(sent):
+            self.assertEqual(blocks[24], framing.CB_BLOCK)
+            self.assertEqual(blocks[25], lanes[number][26].value)
+            self.assertEqual(blocks[26:49], [item.value for item in lanes[number][27:50]])
+
+    def test_drop_sends_a_frame_start_read_as_a_cb(self):
+        lanes = [list(blocks) for blocks in self.lanes]
+        lanes[1][25] = lane.Classified(framing.FS_BLOCK ^ (0xFFFF << 20), "cb")
+        sent = link.compensate(lanes, lowest_fills=[2, 4])
+        for number in range(4):
+            self.assertEqual(sent[number][24], lanes[number][25].value)
+            self.assertEqual(sent[number][25:48], [item.value for item in lanes[number][26:49]])
+            self.assertEqual(len(sent[number]), 72)
+
+
+class HoldTest(unittest.TestCase):
+    def test_no_hold_at_a_weak_start(self):
+        generator = random.Random(9)
+        blocks = classified_stream(generator, 3, cb_after=(0,))
+        blocks[24] = lane.Classified(framing.CB_BLOCK ^ (0xFF << 40), "fs")
+        self.assertEqual(link.hold_points(blocks), [0, 25, 49])
 
 
 class DeskewTest(unittest.TestCase):
