@@ -577,11 +577,10 @@ Known limits
   out on deskew repeatedly (counted in ``DESKEW_TIMEOUT_x``) or come up with its lanes a frame apart.
 * Up to two symbol errors per RS codeword are corrected. A codeword with more is sent with its received parity, so the
   sink sees it as uncorrectable, but bytes changed at roots found before the failure stay changed.
-* The compensation can drop only CBs that the far end sends. At the worst offset of 600 ppm one drop is needed about
-  every 69 frames, so an upstream that sends CBs less often than that cannot be followed. The far-end transmitter
-  sends one after every 16th frame.
-* The latency from receive word to transmit word, excluding the deskew wait, is 199 cycles in the testbench's
-  workload run, within a limit of 220. It varies with the fill of the skew buffer, and the highest measured is 209
-  cycles, in the run with the rx clocks 300 ppm from the core (Plan, Latency).
+* The compensation can drop only CBs that the far end sends, one from each run, the last. At the worst offset of
+  600 ppm one drop is needed about every 69 frames, so an upstream that sends CBs less often than that cannot be
+  followed. The far-end transmitter sends one after every 16th frame.
+* The latency from receive word to transmit word, excluding the deskew wait, is within the limit of 220 cycles and
+  varies with the fill of the skew buffer (figures in Plan, Latency).
 * The block applies no back-pressure and sends zeros on a lane that is not deskewed or whose link is disabled.
 * A core reset clears the counters. An APB reset does not.
