@@ -15,7 +15,8 @@ design = json.loads(Path(os.environ.get("DESIGN", "designs/lttpr.json")).read_te
 period = f"+period_ns={design['clocks'][0]['period_ns']}"
 
 # deskew and compensation runs kept outside the sign-off bench's twelve
-tests = ["cbslot", "rxstop", "skiphold", "skewlimit", "slip", "cbweak", "fsweak"]
+tests = ["cbslot", "rxstop", "skiphold", "skewlimit", "slip", "cbweak", "fsweak", "cbdrop", "fsdrop", "holdweak",
+         "weakrun", "traindown"]
 
 # bench, with the partition-port monitor of skiphold
 sources = [path for pattern in design["files"] for path in sorted(glob.glob(pattern))]

@@ -459,3 +459,414 @@ task automatic run_fsweak();
   if (status[5] || status[3])
     report_error($sformatf("IRQ_STATUS is %08h after frame starts of lane 6 read as CBs", status));
 endtask
+
+// Link A's rx clocks run 600 ppm fast, so the lowest fill climbs to the drop threshold. Its source sends no CB until
+// the lowest fill is above the band at every block time, and then runs of two or three CBs after every frame, with
+// lane 2's copy of the second CB of each run corrupted into a weak frame start. A CB of the first run must be
+// dropped, and the four lanes must stay in step with the link up.
+// Near the threshold the lowest fill differs from one block time to the next, and a drop that falls at the last CB
+// of a run passes even a lane that takes the weak CB for a frame start. The runs therefore start only once the fill
+// is steady, so that the drop falls at the first slot of a run.
+localparam int STEADY_CYCLES = 200;
+
+function automatic void configure_cbdrop();
+  rx_period[0] = core_period / SLOW_RX;
+  rx_phase[0] = 0.25 + 0.07 * variant;
+  for (int lane = 0; lane < 4; lane++)
+    set_skew(lane, 45 + 97 * lane);
+  for (int index = 0; index < 4000; index++)
+    cb_override[frame_key(0, index)] = 0;
+  watchdog_ns = 60000.0;
+endfunction
+
+function automatic int lowest_fill_a();
+  int lowest;
+  lowest = 0;
+`ifdef PARTITION_PROBES
+  lowest = int'(dut.u_lane_0.fill_level);
+  if (int'(dut.u_lane_1.fill_level) < lowest)
+    lowest = int'(dut.u_lane_1.fill_level);
+  if (int'(dut.u_lane_2.fill_level) < lowest)
+    lowest = int'(dut.u_lane_2.fill_level);
+  if (int'(dut.u_lane_3.fill_level) < lowest)
+    lowest = int'(dut.u_lane_3.fill_level);
+`endif
+  return lowest;
+endfunction
+
+task automatic run_cbdrop();
+  int first;
+  int drops;
+  int steady;
+  int waited;
+  int value;
+  logic [31:0] status;
+
+`ifndef PARTITION_PROBES
+  $error("cbdrop needs the bench built with PARTITION_PROBES");
+`endif
+  start_run();
+  write_link_control(32'h0000_0031);
+  bring_up(2'b01);
+  same_frame_checked[0] = 1'b1;
+  clear_counters();
+  clear_irq(32'h0000_007F);
+
+  // lowest fill above the band
+  steady = 0;
+  waited = 0;
+  while (steady < STEADY_CYCLES && waited < 45000) begin
+    @(posedge core_clk);
+    waited++;
+    steady = (lowest_fill_a() > 3) ? steady + 1 : 0;
+  end
+  if (steady < STEADY_CYCLES)
+    report_error($sformatf("lowest fill of link A not above 3 for %0d cycles in %0d", STEADY_CYCLES, waited));
+  else
+    note($sformatf("lowest fill of link A above 3 after %0d cycles", waited));
+
+  // runs of CBs with a weak second copy on lane 2
+  first = next_free_frame(0);
+  for (int index = first; index < first + 40; index++) begin
+    cb_override[frame_key(0, index)] = 2 + index % 2;
+    cb_error[cb_key(2, index, 1)] = distance_pattern(CB_BLOCK, weak_distance[index % 8]);
+  end
+  drops = cb_drops[0];
+  while (cb_drops[0] == drops && ck_next[0] < first + 30 && status_link_up[0])
+    @(posedge core_clk);
+  if (cb_drops[0] == drops && status_link_up[0])
+    report_error($sformatf("link A drops no CB between frames %0d and %0d", first, ck_next[0]));
+  else if (cb_drops[0] != drops && ck_next[0] - 1 != first + 1)
+    report_error($sformatf("link A drops its first CB before frame %0d, not at the first run before frame %0d",
+                           ck_next[0] - 1, first + 1));
+  else if (cb_drops[0] != drops)
+    note($sformatf("link A drops a CB of the run before frame %0d", ck_next[0] - 1));
+  wait_checked(0, ck_next[0] + 8);
+  for (int lane = 0; lane < 4; lane++) begin
+    read_counter(lane, 1, value);
+    if (value != 0)
+      report_error($sformatf("COUNT_%0d_1 is %0d after a drop at a run with a weak CB", lane, value));
+    read_counter(lane, 3, value);
+    if (value != 0)
+      report_error($sformatf("COUNT_%0d_3 is %0d after a drop at a run with a weak CB", lane, value));
+  end
+  read_irq_status(status);
+  if (status[2] || status[4] || status[5])
+    report_error($sformatf("IRQ_STATUS is %08h after a drop at a run with a weak CB", status));
+endtask
+
+// Link A's rx clocks run 600 ppm fast and its source sends one CB before every third frame start. From a frame after
+// link-up, lane 1's copy of each of those frame starts is corrupted to a distance of 64 to 127, so it reads as a CB.
+// Once the lowest fill is above the band the CB is dropped, and every lane must send the frame start in step, with
+// no new deskew. Tx lane 1 carries the corrupted blocks as received, so only the timing of its frames is judged.
+function automatic void configure_fsdrop();
+  rx_period[0] = core_period / SLOW_RX;
+  rx_phase[0] = 0.25 + 0.07 * variant;
+  for (int lane = 0; lane < 4; lane++)
+    set_skew(lane, 380 - 101 * lane);
+  for (int index = 0; index < 4000; index++)
+    cb_override[frame_key(0, index)] = (index % 3 == 2) ? 1 : 0;
+  watchdog_ns = 60000.0;
+endfunction
+
+task automatic run_fsdrop();
+  int first;
+  int drops;
+  int falls;
+  int value;
+  logic [31:0] status;
+  logic [3167:0] pattern;
+
+  start_run();
+  write_link_control(32'h0000_0031);
+  bring_up(2'b01);
+  same_frame_checked[0] = 1'b1;
+  clear_counters();
+  clear_irq(32'h0000_007F);
+  ck_unjudged[1] = 1'b1;
+  first = next_free_frame(0);
+  for (int index = first; index < first + 240; index++)
+    if (index % 3 == 0) begin
+      pattern = '0;
+      pattern[131:0] = distance_pattern(FS_BLOCK, 64 + (31 * index) % 64);
+      frame_error[frame_key(1, index)] = pattern;
+    end
+  wait_sent(0, first);
+  drops = cb_drops[0];
+  falls = link_falls[0];
+  while (cb_drops[0] == drops && ck_next[0] < first + 230 && status_link_up[0])
+    @(posedge core_clk);
+  if (cb_drops[0] == drops && status_link_up[0])
+    report_error($sformatf("link A drops no CB between frames %0d and %0d", first, ck_next[0]));
+  else if (cb_drops[0] != drops && (ck_next[0] - 1 < first || (ck_next[0] - 1) % 3 != 0))
+    report_error($sformatf("link A drops the CB before frame %0d, whose frame start is clean on lane 1",
+                           ck_next[0] - 1));
+  else if (cb_drops[0] != drops)
+    note($sformatf("link A drops the CB before frame %0d", ck_next[0] - 1));
+  wait_checked(0, ck_next[0] + 9);
+  if (link_falls[0] != falls)
+    report_error($sformatf("link A deskews %0d times after a drop before a corrupted frame start",
+                           link_falls[0] - falls));
+  for (int lane = 0; lane < 4; lane++) begin
+    read_counter(lane, 3, value);
+    if (value != 0)
+      report_error($sformatf("COUNT_%0d_3 is %0d after a drop before a corrupted frame start", lane, value));
+  end
+  read_irq_status(status);
+  if (status[2] || status[5])
+    report_error($sformatf("IRQ_STATUS is %08h after a drop before a corrupted frame start", status));
+endtask
+
+// Link B's source sends one CB after every frame, and lanes 4 to 6 are received six blocks ahead of lane 7. In each
+// trial lane 6's copy of one CB is a weak frame start, and a new deskew makes lane 6 meet it followed by the true
+// frame start, where it must hold. The link must then come up once and stay up with its lanes in step, and lane 6
+// must raise no fill alarm.
+// In the skip trial the link's rx clocks stop for 40 cycles near the end of a frame. Lane 7 runs empty and the link
+// deskews, while lane 6 still holds the rest of the frame, the weak CB and the frame start, so it meets them at its
+// next boundary slot after the skip. Lane 7 then holds the same frame start within the hold limit, so no lane times
+// out. In the time-out trial lane 5 misses four boundary blocks in a row and loses frame lock. It cannot take the
+// next frame start, so the held lanes time out and hunt, and lane 6 meets the weak CB while it hunts.
+// Lane 6 never gets more than three weak CBs in a row, since four boundary misses in a row would end its own frame
+// lock.
+localparam int PAUSE_BLOCK = 21;
+localparam int PAUSE_CYCLES = 40;
+
+function automatic void configure_holdweak();
+  random_skew(0, 4);
+  set_skew(4, 30);
+  set_skew(5, 55);
+  set_skew(6, 80);
+  set_skew(7, 30 + 6 * 132 + 40);
+  for (int index = 0; index < 4000; index++)
+    cb_override[frame_key(1, index)] = 1;
+  watchdog_ns = 40000.0;
+endfunction
+
+task automatic skip_at_weak_cb(output int frame);
+  frame = next_free_frame(1);
+  cb_error[cb_key(6, frame, 0)] = distance_pattern(CB_BLOCK, 37);
+  check_level[1] = 1;
+  do
+    @(posedge line_clk[7]);
+  while (tx_frame[7] != frame || tx_block[7] != PAUSE_BLOCK);
+  #(rx_period[1] / 4.0);
+  rx_hold[1] = 1'b1;
+  wait_cycles(PAUSE_CYCLES);
+  rx_hold[1] = 1'b0;
+endtask
+
+task automatic timeout_at_weak_cb(output int frame);
+  logic [3167:0] pattern;
+  frame = next_free_frame(1);
+  for (int index = frame; index < frame + 2; index++) begin
+    pattern = '0;
+    pattern[131:0] = distance_pattern(FS_BLOCK, 40);
+    frame_error[frame_key(5, index)] = pattern;
+    cb_error[cb_key(5, index, 0)] = distance_pattern(CB_BLOCK, 80);
+  end
+  pattern = '0;
+  pattern[131:0] = distance_pattern(FS_BLOCK, 20);
+  frame_error[frame_key(5, frame + 2)] = pattern;
+  cb_error[cb_key(6, frame + 2, 0)] = distance_pattern(CB_BLOCK, 52);
+  check_level[1] = 1;
+  wait_sent(1, frame + 1);
+endtask
+
+task automatic hold_at_weak_cb(input bit timeout_path);
+  int frame;
+  int falls;
+  int value;
+  int cause;
+  logic [31:0] timeouts;
+  logic [31:0] timeouts_after;
+  string path;
+
+  path = timeout_path ? "after a time-out" : "after a skip";
+  cause = timeout_path ? 5 : 7;
+  clear_counters();
+  reg_read(12'h204, timeouts);
+  falls = link_falls[1];
+  if (timeout_path)
+    timeout_at_weak_cb(frame);
+  else
+    skip_at_weak_cb(frame);
+  while (status_link_up[1] && ck_next[4] < frame + 6)
+    @(posedge core_clk);
+  if (status_link_up[1]) begin
+    report_error($sformatf("link B still up %s planned at frame %0d", path, frame));
+    return;
+  end
+  forget_link(1);
+  bring_up(2'b10);
+  send_and_check(1, 6);
+  if (link_falls[1] != falls + 1)
+    report_error($sformatf("link B goes down %0d times %s with a weak CB on lane 6", link_falls[1] - falls, path));
+  for (int lane = 4; lane < 8; lane++)
+    if (lane != cause)
+      for (int k = 2; k < 4; k++) begin
+        read_counter(lane, k, value);
+        if (value != 0)
+          report_error($sformatf("COUNT_%0d_%0d is %0d %s with a weak CB on lane 6", lane, k, value, path));
+      end
+  reg_read(12'h204, timeouts_after);
+  if (timeout_path && timeouts_after[15:0] == timeouts[15:0])
+    report_error("no lane of link B times out while lane 5 hunts past a frame start");
+  if (!timeout_path && timeouts_after[15:0] != timeouts[15:0])
+    report_error($sformatf("%0d deskew time-outs of link B after a skip, where the lanes hold together",
+                           timeouts_after[15:0] - timeouts[15:0]));
+  note($sformatf("link B up again %s with a weak CB on lane 6 after frame %0d, %0d deskew time-outs", path,
+                 frame + (timeout_path ? 2 : 0), timeouts_after[15:0] - timeouts[15:0]));
+endtask
+
+task automatic run_holdweak();
+  start_run();
+  write_link_control(32'h0000_0032);
+  bring_up(2'b10);
+  same_frame_checked[1] = 1'b1;
+  send_and_check(1, 2);
+  hold_at_weak_cb(variant % 2 == 1);
+  hold_at_weak_cb(variant % 2 == 0);
+endtask
+
+// lane frame lock of a link, while a run expects every lane to keep it
+bit lock_watched [0:1] = '{default: 1'b0};
+
+always @(posedge core_clk)
+  for (int link = 0; link < 2; link++)
+    if (lock_watched[link] && status_lane_lock[4 * link +: 4] != 4'hF) begin
+      report_error($sformatf("link %s shows lane frame lock %04b", link_name(link), status_lane_lock[4 * link +: 4]));
+      lock_watched[link] = 1'b0;
+    end
+
+// Link B's source sends one CB after every frame, and lane 6's copy of ten CBs in a row is a weak frame start while
+// every frame start is clean. The clean frame start after each weak CB breaks the run of misses, so lane 6 must keep
+// frame lock and the link must stay up with no lock loss counted.
+function automatic void configure_weakrun();
+  random_skew(0, 4);
+  random_skew(1, 4);
+  watchdog_ns = 20000.0;
+endfunction
+
+task automatic run_weakrun();
+  int first;
+  int falls;
+  int value;
+  logic [31:0] status;
+
+  start_run();
+  write_link_control(32'h0000_0032);
+  bring_up(2'b10);
+  same_frame_checked[1] = 1'b1;
+  clear_counters();
+  clear_irq(32'h0000_007F);
+  falls = link_falls[1];
+  first = next_free_frame(1);
+  for (int index = first; index < first + 10; index++) begin
+    cb_override[frame_key(1, index)] = 1;
+    cb_error[cb_key(6, index, 0)] = distance_pattern(CB_BLOCK, weak_distance[(index - first) % 8]);
+  end
+  lock_watched[1] = 1'b1;
+  wait_checked(1, first + 13);
+  lock_watched[1] = 1'b0;
+  if (link_falls[1] != falls)
+    report_error($sformatf("link B goes down %0d times while lane 6 takes weak CBs", link_falls[1] - falls));
+  for (int lane = 4; lane < 8; lane++) begin
+    read_counter(lane, 2, value);
+    if (value != 0)
+      report_error($sformatf("COUNT_%0d_2 is %0d after ten weak CBs on lane 6", lane, value));
+    read_counter(lane, 3, value);
+    if (value != 0)
+      report_error($sformatf("COUNT_%0d_3 is %0d after ten weak CBs on lane 6", lane, value));
+  end
+  read_irq_status(status);
+  if (status[3] || status[5])
+    report_error($sformatf("IRQ_STATUS is %08h after ten weak CBs on lane 6", status));
+endtask
+
+// Link A trains while its source sends no CBs, so the tx lanes carry no CB for more than 16 frames. Lane 3's rx
+// clock is then lost at a block of a frame in flight, and the link goes down with the generator well inside that
+// frame. The generator must finish the frame and send its own CB at the boundary after it, then the next one after
+// the 16th frame, with no control block inside a frame.
+// Lane 3 runs empty about four blocks after its clock stops, so a stop at block 4 takes the link down mid-frame.
+localparam int TRAIN_STOP_BLOCK = 4;
+
+function automatic void configure_traindown();
+  rx_phase[0] = 0.25 + 0.07 * variant;
+  random_skew(1, 4);
+  for (int lane = 0; lane < 4; lane++)
+    set_skew(lane, 57 + 150 * lane);
+  for (int index = 0; index < 4000; index++)
+    cb_override[frame_key(0, index)] = 0;
+  watchdog_ns = 30000.0;
+endfunction
+
+// the CBs that each tx lane of link A sends before its next frame start
+task automatic next_tx_frame(output int cbs [0:3]);
+  longint start [0:3];
+  int waited;
+  bit moved;
+  for (int lane = 0; lane < 4; lane++)
+    start[lane] = ck_frame_bit[lane];
+  waited = 0;
+  moved = 1'b0;
+  while (!moved && waited < 2 * FRAME_CYCLES) begin
+    @(posedge core_clk);
+    waited++;
+    moved = 1'b1;
+    for (int lane = 0; lane < 4; lane++)
+      if (ck_frame_bit[lane] == start[lane])
+        moved = 1'b0;
+  end
+  for (int lane = 0; lane < 4; lane++)
+    cbs[lane] = (ck_frame_bit[lane] == start[lane]) ? -1 : ck_cbs_before[lane];
+endtask
+
+task automatic run_traindown();
+  longint frames;
+  longint stopped_at;
+  int down_block;
+  int cbs [0:3];
+
+  start_run();
+  write_link_control(32'h0000_0111);
+  bring_up(2'b01);
+  frame_body_checked[0] = 1'b1;
+  frames = ck_frames[0];
+  while ((ck_frames_since_cb[0] < 18 || ck_frames[0] < frames + 17) && ck_frames[0] < frames + 40)
+    @(posedge core_clk);
+  if (ck_frames_since_cb[0] < 18)
+    report_error($sformatf("tx lane 0 sent a CB %0d frames ago, while link A forwards none", ck_frames_since_cb[0]));
+
+  // lose the rx clock of the latest lane a few blocks into a frame
+  while (ck_position[0] != TRAIN_STOP_BLOCK)
+    @(posedge core_clk);
+  check_level[0] = 1;
+  rx_absent[3] = 1'b1;
+  stopped_at = monitor_cycle;
+  while (status_link_up[0] && monitor_cycle < stopped_at + EMPTY_LIMIT)
+    @(posedge core_clk);
+  down_block = ck_position[0];
+  if (status_link_up[0]) begin
+    report_error($sformatf("link A still up %0d cycles after the rx clock of lane 3 stopped", EMPTY_LIMIT));
+    return;
+  end
+  note($sformatf("link A down at block %0d of a tx frame, %0d frames after the last CB", down_block,
+                 ck_frames_since_cb[0]));
+  if (down_block < 3 || down_block > 21)
+    report_error($sformatf("link A goes down at block %0d of a tx frame, too near a boundary to judge the frame",
+                           down_block));
+
+  // the frame in flight, a CB, then 16 frames of the generator's own framing and its next CB
+  next_tx_frame(cbs);
+  for (int lane = 0; lane < 4; lane++)
+    if (cbs[lane] != 1)
+      report_error($sformatf("tx lane %0d sends %0d CBs after the frame in flight as link A went down", lane,
+                             cbs[lane]));
+  for (int frame = 1; frame <= 16; frame++) begin
+    next_tx_frame(cbs);
+    for (int lane = 0; lane < 4; lane++)
+      if (cbs[lane] != ((frame == 16) ? 1 : 0))
+        report_error($sformatf("tx lane %0d sends %0d CBs after frame %0d of the generator's own framing", lane,
+                               cbs[lane], frame));
+  end
+endtask

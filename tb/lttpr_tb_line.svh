@@ -306,6 +306,10 @@ endfunction
 // a lane left unjudged carries blocks that no receiver can frame, and only its frames' timing is checked
 bit ck_unjudged [0:7] = '{default: 1'b0};
 
+// A block inside a frame without a data header is flagged at any check level while a run sets this, because a
+// training link that goes down leaves no level at which its frames are judged.
+bit frame_body_checked [0:1] = '{default: 1'b0};
+
 function automatic void ck_error(input int lane, input string message);
   if (!ck_unjudged[lane])
     report_error($sformatf("tx lane %0d: %s", lane, message));
@@ -798,6 +802,10 @@ function automatic void ck_locked_block(input int lane, input logic [131:0] bloc
         ck_training_block(lane, block, 1);
     end
   end else begin
+    if (frame_body_checked[link] && block[3:0] == CONTROL_HEADER)
+      ck_error(lane, $sformatf("control block at distance %0d as block %0d of a frame", distance, ck_position[lane]));
+    else if (frame_body_checked[link] && !valid)
+      ck_error(lane, $sformatf("invalid header %04b as block %0d of a frame", block[3:0], ck_position[lane]));
     ck_frame[lane][132 * ck_position[lane] +: 132] = block;
     if (block == '0)
       ck_frame_clean[lane] = 1'b0;

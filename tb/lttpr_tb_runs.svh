@@ -396,6 +396,11 @@ function automatic void configure_run();
     "slip": configure_slip();
     "cbweak": configure_cbweak();
     "fsweak": configure_fsweak();
+    "cbdrop": configure_cbdrop();
+    "fsdrop": configure_fsdrop();
+    "holdweak": configure_holdweak();
+    "weakrun": configure_weakrun();
+    "traindown": configure_traindown();
     default: begin
       report_error($sformatf("no run named %s", test_name));
       $display("BENCH FAIL");
@@ -431,6 +436,11 @@ task automatic perform_run();
     "slip": run_slip();
     "cbweak": run_cbweak();
     "fsweak": run_fsweak();
+    "cbdrop": run_cbdrop();
+    "fsdrop": run_fsdrop();
+    "holdweak": run_holdweak();
+    "weakrun": run_weakrun();
+    "traindown": run_traindown();
     default: ;
   endcase
 endtask
