@@ -452,3 +452,35 @@ trunk and status changes once more by a second one (rows 43 to 45).
      - The derivation in Port budgets names the status region.
      - sign-off timing of the top
      - text done; the top of release 1.2 meets its timing at sign-off (run 40)
+   * - 46
+     - After a drop, the block sent in the CB's block time was classified by each lane's own copy. A weak copy of a
+       second CB was sent as a frame start on one lane (lanes out of step, fill alarm, two failed codewords), and a
+       frame start that one lane read as a CB was sent as a CB there, which started a new deskew at every such slot.
+     - serious
+     - The lanes report the kind of the block behind the slot's block on ``comp_next_cb``. Only the last CB of a run
+       is dropped, by the link's majority, and every lane sends the block behind it as a frame start.
+     - ``cbdrop`` and ``fsdrop`` of ``make protocol-runs``
+     - both pass (11ab8e4), both fail on 0a0baa7
+   * - 47
+     - A lane told to skip, or timed out, held at a CB corrupted into a weak frame start, which frame lock tags as a
+       frame start like the true one right behind it. It was released a block ahead of the other lanes, raised a fill
+       alarm and started a new deskew at every later hold.
+     - serious
+     - The read side takes a frame start tag followed by another one for a CB, and neither hunts nor holds there.
+     - ``holdweak`` of ``make protocol-runs`` (a skip and a time-out)
+     - passes (11ab8e4), fails on 0a0baa7
+   * - 48
+     - The frame start taken right after a weak one did not end the run of misses, so four weak CBs before clean frame
+       starts ended frame lock.
+     - serious
+     - That frame start clears the miss count.
+     - ``weakrun`` of ``make protocol-runs``
+     - passes (11ab8e4), fails on 0a0baa7
+   * - 49
+     - A training generator that followed forwarded frames for more than 16 frames since its last CB sent its own CB
+       at once when the link went down, inside the frame in flight.
+     - minor
+     - The generator sends its own CB only at a frame boundary, after the frame in flight when more than 16 frames
+       have passed.
+     - ``traindown`` of ``make protocol-runs``
+     - passes (11ab8e4), fails on 0a0baa7

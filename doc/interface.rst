@@ -120,8 +120,9 @@ With frame lock, block 24 after a frame start is a boundary slot. A boundary blo
 a CB otherwise, so a tie at 64 counts as a CB. A CB is followed by another boundary slot. A boundary block with d
 from 33 to 95 is a miss, but is still classified by the nearer code. When a boundary block taken as a frame start was a
 miss, the block right after it is classified too, so that a CB corrupted past the nearer-code rule does not shift
-the lane's frame by one block. A block with d of 32 or less there is taken as the frame start instead, and the link's
-majority sends the first of the two as a CB. Any other control block there is a boundary block and is classified as
+the lane's frame by one block. A block with d of 32 or less there is taken as the frame start instead. It is a
+classified boundary block and no miss. Both blocks are then tagged as frame starts, and a frame start tag followed
+directly by another one is taken for a CB (see Deskew and compensation protocol). Any other control block there is a boundary block and is classified as
 above, so a CB makes the block after it a boundary slot again. When a boundary block taken as a CB is followed by a
 data block with d from 33 to 95, that data block is block 1 of a frame, because the CB was a frame start corrupted
 past the nearer-code rule. A frame start or CB whose header alone took an error keeps its own distance, so it is
@@ -141,7 +142,9 @@ framing of the forwarded stream. Every FS and CB of the forwarded stream is sent
 time, and the payload of every data block is replaced by the next 128 bits of the pattern, so that the CB rate and the
 compensation of the forwarded stream carry over unchanged. At link-up the generator changes from its own framing to the
 forwarded one at the first forwarded FS, and the downstream receiver may then lose frame lock once. When the link goes
-down, the generator's next own CB follows the 16th frame after the last CB that it sent, forwarded frames included.
+down, the generator completes the frame in flight and frames its stream itself from there. Its next own CB follows
+the 16th frame after the last CB that it sent, forwarded frames included, or the frame in flight when more than 16 have
+passed.
 
 ``TRAIN_GEN_x`` can be changed while the link is up. The transmitted stream then changes between the forwarded data and
 the pattern at the next FS block time of the forwarded stream, in all four lanes together, so that frame boundaries
@@ -341,12 +344,13 @@ and is driven to or from the link control in the top.
    * - ``deskew_held``
      - out
      - 1
-     - the lane has frame lock, a frame start at its read head and the block behind it in the buffer, and is waiting
-       for release; asserted in the cycle in which this first holds
-   * - ``comp_slot``, ``comp_slot_cb``
+     - the lane has frame lock, a frame start at its read head and the block behind it, not tagged as a frame start,
+       in the buffer, and is waiting for release; asserted in the cycle in which this first holds
+   * - ``comp_slot``, ``comp_slot_cb``, ``comp_next_cb``
      - out
-     - 1, 1
-     - the next block time is a boundary slot; whether this lane's slot block is a CB
+     - 1, 1, 1
+     - the next block time is a boundary slot; whether this lane's slot block is a CB; whether the block behind the
+       slot block is a CB
    * - ``fill_level``
      - out
      - 6
@@ -386,7 +390,9 @@ Deskew and compensation protocol
 
 A lane with frame lock writes every block into its skew buffer. Its read side discards blocks up to a frame start and
 holds there. It asserts ``deskew_held`` in the cycle in which the frame start and the block behind it are both in the
-buffer (a fill of 2 blocks). While a lane has no frame lock, its read side discards every block in the buffer and
+buffer (a fill of 2 blocks). A frame start tag followed directly by another one marks a CB corrupted into a weak frame
+start (see Frame lock), so the read side discards that block like any other before the frame start, also when it
+hunts after a skip or a time-out. While a lane has no frame lock, its read side discards every block in the buffer and
 asserts no hold, so no block written before a lock loss is sent. A held lane that loses frame lock drops
 ``deskew_held`` and hunts again.
 
@@ -396,26 +402,28 @@ the link is not released, the link control pulses ``deskew_skip`` to that lane a
 
 After release, the four lanes read in the same cycles. A lane raises ``comp_slot`` in the cycle after the block time
 that precedes a boundary slot and lowers it after the slot's block time. The link control takes the slot's content as
-the majority of the four ``comp_slot_cb`` bits (two of four is a CB), and the lowest ``fill_level``. It drives
-``comp_command`` within 4 cycles of ``comp_slot`` rising and holds it until ``comp_slot`` falls:
+the majority of the four ``comp_slot_cb`` bits (two of four is a CB), the kind of the block behind it as the majority
+of the four ``comp_next_cb`` bits, and the lowest ``fill_level``. It drives ``comp_command`` within 4 cycles of
+``comp_slot`` rising and holds it until ``comp_slot`` falls:
 
-* drop, when the slot holds a CB and the lowest fill is above the band (minimum fill + 1);
+* drop, when the slot holds a CB, the block behind it is not a CB, and the lowest fill is above the band (minimum
+  fill + 1), so that only the last CB of a run is dropped;
 * add, when the lowest fill is below the minimum fill but not 0, the slot holds a frame start, and the lanes did not
   send a CB in the block time before the slot;
 * pass as a CB, when the slot holds a CB otherwise;
 * pass as a frame start otherwise.
 
-A lane given drop skips the slot's block, whatever its own copy is, and sends the next block in that block time. A lane
-given add sends a clean CB in that block time and leaves the slot's block in the buffer, so that the next block time
-is again a boundary slot. A lane given a pass sends the slot's block as the command says, a CB
-(clean) or a frame start, whatever its own copy. After a drop, the block that takes the slot's block time is
-classified by the lane's own copy. The minimum fill is fixed by the skew buffer's design and given in the plan.
+A lane given drop skips the slot's block and sends the next block in that block time as a frame start, whatever
+its own copies of the two blocks are. A lane given add sends a clean CB in that block time and leaves the slot's block
+in the buffer, so that the next block time is again a boundary slot. A lane given a pass sends the slot's block as the
+command says, a CB (clean) or a frame start, whatever its own copy. The minimum fill is fixed by the skew buffer's design and given in the plan.
 The retimed stream therefore never holds two CBs in a row. When the slot holds a CB and the fill is low, the CB is
 passed, and the add waits for the next boundary slot that holds a frame start with no CB sent before it, one frame
 later.
 
 A lane's ``comp_slot_cb`` shows the slot's block only if that block is in the buffer when ``comp_slot`` rises, and the
-lane then reports a ``fill_level`` of 1 or more. A lowest fill of 0 at a slot means that some lane's slot block had not
+lane then reports a ``fill_level`` of 1 or more. Its ``comp_next_cb`` shows the block behind only if that block is in
+the buffer too. A drop needs a lowest fill of 4 or more, so every lane's ``comp_next_cb`` is then valid. A lowest fill of 0 at a slot means that some lane's slot block had not
 arrived, so the slot's content is unknown. The link control then makes no add, lowers ``status_link_up``, pulses
 ``deskew_skip`` to all four lanes and deskews again.
 

@@ -80,7 +80,9 @@ After frame lock, boundaries are found by position, and each boundary block is c
 codes, which are complements of each other. A block exactly halfway between them (distance 64) is taken as a CB. A bit
 error in either block therefore neither loses the frame nor turns a CB into a frame start. A CB corrupted past this rule
 is taken for a weak frame start. When a clean frame start follows it directly, the lane takes the second block as its
-frame start, so its frame does not shift by one block, and the link's majority sends the first block as a CB. CBs are
+frame start, so its frame does not shift by one block, and the second block ends the run of misses. Both blocks carry
+a frame start tag into the skew buffer, and a frame start tag followed by another one is read as a CB: the lane does not
+hold at it, and the link's majority sends it as a CB. CBs are
 retransmitted with the clean code. Training patterns are framed the same way, with a PRBS-31
 payload and no parity. The header values, codes, field polynomial, bit and byte order, lock rules and the pattern are
 defined in Interface, Line format.
@@ -739,7 +741,9 @@ Deskew and compensation
 
 A lane with frame lock writes each block into its skew buffer. The read side discards blocks up to a frame start and
 holds there. In the cycle in which the frame start and the block behind it are both in the buffer (the hold fill of
-2 blocks), the lane asserts ``deskew_held``. The link control releases the link in the cycle after all four lanes hold
+2 blocks), the lane asserts ``deskew_held``. The block behind must not carry a frame start tag as well, since the first
+of two such blocks is a corrupted CB (see Line format), and the lane discards it and holds at the second. The link
+control releases the link in the cycle after all four lanes hold
 and report frame lock. After release the four lanes read in the same cycles. The signal protocol is given in
 Interface, Deskew and compensation protocol.
 
@@ -856,20 +860,24 @@ Compensation
 ~~~~~~~~~~~~
 
 At each boundary slot the link control issues one command to all four lanes. It takes the slot's content as the
-majority of the four lanes (two of four count as a CB) and compares the lowest lane fill with the band:
+majority of the four lanes (two of four count as a CB), takes the kind of the block behind the slot's block in the same
+way, and compares the lowest lane fill with the band:
 
-* Drop, when the slot holds a CB and the lowest fill is above 3 blocks (minimum fill + 1).
+* Drop, when the slot holds a CB, the block behind it is not a CB, and the lowest fill is above 3 blocks (minimum
+  fill + 1).
 * Add, when the lowest fill is 1 block, the slot holds a frame start, and the lanes sent no CB in the block time
   before the slot.
 * Pass as a CB, when the slot holds a CB otherwise.
 * Pass as a frame start otherwise.
 
 Every lane sends the slot's block as the command says, whatever its own copy holds, so one corrupted copy cannot put
-the four lanes out of step. The encoding of ``comp_command`` is given in Interface, Ports of the lane partition.
+the four lanes out of step. A drop replaces the CB with the block behind it in the same block time, so the command
+must name that block's kind too. Only the last CB of a run is therefore dropped, and every lane sends the block
+behind it as a frame start. The encoding of ``comp_command`` is given in Interface, Ports of the lane partition.
 
 The retimed stream never holds two CBs in a row. The link control knows that the lanes sent a CB in the block time
 before a slot when the slot follows the previous one at once, which shows as a single low cycle of ``comp_slot``, and
-the previous command was not a pass as a frame start. A CB slot with a low fill is therefore passed, and the add is
+the previous command was a pass as a CB or an add. A CB slot with a low fill is therefore passed, and the add is
 made at the next frame start that does not follow a CB.
 
 A lane shows the slot's content on ``comp_slot_cb`` only if the slot's block is in its buffer when ``comp_slot``
@@ -886,8 +894,8 @@ of latency.
 
 The drop rate is checked against the drift. The receive and core clocks are each within 300 ppm of nominal, so the worst
 offset between them is 600 ppm. Over a frame of 158.4 cycles that is 158.4 x 600e-6 = 0.095 cycles of drift, and one
-block (6.6 cycles) accumulates in 6.6 / 0.095 = 69 frames. The far end offers a CB to drop every 16 frames, which is
-more than four times the rate needed. An add can be made once a frame, at every frame start that does not follow a CB,
+block (6.6 cycles) accumulates in 6.6 / 0.095 = 69 frames. The far end offers a run of CBs, of which one can be
+dropped, every 16 frames, which is more than four times the rate needed. An add can be made once a frame, at every frame start that does not follow a CB,
 so the slow case has still more room.
 
 Memories
