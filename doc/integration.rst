@@ -12,35 +12,33 @@ Figures in this document name the run in the table of runs that gave them. Run 1
 commit 270f6ca from a clean clone by ``make signoff``. Run 20 (top) is the same clone at commit 5e11def, whose top grid
 adds one VSS strap. The hand-off views of release 1.0 are built from their databases.
 
-Release 1.2 has the function of release 1.1 and lays both levels out afresh, with spare cells for later fixes in
-metal alone (Spare cells and metal fixes). It is being built, and no hand-off views of it have been written yet. The
-table below says what its views will change against release 1.1's.
+Release 1.3 mends frame lock, compensation and the training generator, and lays both levels out afresh (runs 41 and
+42). Its hand-off views are built from the databases of those runs. The table below says what they change against
+release 1.2's (runs 39 and 40, commit 0a0baa7), which had in turn added spare cells to release 1.1's.
 
 .. list-table::
    :header-rows: 1
 
    * - Views
-     - Release 1.2 against release 1.1
+     - Release 1.3 against release 1.2
    * - Top and partition GDS, netlists and SPEF
-     - New layouts. Each level holds groups of spare cells and their tie cells (300 spares in the partition, 366 at
-       the top). The port ``status_link_up`` is driven by a copy of each link's link-up state, placed under the north
-       pins with the other status registers.
-   * - Top and partition abstracts
-     - The die, the partition outline, the pins, their layers and their order are those of release 1.1.
+     - New layouts from the same stages, with the same spare groups (300 spares in the partition, 366 at the top).
+   * - Partition abstract
+     - One more output pin, ``comp_next_cb``, on the east edge among the other core outputs. The outline, the other
+       pins' layers and the supply straps are unchanged.
+   * - Top abstract
+     - Unchanged ports, die and pin order.
    * - Partition timing models
-     - New, from the new layout. The partition's clock insertion delay changes with its tree, and the top is balanced
-       to the new value.
+     - New, from the new layout, with the ``comp_next_cb`` arc.
    * - SDCs
-     - The same constraints, written again on the new layouts.
-   * - Spare lists
-     - New (``lttpr_spares.csv``, ``lttpr_lane_spares.csv``).
-   * - Scan
-     - Chains are stitched again by location on the new placements, so their lengths change. Spares are on no chain.
+     - The same constraints with ``comp_next_cb`` among the partition's core outputs, written again on the new layouts.
+   * - Spare lists and scan
+     - New, from the new placements.
    * - Long-life technology set
      - Unchanged.
 
 Release 1.1 changed the top alone, as an ECO on the routed top of release 1.0, and its views are built from commit
-8953d22. The figures in the rest of this document are release 1.1's, from the runs they name.
+8953d22. The figures in the rest of this document are release 1.3's, from the runs they name.
 
 Pins
 ----
@@ -93,7 +91,7 @@ to south order. The top's abstract covers the whole outline on M1 to M9, so the 
    * - 7
      - 2.16 to 49.14
 
-The partition has 21 signal pins on M4 along its west edge (``rx_clk``, ``rx_data``) and 62 on M4 along its east edge,
+The partition has 21 signal pins on M4 along its west edge (``rx_clk``, ``rx_data``) and 63 on M4 along its east edge,
 with ``core_clk`` at the middle. Its supply pins are M6 straps across the whole outline. The functions of all ports are
 defined in Interface, Ports of the top level and Ports of the lane partition.
 
@@ -119,20 +117,20 @@ clock at the pin.
    * - ``core_clk``
      - east, mid-height
      - 1.0 GHz, within 300 ppm
-     - 351.0, 262.4 and 212.3 ps to the top's port registers. The partitions' port registers clock 191.9, 144.2
-       and 117.6 ps after the partition's ``core_clk`` pin (run 39).
+     - 353.8, 264.7 and 214.2 ps to the top's port registers. The partitions' port registers clock 182.1, 136.9
+       and 111.5 ps after the partition's ``core_clk`` pin (run 41).
    * - ``rx_clk_N``
      - west, at partition N
      - 1.0 GHz, within 300 ppm
      - No register at the top. Behind the port buffer in the RX column, the partition's rx port registers clock
-       189.9, 142.0 and 115.4 ps after its ``rx_clk`` pin (run 39).
+       197.2, 147.7 and 120.4 ps after its ``rx_clk`` pin (run 41).
    * - ``pclk``
      - north
      - 100 MHz
-     - 76.6, 57.3 and 46.6 ps
+     - 76.3, 56.9 and 46.2 ps
 
 The delays are the mean arrivals at SS, TT and FF of the registers that take or drive the level's ports, as the
-sign-off runs 39 (partition) and 40 (top) report them, with the SDC's ``BUFx4_ASAP7_75t_L`` driving each pin.
+sign-off runs 41 (partition) and 42 (top) report them, with the SDC's ``BUFx4_ASAP7_75t_L`` driving each pin.
 
 ``core_clk`` is the chip's transmit clock. The TX SerDes must take ``tx_data_N`` on this clock, balanced to the block's
 registers, because the output budget is referred to ``core_clk`` at those registers. ``rx_clk_N`` is the recovered clock
@@ -324,10 +322,10 @@ The static IR-drop limit of 2.5% per rail is used up inside the block, counted f
      - Measured
    * - Partition, from its M6 pins
      - 0.8%
-     - 0.40% (run 39, estimate)
+     - 0.38% (run 41, estimate)
    * - Top, from the bumps to the partition pins and its own cells
      - 1.7%
-     - 1.28% (run 40, estimate)
+     - 1.28% (run 42, estimate)
    * - Chip, bumps and package
      - none of the 2.5%
      -
@@ -354,7 +352,7 @@ abstract and models from ``make lane-views``, and the top's abstract and the SDC
    * - Top GDS
      - ``lttpr/lttpr.gds``
      - ``make top-final``
-     - The sign-off ``drc`` and ``lvs`` checks on the same file (run 40: both clean). ``make handoff``
+     - The sign-off ``drc`` and ``lvs`` checks on the same file (run 42: both clean). ``make handoff``
        counts eight ``lttpr_lane`` in ``lttpr`` and one of each SRAM in ``lttpr_lane`` (``flow/handoff_gds.py``).
    * - Top abstract
      - ``lttpr/lttpr.lef``
@@ -363,11 +361,11 @@ abstract and models from ``make lane-views``, and the top's abstract and the SDC
    * - Top netlist
      - ``lttpr/lttpr.v``, and ``lttpr/lttpr_power.v`` with supply pins
      - ``make top-final``
-     - ``make flat-timing`` and ``make idle-power`` read it (runs 39 and 40).
+     - ``make flat-timing`` and ``make idle-power`` read it (runs 41 and 42).
    * - Top SPEF
      - ``lttpr/lttpr.spef``
      - ``make top-final``
-     - ``make flat-timing``, which fails on an unread line or a loaded driver without parasitics (runs 39 and 40).
+     - ``make flat-timing``, which fails on an unread line or a loaded driver without parasitics (runs 41 and 42).
    * - Top SDC
      - ``lttpr/lttpr_func.sdc``, ``lttpr/lttpr_shift.sdc``
      - ``make handoff``
@@ -376,20 +374,20 @@ abstract and models from ``make lane-views``, and the top's abstract and the SDC
    * - Partition abstract
      - ``lttpr_lane/lttpr_lane.lef``
      - ``make lane-views``
-     - The top is built and signed off on it (``macros``, run 40).
+     - The top is built and signed off on it (``macros``, run 42).
    * - Partition timing models
      - ``lttpr_lane/lttpr_lane_ss.lib``, ``_tt.lib``, ``_ff.lib``, and a ``.latency`` file for each
      - ``make lane-views``
-     - The top's sign-off timing (run 40), and ``make flat-timing``, which times the top on the models beside the
+     - The top's sign-off timing (run 42), and ``make flat-timing``, which times the top on the models beside the
        flat netlists.
    * - Partition netlist
      - ``lttpr_lane/lttpr_lane.v``
      - ``make lane-final``
-     - ``make flat-timing`` and ``make idle-power`` (runs 39 and 40).
+     - ``make flat-timing`` and ``make idle-power`` (runs 41 and 42).
    * - Partition SPEF
      - ``lttpr_lane/lttpr_lane.spef``
      - ``make lane-final``
-     - ``make flat-timing`` (runs 39 and 40).
+     - ``make flat-timing`` (runs 41 and 42).
    * - Partition SDC
      - ``lttpr_lane/lttpr_lane_func.sdc``, ``lttpr_lane/lttpr_lane_shift.sdc``
      - ``make handoff``
@@ -410,12 +408,12 @@ layout, with the long-life fragment written out and each port budget referred to
 ``-reference_pin``, so it is read without the project's files. Because one SDC serves every corner, its budgets refer to the register whose clock
 arrival lies nearest the mean at SS, TT and FF together, while the sign-off command picks one at each corner alone. On
 release 1.1's layout (runs 24 and 27) the hand-off SDC therefore read setup at SS 1.9 ps below sign-off on the
-``status_lane_lock[6]`` output. On release 1.2's layout (run 40) the worst path lies between registers, and the
-hand-off SDC of mode ``func`` reads setup at SS +4.02 ps, as sign-off does, and hold at FF +12.42 ps against
-sign-off's +12.73 ps. The project's own SDCs in ``constraints/`` give the
-reason for each exception. ``make handoff`` requires that each level's last sign-off report reads PASS or OPEN and
-that every file it read is unchanged, so the views come from the judged databases. It was run on the databases of runs
-39 and 40 after their sign-off, and every check above passed.
+``status_lane_lock[6]`` output. On release 1.3's layout (run 42) the hand-off SDC of mode ``func`` reads setup at SS
++8.67 ps, as sign-off does, and hold at FF +6.96 ps against sign-off's +5.51 ps, whose worst hold path starts at the
+input ``scan_in[33]``, so the hand-off SDC is 1.45 ps optimistic on that path. The project's own SDCs in ``constraints/`` give the reason for each exception.
+``make handoff`` requires that each level's last sign-off report reads PASS or OPEN and that every file it read is
+unchanged, so the views come from the judged databases. It was run on the databases of runs 41 and 42 after their
+sign-off, and every check above passed.
 
 The long-life fragment applies a late cell derate of 1.1025 and an early one of 0.95, 5% each way on nets, 1.155 and
 0.90 on the SRAMs, and maximum transitions of 120 ps on data and 60 ps on clock paths. The SS corner is 0.63 V and
@@ -457,7 +455,7 @@ to the partition pins so that those registers clock with the top's own.
 The models are written in mode ``func``, with ``scan_en`` and ``scan_mode`` at 0, so a session that times the top in
 mode ``shift`` on the models sees the partition's arcs as they are in ``func``. Shift across the partition pins is timed
 by the flat analysis (``make flat-timing``), which links the partition netlist in all eight places with both levels'
-SPEFs and adds the partition's own exceptions under the top's names. On the final netlists of runs 39 and 40 it gave
+SPEFs and adds the partition's own exceptions under the top's names. On the final netlists of runs 41 and 42 it gave
 the worst slacks below, in ps. The ``model`` rows time the same top with the partition's models in place of its
 netlist.
 
@@ -470,23 +468,23 @@ netlist.
      - Hold at FF
    * - ``func``
      - netlist
-     - +4.0
-     - +7.6
+     - +8.7
+     - +5.9
    * - ``shift``
      - netlist
-     - +183.6
-     - +7.6
+     - +171.2
+     - +5.9
    * - ``func``
      - model
-     - +4.0
-     - +12.7
+     - +8.7
+     - +5.2
    * - ``shift``
      - model
-     - +183.6
-     - +12.7
+     - +171.2
+     - +5.2
 
-Hold inside a partition reads up to 6 ps worse flat than alone, so the partition keeps its own hold margin (+7.6 ps at
-FF in run 39).
+Hold inside a partition reads up to 6 ps worse flat than alone, so the partition keeps its own hold margin (+5.6 ps at
+FF in run 41).
 
 Estimates from the SRAM model
 -----------------------------

@@ -142,9 +142,9 @@ framing of the forwarded stream. Every FS and CB of the forwarded stream is sent
 time, and the payload of every data block is replaced by the next 128 bits of the pattern, so that the CB rate and the
 compensation of the forwarded stream carry over unchanged. At link-up the generator changes from its own framing to the
 forwarded one at the first forwarded FS, and the downstream receiver may then lose frame lock once. When the link goes
-down, the generator completes the frame in flight and frames its stream itself from there. Its next own CB follows
-the 16th frame after the last CB that it sent, forwarded frames included, or the frame in flight when more than 16 have
-passed.
+down, the generator completes the frame in flight and frames its stream itself from there. Its next own CB comes
+at the first frame boundary at which at least 16 frames have been sent since the last CB that it sent, forwarded
+frames included.
 
 ``TRAIN_GEN_x`` can be changed while the link is up. The transmitted stream then changes between the forwarded data and
 the pattern at the next FS block time of the forwarded stream, in all four lanes together, so that frame boundaries
@@ -401,7 +401,8 @@ with one pulse of ``deskew_release`` to all four. If a lane has asserted ``deske
 the link is not released, the link control pulses ``deskew_skip`` to that lane alone and counts one deskew time-out.
 
 After release, the four lanes read in the same cycles. A lane raises ``comp_slot`` in the cycle after the block time
-that precedes a boundary slot and lowers it after the slot's block time. The link control takes the slot's content as
+that precedes a boundary slot and holds it up to the cycle before the slot's block time, in which it is low. Two slots
+in a row therefore show ``comp_slot`` low for that single cycle. The link control takes the slot's content as
 the majority of the four ``comp_slot_cb`` bits (two of four is a CB), the kind of the block behind it as the majority
 of the four ``comp_next_cb`` bits, and the lowest ``fill_level``. It drives ``comp_command`` within 4 cycles of
 ``comp_slot`` rising and holds it until ``comp_slot`` falls:
@@ -417,13 +418,15 @@ A lane given drop skips the slot's block and sends the next block in that block 
 its own copies of the two blocks are. A lane given add sends a clean CB in that block time and leaves the slot's block
 in the buffer, so that the next block time is again a boundary slot. A lane given a pass sends the slot's block as the
 command says, a CB (clean) or a frame start, whatever its own copy. The minimum fill is fixed by the skew buffer's design and given in the plan.
-The retimed stream therefore never holds two CBs in a row. When the slot holds a CB and the fill is low, the CB is
+An add therefore never puts a CB next to another CB, and the retimed stream holds CBs in a row only where the source
+sent a run, less the one dropped. When the slot holds a CB and the fill is low, the CB is
 passed, and the add waits for the next boundary slot that holds a frame start with no CB sent before it, one frame
 later.
 
 A lane's ``comp_slot_cb`` shows the slot's block only if that block is in the buffer when ``comp_slot`` rises, and the
 lane then reports a ``fill_level`` of 1 or more. Its ``comp_next_cb`` shows the block behind only if that block is in
-the buffer too. A drop needs a lowest fill of 4 or more, so every lane's ``comp_next_cb`` is then valid. A lowest fill of 0 at a slot means that some lane's slot block had not
+the buffer too, and is 0 otherwise. A drop needs a lowest fill of 4 or more, so every lane's ``comp_next_cb`` is then
+valid. Both bits report the lane's own tags as frame lock wrote them. A lowest fill of 0 at a slot means that some lane's slot block had not
 arrived, so the slot's content is unknown. The link control then makes no add, lowers ``status_link_up``, pulses
 ``deskew_skip`` to all four lanes and deskews again.
 

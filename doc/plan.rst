@@ -266,7 +266,7 @@ arrival alone is 159 cycles. At P = 4 the chain is 171 or 172 cycles.
 The top testbench measures the latency end to end in every run that carries traffic. The workload run measured 206
 cycles (``bench_latency_cycles``) with 1,000 transmitted words per 1,000 cycles (``bench_tx_words_per_kcycle``, at least
 1,000 required). The highest figures are the ``ppm`` run's 214 cycles, with the rx clocks 300 ppm from the core and the
-compensation band at its widest, and ``cbcorrupt`` at 215 (sign-off bench logs of run 39 at 686ae0c). This leaves
+compensation band at its widest, and ``cbcorrupt`` at 215 (sign-off bench logs of run 41 at f48ae21). This leaves
 5 cycles of margin, and these are the figures that the repository reproduces.
 
 The bound applies to a link in service. A new deskew of a sending link (after a lock loss, a fill alarm or lanes out
@@ -875,7 +875,8 @@ the four lanes out of step. A drop replaces the CB with the block behind it in t
 must name that block's kind too. Only the last CB of a run is therefore dropped, and every lane sends the block
 behind it as a frame start. The encoding of ``comp_command`` is given in Interface, Ports of the lane partition.
 
-The retimed stream never holds two CBs in a row. The link control knows that the lanes sent a CB in the block time
+An add never puts a CB next to another CB, so the retimed stream holds CBs in a row only where the source sent a run.
+The link control knows that the lanes sent a CB in the block time
 before a slot when the slot follows the previous one at once, which shows as a single low cycle of ``comp_slot``, and
 the previous command was a pass as a CB or an add. A CB slot with a low fill is therefore passed, and the add is
 made at the next frame start that does not follow a CB.
@@ -1395,9 +1396,11 @@ its own commit. Release 1.1 was an ECO on the routed top of release 1.0: its RTL
 changes were patches that make applied to copies, and its stages placed and routed the changed logic in the free
 sites of the 1.0 top with every 1.0 cell kept. Release 1.2 holds those changes in ``rtl/``, ``tb/`` and ``model/``
 and lays out both levels afresh, with spare cells, from one set of stages. Its function is that of release 1.1 with
-the deskew and compensation rules of this plan.
+the deskew and compensation rules of release 1.2, commit 0a0baa7. Release 1.3 mends frame lock, compensation and the
+training generator as this plan describes them, which adds the partition output ``comp_next_cb``, and lays out both
+levels afresh from the same stages.
 
-A later fix to release 1.2 is made in metal alone, on a copy of the level's final database. The changed RTL is a patch
+A later fix to release 1.3 is made in metal alone, on a copy of the level's final database. The changed RTL is a patch
 that make applies to a copy of ``rtl/`` and synthesizes with the level's own script. ``scripts/spare_patch.py``
 expresses the changed logic in the spare kinds, and ``flow/metal_eco.tcl`` connects the nearest spares, stitches a
 used spare flop into the nearest chain of its clock and routes only the nets it touched, with every other wire held.
@@ -1421,23 +1424,23 @@ typical only.
    * - Latency
      - at most 220 cycles
      - 206 cycles in ``workload``, 214 in ``ppm``, 215 in ``cbcorrupt``, the highest
-     - testbench, ``bench_latency_cycles`` and each run's ``FIGURE latency_cycles`` line, run 39
+     - testbench, ``bench_latency_cycles`` and each run's ``FIGURE latency_cycles`` line, run 41
    * - Throughput
      - at least 1,000 words per 1,000 cycles
      - 1,000
-     - testbench workload run, ``bench_tx_words_per_kcycle``, runs 39 and 40
+     - testbench workload run, ``bench_tx_words_per_kcycle``, runs 41 and 42
    * - Receive side, rx word to ``block_tick``
      -
      - 14 to 30 cycles at 0 and +/-300 ppm
      - receive-side unit bench on commit 3c3d409, not kept in the repository, so not reproducible from it
    * - Partition standard cells at synthesis
      - about 22,000
-     - 21,875 (P = 6)
-     - run 39
+     - 21,874 (P = 6)
+     - run 41
    * - Top standard cells at synthesis, partitions as black boxes
      - about 12,000
-     - 16,817 in release 1.0, 16,862 in release 1.1, 16,878 in release 1.2
-     - runs 20, 24 and 40
+     - 16,817 in release 1.0, 16,862 in release 1.1, 16,878 in release 1.2, 16,710 in release 1.3
+     - runs 20, 24, 40 and 42
    * - Partition outline and utilization
      - 53%
      - 137.808 x 46.980 um, 53.0%
@@ -1448,5 +1451,6 @@ typical only.
      - run 20
 
 Both levels of release 1.0 are routed to GDS and judged by the sign-off command in runs 18 and 20, release 1.1's
-ECO on the top in runs 24 and 27, and both levels of release 1.2 in runs 39 and 40. The sign-off figures of each, the trunk-layer share, the SLVT share, the idle-power ratio
+ECO on the top in runs 24 and 27, both levels of release 1.2 in runs 39 and 40, and both levels of release 1.3 in
+runs 41 and 42. The sign-off figures of each, the trunk-layer share, the SLVT share, the idle-power ratio
 and the SRAM power are in the README's table of targets, with the run that gave each.

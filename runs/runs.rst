@@ -488,3 +488,28 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - 16,878 cells at synthesis, 366 spares (28.6 um); trunk share 94.2%; clock-network slew 48.1 ps; IR 1.28%;
        flat timing +4.0 / +7.6 ps; idle power 5.78%
      - Release 1.2
+   * - 41
+     - f48ae21
+     - ``lttpr_lane``
+     - GDS from a clean clone of 11ab8e4 by ``make -k lane-final lane-views top-final``, signed off there and again
+       after the clone was brought to f48ae21 (testbench and documents only, no stage rebuilt); SIGNOFF OPEN, 27
+       passed, only mutants open (24 of 30)
+     - +33.6
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0; sign-off 0
+     - 21,874 cells at synthesis, 300 spares (26.7 um); trunk share 95.5%; clock-network slew 45.8 ps; IR 0.38%
+     - Release 1.3
+   * - 42
+     - f48ae21
+     - ``lttpr``
+     - as run 41, on run 41's partition views; SIGNOFF OPEN, 29 passed, only levels open
+     - +8.7
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0; sign-off 0
+     - 16,710 cells at synthesis, 366 spares (28.7 um); trunk share 93.9%; clock-network slew 52.2 ps; IR 1.28%;
+       flat timing +8.7 / +5.9 ps; idle power 5.85%
+     - Release 1.3
