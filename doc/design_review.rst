@@ -452,6 +452,24 @@ trunk and status changes once more by a second one (rows 43 to 45).
      - The derivation in Port budgets names the status region.
      - sign-off timing of the top
      - text done; the top of release 1.2 meets its timing at sign-off (run 40)
+
+Release 1.3
+-----------
+
+Release 1.3 mends four faults of release 1.2's frame lock, compensation and training generator, each shown on an
+input that the specification allows (rows 46 to 49). The mended plan was then reviewed by a reviewer who had no part
+in it and got only the requirements and the plan, and rows 50 to 53 are the faults that the review showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 28 6 28 22 13
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
    * - 46
      - After a drop, the block sent in the CB's block time was classified by each lane's own copy. A weak copy of a
        second CB was sent as a frame start on one lane (lanes out of step, fill alarm, two failed codewords), and a
@@ -484,3 +502,35 @@ trunk and status changes once more by a second one (rows 43 to 45).
        have passed.
      - ``traindown`` of ``make protocol-runs``
      - passes (11ab8e4), fails on 0a0baa7
+   * - 50
+     - A lane told to skip, or timed out, met the first CB of a run corrupted into a weak frame start. Frame lock tags
+       it as a frame start and the clean CB behind it as a CB, so the rule of row 47 did not apply, and the lane held at
+       the weak block, two blocks ahead of the other lanes.
+     - serious
+     - A frame start tag followed by any boundary tag, a frame start or a CB, is taken for a CB, since a true frame
+       start is followed by a data block.
+     - ``holdweak`` of ``make protocol-runs`` (a skip and a time-out at runs of two and three CBs)
+     - passes (RTL_FIX), fails on f48ae21
+   * - 51
+     - The interface said that the retimed stream never holds two CBs in a row, which a run of CBs from the source,
+       passed at a low fill, contradicts.
+     - minor
+     - The interface and the plan say that an add never puts a CB next to another, and that CBs stand in a row only
+       where the source sent a run.
+     - none (text)
+     - done
+   * - 52
+     - The interface lowered ``comp_slot`` after the slot's block time and raised it in the cycle after the block time
+       before the next slot, so two slots in a row read as one high stretch, against the single low cycle that the
+       plan relies on.
+     - minor
+     - ``comp_slot`` is low in the cycle of the slot's block time, which gives back-to-back slots a single low cycle.
+     - ``cbslot``, ``cbweak`` and ``cbdrop`` (runs of CBs)
+     - text done; the RTL was already so
+   * - 53
+     - The generator's own CB "after the 16th frame, or after the frame in flight when more than 16 have passed" left
+       open the case of 16 frames sent and a seventeenth in flight, after a dropped CB.
+     - minor
+     - The own CB comes at the first frame boundary at which at least 16 frames have been sent since the last CB.
+     - ``traindown`` (28 frames since the last CB)
+     - text done; the case of exactly 16 and one in flight was not run

@@ -122,7 +122,7 @@ from 33 to 95 is a miss, but is still classified by the nearer code. When a boun
 miss, the block right after it is classified too, so that a CB corrupted past the nearer-code rule does not shift
 the lane's frame by one block. A block with d of 32 or less there is taken as the frame start instead. It is a
 classified boundary block and no miss. Both blocks are then tagged as frame starts, and a frame start tag followed
-directly by another one is taken for a CB (see Deskew and compensation protocol). Any other control block there is a boundary block and is classified as
+directly by another boundary tag is taken for a CB (see Deskew and compensation protocol). Any other control block there is a boundary block and is classified as
 above, so a CB makes the block after it a boundary slot again. When a boundary block taken as a CB is followed by a
 data block with d from 33 to 95, that data block is block 1 of a frame, because the CB was a frame start corrupted
 past the nearer-code rule. A frame start or CB whose header alone took an error keeps its own distance, so it is
@@ -344,8 +344,8 @@ and is driven to or from the link control in the top.
    * - ``deskew_held``
      - out
      - 1
-     - the lane has frame lock, a frame start at its read head and the block behind it, not tagged as a frame start,
-       in the buffer, and is waiting for release; asserted in the cycle in which this first holds
+     - the lane has frame lock, a frame start at its read head and the block behind it, not tagged as a frame start or
+       a CB, in the buffer, and is waiting for release; asserted in the cycle in which this first holds
    * - ``comp_slot``, ``comp_slot_cb``, ``comp_next_cb``
      - out
      - 1, 1, 1
@@ -390,8 +390,8 @@ Deskew and compensation protocol
 
 A lane with frame lock writes every block into its skew buffer. Its read side discards blocks up to a frame start and
 holds there. It asserts ``deskew_held`` in the cycle in which the frame start and the block behind it are both in the
-buffer (a fill of 2 blocks). A frame start tag followed directly by another one marks a CB corrupted into a weak frame
-start (see Frame lock), so the read side discards that block like any other before the frame start, also when it
+buffer (a fill of 2 blocks). A frame start tag followed directly by another boundary tag, a frame start or a CB, marks a
+CB corrupted into a weak frame start (see Frame lock), since a true frame start is followed by a data block, so the read side discards that block like any other before the frame start, also when it
 hunts after a skip or a time-out. While a lane has no frame lock, its read side discards every block in the buffer and
 asserts no hold, so no block written before a lock loss is sent. A held lane that loses frame lock drops
 ``deskew_held`` and hunts again.

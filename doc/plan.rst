@@ -81,9 +81,9 @@ codes, which are complements of each other. A block exactly halfway between them
 error in either block therefore neither loses the frame nor turns a CB into a frame start. A CB corrupted past this rule
 is taken for a weak frame start. When a clean frame start follows it directly, the lane takes the second block as its
 frame start, so its frame does not shift by one block, and the second block ends the run of misses. Both blocks carry
-a frame start tag into the skew buffer, and a frame start tag followed by another one is read as a CB: the lane does not
-hold at it, and the link's majority sends it as a CB. CBs are
-retransmitted with the clean code. Training patterns are framed the same way, with a PRBS-31
+a frame start tag into the skew buffer. A true frame start is followed by a data block, so a frame start tag followed
+by another boundary tag (a frame start or a CB) is read as a CB. The lane does not hold at it, and the link's majority
+sends it as a CB. CBs are retransmitted with the clean code. Training patterns are framed the same way, with a PRBS-31
 payload and no parity. The header values, codes, field polynomial, bit and byte order, lock rules and the pattern are
 defined in Interface, Line format.
 
@@ -741,8 +741,8 @@ Deskew and compensation
 
 A lane with frame lock writes each block into its skew buffer. The read side discards blocks up to a frame start and
 holds there. In the cycle in which the frame start and the block behind it are both in the buffer (the hold fill of
-2 blocks), the lane asserts ``deskew_held``. The block behind must not carry a frame start tag as well, since the first
-of two such blocks is a corrupted CB (see Line format), and the lane discards it and holds at the second. The link
+2 blocks), the lane asserts ``deskew_held``. The block behind must not carry a frame start or CB tag, since a frame start tag with
+another boundary tag behind it is a corrupted CB (see Line format), and the lane discards it and holds further on. The link
 control releases the link in the cycle after all four lanes hold
 and report frame lock. After release the four lanes read in the same cycles. The signal protocol is given in
 Interface, Deskew and compensation protocol.

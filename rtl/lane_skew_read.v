@@ -74,9 +74,10 @@ module lane_skew_read (
   wire head_available = (fill_seen != 6'd0);
   wire next_available = (fill_seen > 6'd1);
 
-  // Frame lock tags a CB corrupted into a weak frame start as a frame start, and the clean frame start right behind
-  // it too. Such a head is taken for the CB that it is, so the lane neither hunts nor holds at it.
-  wire head_weak = next_available && next_frame_start;
+  // Frame lock tags a CB corrupted into a weak frame start as a frame start, and the clean frame start or CB right
+  // behind it as a boundary block too, while a true frame start is followed by a data block. Such a head is taken
+  // for the CB that it is, so the lane neither hunts nor holds at it.
+  wire head_weak = next_available && (next_frame_start || next_comp);
   wire hold_ready = (fill_seen >= HOLD_FILL) && !head_weak;
   wire head_data = head_available && !head_frame_start && !head_comp;
   wire boundary = (position == 5'd0);

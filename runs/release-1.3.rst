@@ -160,3 +160,21 @@ Hand-off views). The top's worst setup path runs from link B's registered fill l
 
 The partition's ``boundary`` survivor (22) was run against the twelve protocol runs with the term held at 0 in a copy
 of the RTL, and all twelve pass, as they do on the RTL itself.
+
+Weak first CB of a run
+----------------------
+
+A review of the mended plan, made after runs 41 and 42 by a reviewer who had no part in it, showed that a lane told to
+skip, or timed out, still holds at the first CB of a run when its copy of that CB is a weak frame start. Frame lock
+tags it as a frame start and the clean CB behind it as a CB, so the rule that needs two frame start tags in a row did
+not apply. The read side now takes a frame start tag followed by any boundary tag for a CB. ``holdweak`` gained a skip
+trial and a time-out trial at runs of two and three CBs with the weak copy on the first CB. Both fail with the RTL of
+f48ae21 and pass with the changed RTL, at ``+variant=0`` to 3 and Verilator seeds 1 to 3::
+
+    ERROR at 11380.5 ns: link B goes down 2 times after a skip with a weak first CB of a run of 2 on lane 6
+    ERROR at 14858.5 ns: link B goes down 2 times after a time-out with a weak first CB of a run of 3 on lane 6
+
+The two earlier trials still pass with both. In the old RTL's time-out trial with a run of three, the weak lane waits
+about 60 cycles at its false hold before the last lane holds, against the 75-cycle limit, so a larger lane skew in
+that trial would let it time out and stop showing the fault.
+

@@ -626,6 +626,9 @@ endtask
 // next boundary slot after the skip. Lane 7 then holds the same frame start within the hold limit, so no lane times
 // out. In the time-out trial lane 5 misses four boundary blocks in a row and loses frame lock. It cannot take the
 // next frame start, so the held lanes time out and hunt, and lane 6 meets the weak CB while it hunts.
+// The last two trials repeat these with the far end sending a run of two or three CBs at that boundary and lane 6's
+// copy of the first one weak. Lane 6 then tags the weak CB as a frame start and the clean CB behind it as a CB, and
+// must still hold at the true frame start.
 // Lane 6 never gets more than three weak CBs in a row, since four boundary misses in a row would end its own frame
 // lock.
 localparam int PAUSE_BLOCK = 21;
@@ -642,8 +645,9 @@ function automatic void configure_holdweak();
   watchdog_ns = 40000.0;
 endfunction
 
-task automatic skip_at_weak_cb(output int frame);
+task automatic skip_at_weak_cb(input int run_length, output int frame);
   frame = next_free_frame(1);
+  cb_override[frame_key(1, frame)] = run_length;
   cb_error[cb_key(6, frame, 0)] = distance_pattern(CB_BLOCK, 37);
   check_level[1] = 1;
   do
@@ -655,7 +659,7 @@ task automatic skip_at_weak_cb(output int frame);
   rx_hold[1] = 1'b0;
 endtask
 
-task automatic timeout_at_weak_cb(output int frame);
+task automatic timeout_at_weak_cb(input int run_length, output int frame);
   logic [3167:0] pattern;
   frame = next_free_frame(1);
   for (int index = frame; index < frame + 2; index++) begin
@@ -667,12 +671,13 @@ task automatic timeout_at_weak_cb(output int frame);
   pattern = '0;
   pattern[131:0] = distance_pattern(FS_BLOCK, 20);
   frame_error[frame_key(5, frame + 2)] = pattern;
+  cb_override[frame_key(1, frame + 2)] = run_length;
   cb_error[cb_key(6, frame + 2, 0)] = distance_pattern(CB_BLOCK, 52);
   check_level[1] = 1;
   wait_sent(1, frame + 1);
 endtask
 
-task automatic hold_at_weak_cb(input bit timeout_path);
+task automatic hold_at_weak_cb(input bit timeout_path, input int run_length);
   int frame;
   int falls;
   int value;
@@ -680,41 +685,44 @@ task automatic hold_at_weak_cb(input bit timeout_path);
   logic [31:0] timeouts;
   logic [31:0] timeouts_after;
   string path;
+  string fault;
 
   path = timeout_path ? "after a time-out" : "after a skip";
+  fault = (run_length == 1) ? "a weak CB on lane 6" :
+          $sformatf("a weak first CB of a run of %0d on lane 6", run_length);
   cause = timeout_path ? 5 : 7;
   clear_counters();
   reg_read(12'h204, timeouts);
   falls = link_falls[1];
   if (timeout_path)
-    timeout_at_weak_cb(frame);
+    timeout_at_weak_cb(run_length, frame);
   else
-    skip_at_weak_cb(frame);
+    skip_at_weak_cb(run_length, frame);
   while (status_link_up[1] && ck_next[4] < frame + 6)
     @(posedge core_clk);
   if (status_link_up[1]) begin
-    report_error($sformatf("link B still up %s planned at frame %0d", path, frame));
+    report_error($sformatf("link B still up %s planned at frame %0d with %s", path, frame, fault));
     return;
   end
   forget_link(1);
   bring_up(2'b10);
   send_and_check(1, 6);
   if (link_falls[1] != falls + 1)
-    report_error($sformatf("link B goes down %0d times %s with a weak CB on lane 6", link_falls[1] - falls, path));
+    report_error($sformatf("link B goes down %0d times %s with %s", link_falls[1] - falls, path, fault));
   for (int lane = 4; lane < 8; lane++)
     if (lane != cause)
       for (int k = 2; k < 4; k++) begin
         read_counter(lane, k, value);
         if (value != 0)
-          report_error($sformatf("COUNT_%0d_%0d is %0d %s with a weak CB on lane 6", lane, k, value, path));
+          report_error($sformatf("COUNT_%0d_%0d is %0d %s with %s", lane, k, value, path, fault));
       end
   reg_read(12'h204, timeouts_after);
   if (timeout_path && timeouts_after[15:0] == timeouts[15:0])
-    report_error("no lane of link B times out while lane 5 hunts past a frame start");
+    report_error($sformatf("no lane of link B times out while lane 5 hunts past a frame start, with %s", fault));
   if (!timeout_path && timeouts_after[15:0] != timeouts[15:0])
-    report_error($sformatf("%0d deskew time-outs of link B after a skip, where the lanes hold together",
-                           timeouts_after[15:0] - timeouts[15:0]));
-  note($sformatf("link B up again %s with a weak CB on lane 6 after frame %0d, %0d deskew time-outs", path,
+    report_error($sformatf("%0d deskew time-outs of link B after a skip with %s, where the lanes hold together",
+                           timeouts_after[15:0] - timeouts[15:0], fault));
+  note($sformatf("link B up again %s with %s after frame %0d, %0d deskew time-outs", path, fault,
                  frame + (timeout_path ? 2 : 0), timeouts_after[15:0] - timeouts[15:0]));
 endtask
 
@@ -724,8 +732,10 @@ task automatic run_holdweak();
   bring_up(2'b10);
   same_frame_checked[1] = 1'b1;
   send_and_check(1, 2);
-  hold_at_weak_cb(variant % 2 == 1);
-  hold_at_weak_cb(variant % 2 == 0);
+  hold_at_weak_cb(variant % 2 == 1, 1);
+  hold_at_weak_cb(variant % 2 == 0, 1);
+  hold_at_weak_cb(variant % 2 == 1, 2 + variant / 2 % 2);
+  hold_at_weak_cb(variant % 2 == 0, 3 - variant / 2 % 2);
 endtask
 
 // lane frame lock of a link, while a run expects every lane to keep it

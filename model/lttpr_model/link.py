@@ -129,14 +129,15 @@ def compensate(lanes, commands=(), lowest_fills=None, minimum_fill=MINIMUM_FILL)
 # deskew
 
 def hold_points(classified):
-    """Indexes of the frame starts at which a lane holds. A frame start followed directly by another one is a CB
-    corrupted into a weak frame start, with the true frame start behind it, so the lane does not hold there.
+    """Indexes of the frame starts at which a lane holds. A frame start followed directly by another boundary block
+    (a frame start or a CB) is a CB corrupted into a weak frame start, since a true frame start is followed by a data
+    block, so the lane does not hold there.
     """
     points = []
     for index, item in enumerate(classified):
         if item.kind != "fs":
             continue
-        if index + 1 < len(classified) and classified[index + 1].kind == "fs":
+        if index + 1 < len(classified) and classified[index + 1].kind in ("fs", "cb"):
             continue
         points.append(index)
     return points

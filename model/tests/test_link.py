@@ -179,6 +179,13 @@ class HoldTest(unittest.TestCase):
         blocks[24] = lane.Classified(framing.CB_BLOCK ^ (0xFF << 40), "fs")
         self.assertEqual(link.hold_points(blocks), [0, 25, 49])
 
+    def test_no_hold_at_a_weak_first_cb_of_a_run(self):
+        generator = random.Random(9)
+        blocks = classified_stream(generator, 3, cb_after=(0,))
+        blocks[24] = lane.Classified(framing.CB_BLOCK ^ (0xFF << 40), "fs")
+        blocks.insert(25, lane.Classified(framing.CB_BLOCK, "cb"))
+        self.assertEqual(link.hold_points(blocks), [0, 26, 50])
+
 
 class DeskewTest(unittest.TestCase):
     def frame_starts(self, first, count=4):

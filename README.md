@@ -24,8 +24,8 @@ afresh from the same stages, because the partition gained one output port. The m
 - the lanes report the kind of the block behind each slot's block on `comp_next_cb`, only the last CB of a run is
   dropped, and every lane sends the block behind a dropped CB as a frame start, whatever its own copy holds
   (Interface, Deskew and compensation protocol);
-- a frame start tag followed directly by another one is taken for a CB, so a lane neither hunts nor holds at a CB
-  corrupted into a weak frame start (Plan, Line format and Deskew and compensation);
+- a frame start tag followed directly by another boundary tag (a frame start or a CB) is taken for a CB, so a lane
+  neither hunts nor holds at a CB corrupted into a weak frame start (Plan, Line format and Deskew and compensation);
 - the frame start taken behind a weak one ends the run of misses, so weak CBs before clean frame starts keep frame
   lock (Interface, Frame lock);
 - the training generator sends its own CB only at a frame boundary, so a link that goes down more than 16 frames
@@ -36,6 +36,10 @@ Each mend has a run of `make protocol-runs` that fails on the RTL of 0a0baa7 and
 lane-final lane-views top-final` in a clean clone of 11ab8e4, and sign-off, the own checks and `make handoff` ran after
 that clone was brought to f48ae21, whose changes touch only the testbench and documents, so no stage was rebuilt (run
 record Release 1.3). A sign-off of the same databases at 11ab8e4 gave the same verdicts.
+
+The RTL at the head of the repository also takes a frame start tag followed by a CB tag for a CB (design review row
+50, a fault that a review of the mends showed after runs 41 and 42). Runs 41 and 42 were laid out without that change,
+and no layout of it has been signed off yet, so the figures below are those of the RTL of f48ae21.
 
 ## Releases 1.2, 1.1 and 1.0
 
