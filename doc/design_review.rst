@@ -510,7 +510,7 @@ in it and got only the requirements and the plan, and rows 50 to 53 are the faul
      - A frame start tag followed by any boundary tag, a frame start or a CB, is taken for a CB, since a true frame
        start is followed by a data block.
      - ``holdweak`` of ``make protocol-runs`` (a skip and a time-out at runs of two and three CBs)
-     - passes (RTL_FIX), fails on f48ae21
+     - passes (a4ffba3), fails on f48ae21
    * - 51
      - The interface said that the retimed stream never holds two CBs in a row, which a run of CBs from the source,
        passed at a low fill, contradicts.
