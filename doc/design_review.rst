@@ -40,7 +40,7 @@ on which commit or on which run of the table in Runs.
      - Add and drop steer the lowest fill into a band one block above the minimum. The highest fill only raises an
        alarm.
      - ``ppm`` (latency at +300 and -300 ppm, with and without skew), ``workload``
-     - passes, 206 cycles in workload, 214 in ``ppm`` and 215 in ``cbcorrupt``, the highest (runs 39 and 41)
+     - passes, 206 cycles in workload, 214 in ``ppm`` and 215 in ``cbcorrupt``, the highest (runs 39, 41 and 43)
    * - 4
      - The core end of the counter handshake sat behind a link gate, so with both links idle a counter read never
        completes and the bus hangs.

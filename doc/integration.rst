@@ -12,8 +12,8 @@ Figures in this document name the run in the table of runs that gave them. Run 1
 commit 270f6ca from a clean clone by ``make signoff``. Run 20 (top) is the same clone at commit 5e11def, whose top grid
 adds one VSS strap. The hand-off views of release 1.0 are built from their databases.
 
-Release 1.3 mends frame lock, compensation and the training generator, and lays both levels out afresh (runs 41 and
-42). Its hand-off views are built from the databases of those runs. The table below says what they change against
+Release 1.3 mends frame lock, compensation and the training generator, and lays both levels out afresh (runs 43 and
+44). Its hand-off views are built from the databases of those runs. The table below says what they change against
 release 1.2's (runs 39 and 40, commit 0a0baa7), which had in turn added spare cells to release 1.1's.
 
 .. list-table::
@@ -117,20 +117,20 @@ clock at the pin.
    * - ``core_clk``
      - east, mid-height
      - 1.0 GHz, within 300 ppm
-     - 353.8, 264.7 and 214.2 ps to the top's port registers. The partitions' port registers clock 182.1, 136.9
-       and 111.5 ps after the partition's ``core_clk`` pin (run 41).
+     - 352.8, 264.0 and 213.7 ps to the top's port registers. The partitions' port registers clock 183.0, 137.6
+       and 111.9 ps after the partition's ``core_clk`` pin (run 43).
    * - ``rx_clk_N``
      - west, at partition N
      - 1.0 GHz, within 300 ppm
      - No register at the top. Behind the port buffer in the RX column, the partition's rx port registers clock
-       197.2, 147.7 and 120.4 ps after its ``rx_clk`` pin (run 41).
+       195.6, 146.4 and 119.2 ps after its ``rx_clk`` pin (run 43).
    * - ``pclk``
      - north
      - 100 MHz
-     - 76.3, 56.9 and 46.2 ps
+     - 76.1, 56.9 and 46.4 ps
 
 The delays are the mean arrivals at SS, TT and FF of the registers that take or drive the level's ports, as the
-sign-off runs 41 (partition) and 42 (top) report them, with the SDC's ``BUFx4_ASAP7_75t_L`` driving each pin.
+sign-off runs 43 (partition) and 44 (top) report them, with the SDC's ``BUFx4_ASAP7_75t_L`` driving each pin.
 
 ``core_clk`` is the chip's transmit clock. The TX SerDes must take ``tx_data_N`` on this clock, balanced to the block's
 registers, because the output budget is referred to ``core_clk`` at those registers. ``rx_clk_N`` is the recovered clock
@@ -322,10 +322,10 @@ The static IR-drop limit of 2.5% per rail is used up inside the block, counted f
      - Measured
    * - Partition, from its M6 pins
      - 0.8%
-     - 0.38% (run 41, estimate)
+     - 0.39% (run 43, estimate)
    * - Top, from the bumps to the partition pins and its own cells
      - 1.7%
-     - 1.28% (run 42, estimate)
+     - 1.28% (run 44, estimate)
    * - Chip, bumps and package
      - none of the 2.5%
      -
@@ -352,7 +352,7 @@ abstract and models from ``make lane-views``, and the top's abstract and the SDC
    * - Top GDS
      - ``lttpr/lttpr.gds``
      - ``make top-final``
-     - The sign-off ``drc`` and ``lvs`` checks on the same file (run 42: both clean). ``make handoff``
+     - The sign-off ``drc`` and ``lvs`` checks on the same file (run 44: both clean). ``make handoff``
        counts eight ``lttpr_lane`` in ``lttpr`` and one of each SRAM in ``lttpr_lane`` (``flow/handoff_gds.py``).
    * - Top abstract
      - ``lttpr/lttpr.lef``
@@ -361,11 +361,11 @@ abstract and models from ``make lane-views``, and the top's abstract and the SDC
    * - Top netlist
      - ``lttpr/lttpr.v``, and ``lttpr/lttpr_power.v`` with supply pins
      - ``make top-final``
-     - ``make flat-timing`` and ``make idle-power`` read it (runs 41 and 42).
+     - ``make flat-timing`` and ``make idle-power`` read it (runs 43 and 44).
    * - Top SPEF
      - ``lttpr/lttpr.spef``
      - ``make top-final``
-     - ``make flat-timing``, which fails on an unread line or a loaded driver without parasitics (runs 41 and 42).
+     - ``make flat-timing``, which fails on an unread line or a loaded driver without parasitics (runs 43 and 44).
    * - Top SDC
      - ``lttpr/lttpr_func.sdc``, ``lttpr/lttpr_shift.sdc``
      - ``make handoff``
@@ -374,20 +374,20 @@ abstract and models from ``make lane-views``, and the top's abstract and the SDC
    * - Partition abstract
      - ``lttpr_lane/lttpr_lane.lef``
      - ``make lane-views``
-     - The top is built and signed off on it (``macros``, run 42).
+     - The top is built and signed off on it (``macros``, run 44).
    * - Partition timing models
      - ``lttpr_lane/lttpr_lane_ss.lib``, ``_tt.lib``, ``_ff.lib``, and a ``.latency`` file for each
      - ``make lane-views``
-     - The top's sign-off timing (run 42), and ``make flat-timing``, which times the top on the models beside the
+     - The top's sign-off timing (run 44), and ``make flat-timing``, which times the top on the models beside the
        flat netlists.
    * - Partition netlist
      - ``lttpr_lane/lttpr_lane.v``
      - ``make lane-final``
-     - ``make flat-timing`` and ``make idle-power`` (runs 41 and 42).
+     - ``make flat-timing`` and ``make idle-power`` (runs 43 and 44).
    * - Partition SPEF
      - ``lttpr_lane/lttpr_lane.spef``
      - ``make lane-final``
-     - ``make flat-timing`` (runs 41 and 42).
+     - ``make flat-timing`` (runs 43 and 44).
    * - Partition SDC
      - ``lttpr_lane/lttpr_lane_func.sdc``, ``lttpr_lane/lttpr_lane_shift.sdc``
      - ``make handoff``
@@ -408,11 +408,11 @@ layout, with the long-life fragment written out and each port budget referred to
 ``-reference_pin``, so it is read without the project's files. Because one SDC serves every corner, its budgets refer to the register whose clock
 arrival lies nearest the mean at SS, TT and FF together, while the sign-off command picks one at each corner alone. On
 release 1.1's layout (runs 24 and 27) the hand-off SDC therefore read setup at SS 1.9 ps below sign-off on the
-``status_lane_lock[6]`` output. On release 1.3's layout (run 42) the hand-off SDC of mode ``func`` reads setup at SS
-+8.67 ps, as sign-off does, and hold at FF +6.96 ps against sign-off's +5.51 ps, whose worst hold path starts at the
-input ``scan_in[33]``, so the hand-off SDC is 1.45 ps optimistic on that path. The project's own SDCs in ``constraints/`` give the reason for each exception.
+``status_lane_lock[6]`` output. On release 1.3's layout (run 44) the hand-off SDC of mode ``func`` reads setup at SS
++15.46 ps and hold at FF +11.30 ps, as sign-off does. On run 42, an earlier layout of the same stages, it read hold at
+FF +6.96 ps against sign-off's +5.51 ps on a path from the input ``scan_in[33]``, 1.45 ps optimistic. The project's own SDCs in ``constraints/`` give the reason for each exception.
 ``make handoff`` requires that each level's last sign-off report reads PASS or OPEN and that every file it read is
-unchanged, so the views come from the judged databases. It was run on the databases of runs 41 and 42 after their
+unchanged, so the views come from the judged databases. It was run on the databases of runs 43 and 44 after their
 sign-off, and every check above passed.
 
 The long-life fragment applies a late cell derate of 1.1025 and an early one of 0.95, 5% each way on nets, 1.155 and
@@ -455,7 +455,7 @@ to the partition pins so that those registers clock with the top's own.
 The models are written in mode ``func``, with ``scan_en`` and ``scan_mode`` at 0, so a session that times the top in
 mode ``shift`` on the models sees the partition's arcs as they are in ``func``. Shift across the partition pins is timed
 by the flat analysis (``make flat-timing``), which links the partition netlist in all eight places with both levels'
-SPEFs and adds the partition's own exceptions under the top's names. On the final netlists of runs 41 and 42 it gave
+SPEFs and adds the partition's own exceptions under the top's names. On the final netlists of runs 43 and 44 it gave
 the worst slacks below, in ps. The ``model`` rows time the same top with the partition's models in place of its
 netlist.
 
@@ -468,23 +468,23 @@ netlist.
      - Hold at FF
    * - ``func``
      - netlist
-     - +8.7
-     - +5.9
+     - +16.7
+     - +7.8
    * - ``shift``
      - netlist
-     - +171.2
-     - +5.9
+     - +180.5
+     - +7.8
    * - ``func``
      - model
-     - +8.7
-     - +5.2
+     - +16.7
+     - +11.3
    * - ``shift``
      - model
-     - +171.2
-     - +5.2
+     - +180.5
+     - +11.3
 
-Hold inside a partition reads up to 6 ps worse flat than alone, so the partition keeps its own hold margin (+5.6 ps at
-FF in run 41).
+Hold inside a partition reads up to 6 ps worse flat than alone, so the partition keeps its own hold margin (+8.1 ps at
+FF in run 43).
 
 Estimates from the SRAM model
 -----------------------------

@@ -266,7 +266,7 @@ arrival alone is 159 cycles. At P = 4 the chain is 171 or 172 cycles.
 The top testbench measures the latency end to end in every run that carries traffic. The workload run measured 206
 cycles (``bench_latency_cycles``) with 1,000 transmitted words per 1,000 cycles (``bench_tx_words_per_kcycle``, at least
 1,000 required). The highest figures are the ``ppm`` run's 214 cycles, with the rx clocks 300 ppm from the core and the
-compensation band at its widest, and ``cbcorrupt`` at 215 (sign-off bench logs of run 41 at f48ae21). This leaves
+compensation band at its widest, and ``cbcorrupt`` at 215 (sign-off bench logs of run 43 at da900f5). This leaves
 5 cycles of margin, and these are the figures that the repository reproduces.
 
 The bound applies to a link in service. A new deskew of a sending link (after a lock loss, a fill alarm or lanes out
@@ -1424,23 +1424,23 @@ typical only.
    * - Latency
      - at most 220 cycles
      - 206 cycles in ``workload``, 214 in ``ppm``, 215 in ``cbcorrupt``, the highest
-     - testbench, ``bench_latency_cycles`` and each run's ``FIGURE latency_cycles`` line, run 41
+     - testbench, ``bench_latency_cycles`` and each run's ``FIGURE latency_cycles`` line, run 43
    * - Throughput
      - at least 1,000 words per 1,000 cycles
      - 1,000
-     - testbench workload run, ``bench_tx_words_per_kcycle``, runs 41 and 42
+     - testbench workload run, ``bench_tx_words_per_kcycle``, runs 43 and 44
    * - Receive side, rx word to ``block_tick``
      -
      - 14 to 30 cycles at 0 and +/-300 ppm
      - receive-side unit bench on commit 3c3d409, not kept in the repository, so not reproducible from it
    * - Partition standard cells at synthesis
      - about 22,000
-     - 21,874 (P = 6)
-     - run 41
+     - 21,892 (P = 6)
+     - run 43
    * - Top standard cells at synthesis, partitions as black boxes
      - about 12,000
      - 16,817 in release 1.0, 16,862 in release 1.1, 16,878 in release 1.2, 16,710 in release 1.3
-     - runs 20, 24, 40 and 42
+     - runs 20, 24, 40 and 44
    * - Partition outline and utilization
      - 53%
      - 137.808 x 46.980 um, 53.0%
@@ -1452,5 +1452,5 @@ typical only.
 
 Both levels of release 1.0 are routed to GDS and judged by the sign-off command in runs 18 and 20, release 1.1's
 ECO on the top in runs 24 and 27, both levels of release 1.2 in runs 39 and 40, and both levels of release 1.3 in
-runs 41 and 42. The sign-off figures of each, the trunk-layer share, the SLVT share, the idle-power ratio
+runs 43 and 44 (runs 41 and 42 laid out its first RTL, before a review widened one mend). The sign-off figures of each, the trunk-layer share, the SLVT share, the idle-power ratio
 and the SRAM power are in the README's table of targets, with the run that gave each.

@@ -178,3 +178,44 @@ The two earlier trials still pass with both. In the old RTL's time-out trial wit
 about 60 cycles at its false hold before the last lane holds, against the 75-cycle limit, so a larger lane skew in
 that trial would let it time out and stop showing the fault.
 
+Layout of the widened rule (runs 43 and 44)
+-------------------------------------------
+
+The changed read side was laid out at both levels by ``make -k lane-final lane-views top-final`` in a clean clone
+with the RTL of a4ffba3, 12 threads, and signed off by ``make -k signoff`` after the clone was brought to da900f5, with
+no stage rebuilt. ``make handoff`` passed on the same databases, and a clean clone of da900f5 passed ``.ci/run`` with
+an empty ``HOME`` and ``CI_CORES=4``. Both verdicts are those of runs 41 and 42, with the same six survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Runs 41 and 42
+     - Runs 43 and 44
+   * - Partition setup at SS, hold at FF
+     - +33.6, +5.6 ps
+     - +28.5, +8.1 ps
+   * - Top setup at SS, hold at FF
+     - +8.7, +5.5 ps
+     - +15.5, +11.3 ps
+   * - Flat timing, func setup at SS and hold at FF
+     - +8.7, +5.9 ps
+     - +16.7, +7.8 ps
+   * - Clock-network slew at SS (own check), partition and top
+     - 45.8, 52.2 ps
+     - 44.3, 53.0 ps
+   * - Trunk-layer share, partition and top
+     - 95.5%, 93.9%
+     - 94.8%, 94.1%
+   * - Standard cells at synthesis, partition and top
+     - 21,874, 16,710
+     - 21,892, 16,710
+   * - Idle power ratio
+     - 5.85%
+     - 5.88%
+
+The top's worst setup at SS is the output ``scan_out[31]`` from partition 7's ``scan_out[3]`` (+15.5 ps), and its
+worst register path runs from ``u_link_control_b/fill[18]`` to ``status_link_up`` (+16.7 ps). The hand-off SDC of
+run 44 reads the same worst slacks as sign-off. The partition's boundary survivor was not run against the protocol
+runs with this RTL.
+

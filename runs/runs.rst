@@ -513,3 +513,28 @@ The commit is the one whose files made the run; "tree" marks a run on uncommitte
      - 16,710 cells at synthesis, 366 spares (28.7 um); trunk share 93.9%; clock-network slew 52.2 ps; IR 1.28%;
        flat timing +8.7 / +5.9 ps; idle power 5.85%
      - Release 1.3
+   * - 43
+     - da900f5
+     - ``lttpr_lane``
+     - GDS from a clean clone with the RTL of a4ffba3 by ``make -k lane-final lane-views top-final``, signed off after
+       the clone was brought to da900f5 (same RTL, constraints and flow, no stage rebuilt); SIGNOFF OPEN, 27 passed,
+       only mutants open (24 of 30)
+     - +28.5
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0; sign-off 0
+     - 21,892 cells at synthesis, 300 spares (26.6 um); trunk share 94.8%; clock-network slew 44.3 ps; IR 0.39%
+     - Release 1.3
+   * - 44
+     - da900f5
+     - ``lttpr``
+     - as run 43, on run 43's partition views; SIGNOFF OPEN, 29 passed, only levels open
+     - +15.5
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0; sign-off 0
+     - 16,710 cells at synthesis, 366 spares (28.8 um); trunk share 94.1%; clock-network slew 53.0 ps; IR 1.28%;
+       flat timing +16.7 / +7.8 ps; idle power 5.88%
+     - Release 1.3

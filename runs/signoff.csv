@@ -5,19 +5,19 @@ lttpr,bench_latency_cycles,206
 lttpr,bench_traffic_from_ns,1553
 lttpr,bench_traffic_to_ns,8583
 lttpr,bench_tx_words_per_kcycle,1000
-lttpr,cell_area_um2,2911.07
+lttpr,cell_area_um2,2906.07
 lttpr,core_area_um2,74354.5
 lttpr,die_area_um2,76964.9
 lttpr,excepted_endpoints,3164
 lttpr,exceptions,15
-lttpr,hold_slack_ns,0.005506
+lttpr,hold_slack_ns,0.011303
 lttpr,max_delays_ns,1
 lttpr,period_ns,1
-lttpr,power_mw,106.395
-lttpr,setup_slack_ns,0.008671
+lttpr,power_mw,106.282
+lttpr,setup_slack_ns,0.015457
 lttpr,synth_cells,16710
 lttpr,timed_endpoints,13358
-lttpr,wire_length_um,148272
+lttpr,wire_length_um,148318
 lttpr_eco,bench_idle_from_ns,123
 lttpr_eco,bench_idle_to_ns,5643
 lttpr_eco,bench_latency_cycles,199
@@ -43,16 +43,16 @@ lttpr_lane,bench_latency_cycles,206
 lttpr_lane,bench_traffic_from_ns,1553
 lttpr_lane,bench_traffic_to_ns,8583
 lttpr_lane,bench_tx_words_per_kcycle,1000
-lttpr_lane,cell_area_um2,3045
+lttpr_lane,cell_area_um2,3048.82
 lttpr_lane,core_area_um2,6399.8
 lttpr_lane,die_area_um2,6474.22
 lttpr_lane,excepted_endpoints,260
 lttpr_lane,exceptions,15
-lttpr_lane,hold_slack_ns,0.005551
+lttpr_lane,hold_slack_ns,0.008128
 lttpr_lane,max_delays_ns,1
 lttpr_lane,period_ns,1
-lttpr_lane,power_mw,12.0943
-lttpr_lane,setup_slack_ns,0.033575
-lttpr_lane,synth_cells,21874
+lttpr_lane,power_mw,12.0841
+lttpr_lane,setup_slack_ns,0.028502
+lttpr_lane,synth_cells,21892
 lttpr_lane,timed_endpoints,13949
-lttpr_lane,wire_length_um,105307
+lttpr_lane,wire_length_um,103687

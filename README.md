@@ -9,7 +9,7 @@ long-life technology set (5% aging derate on top of OCV, 120 ps data and 60 ps c
 
 ![routed top level](doc/images/lttpr_routed.png)
 
-The routed top of release 1.3 (run 42 at commit f48ae21), drawn from its GDS on the signal and trunk layers M2 to M7:
+The routed top of release 1.3 (run 44 at commit da900f5), drawn from its GDS on the signal and trunk layers M2 to M7:
 the eight partitions stacked north to south in the west column, lane 0 at the north, and the top strip along their
 east side with its M7 supply straps and trunks. The placed top and partition, with their units coloured, are in
 `doc/images/lttpr_placed.png` and `doc/images/lttpr_lane_placed.png` (release 1.1).
@@ -31,15 +31,13 @@ afresh from the same stages, because the partition gained one output port. The m
 - the training generator sends its own CB only at a frame boundary, so a link that goes down more than 16 frames
   after the last CB completes the frame in flight first (Interface, Training pattern).
 
-Each mend has a run of `make protocol-runs` that fails on the RTL of 0a0baa7 and passes on the mended RTL (`cbdrop`,
-`fsdrop`, `holdweak`, `weakrun`, `traindown`). The figures below come from runs 41 and 42: the flow ran by `make -k
-lane-final lane-views top-final` in a clean clone of 11ab8e4, and sign-off, the own checks and `make handoff` ran after
-that clone was brought to f48ae21, whose changes touch only the testbench and documents, so no stage was rebuilt (run
-record Release 1.3). A sign-off of the same databases at 11ab8e4 gave the same verdicts.
-
-The RTL at the head of the repository also takes a frame start tag followed by a CB tag for a CB (design review row
-50, a fault that a review of the mends showed after runs 41 and 42). Runs 41 and 42 were laid out without that change,
-and no layout of it has been signed off yet, so the figures below are those of the RTL of f48ae21.
+Each mend has a run of `make protocol-runs` that fails on the RTL before it and passes on the mended RTL (`cbdrop`,
+`fsdrop`, `holdweak`, `weakrun`, `traindown`). The second mend was widened after a review of the mended plan to a
+frame start tag followed by a CB tag (design review row 50, commit a4ffba3). The figures below come from runs 43 and
+44: the flow ran by `make -k lane-final lane-views top-final` in a clean clone with the RTL of a4ffba3, and sign-off,
+the own checks and `make handoff` ran after that clone was brought to da900f5, which has the same RTL, constraints and
+flow, so no stage was rebuilt. Runs 41 and 42 laid out the RTL of 11ab8e4 before the review, with the same verdicts
+(run record Release 1.3).
 
 ## Releases 1.2, 1.1 and 1.0
 
@@ -59,7 +57,7 @@ build and CI. It ran at commit 34d24fc on run 33's top (run 37), and has not bee
 
 ## Targets and results
 
-The figures are those of release 1.3, runs 41 (partition) and 42 (top) at commit f48ae21. The open items stand in
+The figures are those of release 1.3, runs 43 (partition) and 44 (top) at commit da900f5. The open items stand in
 `signoff/pending` with their figures and causes. Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with
 propagated clocks, extracted parasitics, the 5% OCV and 5% aging derates and 30/8 ps of uncertainty. SRAM figures rest
 on the macros' typical-only Liberty and are estimates. RTL freeze was declared at commit b1fe23c. The RTL has changed
@@ -70,61 +68,61 @@ compensation mends (rows 46 to 49).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Function, twelve testbench runs on the RTL | all pass | 12 of 12 at both levels, and on both netlists from four starts each (`bench` and `gatesim`, runs 41 and 42) | met |
-| Deskew and compensation protocol | every input that the documents allow, at rated clocks | 12 of 12 protocol runs pass (`make protocol-runs` at f48ae21), each seen to fail on the RTL before its mend (157149b for the first seven, 0a0baa7 for `cbdrop`, `fsdrop`, `holdweak`, `weakrun` and `traindown`) | met |
-| Recovery after an overflow | one link-down and one link-up, within 2,300 cycles, no register write | one of each in every recovery (`overflow`, runs 41 and 42), and 1,010 to 1,295 cycles in 144 recoveries at up to 11 blocks of skew (`make recovery-sweep` at f2f2e31, not run again) | met |
-| Latency, receive word to transmit word | at most 220 cycles | 206 cycles in the workload, 214 in `ppm`, 215 at most (`cbcorrupt`), sign-off bench of run 41 | met |
-| Throughput | 1000 words per 1000 cycles | 1000 (`bench_tx_words_per_kcycle`, runs 41 and 42) | met |
-| Core clock, partition, func and shift | 1.0 GHz at SS | setup +33.6 ps at SS, hold +5.6 ps at FF; shift +226.3 and +5.6 ps (run 41) | met |
-| Core clock, top, func and shift | 1.0 GHz at SS | setup +8.7 ps at SS (`fill[14]` to `status_link_up` of link B), hold +5.5 ps at FF; shift +171.2 and +5.5 ps; on the partition's timing models (run 42) | met |
-| Clock slew at register and macro clock pins | at most 60 ps | partition 41.5 ps, top 47.3 ps at TT, sign-off's `clocks` (runs 41 and 42) | met |
-| Clock slew at every pin of the clock network, SS | at most 60 ps | partition 45.8 ps, top 52.2 ps (`make lane-clock-slew top-clock-slew` on the final layouts of runs 41 and 42); sign-off cannot judge it, see Open | met by the own check |
-| Data slew and capacitance | at most 120 ps | none over at either level (`electrical`, runs 41 and 42) | met |
-| Partition size | about 22,000 cells | 21,874 standard cells at synthesis, `FEC_BYTES` = 6 (run 41) | met |
-| Top size | about 12,000 cells | 16,710 standard cells at synthesis (run 42) | 39% over, see the plan, Design |
-| Partition utilization and outline | 53% at the start, at most 6,474.3 um2 | 137.808 x 46.980 um, 6,474.2 um2 (run 41) | met |
-| Die aspect, area and channels | about 1:2.4, at most 76,965 um2, channels at most 12 um | 179.28 x 429.30 um (1:2.39), 76,965 um2 (run 42) | met |
-| Static IR drop | 0.8% partition, 1.7% top | partition 0.38% (run 41); top 1.28% fed at the bump points (run 42) | met |
-| DRC, LVS, routing | no class beyond a stock block's | clean at both levels, global route without overflow (runs 41 and 42) | met |
-| Trunk-layer share | at least 90% | partition 95.5% on M5 and M6, top 93.9% on M6 and M7 (runs 41 and 42) | met |
-| Spare cells | 1% to 2% of cells, every cell within the 31 um reach of each kind | partition 300 (1.37%, farthest cell 26.7 um), top 366 (1.71%, 28.7 um), runs 41 and 42 | met |
-| SLVT share | at most 28% of cells | 0% at both levels, the flow is LVT only (runs 41 and 42) | met |
-| Mutants | 26 of 30 and 14 of 20 caught | partition 24 of 30 and 17 of 20 (run 41); top 27 of 30 and 19 of 20 (run 42) | partition open |
-| Coverage | 90% of lines and branches | partition 98.1% and 97.5% (run 41); top 98.5% and 97.7% (run 42) | met |
-| Scan shift through every chain | each chain shifts at its length | every chain of the partition and of the top with the partition in all eight places (runs 41 and 42) | met |
-| Outputs after reset, four-state simulation | no control output X or Z | 0 unknown in all three cases (`make reset-sim`, runs 41 and 42) | met |
-| Gated rx clocks of a disabled link | no edges from 40 cycles after the disable | 0 edges over the eight lanes in the `idle` and `enable` runs (`make rx-gate-quiet`, runs 41 and 42) | met |
-| Idle power ratio | idle within 15% of full load | 5.85%, 4.97 of 85.02 mW of standard-cell power at TT on the routed netlists (`make idle-power`, runs 41 and 42) | met |
-| Flat timing of the hierarchy | own script at SS and FF | func: setup +8.7 ps at SS, hold +5.9 ps at FF; shift: +171.2 and +5.9 ps, on the routed netlists and SPEFs (`make flat-timing`, runs 41 and 42) | met |
+| Function, twelve testbench runs on the RTL | all pass | 12 of 12 at both levels, and on both netlists from four starts each (`bench` and `gatesim`, runs 43 and 44) | met |
+| Deskew and compensation protocol | every input that the documents allow, at rated clocks | 12 of 12 protocol runs pass (`make protocol-runs` at da900f5), each seen to fail on the RTL before its mend (157149b for the first seven, 0a0baa7 for `cbdrop`, `fsdrop`, `holdweak`, `weakrun` and `traindown`, f48ae21 for the run-of-CBs trials of `holdweak`) | met |
+| Recovery after an overflow | one link-down and one link-up, within 2,300 cycles, no register write | one of each in every recovery (`overflow`, runs 43 and 44), and 1,010 to 1,295 cycles in 144 recoveries at up to 11 blocks of skew (`make recovery-sweep` at f2f2e31, not run again) | met |
+| Latency, receive word to transmit word | at most 220 cycles | 206 cycles in the workload, 214 in `ppm`, 215 at most (`cbcorrupt`), sign-off bench of run 43 | met |
+| Throughput | 1000 words per 1000 cycles | 1000 (`bench_tx_words_per_kcycle`, runs 43 and 44) | met |
+| Core clock, partition, func and shift | 1.0 GHz at SS | setup +28.5 ps at SS, hold +8.1 ps at FF; shift +243.4 and +8.1 ps (run 43) | met |
+| Core clock, top, func and shift | 1.0 GHz at SS | setup +15.5 ps at SS (`scan_out[31]` from partition 7; +16.7 ps between registers, `fill[18]` to `status_link_up` of link B), hold +11.3 ps at FF; shift +180.5 and +11.3 ps; on the partition's timing models (run 44) | met |
+| Clock slew at register and macro clock pins | at most 60 ps | partition 31.0 ps, top 32.2 ps at TT, sign-off's `clocks` (runs 43 and 44) | met |
+| Clock slew at every pin of the clock network, SS | at most 60 ps | partition 44.3 ps, top 53.0 ps (`make lane-clock-slew top-clock-slew` on the final layouts of runs 43 and 44); sign-off cannot judge it, see Open | met by the own check |
+| Data slew and capacitance | at most 120 ps | none over at either level (`electrical`, runs 43 and 44) | met |
+| Partition size | about 22,000 cells | 21,892 standard cells at synthesis, `FEC_BYTES` = 6 (run 43) | met |
+| Top size | about 12,000 cells | 16,710 standard cells at synthesis (run 44) | 39% over, see the plan, Design |
+| Partition utilization and outline | 53% at the start, at most 6,474.3 um2 | 137.808 x 46.980 um, 6,474.2 um2 (run 43) | met |
+| Die aspect, area and channels | about 1:2.4, at most 76,965 um2, channels at most 12 um | 179.28 x 429.30 um (1:2.39), 76,965 um2 (run 44) | met |
+| Static IR drop | 0.8% partition, 1.7% top | partition 0.39% (run 43); top 1.28% fed at the bump points (run 44) | met |
+| DRC, LVS, routing | no class beyond a stock block's | clean at both levels, global route without overflow (runs 43 and 44) | met |
+| Trunk-layer share | at least 90% | partition 94.8% on M5 and M6, top 94.1% on M6 and M7 (runs 43 and 44) | met |
+| Spare cells | 1% to 2% of cells, every cell within the 31 um reach of each kind | partition 300 (1.37%, farthest cell 26.6 um), top 366 (1.72%, 28.8 um), runs 43 and 44 | met |
+| SLVT share | at most 28% of cells | 0% at both levels, the flow is LVT only (runs 43 and 44) | met |
+| Mutants | 26 of 30 and 14 of 20 caught | partition 24 of 30 and 17 of 20 (run 43); top 27 of 30 and 19 of 20 (run 44) | partition open |
+| Coverage | 90% of lines and branches | partition 98.1% and 97.5% (run 43); top 98.5% and 97.7% (run 44) | met |
+| Scan shift through every chain | each chain shifts at its length | every chain of the partition and of the top with the partition in all eight places (runs 43 and 44) | met |
+| Outputs after reset, four-state simulation | no control output X or Z | 0 unknown in all three cases (`make reset-sim`, runs 43 and 44) | met |
+| Gated rx clocks of a disabled link | no edges from 40 cycles after the disable | 0 edges over the eight lanes in the `idle` and `enable` runs (`make rx-gate-quiet`, runs 43 and 44) | met |
+| Idle power ratio | idle within 15% of full load | 5.88%, 5.00 of 84.94 mW of standard-cell power at TT on the routed netlists (`make idle-power`, runs 43 and 44) | met |
+| Flat timing of the hierarchy | own script at SS and FF | func: setup +16.7 ps at SS, hold +7.8 ps at FF; shift: +180.5 and +7.8 ps, on the routed netlists and SPEFs (`make flat-timing`, runs 43 and 44) | met |
 
 ## Open
 
 - The partition's mutant bar (24 of 30 against 26) and with it the top's `levels` check. Five survivors are those of
   earlier releases, which change no output of the partition (run record Mutant check's copy of the RTL). The sixth
   holds at 0 the `boundary` term of the read side's discard of a stray data block, and no port difference was found in
-  the twelve sign-off runs or the twelve protocol runs (run records Release 1.2 and 1.3). The item stays in
+  the twelve sign-off runs, nor in the twelve protocol runs with the RTL of f48ae21 (run records Release 1.2 and 1.3). The item stays in
   `signoff/pending`.
 - Clock slew inside the clock network. The long-life set limits clock nets to 60 ps. Sign-off's `electrical` check
   takes the SDC's clock-path limit at register and macro clock pins only, as OpenSTA does, and judges the tree's own
   buffer and gate pins against the 120 ps data limit, so it cannot judge the target. The project's own
-  `scripts/clock_net_slew.tcl` stands in and reads 45.8 ps (partition) and 52.2 ps (top) at SS. The item stands in
-  `signoff/pending` as a `tool:` row, and signoff 1.6d judged it the same way again in runs 41 and 42.
+  `scripts/clock_net_slew.tcl` stands in and reads 44.3 ps (partition) and 53.0 ps (top) at SS. The item stands in
+  `signoff/pending` as a `tool:` row, and signoff 1.6d judged it the same way again in runs 41 to 44.
 - The protocol runs are outside sign-off's bench, which takes at most twelve runs and may not read inside the design,
   so sign-off's coverage, mutant and gate-level checks do not run them. `skiphold` has no margin to spare (lanes hold
   at 159 and 160 cycles against 160), `fsweak` runs only at `FEC_BYTES` = 6, and `cbdrop` sends no CB for about 125
   frames before its CB runs, so that its drop falls at the first CB of a run.
 - Known weaknesses that no check fails on:
   - the sign-off bench does not catch the control mutant that inverts `next_comp` in the partition's `comp_next_cb`
-    after a slot with no pop (survivor 96 of run 41), a slot that follows an add or an idle block time;
+    after a slot with no pop (survivor 96 of runs 41 and 43), a slot that follows an add or an idle block time;
   - a lane that loses frame lock while its link sends discards its next frame start with the rest of its short
     frame, so the other lanes time out, three times in `holdweak`, before the link is released again;
-  - the top's setup at SS is +8.7 ps, from link B's registered fill levels to `status_link_up` through the relock
-    terms of the link control, and the path was not traced further;
-  - hold at FF is +5.6 ps in the partition and +5.5 ps at the top (a scan input into a counter's chain), less margin
-    than release 1.2's +7.6 and +12.7 ps;
+  - the top's worst register path at SS, +16.7 ps, runs from link B's registered fill levels to `status_link_up`
+    through the relock terms of the link control, and was not traced further;
+  - hold at FF is +8.1 ps in the partition and +11.3 ps at the top, and was +5.6 and +5.5 ps on runs 41 and 42 from
+    the same stages, so the margin varies by a few ps between layouts;
   - the top's hand-off SDC refers the port budgets to one register for all three corners, where sign-off picks one
-    at each corner, and reads hold at FF +6.96 ps on run 42 where sign-off reads +5.51 ps, 1.45 ps optimistic on the
-    `scan_in[33]` input (Integration, Hand-off views);
+    at each corner. On run 44 it reads the same worst slacks as sign-off, but on run 42 it read hold at FF 1.45 ps
+    more optimistically on the `scan_in[33]` input (Integration, Hand-off views);
   - the recovery bound rests on a scrambled payload and error-free headers and frame starts (Plan, Recovery after an
     overflow), and its deskew row at up to 11 blocks of skew is checked only at the 144 points of `make
     recovery-sweep`, which came up within 1,295 cycles.
